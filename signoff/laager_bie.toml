@@ -45,6 +45,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the placement scripts"
 
+# port bits that the encodings fix or the engine never reads
+[[allow]]
+what = "constant_output"
+names = ["acc_rsp_opcode[1]", "cxl_s2m_bisnp_opcode[2]", "cxl_s2m_bisnp_opcode[3]", "cxl_s2m_ndr_opcode[4]", "cxl_s2m_ndr_opcode[5]", "cxl_s2m_ndr_opcode[7]"]
+reason = "opcode bits that are zero in every encoding that the port can send"
+
+[[allow]]
+what = "unread_input"
+names = ["acc_req_last", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the engine counts an accelerator write's beats itself; AHB decodes address bits 11 to 0 only, tells NONSEQ and SEQ apart by no bit, and the settings word is 18 bits wide with the rest reserved"
+
 # reset pins, sampled by the reset synchronizers
 [[crossing]]
 scheme = "reset"
@@ -55,7 +66,7 @@ reason = "asynchronous reset pins, each sampled by its domain's two-flop reset s
 # settings and status handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.settings_toggle", "u_config.settings_ack", "u_config.status_toggle", "u_config.status_ack", "u_mrst_sync.rst_n_out"]
+from = ["u_config.settings_toggle", "u_config.settings_ack", "u_config.status_toggle", "u_config.status_ack", "u_mrst_sync.stages[1]"]
 gated_by = ["u_mrst_sync.rst_n_out", "u_frst_sync.rst_n_out"]
 reason = "toggle handshakes between fclk and mclk, and mclk's reset level seen from fclk"
 
