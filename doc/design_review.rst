@@ -189,16 +189,103 @@ no review of their own, and the runs named above still cover them.
      - Accelerator writes cost four port cycles each. The workload has no accelerator
        writes, and ``full`` runs them during dirty traffic.
 
-Later change to the plan
-========================
+Later change to the plan: the power grid
+========================================
 
 The power grid now takes more of M5, M6 and M7 than the plan's budgets of about 10%, 15%
-and 20%. On the placed design, sign-off's way of counting power gives about 66.6 mW at the
-typical corner (26.6 mW of logic on the workload, 25.2 mW of SRAM clock power from the macro
-views and the specification's 14.8 mW added to them). A grid within the plan's budgets drops
-5.8% of the supply at that load, and the grid in the specification's section Power grid
-drops 4.2%. That grid leaves the global route without overflow. This change has not been
-through a review of its own yet, and the drop is still over 3%.
+and 20% (M5 straps 0.408 um wide at 4.32 um, M6 0.544 um at 5.76 um, M7 0.544 um at
+4.48 um, with supply pins on M7 along all four edges). It was chosen from the IR study of run
+r08. The change was reviewed in the same way as the plan, from the requirements, the plan, the
+specification, the run records of r08 and r10, the grid script and the generated floorplan
+facts, with small calculations and no tool runs. The findings are open: none of their fixes is
+in the layout of r11, and each needs a new floorplan and grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 37 26 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - GR-1
+     - high
+     - At the specification's own accounting (26.6 mW of logic on the workload and 14.8 mW
+       for the macros, 41.4 mW) the grid drops 3.12% on VDD before the clock tree, which
+       is 0.528 mV per mW, so 3% holds only up to 39.8 mW. The tree adds 15 to 25%, which
+       gives 3.4 to 3.6%. Gating the bank macros' clocks removes only the macro views' own
+       clock power, which this accounting leaves out, so it cannot close this case.
+     - Choose the grid and any load reduction against the 41.4 mW case at its worst node,
+       with the tree's load taken from the clock tree database.
+     - IR run on the clock tree database with the specification's macro powers alone and
+       as sign-off counts them, VDD and VSS with their worst nodes.
+   * - GR-2
+     - medium
+     - The finding that more metal barely helps (4.15% to 4.12%) rests on readings whose
+       worst node is at the tracker macros, whose straps the heavier grid leaves unchanged.
+       The sheet model, which matched the step from the plan's grid to the chosen one
+       (29% predicted and measured), predicts 18% less drop in the cell area for the heavier
+       grid. The heavier grid was never run at 41.4 mW.
+     - Run the heavier grid and one between it and the chosen grid at the specification's
+       load, and treat the trackers' joins locally.
+     - The r08 table completed for every grid and both loads, with the worst node per
+       region (tracker, bank, middle channel).
+   * - GR-3
+     - high
+     - The VSS feed points on the west and east edges cannot be reached on M7. The VDD ring
+       strap lies outside them on M7 (x 2.212 to 2.756 um against 2.852 to 3.396 um on the
+       west edge, mirrored on the east) and runs from y 2.3 to 275.6 um, past all 94 VSS
+       pins. There is no layer above M7. The west and east edges carry about 54% of each
+       rail's current in the sheet model, so VSS fed from the north and south alone drops
+       about 1.9 times as much (an estimate). Sign-off takes the same pins as sources, so it
+       does not see this.
+     - Put both nets' west and east pins on the die boundary, or break the outer ring strap
+       where the inner net's pins pass.
+     - Floorplan check that every supply pin touches the die boundary with no shape of the
+       other net between it and the edge. IR run with reachable sources only.
+   * - GR-4
+     - medium
+     - Banks 2 and 3 each lose one VDD M4-M5 join column. The grid stage's log (PDN-0195)
+       shows 218 four-cut vias removed at x 83.143 um along the banks' east edge at
+       83.302 um, 109 per bank, while check_power_grid still reports VDD connected. Bank 3
+       is among the worst points of r08.
+     - Offset the M5 straps so that none straddles a bank edge, and stop the grid stage on
+       PDN-0195.
+     - The grid stage counts the M4-M5 vias per macro and net and fails on a shortfall. IR
+       rerun.
+   * - GR-5
+     - medium
+     - The specification's formula (width plus spacing over pitch) gives 20 tracks per
+       strap pair, 22.2% of M5 and M6 and 28.6% of M7, above the floorplan check's caps of
+       22, 22 and 28%. The specification's table says 18 a pair, and the global route's M7
+       adjustment credits about 4 more free tracks a pair than the grid leaves.
+     - Correct the table and the check's count, with wide-wire spacing from the width table,
+       and raise the global-route adjustments per layer.
+     - The floorplan check fails on a grid of 20 tracks a pair. Global route rerun.
+   * - GR-6
+     - low
+     - The through bus's share of M6 (273 of 3,917 tracks, 7%) uses an old core height and
+       leaves out the grid. Over the bank stack it is 13% of the free tracks, and inside the
+       ``rr_`` pin window 27%.
+     - State the margin per region.
+     - M6 usage per region from the global route.
+   * - GR-7
+     - medium
+     - The requirements share the IR limit between levels because their drops add. The
+       specification gives the block the whole 3%, so any drop at the top level puts the
+       cells over 3%.
+     - Agree the split between block and top with the customer. The locked limit stays as
+       it is.
+     - Integration notes and the IR budget state the split.
+
+Checked without a fault: the sheet model's figures (0.294 mV per mW for the chosen grid and
+0.460 for the first one), the power sums, the feed-point counts (168 pins a net), the north
+and south pins (3.45 um deep, touching the edge), east-west track supply at global route
+(no overflow at 31.3% on M6 and 35.0% on M5), pin access (no standard-cell or macro pin
+without an access point over 317,304 pins), and the grid stage's stop on any supply shape
+above M7. Pin current (about 0.6 mA a pin at 71 mW) was not judged, because the kit has no
+electromigration rule.
 
 Finding not taken
 =================

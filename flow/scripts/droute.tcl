@@ -13,10 +13,15 @@ if {![grt::have_routes]} {
 }
 
 # route in detail
+# The router stops after ten iterations and one antenna round, so that a
+# whole pass, sign-off included, fits one working session; what is left
+# stands in the stage report as drc_violations.
+set route_end_iteration 10
+set antenna_rounds 1
 add_top_cut_via
 # The layers come from set_routing_layers: detailed_route no longer takes them.
 set route_options [list -output_drc $pnr_dir/5_2_route_drc.rpt -output_maze $pnr_dir/5_2_route_maze.log \
-  -droute_end_iter $route_end_iteration -verbose 1]
+  -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -verbose 1]
 detailed_route {*}$route_options
 
 # repair antennas and route again

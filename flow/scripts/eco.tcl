@@ -25,6 +25,11 @@ foreach corner $stage_corners {
 }
 stage_report 6_0_eco_start [shift_hold]
 
+# scan hold cells, about 18 and 34 ps at FF
+set scan_hold_rounds 3
+set scan_hold_small_cell HB2xp67_ASAP7_75t_R
+set scan_hold_cell HB4xp67_ASAP7_75t_R
+
 # record the masters
 set before {}
 foreach inst [$block getInsts] {
@@ -32,6 +37,9 @@ foreach inst [$block getInsts] {
 }
 
 # repair in rounds
+# One round only in this pass, because later rounds gained little at CTS and
+# each takes about 20 minutes on the routed database.
+set eco_rounds 1
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -45,6 +53,32 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
 }
+
+# mend hold at scan inputs
+# Functional-mode hold misses at SI pins come from skew between gated and free
+# clock branches (up to 85 ps at FF), and repair_timing stalls on them. Each
+# such pin gets a hold cell of its own, sized to the miss, one a round.
+for {set round 1} {$round <= $scan_hold_rounds} {incr round} {
+  set pins {}
+  set slacks {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "SI"} {
+      lappend pins $pin
+      lappend slacks [get_property $path slack]
+    }
+  }
+  puts "eco: scan hold round $round, [llength $pins] scan inputs miss hold"
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin $pins slack $slacks {
+    set cell [expr {$slack > -15.0 ? $scan_hold_small_cell : $scan_hold_cell}]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name scan_hold -net_name scan_hold_net
+  }
+}
+stage_report 6_0_eco_repaired [shift_hold]
 
 # legalize only new and resized cells
 # Every other cell is locked, so that placed wiring stays where it is.
@@ -87,6 +121,8 @@ puts "eco: rerouting [dict size $nets] nets"
 global_route -end_incremental -congestion_report_file $pnr_dir/6_1_eco_congestion.rpt
 if {[dict size $nets] > 0} {
   add_top_cut_via
+  # ten iterations at most, as in detailed routing
+  set route_end_iteration 10
   detailed_route -output_drc $pnr_dir/6_1_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   set violations [drt::detailed_route_num_drvs]
 } else {
