@@ -16,7 +16,7 @@ cts-tree: $(PNR)/4_1_cts.odb
 grt: $(PNR)/5_1_grt.odb
 route: $(PNR)/5_2_route.odb
 finish: $(PNR)/5_3_finish.odb
-eco: $(PNR)/6_final.odb $(PNR)/6_final.gds
+eco: $(PNR)/6_1_eco.odb
 final: $(PNR)/6_final.odb $(PNR)/6_final.gds
 gds: $(PNR)/6_final.gds
 views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN).gds $(VIEWS)/sdc/func.sdc
@@ -28,7 +28,8 @@ $(eval $(call pnr_inputs,4_cts,$(BACKEND_SCRIPTS)/cts_repair.tcl $(BACKEND_SCRIP
 $(eval $(call pnr_inputs,5_1_grt,$(BACKEND_SCRIPTS)/route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/4_cts.inputs))
 $(eval $(call pnr_inputs,5_2_route,$(BACKEND_SCRIPTS)/droute.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/5_1_grt.inputs))
 $(eval $(call pnr_inputs,5_3_finish,$(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_COMMON) $(PNR)/5_2_route.inputs))
-$(eval $(call pnr_inputs,6_final,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/5_3_finish.inputs))
+$(eval $(call pnr_inputs,6_1_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/5_3_finish.inputs))
+$(eval $(call pnr_inputs,6_final,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_1_eco.inputs))
 $(eval $(call pnr_inputs,6_final_gds,$(BACKEND_SCRIPTS)/gds.py $(PLATFORM_OUT)/README-generated $(PNR)/6_final.inputs))
 $(eval $(call pnr_inputs,views,$(BACKEND_SCRIPTS)/views.tcl $(BACKEND_COMMON) $(PNR)/6_final.inputs))
 
@@ -55,8 +56,12 @@ $(PNR)/5_2_route.odb: $(PNR)/5_2_route.inputs $(PNR)/5_1_grt.odb
 $(PNR)/5_3_finish.odb: $(PNR)/5_3_finish.inputs $(PNR)/5_2_route.odb
 	$(call backend_stage,5_3_finish,$(THREADS),$(BACKEND_SCRIPTS)/finish.tcl)
 
-$(PNR)/6_final.odb: $(PNR)/6_final.inputs $(PNR)/5_3_finish.odb
-	$(call backend_stage,6_final,$(ROUTE_THREADS),$(BACKEND_SCRIPTS)/eco.tcl)
+# the ECO's repair and its routing run in separate sessions
+$(PNR)/6_1_eco.odb: $(PNR)/6_1_eco.inputs $(PNR)/5_3_finish.odb
+	$(call backend_stage,6_1_eco,$(THREADS),$(BACKEND_SCRIPTS)/eco.tcl)
+
+$(PNR)/6_final.odb: $(PNR)/6_final.inputs $(PNR)/6_1_eco.odb
+	$(call backend_stage,6_final,$(ROUTE_THREADS),$(BACKEND_SCRIPTS)/eco_route.tcl)
 
 $(PNR)/6_final.gds: $(PNR)/6_final_gds.inputs $(PNR)/6_final.odb
 	$(PYTHON_EXE) $(BACKEND_SCRIPTS)/gds.py --def $(PNR)/6_final.def --out $@ --platform $(PLATFORM_OUT) \

@@ -3,10 +3,15 @@ include = "signoff/laager_bie.limits.toml"
 design = "design.json"
 patience = 4
 
+# the final stage by default; -D stage=5_3_finish judges the routed database
+# ahead of the ECO
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/synth/results/asap7/laager_bie/base/1_2_yosys.v"
-odb = "build/pnr/6_final.odb"
-gds = "build/pnr/6_final.gds"
+odb = "build/pnr/$stage.odb"
+gds = "build/pnr/$stage.gds"
 
 [platform]
 lef = [

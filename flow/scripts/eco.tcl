@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
 set input $pnr_dir/5_3_finish
+set input_drc $pnr_dir/5_2_route_drc.rpt
 read_db $input.odb
 set block [ord::get_db_block]
 read_corner_views
@@ -111,6 +112,25 @@ foreach inst $changed {
     }
   }
 }
+
+# reroute the signal nets of the detailed router's last markers too
+# The router left them against supply shapes on M3 through its last rounds,
+# so each gets a new route from scratch.
+set marked 0
+set report [open $input_drc r]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^\s*srcs:} $line]} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets $name]} {
+        dict set nets $name $net
+        incr marked
+      }
+    }
+  }
+}
+close $report
+puts "eco: $marked more nets from the routing markers of $input_drc"
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -119,29 +139,13 @@ dict for {name net} $nets {
 }
 puts "eco: rerouting [dict size $nets] nets"
 global_route -end_incremental -congestion_report_file $pnr_dir/6_1_eco_congestion.rpt
-if {[dict size $nets] > 0} {
-  add_top_cut_via
-  # ten iterations at most, as in detailed routing
-  set route_end_iteration 10
-  detailed_route -output_drc $pnr_dir/6_1_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-} else {
-  set violations [routing_violations $pnr_dir/6_1_eco_drc.rpt]
-}
+stage_report 6_1_eco [list "eco_cells [llength $changed]" "eco_nets [dict size $nets]" {*}[shift_hold]]
 
-# fill and connect
-filler_placement $fill_cells
-check_placement
-global_connect
-check_supplies
-
-# write the final database, DEF and netlist
-# Extraction drops the router's patches, so everything is written first.
-write_db $pnr_dir/6_final.odb
-write_def $pnr_dir/6_final.def
-write_verilog -remove_cells $fill_cells $pnr_dir/6_final.v
-puts "stage 6_final: wrote $pnr_dir/6_final.odb, .def and .v"
-
-extract_corners $pnr_dir/6_final
-stage_report 6_final [list "eco_cells [llength $changed]" "eco_nets [dict size $nets]" \
-  "drc_violations $violations" "empty_sites [empty_sites]" {*}[shift_hold]]
+# write the patched database
+# Detailed routing runs in a session of its own, because the router next to
+# the timing data and parasitics took a stage of this block past 49 GB.
+set listing [open $pnr_dir/6_1_eco_nets.txt w]
+puts $listing [join [dict keys $nets] "\n"]
+close $listing
+write_db $pnr_dir/6_1_eco.odb
+puts "stage 6_1_eco: wrote $pnr_dir/6_1_eco.odb"

@@ -23,6 +23,12 @@ write_def $pnr_dir/5_3_finish.def
 write_verilog -remove_cells $fill_cells $pnr_dir/5_3_finish.v
 puts "stage 5_3_finish: wrote $pnr_dir/5_3_finish.odb, .def and .v"
 
+# Fill leaves the wiring as detailed routing left it, so its markers stand.
+# A fresh drt::check_drc here loads the router next to the parasitics and
+# took this stage past 49 GB.
+set report [open $pnr_dir/5_2_route_drc.rpt r]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+
 extract_corners $pnr_dir/5_3_finish
-set violations [routing_violations $pnr_dir/5_3_finish_drc.rpt]
 stage_report 5_3_finish [list "drc_violations $violations" "empty_sites [empty_sites]" {*}[shift_hold]]

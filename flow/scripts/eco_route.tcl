@@ -1,0 +1,41 @@
+# ECO routing
+
+source [file join [file dirname [info script]] backend.tcl]
+
+read_db $pnr_dir/6_1_eco.odb
+source [file join [file dirname [info script]] route_layers.tcl]
+if {![grt::have_routes]} {
+  error "eco_route: 6_1_eco.odb has no global routes"
+}
+
+# route the nets that the ECO opened
+# Ten iterations at most, as in detailed routing.
+set listing [open $pnr_dir/6_1_eco_nets.txt r]
+set eco_nets [llength [split [string trim [read $listing]] "\n"]]
+close $listing
+puts "eco_route: $eco_nets nets without wires"
+add_top_cut_via
+set route_end_iteration 10
+detailed_route -output_drc $pnr_dir/6_final_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+# fill and connect
+filler_placement $fill_cells
+check_placement
+global_connect
+check_supplies
+
+# write the final database, DEF and netlist
+# Extraction drops the router's patches, so everything is written first.
+write_db $pnr_dir/6_final.odb
+write_def $pnr_dir/6_final.def
+write_verilog -remove_cells $fill_cells $pnr_dir/6_final.v
+puts "stage 6_final: wrote $pnr_dir/6_final.odb, .def and .v"
+
+# extract and report
+read_corner_views
+prepare_timing
+set ::clock_tree_built 1
+read_mode func
+extract_corners $pnr_dir/6_final
+stage_report 6_final [list "eco_nets $eco_nets" "drc_violations $violations" "empty_sites [empty_sites]" {*}[shift_hold]]
