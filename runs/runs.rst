@@ -109,6 +109,15 @@ record in this folder.
      - 0 (global route)
      - not yet
      - 82,167 placed; 101,864 instances after the tree and repair (taps and hold cells included), 13,369 um2
+   * - r11
+     - e88c3e5, scripts of 13b0cdb
+     - detailed route (56 markers), finish, ECO repair; ECO routing stopped (DRT-1231)
+     - -162.6 routed; -78.0 after ECO repair
+     - -21,078 routed; -9,566 after ECO repair
+     - -33.5 (FF) routed; 0.0 after ECO repair
+     - 0 (global route)
+     - 56 (router)
+     - 105,127 instances after the ECO's repair, 13,612 um2
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS

@@ -1,0 +1,107 @@
+r11: routed pass and first sign-off run on it
+=============================================
+
+The layout of r10 (RTL e88c3e5) was taken on from its global route. Detailed routing ran from
+``droute.tcl`` with ten iterations at most and 8 threads. The first attempt was killed by the
+kernel's OOM killer in its first iteration, because another job on the machine took 19 GB
+next to the router's 30 GB. The second attempt converged.
+
+Detailed routing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - Violations
+     - 46,024
+     - 14,192
+     - 13,471
+     - 1,496
+     - 337
+     - 135
+     - 97
+     - 62
+     - 60
+     - 56
+
+The 56 markers left are all on M3, each between a signal net and VDD or VSS (32 metal
+spacing, 23 shorts, 1 corner spacing), at the M3 landings of the grid's via stacks. Antenna
+check: 0 violations. Peak memory 36.7 GB.
+
+Finishing and timing on the routed parasitics
+---------------------------------------------
+
+The finishing stage was first killed at 49 GB, because a fresh ``drt::check_drc`` loaded the
+router next to the extracted parasitics. It now counts the router's last markers. On the
+extracted database (``5_3_finish``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree (r10)
+     - Routed, 5_3_finish
+     - After ECO repair, 6_1_eco (old parasitics)
+   * - mclk setup WNS / TNS (SS)
+     - -45.6 / -1,088 ps
+     - -162.6 / -21,078 ps (505)
+     - -78.0 / -9,566 ps (331)
+   * - mclk hold WNS (FF)
+     - -36.2 ps (890)
+     - -33.5 ps (896)
+     - 0.0 ps
+   * - mclk skew SS / FF
+     - 32.3 / 37.7 ps
+     - 72.3 / 61.9 ps
+     -
+   * - Instances
+     - 101,864
+     - 105,127 with the ECO's cells
+     -
+
+The worst routed path runs from ``u_host_port.u_req.out_valid`` through 28 levels to
+``u_host_lane.late_idx[1][2]`` (1,313 ps of data), with its capture clock 64 ps earlier than
+its launch clock. The tree was balanced on an M5 wire estimate, and on routed parasitics its
+skew doubled.
+
+ECO
+---
+
+``eco.tcl`` ran one repair round on the routed database with its SPEF, then gave each SI pin
+that still missed hold a delay cell (52 in one round), and opened 8,046 nets: those of 3,850
+new or resized cells and 53 nets of the router's markers. Its routing session stopped in the
+first iteration::
+
+   [ERROR DRT-1231] Pin u_bi_tracker.g_line\[4\].value\[31\]$_DFF_P_/SE does not have access point
+
+The pin's cell and net were not touched by the ECO. No final database was written, so the
+sign-off run below is on ``5_3_finish``, the routed database ahead of the ECO.
+
+Sign-off
+--------
+
+``signoff run signoff/laager_bie.toml -D stage=5_3_finish -j 12`` was started on the
+routed GDS of ``5_3_finish`` (streamed by ``gds.py``, 0 errors, no shape on M8, M9, V7 or V8).
+Ahead of it, the logic checks were run on the clock-tree database. They found 6 constant
+outputs, 36 unread inputs and a crossing named by a net in place of its register, and those
+are now listed with reasons (structure and crossings pass). The ``rtl`` check failed, with
+10,375 of 14,090 next states different, because synthesis renamed the registers of unpacked
+arrays (``u_crossbar.s5_lane[7][0]`` became ``s5_lane[0][7]``-style names with another
+meaning) and recoded state machines. With the RTL's names kept in synthesis, ``rtl`` and
+``equiv`` pass on an unplaced netlist; that change waits for the next layout. ``gatesim``
+passed on the synthesized netlist and on the clock-tree netlist (24 of 24 items).
+
+Not run or not finished in this pass: the ECO's routing, the hand-off views, the scan shift
+simulation and the four-state check on the routed netlist. The verdict of the full sign-off run
+was not in when the session ended.

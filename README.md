@@ -13,12 +13,13 @@ register stage.
 ![placed layout](runs/layout_placed.png)
 
 **Status: not signed off.** The RTL is frozen at e88c3e5. The design is placed, has its clock
-trees and passed global routing without overflow. Detailed routing crashed in the router,
-because the cut layer above M7 has no via on the seven-metal stack; the pass was restarted
-with a design via from M7 to Pad that gives the router its default via there. The global
-route had no overflow again, and detailed routing got past track assignment. Its search and
-repair was at 13,471 violations after its third round when the session ended; the ECO stage,
-GDS and the full sign-off run of this pass (r10) have not run, so no routed figure is given. See "Closed and open" below.
+trees and is detail-routed (run r11): the router ended at 56 markers, all signal against
+supply on M3, with no antenna violation. On the routed parasitics mclk misses setup by
+162.6 ps and hold at FF by 33.5 ps. The ECO's repair brought those to -78.0 ps and 0 ps on
+the old parasitics, but its routing session stopped with DRT-1231 on an untouched pin, so no
+final database exists yet. The full `signoff run` was started on the routed database ahead
+of the ECO (`-D stage=5_3_finish`) and had not finished when the session ended; its verdict
+is not recorded. See "Closed and open" below and `runs/r11_routed_pass.rst`.
 
 ## Targets and results
 
@@ -49,7 +50,10 @@ off.
 | reset, four-state | no control output unknown after reset | 23 of 23 on the RTL and on the placed netlist | r10, d058bfb |
 | coverage | 90% of lines and branches | pass; two unreachable default arms uncovered | signoff run, e88c3e5 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff run, e88c3e5 |
-| DRC, LVS, antennas, routed timing, power, equivalence, crossings | sign-off | not yet run in this pass | |
+| routed timing | sign-off | mclk setup -162.6 ps, TNS -21.1 ns (505), hold FF -33.5 ps (896), skew 72.3 / 61.9 ps, on the routed database ahead of the ECO | r11, 13b0cdb |
+| routing | no marker | 56 router markers on M3 (signal against supply), 0 antenna violations | r11, 8cdc34b |
+| equivalence, crossings, structure, gatesim | sign-off | pass on the clock-tree database; `rtl` fails on register names (10,375 next states) until the renaming synthesis of the next pass | r11, 4f48739 |
+| DRC, LVS, power, IR, full verdict | sign-off | full run on the routed GDS started, verdict not recorded | r11 |
 
 ## Closed and open
 
@@ -70,9 +74,17 @@ change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- The full sign-off run on a routed GDS has not run. Detailed routing was at 13,471
-  violations after three rounds (46,024 after the first), and the ECO stage, fill and GDS
-  have not run. The next pass starts from the global route of r10.
+- The full sign-off run on the routed GDS of r11 was started but its verdict is not
+  recorded. The ECO's routing stopped with DRT-1231, so there is no final database, no
+  hand-off views, and no scan shift or four-state run on the routed netlist.
+- The `rtl` check fails because synthesis renames the registers of unpacked arrays and
+  recodes state machines. The synthesis change that keeps the RTL's names, the grid's west
+  and east pins on the die edge (review finding GR-3) and the M5 offset clear of the bank
+  edges (GR-4) are on branch `next`, placed but not routed; its global-route estimate reads
+  mclk -456 ps, not yet understood.
+- The review of the grid change (design review, GR-1 to GR-7) found two high faults, both
+  open: the grid misses 3% at the specification's load once the tree is added, and the VSS
+  feed points on the west and east edges cannot be reached on M7 in this layout.
 - Detailed routing crashed at the start of track assignment (signal 11 in
   `drt::FlexTAWorker::initFixedObjs`). With M8 and M9 removed, the cut layer above M7 (V9)
   has no via, and the router crashes on any shape or guide on M7. The routing scripts now make
