@@ -82,6 +82,6 @@ reason = "held stable while the toggle that announces them crosses"
 
 # activity for power from the sustained workload's measured window
 [power]
-workload = "test=workload +seed=1"
+workload = "test=workload,seed=1"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
