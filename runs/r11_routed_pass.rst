@@ -102,6 +102,28 @@ meaning) and recoded state machines. With the RTL's names kept in synthesis, ``r
 ``equiv`` pass on an unplaced netlist; that change waits for the next layout. ``gatesim``
 passed on the synthesized netlist and on the clock-tree netlist (24 of 24 items).
 
+Results of the full run that had reported when the session ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - drc, gatesim, equiv, crossings, structure, size, coverage, mutants, bench, design, grid, macros, placement, corners, parasitics, lock
+     - pass
+   * - lvs
+     - fail: 2 shorts, VDD to _004041_, _006943_, _022452_ and VSS to _022106_, _023685_, _025753_
+   * - slack
+     - fail: setup func SS -133.6 ps (377 of 30,124 endpoints); hold func FF -31.1 ps (856), TT -23.1 ps (339), SS -10.4 ps (43)
+   * - electrical
+     - fail: 31 pins over the 0.32 ns slew limit at SS (worst 0.403 ns); 10 scan ports meet logic without a buffer
+   * - power, ir
+     - error: the workload was given as plusargs, not as one of the bench's runs (fixed in the configuration afterwards)
+   * - routing, clocks, sdc, constrained, exceptions, goals, record
+     - had not reported
+
+The routed layout picture is ``layout_routed.png`` (from ``5_3_finish.def``, streamed by
+``layout_image.py``).
+
 Not run or not finished in this pass: the ECO's routing, the hand-off views, the scan shift
-simulation and the four-state check on the routed netlist. The verdict of the full sign-off run
-was not in when the session ended.
+simulation and the four-state check on the routed netlist. The full run's verdict was not in when the session ended.

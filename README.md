@@ -10,16 +10,16 @@ M8, M9, V7 or V8) at mclk 800 MHz, with 11 SRAM macros. Configuration sits behin
 port on fclk (500 MHz), and a 272-bit fabric read-return bus crosses the block on fclk with one
 register stage.
 
-![placed layout](runs/layout_placed.png)
+![routed layout](runs/layout_routed.png)
 
 **Status: not signed off.** The RTL is frozen at e88c3e5. The design is placed, has its clock
 trees and is detail-routed (run r11): the router ended at 56 markers, all signal against
 supply on M3, with no antenna violation. On the routed parasitics mclk misses setup by
 162.6 ps and hold at FF by 33.5 ps. The ECO's repair brought those to -78.0 ps and 0 ps on
 the old parasitics, but its routing session stopped with DRT-1231 on an untouched pin, so no
-final database exists yet. The full `signoff run` was started on the routed database ahead
-of the ECO (`-D stage=5_3_finish`) and had not finished when the session ended; its verdict
-is not recorded. See "Closed and open" below and `runs/r11_routed_pass.rst`.
+final database exists yet. The full `signoff run` on the routed database ahead of the ECO (`-D stage=5_3_finish`)
+passed DRC and failed LVS (two supply shorts), slack and electrical; its last checks and
+verdict had not reported when the session ended. See "Closed and open" below and `runs/r11_routed_pass.rst`.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ off.
 | routed timing | sign-off | mclk setup -162.6 ps, TNS -21.1 ns (505), hold FF -33.5 ps (896), skew 72.3 / 61.9 ps, on the routed database ahead of the ECO | r11, 13b0cdb |
 | routing | no marker | 56 router markers on M3 (signal against supply), 0 antenna violations | r11, 8cdc34b |
 | equivalence, crossings, structure, gatesim | sign-off | pass on the clock-tree database; `rtl` fails on register names (10,375 next states) until the renaming synthesis of the next pass | r11, 4f48739 |
-| DRC, LVS, power, IR, full verdict | sign-off | full run on the routed GDS started, verdict not recorded | r11 |
+| sign-off on the routed GDS | SIGNOFF PASS | partial, run r11 on 5_3_finish: drc, gatesim, equiv, crossings, structure, coverage, mutants, bench, grid, macros, corners, parasitics pass; lvs fails (2 supply shorts), slack fails (setup -133.6 ps, 377 endpoints; hold FF -31.1 ps, 856), electrical fails (31 slew pins, 10 scan ports unbuffered); power and ir stopped on the workload's name; the rest had not reported when the session ended | r11, 8a0e0a4 |
 
 ## Closed and open
 
