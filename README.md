@@ -53,7 +53,7 @@ off.
 | routed timing | sign-off | mclk setup -162.6 ps, TNS -21.1 ns (505), hold FF -33.5 ps (896), skew 72.3 / 61.9 ps, on the routed database ahead of the ECO | r11, 13b0cdb |
 | routing | no marker | 56 router markers on M3 (signal against supply), 0 antenna violations | r11, 8cdc34b |
 | equivalence, crossings, structure, gatesim | sign-off | pass on the clock-tree database; `rtl` fails on register names (10,375 next states) until the renaming synthesis of the next pass | r11, 4f48739 |
-| sign-off on the routed GDS | SIGNOFF PASS | partial, run r11 on 5_3_finish: drc, gatesim, equiv, crossings, structure, coverage, mutants, bench, grid, macros, corners, parasitics pass; lvs fails (2 supply shorts), slack fails (setup -133.6 ps, 377 endpoints; hold FF -31.1 ps, 856), electrical fails (31 slew pins, 10 scan ports unbuffered); power and ir stopped on the workload's name; the rest had not reported when the session ended | r11, 8a0e0a4 |
+| sign-off on the routed GDS | SIGNOFF PASS | partial, run r11 on 5_3_finish: drc, gatesim, equiv, crossings, structure, coverage, mutants, bench, grid, macros, corners, parasitics pass; lvs fails (2 supply shorts), slack fails (setup -133.6 ps, 377 endpoints; hold FF -31.1 ps, 856), electrical fails (31 slew pins, 10 scan ports unbuffered); power and ir stopped on the workload's name; the rest had not reported when the session ended | r11, 13b0cdb |
 
 ## Closed and open
 
