@@ -117,6 +117,8 @@ Results of the full run that had reported when the session ended:
      - fail: setup func SS -133.6 ps (377 of 30,124 endpoints); hold func FF -31.1 ps (856), TT -23.1 ps (339), SS -10.4 ps (43)
    * - electrical
      - fail: 31 pins over the 0.32 ns slew limit at SS (worst 0.403 ns); 10 scan ports meet logic without a buffer
+   * - rtl
+     - fail, as on the clock-tree database (register names)
    * - power, ir
      - error: the workload was given as plusargs, not as one of the bench's runs (fixed in the configuration afterwards)
    * - routing, clocks, sdc, constrained, exceptions, goals, record
