@@ -102,30 +102,56 @@ meaning) and recoded state machines. With the RTL's names kept in synthesis, ``r
 ``equiv`` pass on an unplaced netlist; that change waits for the next layout. ``gatesim``
 passed on the synthesized netlist and on the clock-tree netlist (24 of 24 items).
 
-Results of the full run that had reported when the session ended:
+The run was started again in full on the same database and GDS, with the configuration of
+11e9bac (the power workload named as a bench run), and finished in 3,321 s with 12 jobs
+(``-j 12``; the routing check's tiled rule check and the timing audits take most of it).
+
+Verdict: ``SIGNOFF FAIL laager_bie (not signed off): 21 passed; failed: ir, clocks, record;
+open: rtl, routing, lvs, slack, electrical``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - drc, gatesim, equiv, crossings, structure, size, coverage, mutants, bench, design, grid, macros, placement, corners, parasitics, lock
+   * - lock, size, structure, bench, design, crossings, equiv, coverage, grid, placement, mutants, gatesim, macros, power, parasitics, corners, drc, exceptions, constrained, sdc, goals
      - pass
+   * - ir
+     - the drop itself passes: 2.64% on VDD and 2.53% on VSS against 3% (static, over the
+       242 M7 pin shapes of each rail), at 62.0 mW; the check fails only because the pending
+       row ``laager_bie:ir`` has nothing under it, and the row is removed
+   * - clocks
+     - every clock item passes; the check fails only on the stale pending row
+       ``laager_bie:clocks``, which is removed
+   * - record
+     - error: ``runs/signoff.csv`` has no row for the design; a run with ``--record`` has not
+       been made yet
+   * - routing
+     - open: the router's 56 M3 markers again (32 metal spacing, 23 shorts, 1 corner spacing),
+       each a signal against a VDD or VSS via-stack landing
    * - lvs
-     - fail: 2 shorts, VDD to _004041_, _006943_, _022452_ and VSS to _022106_, _023685_, _025753_
+     - open: 2 shorts, VDD to _004041_, _006943_, _022452_ and VSS to _022106_, _023685_, _025753_
    * - slack
-     - fail: setup func SS -133.6 ps (377 of 30,124 endpoints); hold func FF -31.1 ps (856), TT -23.1 ps (339), SS -10.4 ps (43)
+     - open: setup func SS -133.6 ps (377 of 30,124 endpoints, 13.58 ns in all), from
+       ``u_host_port.u_req.out_valid`` to ``u_host_lane.late_idx[1][2]``; hold FF -31.1 ps
+       (856 endpoints), TT -23.1 ps (339), SS -10.4 ps (43, from ``scan_in[0]``), in both modes
    * - electrical
-     - fail: 31 pins over the 0.32 ns slew limit at SS (worst 0.403 ns); 10 scan ports meet logic without a buffer
+     - open: 31 pins over the 0.32 ns slew limit at SS (worst ``_074521_/A1``, 0.403 ns) in
+       both modes; 10 scan ports meet logic without a buffer (scan_in[0], scan_in[7],
+       scan_out[0] to scan_out[7])
    * - rtl
-     - fail, as on the clock-tree database (register names)
-   * - power, ir
-     - error: the workload was given as plusargs, not as one of the bench's runs (fixed in the configuration afterwards)
-   * - routing, clocks, sdc, constrained, exceptions, goals, record
-     - had not reported
+     - open: 10,375 of 14,090 next states, 52 of 1,485 macro inputs and one output
+       (acc_rsp_opcode[0]) differ, because synthesis renamed the registers of unpacked arrays
+       and recoded state machines, so registers pair with the wrong RTL registers
+   * - frozen, rebuilt, antenna, levels, faults
+     - not applicable (nothing frozen or rebuilt, no antenna rules in the kit, no hardened
+       block, no fault listed)
+
+Figures that the run printed: power 61.993 mW, cell area 13,376 um2, core area 45,473 um2,
+die area 49,059 um2, wire length 948,000 um, 79,516 synthesized cells.
 
 The routed layout picture is ``layout_routed.png`` (from ``5_3_finish.def``, streamed by
 ``layout_image.py``).
 
-Not run or not finished in this pass: the ECO's routing, the hand-off views, the scan shift
-simulation and the four-state check on the routed netlist. The full run's verdict was not in when the session ended.
+Not run in this pass: the ECO's routing, the hand-off views, the scan shift simulation and
+the four-state check on the routed netlist.

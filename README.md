@@ -14,12 +14,14 @@ register stage.
 
 **Status: not signed off.** The RTL is frozen at e88c3e5. The design is placed, has its clock
 trees and is detail-routed (run r11): the router ended at 56 markers, all signal against
-supply on M3, with no antenna violation. On the routed parasitics mclk misses setup by
-162.6 ps and hold at FF by 33.5 ps. The ECO's repair brought those to -78.0 ps and 0 ps on
-the old parasitics, but its routing session stopped with DRT-1231 on an untouched pin, so no
-final database exists yet. The full `signoff run` on the routed database ahead of the ECO (`-D stage=5_3_finish`)
-passed DRC and failed LVS (two supply shorts), slack and electrical; its last checks and
-verdict had not reported when the session ended. See "Closed and open" below and `runs/r11_routed_pass.rst`.
+supply on M3, with no antenna violation. The full `signoff run` on the routed GDS ahead of the
+ECO (`-D stage=5_3_finish`, configuration of 11e9bac) ended `SIGNOFF FAIL`: 21 checks pass,
+DRC and static IR drop (2.64% against 3%) among them; routing and LVS fail on the M3 markers,
+slack on mclk setup (-133.6 ps) and hold (-31.1 ps at FF), electrical on 31 slew pins and 10
+unbuffered scan ports, and `rtl` on synthesis's register names. The ECO's repair brought the
+slacks to -78.0 ps and 0 ps on the old parasitics, but its routing session stopped with
+DRT-1231 on an untouched pin, so no final database exists yet. See "Closed and open" below
+and `runs/r11_routed_pass.rst`.
 
 ## Targets and results
 
@@ -44,7 +46,7 @@ off.
 | host, accelerator, dirty rates | 100% each | 100.0, 100.0, 100.0 | bench workload, e88c3e5 |
 | host miss to east pins | at most 7 mclk cycles | 6 | bench latency, e88c3e5 |
 | through bus | one register stage | 1 fclk cycle | bench latency, e88c3e5 |
-| static IR drop | at most 3% per rail | 4.15% VDD, 4.00% VSS at the workload's power as sign-off counts it, placed, no clock tree (not met); 3.12% and 2.71% with the specification's macro powers alone | r08, 5223fb0 |
+| static IR drop | at most 3% per rail | sign-off on the routed GDS: 2.64% VDD, 2.53% VSS at 62.0 mW (met); the project's own estimate on the placed design of r08 read 4.15% and 4.00% | r11, 11e9bac; r08, 5223fb0 |
 | global route | no overflow | 0 overflow, 33.4% usage; on M2 to M6 alone it did not converge in 66 extra iterations | r10, c5fafce and ce17068 |
 | scan | chains per clock, shift at 100 MHz | 8 chains (7 x 1,983 mclk, 412 fclk), shift simulation passes every bit | r10, d058bfb |
 | reset, four-state | no control output unknown after reset | 23 of 23 on the RTL and on the placed netlist | r10, d058bfb |
@@ -53,7 +55,7 @@ off.
 | routed timing | sign-off | mclk setup -162.6 ps, TNS -21.1 ns (505), hold FF -33.5 ps (896), skew 72.3 / 61.9 ps, on the routed database ahead of the ECO | r11, 13b0cdb |
 | routing | no marker | 56 router markers on M3 (signal against supply), 0 antenna violations | r11, 8cdc34b |
 | equivalence, crossings, structure, gatesim | sign-off | pass on the clock-tree database; `rtl` fails on register names (10,375 next states) until the renaming synthesis of the next pass | r11, 4f48739 |
-| sign-off on the routed GDS | SIGNOFF PASS | partial, run r11 on 5_3_finish: drc, gatesim, equiv, crossings, structure, coverage, mutants, bench, grid, macros, corners, parasitics pass; lvs fails (2 supply shorts), slack fails (setup -133.6 ps, 377 endpoints; hold FF -31.1 ps, 856), electrical fails (31 slew pins, 10 scan ports unbuffered); power and ir stopped on the workload's name; the rest had not reported when the session ended | r11, 13b0cdb |
+| sign-off on the routed GDS | SIGNOFF PASS | SIGNOFF FAIL, full run on 5_3_finish: 21 checks pass (drc, gatesim, equiv, crossings, structure, coverage, mutants, bench, design, grid, macros, power, parasitics, corners, sdc, constrained, exceptions, goals among them); open: routing and lvs (56 M3 markers, 2 supply shorts), slack (setup -133.6 ps, 377 endpoints; hold FF -31.1 ps, 856), electrical (31 slew pins, 10 scan ports unbuffered), rtl (register names); failed: ir and clocks only on stale pending rows (removed since), record (no `--record` run yet) | r11, 11e9bac |
 
 ## Closed and open
 
@@ -74,9 +76,10 @@ change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- The full sign-off run on the routed GDS of r11 was started but its verdict is not
-  recorded. The ECO's routing stopped with DRT-1231, so there is no final database, no
-  hand-off views, and no scan shift or four-state run on the routed netlist.
+- The full sign-off run on the routed GDS of r11 ended SIGNOFF FAIL (see the table). The
+  ECO's routing stopped with DRT-1231, so there is no final database, no hand-off views, and
+  no scan shift or four-state run on the routed netlist. No run has been made with
+  `--record` yet, so sign-off's `record` check has no row in `runs/signoff.csv` to compare.
 - The `rtl` check fails because synthesis renames the registers of unpacked arrays and
   recodes state machines. The synthesis change that keeps the RTL's names, the grid's west
   and east pins on the die edge (review finding GR-3) and the M5 offset clear of the bank
@@ -92,10 +95,12 @@ Open:
   route cleanly with M7 in use. It is never placed, but it stands in the database and the DEF;
   whether sign-off's routing check accepts a via that is not in the technology LEF is not
   known yet.
-- Static IR drop is 4.15% against 3% (pending row `ir_drop_estimate`). Sign-off adds the
-  specification's macro powers to the fakeram views' own clock power (25.2 mW), and with the
-  specification's powers alone the placed design is at 3.1%. The grid already takes more of
-  M5 to M7 than the plan's budgets; that change to the plan has not had a review of its own.
+- Static IR drop: sign-off's ir passes on the routed GDS of r11 (2.64% and 2.53%). The
+  project's own estimate on the placed design of r08 read 4.15% against 3% and has not been
+  run on a routed database (pending row `ir_drop_estimate`). Sign-off adds the
+  specification's macro powers to the fakeram views' own clock power, which counts the
+  macros' power twice against the requirement's figure. The grid already takes more of M5
+  to M7 than the plan's budgets; that change to the plan has not had a review of its own.
 - Size. 82,167 placed cells against the plan's 50,000 (pending row `placed_cells`), and the
   hold repair adds about 8,500 cells (1,229 hold cells on port inputs, about 7,200 buffers,
   most on scan inputs).
