@@ -3,6 +3,121 @@
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
+# Put a buffer between a port and its logic, unless the port's net already
+# meets exactly one buffer. The buffer sits at the port, and the next
+# detailed_placement legalizes it. Returns 1 if a buffer was added.
+proc buffer_port {bterm cell} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    error "buffer_port: [$bterm getName] is not connected"
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "buffer_port: no master $cell"
+  }
+  set name "port_buf_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
+  set inst [odb::dbInst_create $block $master $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      set load [$iterm getInst]
+      set mterm [$iterm getMTerm]
+      $iterm disconnect
+      [$load findITerm [$mterm getName]] connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return 1
+}
+
+# List the clock trees' cells: every buffer, inverter and clock gate that the
+# clock ports reach through buffers, inverters and the gates' clock pins.
+# Timing repair leaves them alone: on another placement it swapped 14 tree
+# buffers and 2 clock gates to SLVT for setup, which took one gated branch
+# 40 ps ahead of the rest and doubled the skew (34.7 to 67.7 ps at SS).
+proc clock_tree_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  set nets {}
+  foreach name {mclk fclk} {
+    lappend nets [[$block findBTerm $name] getNet]
+  }
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|ICG)} $master]} {
+        continue
+      }
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lappend cells $inst
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# Give each register that an input port feeds with too little hold a delay
+# cell of its own, one a round. repair_timing leaves paths that start at a
+# port: on the placement of e88c3e5 all 271 such paths stayed at about -50 ps
+# (FF) while it inserted 10,000 buffers elsewhere, so they go first.
+proc mend_port_hold {} {
+  global port_hold_cell port_hold_rounds repair_parasitics
+  for {set round 1} {$round <= $port_hold_rounds} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      if {[get_property [get_property $path startpoint] is_port]} {
+        lappend pins [get_property $path endpoint]
+      }
+    }
+    puts "hold: round $round, [llength $pins] registers fed by ports miss hold"
+    if {[llength $pins] == 0} {
+      break
+    }
+    foreach pin $pins {
+      insert_buffer -buffer_cell $port_hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name port_hold -net_name port_hold_net
+    }
+    if {$repair_parasitics ne ""} {
+      estimate_parasitics -$repair_parasitics
+    }
+  }
+}
+
+
 set input $pnr_dir/5_3_finish
 set input_drc $pnr_dir/5_2_route_drc.rpt
 read_db $input.odb
@@ -43,6 +158,27 @@ foreach inst [$block getInsts] {
 set eco_rounds 1
 remove_fillers
 global_route -start_incremental
+
+# buffer the scan ports
+# Scan stitching joins scan_in and scan_out straight to flops and to the
+# output gates, after buffer_ports has run; sign-off's electrical check wants
+# a buffer at each port that switches.
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    incr port_buffers [buffer_port $bterm $port_buffer_cell]
+  }
+}
+puts "eco: $port_buffers scan port buffers"
+
+# hold the clock trees out of repair
+set tree [clock_tree_cells]
+foreach inst $tree {
+  $inst setDoNotTouch 1
+}
+puts "eco: [llength $tree] clock tree cells held"
+
 repair_design
 set repair_parasitics ""
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -78,6 +214,9 @@ for {set round 1} {$round <= $scan_hold_rounds} {incr round} {
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -buffer_name scan_hold -net_name scan_hold_net
   }
+}
+foreach inst $tree {
+  $inst setDoNotTouch 0
 }
 stage_report 6_0_eco_repaired [shift_hold]
 
