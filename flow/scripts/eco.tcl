@@ -172,14 +172,19 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers scan port buffers"
 
-# hold the clock trees out of repair
-set tree [clock_tree_cells]
-foreach inst $tree {
-  $inst setDoNotTouch 1
-}
-puts "eco: [llength $tree] clock tree cells held"
-
 repair_design
+
+# hold the clock trees' buffers out of timing repair
+# The clock gates stay free: the resizer cannot put a buffer ahead of a
+# dont_touch gate's enable (RSZ-3006), and stops.
+set tree {}
+foreach inst [clock_tree_cells] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree $inst
+    $inst setDoNotTouch 1
+  }
+}
+puts "eco: [llength $tree] clock tree buffers held"
 set repair_parasitics ""
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_stage_timing
