@@ -150,6 +150,59 @@ open: rtl, routing, lvs, slack, electrical``.
 Figures that the run printed: power 61.993 mW, cell area 13,376 um2, core area 45,473 um2,
 die area 49,059 um2, wire length 948,000 um, 79,516 synthesized cells.
 
+Worst paths, routing density and IR drop
+----------------------------------------
+
+From the full run's timing reports (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Startpoint
+     - Endpoint
+     - Slack (ps)
+   * - setup, func, SS
+     - ``u_host_port.u_req.out_valid`` (clock at 405.1 ps)
+     - ``u_host_lane.late_idx[1][2]`` (clock at 341.1 ps after the period)
+     - -133.6
+   * - hold, func, FF
+     - ``u_host_port.u_rwd.g_store.g_entry[0].value[176]``
+     - ``u_host_port.cxl_s2m_bisnp_addr[18]``, pin SI
+     - -31.1
+   * - hold, shift, SS
+     - ``scan_in[0]``
+     - ``u_host_tracker.g_line[6].value[29]``, pin SI
+     - -10.4
+
+The setup path's capture clock arrives 64 ps ahead of its launch clock, so skew takes half
+of the miss. The hold misses are scan inputs in the functional mode, behind clock gates
+whose branches arrive later than the free-running registers that feed them.
+
+``r11_routing_density.png`` shows the routed wire length of each 5 um tile over the track
+length that the tile offers, the highest of M2 to M7, from dark blue (0%) to red (100%).
+It and the IR maps were drawn by ``scripts/route_maps.py`` from ``5_3_finish.def`` and
+from sign-off's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of this run:
+
+.. code-block:: text
+
+   layer     wire um    mean     p99     max
+   M2         122245    9.4%   28.6%   32.2%
+   M3         250525   18.0%   49.3%   52.6%
+   M4         178588   17.4%   63.5%   67.0%
+   M5         178367   17.2%   53.6%   55.2%
+   M6         150466   19.4%   51.6%   61.8%
+   M7          67813    8.6%   40.0%   44.0%
+
+The busiest tiles are on M4 north-west of the banks, at (30 to 55, 195 to 240) um, up to
+67%. The figure leaves out vias and the tracks that straps and macros block, so tiles next
+to them read low.
+
+``r11_ir_vdd.png`` and ``r11_ir_vss.png`` show the worst drop in each 2 um tile, from 0
+(dark blue) to the worst drop (red). The worst is 18.48 mV on VDD (2.64% of 0.7 V) at
+(85.3, 129.1) um, in the channel between the two middle bank columns, and 17.73 mV on VSS
+(2.53%) at the same place. No tile is over 3%.
+
 The routed layout picture is ``layout_routed.png`` (from ``5_3_finish.def``, streamed by
 ``layout_image.py``).
 
