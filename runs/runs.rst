@@ -118,6 +118,15 @@ record in this folder.
      - 0 (global route)
      - 56 (router)
      - 105,127 instances after the ECO's repair, 13,612 um2
+   * - r12
+     - e88c3e5, renaming synthesis and edge-fed grid (af1436b, branch next)
+     - clock tree and repair; global route (not taken further)
+     - -34.3 after the tree; -659.8 at global route
+     - -1,982; -242,819
+     - -33.1 (FF) after the tree
+     - 0 (global route, 21 extra iterations)
+     - not run
+     - 106,271 instances at global route, 13,820 um2
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS
