@@ -76,15 +76,20 @@ change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- The full sign-off run on the routed GDS of r11 ended SIGNOFF FAIL (see the table). The
-  ECO's routing stopped with DRT-1231, so there is no final database, no hand-off views, and
-  no scan shift or four-state run on the routed netlist. No run has been made with
+- The full sign-off run on the routed GDS of r11 ended SIGNOFF FAIL (see the table). Run
+  r13 takes r11's routed database through the ECO again, now with the scan ports buffered,
+  the clock trees' buffers held out of repair, the scan-enable nets opened and a retry on
+  DRT-1231: its repair reached mclk setup -34.7 ps (145 endpoints) with hold met, on r11's
+  parasitics, and its routing is recorded in `runs/r13_eco.rst`. No run has been made with
   `--record` yet, so sign-off's `record` check has no row in `runs/signoff.csv` to compare.
 - The `rtl` check fails because synthesis renames the registers of unpacked arrays and
   recodes state machines. The synthesis change that keeps the RTL's names, the grid's west
   and east pins on the die edge (review finding GR-3) and the M5 offset clear of the bank
-  edges (GR-4) are on branch `next`, placed but not routed; its global-route estimate reads
-  mclk -456 ps, not yet understood.
+  edges (GR-4) are on branch `next`. Run r12 took it through the clock tree (skew 33.9 ps, setup -34.3 ps)
+  and global route, where mclk misses by 659.8 ps: nets in the north-west corner, the
+  busiest region of r11's routing density map, were routed up to five times their
+  bounding box. Removing the grid's edge landings did not clear that congestion in a trial
+  route. The branch was not taken further.
 - The review of the grid change (design review, GR-1 to GR-7) found two high faults, both
   open: the grid misses 3% at the specification's load once the tree is added, and the VSS
   feed points on the west and east edges cannot be reached on M7 in this layout.
@@ -93,8 +98,7 @@ Open:
   has no via, and the router crashes on any shape or guide on M7. The routing scripts now make
   a design via from M7 through V9 to Pad before detailed routing, which let a small design
   route cleanly with M7 in use. It is never placed, but it stands in the database and the DEF;
-  whether sign-off's routing check accepts a via that is not in the technology LEF is not
-  known yet.
+  sign-off's routing, drc and lvs checks raised nothing about it on the routed GDS of r11.
 - Static IR drop: sign-off's ir passes on the routed GDS of r11 (2.64% and 2.53%). The
   project's own estimate on the placed design of r08 read 4.15% against 3% and has not been
   run on a routed database (pending row `ir_drop_estimate`). Sign-off adds the
@@ -104,9 +108,10 @@ Open:
 - Size. 82,167 placed cells against the plan's 50,000 (pending row `placed_cells`), and the
   hold repair adds about 8,500 cells (1,229 hold cells on port inputs, about 7,200 buffers,
   most on scan inputs).
-- Timing after the tree: mclk setup -45.6 ps and hold -36.2 ps at FF remain for the ECO stage.
-  On global-route parasitics the clock skew grows from 32 to 60 ps, because the tree was
-  balanced on an M5 wire estimate.
+- Clock skew on routed parasitics is 68.9 ps at SS in r11 (32.3 ps after the tree), although
+  sign-off's clocks check passes. The tree is balanced on an M5 wire estimate, and timing
+  repair also swapped tree buffers to SLVT until r12; the share of each cause in r11 was
+  not measured.
 - Bank 3's SRAM clock arrives 91.2 ps ahead of the register mean at SS, over the project's
   window of 80 ps (pending row `clock_skew`).
 - Known deviations and weaknesses of the RTL are listed in the specification. Three mutants
