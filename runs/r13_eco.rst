@@ -49,8 +49,8 @@ the trees.
 Routing
 -------
 
-The first two routing attempts stopped with DRT-1231, 5 and 17 minutes into the first
-iteration, each on the SE pin of a scan flop that the ECO had not touched
-(``u_bi_tracker.g_line[4].value[31]`` and ``u_line_buffer.used[26]``). The retry found and
-opened each pin's net, but an attempt costs about 20 minutes, so the third run opens all
-485 scan-enable nets ahead of the router.
+Three routing attempts stopped with DRT-1231 in the first iteration, each on the SE pin of
+a scan flop that the ECO had not touched: the first two (one before the retry's exit status
+was read correctly) on ``u_bi_tracker.g_line[4].value[31]``, the third, 17 minutes in, on
+``u_line_buffer.used[26]``. The retry opened each pin's net, but an attempt costs about
+20 minutes, so the fourth run opens all 485 scan-enable nets ahead of the router.
