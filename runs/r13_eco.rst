@@ -53,4 +53,55 @@ Three routing attempts stopped with DRT-1231 in the first iteration, each on the
 a scan flop that the ECO had not touched: the first two (one before the retry's exit status
 was read correctly) on ``u_bi_tracker.g_line[4].value[31]``, the third, 17 minutes in, on
 ``u_line_buffer.used[26]``. The retry opened each pin's net, but an attempt costs about
-20 minutes, so the fourth run opens all 485 scan-enable nets ahead of the router.
+20 minutes, so the fourth run opens all 485 scan-enable nets ahead of the router. A fourth retry with
+both pins' nets open was stopped by hand in its first iteration in favour of that run.
+
+With the scan-enable nets open (8,672 nets in all), the routing session ran without a stop
+in 5,372 s, with a peak of about 35 GB on 8 threads. Violations after each iteration:
+
+.. code-block:: text
+
+   16407  3202  2666  315  101  64  54  52  51  50
+
+The 50 left are all on M3 between a signal net and VDD or VSS (37 metal spacing, 13 shorts),
+at the grid's via-stack landings, as in r11 (56). Rerouting the 52 nets of r11's markers from
+scratch moved the problem rather than removing it. ``gds.py`` streamed ``6_final.gds`` with
+0 errors and no shape on M8, M9, V7 or V8.
+
+Timing on the stage's own extraction (``6_final``)
+--------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r11 ``5_3_finish``
+     - r13 ECO repair (r11 parasitics)
+     - r13 ``6_final``
+   * - mclk setup WNS / TNS at SS (ps)
+     - -162.6 / -21,078 (505)
+     - -34.7 / -1,787 (145)
+     - -185.1 / -21,561 (467)
+   * - mclk hold WNS at FF (ps)
+     - -33.5 (896)
+     - +0.1
+     - +0.1
+   * - mclk skew SS / FF (ps)
+     - 72.3 / 61.9
+     - 68.9 / 58.4
+     - 72.5 / 61.9
+
+Hold is met in both modes at every corner. Setup came back worse than before the ECO: the
+repair was judged on the old wires, and the 8,672 nets it opened were routed again, longer
+in the busy north-west region. The worst path runs from ``u_host_lane.prefer_replay`` to
+``u_host_lane.late_idx[1][2]``. In r11 the stage's own extraction read 29 ps worse than
+sign-off's (-162.6 against -133.6 ps).
+
+Sign-off
+--------
+
+``signoff run signoff/laager_bie.toml -j 12 --record --out build/signoff/r13`` was started on
+``6_final`` at 20:40 and had not ended when this record was written.
+
+Not run on ``6_final``: the hand-off views, the scan shift simulation and the four-state
+check on the routed netlist.

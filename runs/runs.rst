@@ -127,6 +127,15 @@ record in this folder.
      - 0 (global route, 21 extra iterations)
      - not run
      - 106,271 instances at global route, 13,820 um2
+   * - r13
+     - e88c3e5, r11's routed database, ECO scripts of 5e23ee6
+     - ECO repair and routing (50 markers), GDS; sign-off started
+     - -185.1 routed; -34.7 after ECO repair
+     - -21,561 routed; -1,787 after ECO repair
+     - +0.1 (FF)
+     - -
+     - 50 (router)
+     - 105,002 instances, 13,603 um2
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS

@@ -12,7 +12,8 @@ register stage.
 
 ![routed layout](runs/layout_routed.png)
 
-**Status: not signed off.** The RTL is frozen at e88c3e5. The design is placed, has its clock
+**Status: not signed off.** The figures below come from runs r11 to r13 (configuration of
+11e9bac for the r11 sign-off run). The RTL is frozen at e88c3e5. The design is placed, has its clock
 trees and is detail-routed (run r11): the router ended at 56 markers, all signal against
 supply on M3, with no antenna violation. The full `signoff run` on the routed GDS ahead of the
 ECO (`-D stage=5_3_finish`, configuration of 11e9bac) ended `SIGNOFF FAIL`: 21 checks pass,
@@ -53,7 +54,7 @@ off.
 | coverage | 90% of lines and branches | pass; two unreachable default arms uncovered | signoff run, e88c3e5 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff run, e88c3e5 |
 | routed timing | sign-off | mclk setup -162.6 ps, TNS -21.1 ns (505), hold FF -33.5 ps (896), skew 72.3 / 61.9 ps, on the routed database ahead of the ECO | r11, 13b0cdb |
-| routing | no marker | 56 router markers on M3 (signal against supply), 0 antenna violations | r11, 8cdc34b |
+| routing | no marker | 56 router markers on M3 (signal against supply) in r11, 50 after the ECO of r13; 0 antenna violations | r11, 8cdc34b; r13, 5e23ee6 |
 | equivalence, crossings, structure, gatesim | sign-off | pass on the clock-tree database; `rtl` fails on register names (10,375 next states) until the renaming synthesis of the next pass | r11, 4f48739 |
 | sign-off on the routed GDS | SIGNOFF PASS | SIGNOFF FAIL, full run on 5_3_finish: 21 checks pass (drc, gatesim, equiv, crossings, structure, coverage, mutants, bench, design, grid, macros, power, parasitics, corners, sdc, constrained, exceptions, goals among them); open: routing and lvs (56 M3 markers, 2 supply shorts), slack (setup -133.6 ps, 377 endpoints; hold FF -31.1 ps, 856), electrical (31 slew pins, 10 scan ports unbuffered), rtl (register names); failed: ir and clocks only on stale pending rows (removed since), record (no `--record` run yet) | r11, 11e9bac |
 
@@ -77,11 +78,13 @@ change needs a reason from a report, a review or a failing test.
 Open:
 
 - The full sign-off run on the routed GDS of r11 ended SIGNOFF FAIL (see the table). Run
-  r13 takes r11's routed database through the ECO again, now with the scan ports buffered,
-  the clock trees' buffers held out of repair, the scan-enable nets opened and a retry on
-  DRT-1231: its repair reached mclk setup -34.7 ps (145 endpoints) with hold met, on r11's
-  parasitics, and its routing is recorded in `runs/r13_eco.rst`. No run has been made with
-  `--record` yet, so sign-off's `record` check has no row in `runs/signoff.csv` to compare.
+  r13 took r11's routed database through the ECO again, with the scan ports buffered, the
+  clock trees' buffers held out of repair and every scan-enable net opened for routing.
+  Repair reached mclk setup -34.7 ps with hold met on the old parasitics, but once routed
+  (50 M3 markers left) setup read -185.1 ps on the stage's own extraction, with hold met.
+  Sign-off on its GDS, with `--record`, was started and its verdict is not in; until a
+  `--record` run ends, sign-off's `record` check has no row in `runs/signoff.csv`. See
+  `runs/r13_eco.rst`.
 - The `rtl` check fails because synthesis renames the registers of unpacked arrays and
   recodes state machines. The synthesis change that keeps the RTL's names, the grid's west
   and east pins on the die edge (review finding GR-3) and the M5 offset clear of the bank
