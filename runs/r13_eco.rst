@@ -101,7 +101,33 @@ Sign-off
 --------
 
 ``signoff run signoff/laager_bie.toml -j 12 --record --out build/signoff/r13`` was started on
-``6_final`` at 20:40 and had not ended when this record was written.
+``6_final`` at 20:40. The checks that had reported by 21:00:
 
-Not run on ``6_final``: the hand-off views, the scan shift simulation and the four-state
-check on the routed netlist.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, structure, design, bench, crossings, coverage, placement, equiv, grid, gatesim, macros, power, mutants, parasitics, corners, drc, ir
+     - pass
+   * - slack
+     - open: setup func SS -156.0 ps (343 of 30,124 endpoints, 13.33 ns in all), from
+       ``u_host_lane.prefer_replay`` to ``u_host_tracker.free_count[2]``; every hold item
+       passes, in both modes and at every corner (r11: -31.1 ps at FF)
+   * - electrical
+     - open: one pin over the 0.32 ns slew limit at SS, ``port_buf_scan_out_0_/A`` at
+       0.345 ns (r11: 31 pins); the port-buffer item now passes
+   * - lvs
+     - open: 2 shorts, VDD to _035517_, _055636_, net20745 and VSS to _004041_, _025753_,
+       _029140_
+   * - rtl
+     - open: register names, as in r11
+   * - routing, clocks, sdc, constrained, exceptions, goals, record
+     - had not reported
+
+The project's own checks on ``6_final`` (``make scan-shift xcheck-netlist
+GLS_DB=build/pnr/6_final.odb``): the scan shift simulation passes all 8 chains, and the
+four-state reset check passes 23 of 23 control outputs.
+
+Not run on ``6_final``: the hand-off views, and the clock, SLVT and cell-count checks of
+``make backend-checks``.

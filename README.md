@@ -82,9 +82,11 @@ Open:
   clock trees' buffers held out of repair and every scan-enable net opened for routing.
   Repair reached mclk setup -34.7 ps with hold met on the old parasitics, but once routed
   (50 M3 markers left) setup read -185.1 ps on the stage's own extraction, with hold met.
-  Sign-off on its GDS, with `--record`, was started and its verdict is not in; until a
-  `--record` run ends, sign-off's `record` check has no row in `runs/signoff.csv`. See
-  `runs/r13_eco.rst`.
+  On its GDS, sign-off's slack check now fails only on setup (-156.0 ps, 343 endpoints),
+  with every hold item passing, electrical only on one slew pin (0.345 ns), and LVS still
+  on two supply shorts; its last checks and the `--record` row had not reported when this
+  was written. The scan shift simulation and the four-state check pass on the routed
+  netlist. See `runs/r13_eco.rst`.
 - The `rtl` check fails because synthesis renames the registers of unpacked arrays and
   recodes state machines. The synthesis change that keeps the RTL's names, the grid's west
   and east pins on the die edge (review finding GR-3) and the M5 offset clear of the bank
