@@ -100,15 +100,17 @@ sign-off's (-162.6 against -133.6 ps).
 Sign-off
 --------
 
-``signoff run signoff/laager_bie.toml -j 12 --record --out build/signoff/r13`` was started on
-``6_final`` at 20:40. The checks that had reported by 21:00:
+``signoff run signoff/laager_bie.toml -j 12 --record --out build/signoff/r13`` ran on
+``6_final`` in 3,423 s and ended ``SIGNOFF OPEN laager_bie (not signed off): 23 passed;
+open: rtl, routing, lvs, slack, electrical``. Everything that fails is on the pending list.
+Its figures are in ``runs/signoff.csv``, which the run wrote.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - lock, size, structure, design, bench, crossings, coverage, placement, equiv, grid, gatesim, macros, power, mutants, parasitics, corners, drc, ir
+   * - lock, size, structure, design, bench, crossings, coverage, placement, equiv, grid, gatesim, macros, power, mutants, parasitics, corners, drc, ir, exceptions, clocks, constrained, sdc, goals
      - pass
    * - slack
      - open: setup func SS -156.0 ps (343 of 30,124 endpoints, 13.33 ns in all), from
@@ -117,17 +119,25 @@ Sign-off
    * - electrical
      - open: one pin over the 0.32 ns slew limit at SS, ``port_buf_scan_out_0_/A`` at
        0.345 ns (r11: 31 pins); the port-buffer item now passes
+   * - routing
+     - open: the 50 M3 markers of the router (37 metal spacing, 13 shorts), signal against
+       VDD or VSS at via-stack landings
    * - lvs
      - open: 2 shorts, VDD to _035517_, _055636_, net20745 and VSS to _004041_, _025753_,
        _029140_
    * - rtl
      - open: register names, as in r11
-   * - routing, clocks, sdc, constrained, exceptions, goals, record
-     - had not reported
+   * - frozen, antenna, rebuilt, levels, faults, record
+     - not applicable (record, because this run writes the record)
 
 The project's own checks on ``6_final`` (``make scan-shift xcheck-netlist
 GLS_DB=build/pnr/6_final.odb``): the scan shift simulation passes all 8 chains, and the
 four-state reset check passes 23 of 23 control outputs.
 
-Not run on ``6_final``: the hand-off views, and the clock, SLVT and cell-count checks of
-``make backend-checks``.
+``make backend-checks`` stopped at its first script, because the clock check of the tree
+stage fails on bank 3's SRAM clock (-91.2 ps from the register mean at SS, window -80 to
++40 ps; pending row ``clock_skew``). Its two other scripts were run by hand on ``6_final``:
+the SLVT share is 7.9% (7,608 cells, limit 25%), and 95,751 placed cells are 91.5% over
+the plan's 50,000 (pending row ``placed_cells``).
+
+Not run on ``6_final``: the hand-off views.

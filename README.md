@@ -12,8 +12,8 @@ register stage.
 
 ![routed layout](runs/layout_routed.png)
 
-**Status: not signed off.** The figures below come from runs r11 to r13 (configuration of
-11e9bac for the r11 sign-off run). The RTL is frozen at e88c3e5. The design is placed, has its clock
+**Status: not signed off.** The latest full sign-off run (r13, on the ECO's routed GDS,
+scripts of 5e23ee6) ends `SIGNOFF OPEN`, with every failure on the pending list. The RTL is frozen at e88c3e5. The design is placed, has its clock
 trees and is detail-routed (run r11): the router ended at 56 markers, all signal against
 supply on M3, with no antenna violation. The full `signoff run` on the routed GDS ahead of the
 ECO (`-D stage=5_3_finish`, configuration of 11e9bac) ended `SIGNOFF FAIL`: 21 checks pass,
@@ -57,6 +57,7 @@ off.
 | routing | no marker | 56 router markers on M3 (signal against supply) in r11, 50 after the ECO of r13; 0 antenna violations | r11, 8cdc34b; r13, 5e23ee6 |
 | equivalence, crossings, structure, gatesim | sign-off | pass on the clock-tree database; `rtl` fails on register names (10,375 next states) until the renaming synthesis of the next pass | r11, 4f48739 |
 | sign-off on the routed GDS | SIGNOFF PASS | SIGNOFF FAIL, full run on 5_3_finish: 21 checks pass (drc, gatesim, equiv, crossings, structure, coverage, mutants, bench, design, grid, macros, power, parasitics, corners, sdc, constrained, exceptions, goals among them); open: routing and lvs (56 M3 markers, 2 supply shorts), slack (setup -133.6 ps, 377 endpoints; hold FF -31.1 ps, 856), electrical (31 slew pins, 10 scan ports unbuffered), rtl (register names); failed: ir and clocks only on stale pending rows (removed since), record (no `--record` run yet) | r11, 11e9bac |
+| sign-off after the ECO | SIGNOFF PASS | SIGNOFF OPEN on 6_final: 23 checks pass (hold, clocks, ir, drc, sdc, constrained and exceptions among them); open: slack (setup -156.0 ps, 343 endpoints), electrical (1 slew pin, 0.345 ns), routing and lvs (50 M3 markers, 2 supply shorts), rtl (register names); figures in runs/signoff.csv | r13, 5e23ee6 |
 
 ## Closed and open
 
@@ -82,11 +83,10 @@ Open:
   clock trees' buffers held out of repair and every scan-enable net opened for routing.
   Repair reached mclk setup -34.7 ps with hold met on the old parasitics, but once routed
   (50 M3 markers left) setup read -185.1 ps on the stage's own extraction, with hold met.
-  On its GDS, sign-off's slack check now fails only on setup (-156.0 ps, 343 endpoints),
-  with every hold item passing, electrical only on one slew pin (0.345 ns), and LVS still
-  on two supply shorts; its last checks and the `--record` row had not reported when this
-  was written. The scan shift simulation and the four-state check pass on the routed
-  netlist. See `runs/r13_eco.rst`.
+  The full sign-off run on its GDS, with `--record`, ended `SIGNOFF OPEN`: 23 checks pass,
+  hold among them, and only setup (-156.0 ps, 343 endpoints), one slew pin (0.345 ns), the
+  50 M3 markers with their two supply shorts, and `rtl` stay open. The scan shift
+  simulation and the four-state check pass on the routed netlist. See `runs/r13_eco.rst`.
 - The `rtl` check fails because synthesis renames the registers of unpacked arrays and
   recodes state machines. The synthesis change that keeps the RTL's names, the grid's west
   and east pins on the die edge (review finding GR-3) and the M5 offset clear of the bank
