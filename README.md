@@ -12,17 +12,15 @@ register stage.
 
 ![routed layout](runs/layout_routed.png)
 
-**Status: not signed off.** The latest full sign-off run (r13, on the ECO's routed GDS,
-scripts of 5e23ee6) ends `SIGNOFF OPEN`, with every failure on the pending list. The RTL is frozen at e88c3e5. The design is placed, has its clock
-trees and is detail-routed (run r11): the router ended at 56 markers, all signal against
-supply on M3, with no antenna violation. The full `signoff run` on the routed GDS ahead of the
-ECO (`-D stage=5_3_finish`, configuration of 11e9bac) ended `SIGNOFF FAIL`: 21 checks pass,
-DRC and static IR drop (2.64% against 3%) among them; routing and LVS fail on the M3 markers,
-slack on mclk setup (-133.6 ps) and hold (-31.1 ps at FF), electrical on 31 slew pins and 10
-unbuffered scan ports, and `rtl` on synthesis's register names. The ECO's repair brought the
-slacks to -78.0 ps and 0 ps on the old parasitics, but its routing session stopped with
-DRT-1231 on an untouched pin, so no final database exists yet. See "Closed and open" below
-and `runs/r11_routed_pass.rst`.
+**Status: not signed off.** The RTL is frozen at e88c3e5. The design is placed, has its clock
+trees, is detail-routed (r11) and has been through the ECO (r13). The latest full `signoff
+run`, with `--record`, on the ECO's routed GDS (scripts of 5e23ee6) ended `SIGNOFF OPEN`:
+23 checks pass, among them DRC, IR drop, clocks, hold in both modes at every corner, and the
+constraint checks. Open, each with its row in `signoff/pending`: mclk setup at SS (-156.0 ps,
+343 endpoints), one slew pin (0.345 ns), 50 router markers on M3 with two supply shorts at
+the grid's via-stack landings, and `rtl`, which fails on synthesis's register names until the
+renaming synthesis (r12, branch `next`) is routed. The picture above is the routed layout of
+r11. See "Closed and open" below, `runs/r11_routed_pass.rst` and `runs/r13_eco.rst`.
 
 ## Targets and results
 
