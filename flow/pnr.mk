@@ -71,8 +71,10 @@ gpl-check: $(PNR)/3_3_place.odb
 pnr-groute: $(PNR)/3_3_place.odb
 	$(PNR_OPENROAD) $(PNR_SCRIPTS)/groute_estimate.tcl 2>&1 | tee $(PNR)/logs/groute_estimate.log
 
-pnr-ir: $(PNR)/3_3_place.odb
-	$(PNR_OPENROAD) $(PNR_SCRIPTS)/ir_drop.tcl 2>&1 | tee $(PNR)/logs/ir_drop.log
+# IR_STAGE names a later stage's database, such as 6_final
+IR_STAGE ?= 3_3_place
+pnr-ir: $(PNR)/$(IR_STAGE).odb
+	IR_STAGE=$(IR_STAGE) $(PNR_OPENROAD) $(PNR_SCRIPTS)/ir_drop.tcl 2>&1 | tee $(PNR)/logs/ir_drop_$(IR_STAGE).log
 
 pnr-image: $(PNR)/layout.png
 

@@ -140,4 +140,23 @@ stage fails on bank 3's SRAM clock (-91.2 ps from the register mean at SS, windo
 the SLVT share is 7.9% (7,608 cells, limit 25%), and 95,751 placed cells are 91.5% over
 the plan's 50,000 (pending row ``placed_cells``).
 
-Not run on ``6_final``: the hand-off views.
+Hand-off views and IR estimate
+------------------------------
+
+The hand-off views were written from ``6_final`` afterwards, one corner a session
+(``views.tcl`` with ``VIEW_CORNER`` SS, then FF, run by hand with the recipe's settings).
+On their own extraction and the model SDC, which leaves out ``set_driving_cell``, SS reads
+setup -185.12 ps and FF reads hold -13.44 ps. Sign-off, with the driving cell, finds hold
+met at FF, so the miss in the view session comes from the ideal input transitions of the
+model SDC. These views come from a layout that fails sign-off and are not a hand-off.
+
+The project's own static IR estimate (``ir_drop.tcl`` with ``IR_STAGE=6_final``, reading
+``6_final.spef``) gave:
+
+.. code-block:: text
+
+   Net VDD  Total power 1.74e-01 W  Worstcase IR drop 5.11e-02 V  Percentage drop 7.31 %
+   Net VSS  Total power 1.74e-01 W  Worstcase IR drop 5.03e-02 V  Percentage drop 7.18 %
+
+Sign-off's ir on the same layout read 2.64% and 2.53% at 62.1 mW. The estimate's input
+activity of 0.2 gives it 2.8 times sign-off's power, so it stays a listed miss.

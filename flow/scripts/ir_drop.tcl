@@ -2,7 +2,12 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $pnr_dir/3_3_place.odb
+# The placed design by default, or a later stage named by IR_STAGE
+set ir_stage 3_3_place
+if {[info exists ::env(IR_STAGE)]} {
+  set ir_stage $::env(IR_STAGE)
+}
+read_db $pnr_dir/$ir_stage.odb
 read_views $ir_corner
 prepare_timing
 read_constraints
@@ -12,9 +17,13 @@ file mkdir $reports
 
 # estimate the power of the placed cells
 set_power_activity -input -activity $ir_input_activity
-estimate_parasitics -placement
-report_power > $reports/3_3_power.rpt
-puts [exec cat $reports/3_3_power.rpt]
+if {[file exists $pnr_dir/$ir_stage.spef]} {
+  read_spef $pnr_dir/$ir_stage.spef
+} else {
+  estimate_parasitics -placement
+}
+report_power > $reports/${ir_stage}_power.rpt
+puts [exec cat $reports/${ir_stage}_power.rpt]
 
 # add the specification's macro powers
 # Sign-off adds these to the power of each macro's Liberty view rather than
@@ -26,7 +35,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $macro_power $master]} {
     continue
   }
-  set json $reports/3_3_macro_power.json
+  set json $reports/${ir_stage}_macro_power.json
   report_power -instances [get_cells [$inst getName]] -format json > $json
   set stream [open $json]
   set found [regexp {"total": ([-0-9.e+]+)} [read $stream] -> liberty_watts]
@@ -43,5 +52,5 @@ foreach inst [$block getInsts] {
 set_pdnsim_net_voltage -net VDD -voltage $ir_supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -voltage_file $reports/3_3_ir_$net.csv
+  analyze_power_grid -net $net -voltage_file $reports/${ir_stage}_ir_$net.csv
 }

@@ -102,9 +102,11 @@ Open:
   a design via from M7 through V9 to Pad before detailed routing, which let a small design
   route cleanly with M7 in use. It is never placed, but it stands in the database and the DEF;
   sign-off's routing, drc and lvs checks raised nothing about it on the routed GDS of r11.
-- Static IR drop: sign-off's ir passes on the routed GDS of r11 (2.64% and 2.53%). The
-  project's own estimate on the placed design of r08 read 4.15% against 3% and has not been
-  run on a routed database (pending row `ir_drop_estimate`). Sign-off adds the
+- Static IR drop: sign-off's ir passes on the routed GDS of r11 and r13 (2.64% and 2.53% at
+  62.1 mW). The project's own vectorless estimate fails: 4.15% on the placed design of r08,
+  and 7.31% (VDD) and 7.18% (VSS) at 174 mW on the routed database of r13
+  (`make pnr-ir IR_STAGE=6_final`, pending row `ir_drop_estimate`). Its input activity of
+  0.2 gives 2.8 times sign-off's power. Sign-off adds the
   specification's macro powers to the fakeram views' own clock power, which counts the
   macros' power twice against the requirement's figure. The grid already takes more of M5
   to M7 than the plan's budgets; that change to the plan has not had a review of its own.
