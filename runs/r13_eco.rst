@@ -147,8 +147,8 @@ The hand-off views were written from ``6_final`` afterwards, one corner a sessio
 (``views.tcl`` with ``VIEW_CORNER`` SS, then FF, run by hand with the recipe's settings).
 On their own extraction and the model SDC, which leaves out ``set_driving_cell``, SS reads
 setup -185.12 ps and FF reads hold -13.44 ps. Sign-off, with the driving cell, finds hold
-met at FF, so the miss in the view session comes from the ideal input transitions of the
-model SDC. These views come from a layout that fails sign-off and are not a hand-off.
+met at FF. The view session did not report the path, so the likely cause, the model SDC's
+ideal input transitions, is not confirmed. These views come from a layout that fails sign-off and are not a hand-off.
 
 The project's own static IR estimate (``ir_drop.tcl`` with ``IR_STAGE=6_final``, reading
 ``6_final.spef``) gave:
