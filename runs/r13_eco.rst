@@ -147,8 +147,10 @@ The hand-off views were written from ``6_final`` afterwards, one corner a sessio
 (``views.tcl`` with ``VIEW_CORNER`` SS, then FF, run by hand with the recipe's settings).
 On their own extraction and the model SDC, which leaves out ``set_driving_cell``, SS reads
 setup -185.12 ps and FF reads hold -13.44 ps. Sign-off, with the driving cell, finds hold
-met at FF. The view session did not report the path, so the likely cause, the model SDC's
-ideal input transitions, is not confirmed. These views come from a layout that fails sign-off and are not a hand-off.
+met at FF. A separate session on the FF view's SPEF and the model SDC reported the path: it
+starts at ``acc_req_data[18]`` with a 0 ps input transition and reaches
+``u_accel_port.u_req.out_data[19]`` through ``input211`` and one AO21, so the miss comes from
+the missing driver. These views come from a layout that fails sign-off and are not a hand-off.
 
 The project's own static IR estimate (``ir_drop.tcl`` with ``IR_STAGE=6_final``, reading
 ``6_final.spef``) gave:
