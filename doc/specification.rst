@@ -509,15 +509,22 @@ M1 and M2 follow the rows as rails. M5 straps run north to south across cells an
 join the macros' M4 supply pins. M6 straps run east to west and M7 straps north to south. A
 tracker macro is only 6 um wide, so the core's M5 straps would cross it once or not at all.
 It is given its own M5 straps at a 1.44 um pitch, joined to its M4 pins and to M6. The
-supply pins are on M7 along all four edges. The north and south edges use the ends of the
-M7 straps, and the west and east edges use an M7 strap pair along each edge.
+core's M5 straps start 0.394 um from the core's west edge. At that offset no strap straddles
+the edge of a bank or of the line buffer, because a strap over a macro edge loses its vias
+to the macro's M4 pins. The grid stage counts those vias per macro and net, and stops when
+one is missing. The supply pins are on M7 along all four edges. The north and south edges
+use the ends of the M7 straps. The west and east edges have an M7 ring pair that joins the
+M6 straps, and their pins are M7 landings at the die edge on the ends of the M6 straps.
 
 Track budgets
 -------------
 
-A strap of width w on a layer of track pitch p blocks (w + s) / p tracks, where s is the
-layer's minimum spacing. Pitches, spacings and widths are those of the ASAP7 technology LEF
-and its width tables. Each pair is one VDD and one VSS strap.
+A track is taken by the grid wherever a signal wire of the layer's minimum width on it
+would come closer to a strap than the spacing table allows. For every strap width here the
+table asks 0.072 um, so a pair of width P (both straps and the gap between them) takes the
+tracks whose centres lie within P + 2 x 0.072 um plus one minimum width. Pitches, spacings
+and widths are those of the ASAP7 technology LEF. Each pair is one VDD and one VSS strap.
+The shares below are counted by the floorplan check on the placed database, over the core.
 
 .. list-table::
    :header-rows: 1
@@ -533,30 +540,29 @@ and its width tables. Each pair is one VDD and one VSS strap.
      - 0.048
      - 0.408
      - 4.32
-     - 18 of 90
-     - 20.0%
+     - 22.0 of 90
+     - 24.5%
    * - M6
      - 0.064
      - 0.544
      - 5.76
-     - 18 of 90
-     - 20.0%
+     - 21.0 of 90
+     - 23.4%
    * - M7
      - 0.064
      - 0.544
      - 4.48
-     - 18 of 70
-     - 25.7%
+     - 20.8 of 70
+     - 29.7%
 
 The plan allowed about 10% of M5, 15% of M6 and 20% of M7. Within those budgets the grid
 holds 3% only up to about 48 mW of evenly spread load, and the load that sign-off measures
 is larger and gathers in the middle of the core (see below). Every layer is therefore above
 its plan budget. M6 matters most, because it is the only horizontal layer over the bank
 field and also carries the through bus (273 of the 3,917 tracks across the height, 7%). The
-grid leaves 80% of M6 to signals, and the global route of the IR study below has no
-overflow with it. The floorplan check counts a pair with the spacing to the next signal
-track on both sides, which gives 21.7%, 21.7% and 27.9%, and holds the grid to 22% of M5
-and M6 and 28% of M7.
+grid leaves 77% of M6 to signals, and the global route of the IR study below has no
+overflow with it. The floorplan check holds the grid to 22% of M5 and M6 and 28% of M7, so
+this grid fails it on every layer.
 
 IR drop
 -------
@@ -716,8 +722,14 @@ Feed points
 
 The north and south edges are fed at the end of every M7 strap, a feed-point pitch of 4.48 um
 for each net. Each of these pins reaches from the die edge over the M6 ring, so that it holds
-the strap's via to the ring. The west and east edges are fed where each M6 strap of the net
-meets the edge pair, a pitch of 5.76 um. The pitches and the feed-point list are given for the
+the strap's via to the ring. The west and east edges are fed at the end of every M6 strap, a
+pitch of 5.76 um for each net. The strap runs on under the ring pair to an M7 landing of
+0.544 x 0.544 um at the die edge, joined to it by V6. The kit's deck allows no M7 shape
+wider than 0.64 um (M7.W.2), so M7 cannot run east to west past the ring, and a landing at
+the edge is the only M7 shape that a top-level wire can reach without crossing the other
+net. The strap ends 0.372 um from the edge (the 0.3 um signal pin length
+and 0.072 um of spacing), because M6 signal pins share these rows. Every pin touches the die
+edge and holds a via of its own net. The pitches and the feed-point list are given for the
 top level in the Laager-BIE integration notes, and the same points are given to sign-off as
 the supply sources.
 

@@ -22,7 +22,7 @@ $(PLATFORM_OUT)/README-generated: flow/tech/derive_platform.py
 synth: $(SYNTH_RESULTS)/1_synth.odb
 
 # Synthesis reruns when the hash of its inputs changes, not their dates.
-SYNTH_INPUTS = flow/tech/derive_platform.py flow/synth/config.mk $(wildcard flow/constraints/*.sdc) $(wildcard rtl/*.sv)
+SYNTH_INPUTS = flow/tech/derive_platform.py flow/synth/config.mk flow/synth/register_names.tcl $(wildcard flow/constraints/*.sdc) $(wildcard rtl/*.sv)
 
 $(SYNTH_WORK)/synth.inputs: FORCE
 	@mkdir -p $(SYNTH_WORK)

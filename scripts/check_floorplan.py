@@ -2,7 +2,7 @@
 # Floorplan and scan targets
 """Hold the placed design and the flow's settings to the floorplan and scan targets.
 
-usage: python3 scripts/check_floorplan.py [--facts FILE] [--sizing FILE] [--chains FILE]
+usage: python3 scripts/check_floorplan.py [--facts FILE] [--sizing FILE] [--chains FILE] [--def FILE]
                                           [--settings FILE] [--tech-lef FILE] [--turn MACRO=ORIENT]
 
 The facts come from flow/scripts/facts.tcl at the end of placement. --turn changes one
@@ -59,14 +59,52 @@ def read_layer_rules(path):
     text = path.read_text()
     for match in re.finditer(r"^LAYER (\S+)\s*$(.*?)^END \1", text, re.S | re.M):
         name, body = match.groups()
-        if re.search(r"TYPE ROUTING", body):
-            routing.append(name)
-        pitch = re.search(r"^\s*PITCH ([\d.]+)", body, re.M)
-        width = re.search(r"^\s*WIDTH ([\d.]+)", body, re.M)
-        spacing = re.search(r"^\s*SPACING ([\d.]+)\s*;", body, re.M)
-        if pitch and width and spacing:
-            rules[name] = tuple(float(group.group(1)) for group in (pitch, width, spacing))
+        if not re.search(r"TYPE ROUTING", body):
+            continue
+        routing.append(name)
+        direction = re.search(r"^\s*DIRECTION (\w+)", body, re.M)
+        width = re.search(r"^\s*WIDTH ([\d.]+)\s*;", body, re.M)
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([^;]*);", body)
+        if not (direction and width and table):
+            continue
+        # rows of (width, spacing at the longest parallel run)
+        rows = [(float(row.group(1)), float(row.group(2).split()[-1]))
+                for row in re.finditer(r"WIDTH\s+([\d.]+)((?:\s+[\d.]+)+)", table.group(1))]
+        rules[name] = {"vertical": direction.group(1) == "VERTICAL", "width": float(width.group(1)), "spacing": rows}
     return rules, routing
+
+
+def wide_spacing(rule, width):
+    return max(spacing for row_width, spacing in rule["spacing"] if row_width <= width)
+
+
+def read_def_grid(path, layers):
+    """Tracks and supply stripes of the given layers, in microns."""
+    text = path.read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    tracks = {}
+    for match in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
+        axis, start, count, step, layer = match.groups()
+        if layer in layers:
+            tracks.setdefault((layer, axis), []).append((int(start) / scale, int(count), int(step) / scale))
+    section = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M)
+    stripes = []
+    path_wire = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+"
+                           r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)")
+    for match in path_wire.finditer(section.group(0) if section else ""):
+        layer, width, x1, y1, x2, y2 = match.groups()
+        if layer not in layers or int(width) == 0:
+            continue
+        x1, y1 = int(x1), int(y1)
+        x2 = x1 if x2 == "*" else int(x2)
+        y2 = y1 if y2 == "*" else int(y2)
+        half = int(width) / 2
+        if x1 == x2:
+            box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+        else:
+            box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+        stripes.append((layer, tuple(value / scale for value in box)))
+    return tracks, stripes
 
 
 def number(settings, name):
@@ -82,7 +120,7 @@ def pin_edge(macro):
     return "west" if macro["orientation"] == "R0" else "east"
 
 
-def check_settings(check, settings, rules):
+def check_settings(check, settings):
     check.item(abs(number(settings, "core_utilization") - 0.52) < 1e-9,
                f"settings: starting utilization {settings['core_utilization']} (target 0.52)")
     check.item(abs(number(settings, "core_aspect") - 1.6) < 1e-9,
@@ -94,16 +132,57 @@ def check_settings(check, settings, rules):
     check.item(pin_layers and all(LAYER_LEVEL.get(layer, 99) <= TOP_LEVEL for layer in pin_layers),
                f"settings: pin layers {' '.join(pin_layers)} at or below M7")
 
-    # share of each strap layer's tracks taken by a VDD and VSS pair
-    for layer, limit in (("m5", 0.22), ("m6", 0.22), ("m7", 0.28)):
-        name = layer.upper()
-        if name not in rules:
-            check.item(False, f"settings: no track rules for {name} in the technology LEF")
+
+def check_grid_tracks(check, facts, settings, rules, def_path):
+    # A track is lost to the grid wherever a wire of the layer's minimum width on it would
+    # come closer to a strap than the spacing table allows for the strap's width.
+    limits = {"M5": 0.22, "M6": 0.22, "M7": 0.28}
+    tracks, stripes = read_def_grid(def_path, set(limits))
+    core = facts["core"]
+    for layer, limit in limits.items():
+        rule = rules.get(layer)
+        if rule is None:
+            check.item(False, f"grid: no width or spacing table for {layer} in the technology LEF")
             continue
-        _, min_width, min_spacing = rules[name]
-        taken = 2 * number(settings, f"{layer}_width") + number(settings, f"{layer}_spacing") + 2 * min_spacing
-        share = taken / number(settings, f"{layer}_pitch")
-        check.item(share <= limit, f"settings: grid takes {100 * share:.1f}% of {name} tracks (at most {100 * limit:.0f}%)")
+        across, along = (0, 1) if rule["vertical"] else (1, 0)
+        low, high = core[across], core[across + 2]
+        length = core[along + 2] - core[along]
+        positions = [start + index * step
+                     for start, count, step in tracks.get((layer, "X" if rule["vertical"] else "Y"), [])
+                     for index in range(count)]
+        positions = sorted(position for position in positions if low <= position <= high)
+        if len(positions) < 2 or not any(stripe_layer == layer for stripe_layer, _ in stripes):
+            check.item(False, f"grid: no {layer} tracks or supply stripes in {def_path}")
+            continue
+        blocked = {}
+        for stripe_layer, box in stripes:
+            if stripe_layer != layer or box[across + 2] - box[across] >= box[along + 2] - box[along]:
+                continue
+            keep = wide_spacing(rule, box[across + 2] - box[across]) + rule["width"] / 2
+            start = max(box[along], core[along])
+            end = min(box[along + 2], core[along + 2])
+            if end <= start:
+                continue
+            for position in positions:
+                if box[across] - keep < position - 1e-6 and position + 1e-6 < box[across + 2] + keep:
+                    blocked.setdefault(position, []).append((start, end))
+        lost = 0.0
+        for spans in blocked.values():
+            reach = None
+            for start, end in sorted(spans):
+                if reach is None or start > reach:
+                    lost += end - start
+                    reach = end
+                elif end > reach:
+                    lost += end - reach
+                    reach = end
+        share = lost / (len(positions) * length)
+        pair_pitch = number(settings, f"{layer.lower()}_pitch")
+        step = (positions[-1] - positions[0]) / (len(positions) - 1)
+        per_pair = pair_pitch / step
+        check.item(share <= limit + 1e-9,
+                   f"grid: takes {100 * share:.1f}% of {layer} tracks over the core, {share * per_pair:.1f} of the "
+                   f"{per_pair:.0f} tracks in each {pair_pitch} um pair pitch (at most {100 * limit:.0f}%)")
 
 
 def check_outline(check, facts, sizing):
@@ -217,15 +296,15 @@ def check_pins(check, facts, settings):
         level = all(abs(a - b) <= 2.0 for a, b in zip(spans["rr_in_*"], spans["rr_out_*"]))
         check.item(level, f"pins: rr_out_* level with rr_in_* ({spans['rr_out_*'][0]:.1f}..{spans['rr_out_*'][1]:.1f} um "
                           f"against {spans['rr_in_*'][0]:.1f}..{spans['rr_in_*'][1]:.1f} um)")
-    # west and east supply pins sit on the ring's M7 pair inside the core margin
-    margin = number(settings, "core_margin")
+    # supply pins on M7 on every edge, each touching the die boundary
     for net in ("VDD", "VSS"):
         pins = [pin for pin in facts["pins"] if pin["name"] == net]
-        edges = {pin["edge"] for pin in pins}
         layers = {pin["layer"] for pin in pins}
-        near = all(pin["edge_distance_um"] <= margin for pin in pins)
-        check.item(edges == {"north", "south", "east", "west"} and layers == {"M7"} and near,
-                   f"pins {net}: {len(pins)} on {sorted(layers)} along {sorted(edges)}, within {margin} um of the edge")
+        per_edge = {edge: sum(1 for pin in pins if pin["edge"] == edge) for edge in ("north", "east", "south", "west")}
+        inside = [pin for pin in pins if pin["edge_distance_um"] > 0]
+        check.item(all(per_edge.values()) and layers == {"M7"} and not inside,
+                   f"pins {net}: {len(pins)} on {sorted(layers)} ({', '.join(f'{count} {edge}' for edge, count in per_edge.items())}), "
+                   f"{len(inside)} off the die edge" + (f", first at {inside[0]['box']}" if inside else ""))
 
 
 def check_layers(check, facts, tech_layers):
@@ -296,6 +375,7 @@ def main():
     parser.add_argument("--facts", type=Path, default=PNR / "floorplan_facts.json")
     parser.add_argument("--sizing", type=Path, default=PNR / "floorplan_sizing.json")
     parser.add_argument("--chains", type=Path, default=PNR / "scan_chains.txt")
+    parser.add_argument("--def", dest="def_file", type=Path, default=PNR / "3_3_place.def")
     parser.add_argument("--settings", type=Path, default=Path("flow/scripts/settings.tcl"))
     parser.add_argument("--tech-lef", type=Path, default=Path("build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef"))
     parser.add_argument("--turn", action="append", default=[], metavar="MACRO=ORIENT")
@@ -320,7 +400,11 @@ def main():
             for macro in turned:
                 macro["orientation"] = orientation
         try:
-            check_settings(check, settings, rules)
+            check_settings(check, settings)
+            if args.def_file.exists():
+                check_grid_tracks(check, facts, settings, rules, args.def_file)
+            else:
+                check.item(False, f"grid: no placed DEF {args.def_file}")
             check_outline(check, facts, sizing or {})
             check_macros(check, facts, settings)
             check_pins(check, facts, settings)

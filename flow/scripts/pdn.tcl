@@ -69,21 +69,147 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# check every macro join
+# A core M5 strap that straddles a macro edge loses its M4-M5 vias there
+# (PDN-0195), while check_power_grid still finds the net connected. Count the
+# crossings of each macro's M4 pins with M5 straps of the same net, and stop
+# on any crossing without a via.
+set m4 [$tech findLayer M4]
+set m5 [$tech findLayer M5]
+set missing_joins 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps {}
+  set join_vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[$via getBottomLayer] eq $m4} {
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          dict lappend join_vias [expr {$y / 1000}] [list $x $y]
+        }
+      } elseif {[$box getTechLayer] eq $m5} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set crossings 0
+    set joined 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne $net} {
+        continue
+      }
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {$layer ne $m4} {
+          continue
+        }
+        foreach strap $straps {
+          lassign $strap x1 y1 x2 y2
+          set left [expr {max($x1, [$rect xMin])}]
+          set right [expr {min($x2, [$rect xMax])}]
+          set bottom [expr {max($y1, [$rect yMin])}]
+          set top [expr {min($y2, [$rect yMax])}]
+          if {$left >= $right || $bottom >= $top} {
+            continue
+          }
+          incr crossings
+          set found 0
+          for {set bin [expr {$bottom / 1000}]} {$bin <= $top / 1000 && !$found} {incr bin} {
+            if {![dict exists $join_vias $bin]} {
+              continue
+            }
+            foreach point [dict get $join_vias $bin] {
+              lassign $point x y
+              if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                set found 1
+                break
+              }
+            }
+          }
+          incr joined $found
+        }
+      }
+    }
+    puts [format "pdn: %s %s joined at %d of %d M4-M5 crossings" [$inst getName] $net_name $joined $crossings]
+    incr missing_joins [expr {$crossings - $joined}]
+  }
+}
+if {$missing_joins > 0} {
+  error "pdn: $missing_joins M4-M5 crossings on the macros have no via; move m5_offset so that no M5 strap straddles a macro edge"
+}
+
 # add supply pins on M7 along the edges
 # North and south pins sit on the ends of the M7 straps and reach over the
 # M6 ring, so each pin holds the strap's via to the ring. A pin that holds no
-# via is no node of the grid, and the IR analysis drops it as a source. West
-# and east pins sit on the ring's M7 strap where each M6 strap of the net
-# joins it.
+# via is no node of the grid, and the IR analysis drops it as a source.
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set m7 [$tech findLayer M7]
 set m6 [$tech findLayer M6]
-set depth [dbu $supply_pin_depth]
+set m7 [$tech findLayer M7]
 set south_reach [expr {[$core yMin] - [$die yMin] - [dbu $ring_core_offset]}]
 set north_reach [expr {[$die yMax] - [$core yMax] - [dbu $ring_core_offset]}]
+
+# On the west and east edges the ring's outer M7 strap would enclose the
+# inner net's pins, and the deck allows no M7 shape over 0.64 um wide
+# (M7.W.2), so M7 cannot cross the ring. Each M6 strap therefore runs on
+# under the ring to an M7 landing at the die edge, one strap wide, joined by
+# V6. The strap stops short of the edge by the signal pin length and the
+# wide-metal spacing, because M6 signal pins sit in the same rows.
+set landing [dbu $m7_width]
+set strap_height [dbu $m6_width]
+set clearance [expr {[dbu $pin_length] + [$m6 getSpacing $strap_height $strap_height]}]
+
+# Cut the landing via like the grid's own M6-M7 vias.
+set grid_via NULL
+foreach via [$block getVias] {
+  if {[$via hasParams] && [$via getBottomLayer] eq $m6 && [$via getTopLayer] eq $m7} {
+    set grid_via $via
+    break
+  }
+}
+if {$grid_via eq "NULL"} {
+  error "pdn: the grid has no M6-M7 via to copy"
+}
+set grid_params [$grid_via getViaParams]
+set cut [$grid_params getXCutSize]
+set cut_spacing [$grid_params getXCutSpacing]
+set overlap [expr {$landing - $clearance}]
+set columns [expr {($overlap - 2 * [$grid_params getXTopEnclosure] + $cut_spacing) / ($cut + $cut_spacing)}]
+if {$columns < 1} {
+  error "pdn: no room for a V6 cut between the M6 strap end and the edge landing"
+}
+set edge_enclosure [expr {($overlap - $columns * $cut - ($columns - 1) * $cut_spacing) / 2}]
+set landing_params [odb::dbViaParams]
+$landing_params setBottomLayer $m6
+$landing_params setCutLayer [$grid_params getCutLayer]
+$landing_params setTopLayer $m7
+$landing_params setXCutSize $cut
+$landing_params setYCutSize [$grid_params getYCutSize]
+$landing_params setXCutSpacing $cut_spacing
+$landing_params setYCutSpacing [$grid_params getYCutSpacing]
+$landing_params setNumCutRows [$grid_params getNumCutRows]
+$landing_params setNumCutCols $columns
+$landing_params setXBottomEnclosure $edge_enclosure
+$landing_params setYBottomEnclosure [$grid_params getYBottomEnclosure]
+$landing_params setXTopEnclosure $edge_enclosure
+$landing_params setYTopEnclosure [$grid_params getYTopEnclosure]
+set landing_via [odb::dbVia_create $block pdn_edge_landing_v6]
+$landing_via setViaParams $landing_params
+
 set feed [open $pnr_dir/feed_points.txt w]
 puts $feed "# net layer x_um y_um, written by flow/scripts/pdn.tcl"
+set all_pins {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -94,9 +220,9 @@ foreach net_name {VDD VSS} {
   $bterm setSigType [$net getSigType]
   $bterm setSpecial
 
+  # find strap ends at the edges
   set pins {}
-  set ring_boxes {}
-  set m6_ys {}
+  set m6_straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
@@ -109,21 +235,29 @@ foreach net_name {VDD VSS} {
         if {[$box yMin] == [$die yMin]} {
           lappend pins [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $south_reach}]]
         }
-        if {[$box xMax] < [$core xMin] || [$box xMin] > [$core xMax]} {
-          lappend ring_boxes $box
-        }
       }
-      if {[$box getTechLayer] eq $m6 && [$box getDX] > [$box getDY]} {
-        lappend m6_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box getTechLayer] eq $m6 && [$box getWireShapeType] eq "STRIPE" \
+        && [$box xMin] < [$core xMin] && [$box xMax] > [$core xMax]} {
+        lappend m6_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  foreach box $ring_boxes {
-    foreach y [lsort -integer -unique $m6_ys] {
-      if {$y - $depth / 2 > [$box yMin] && $y + $depth / 2 < [$box yMax]} {
-        lappend pins [list [$box xMin] [expr {$y - $depth / 2}] [$box xMax] [expr {$y + $depth / 2}]]
-      }
-    }
+
+  # extend the M6 straps to landings on both edges
+  set edge_wire [odb::dbSWire_create $net ROUTED]
+  foreach strap $m6_straps {
+    lassign $strap x1 y1 x2 y2
+    set y [expr {($y1 + $y2) / 2}]
+    set west [$die xMin]
+    set east [$die xMax]
+    odb::dbSBox_create $edge_wire $m6 [expr {$west + $clearance}] $y1 [expr {$x1 + $strap_height}] $y2 STRIPE
+    odb::dbSBox_create $edge_wire $m6 [expr {$x2 - $strap_height}] $y1 [expr {$east - $clearance}] $y2 STRIPE
+    odb::dbSBox_create $edge_wire $m7 $west $y1 [expr {$west + $landing}] $y2 STRIPE
+    odb::dbSBox_create $edge_wire $m7 [expr {$east - $landing}] $y1 $east $y2 STRIPE
+    odb::dbSBox_create $edge_wire $landing_via [expr {$west + ($clearance + $landing) / 2}] $y STRIPE
+    odb::dbSBox_create $edge_wire $landing_via [expr {$east - ($clearance + $landing) / 2}] $y STRIPE
+    lappend pins [list $west $y1 [expr {$west + $landing}] $y2]
+    lappend pins [list [expr {$east - $landing}] $y1 $east $y2]
   }
 
   foreach pin $pins {
@@ -133,9 +267,68 @@ foreach net_name {VDD VSS} {
     lassign $pin x1 y1 x2 y2
     puts $feed [format "%s M7 %.3f %.3f" $net_name [um [expr {($x1 + $x2) / 2}]] [um [expr {($y1 + $y2) / 2}]]]
   }
+  dict set all_pins $net_name $pins
   puts [format "pdn: %s has %d pins on M7" $net_name [llength $pins]]
 }
 close $feed
+
+# check each pin is reachable from outside
+# Every pin must touch the die edge, hold a via of its own net and keep the
+# M7 spacing from the other net, so that a top-level wire can land on it.
+set m7_spacing [$m7 getSpacing $landing $landing]
+set m7_boxes {}
+set m7_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[$via getTopLayer] eq $m7} {
+          dict lappend m7_vias $net_name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      } elseif {[$box getTechLayer] eq $m7} {
+        dict lappend m7_boxes $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set bad_pins 0
+foreach {net_name other_name} {VDD VSS VSS VDD} {
+  foreach pin [dict get $all_pins $net_name] {
+    lassign $pin x1 y1 x2 y2
+    set where [format "%s pin at (%.3f, %.3f)" $net_name [um $x1] [um $y1]]
+    if {$x1 != [$die xMin] && $x2 != [$die xMax] && $y1 != [$die yMin] && $y2 != [$die yMax]} {
+      puts "pdn: $where does not touch the die edge"
+      incr bad_pins
+    }
+    set held 0
+    foreach point [dict get $m7_vias $net_name] {
+      lassign $point x y
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        set held 1
+        break
+      }
+    }
+    if {!$held} {
+      puts "pdn: $where holds no V6 via"
+      incr bad_pins
+    }
+    foreach box [dict get $m7_boxes $other_name] {
+      lassign $box bx1 by1 bx2 by2
+      if {$bx1 < $x2 + $m7_spacing && $bx2 > $x1 - $m7_spacing && $by1 < $y2 + $m7_spacing && $by2 > $y1 - $m7_spacing} {
+        puts [format "pdn: %s is within %.3f um of %s on M7" $where [um $m7_spacing] $other_name]
+        incr bad_pins
+        break
+      }
+    }
+  }
+}
+if {$bad_pins > 0} {
+  error "pdn: $bad_pins supply pin faults"
+}
 
 # check every supply pin is on the grid
 foreach net_name {VDD VSS} {

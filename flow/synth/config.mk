@@ -13,6 +13,9 @@ RTL_PACKAGES = $(BIE_ROOT)/rtl/bie_pkg.sv $(filter-out %/bie_pkg.sv,$(sort $(wil
 export VERILOG_FILES = $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard $(BIE_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 
+# register names as in the RTL
+export SYNTH_CANONICALIZE_TCL = $(BIE_ROOT)/flow/synth/register_names.tcl
+
 # macros as black boxes
 MACROS = fakeram_256x128 fakeram_32x46 fakeram7_64x256
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -31,7 +34,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # Leave adders to ABC and map for speed, because the stock adder map (FAx1, HAxp5)
 # is slow at the slow corner for a design of this size.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# State machines keep the RTL's encoding (-nofsm). A recoded state register
+# would carry an RTL name with another meaning.
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 
 # results
