@@ -23,12 +23,12 @@ views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN).gd
 
 # Stamps follow flow/pnr.mk: each holds the hashes of its stage's inputs,
 # the previous stamp among them, and is rewritten only when they change.
-$(eval $(call pnr_inputs,4_1_cts,$(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_COMMON) $(PNR)/3_3_place.inputs))
+$(eval $(call pnr_inputs,4_1_cts,$(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_COMMON) $(PNR)/3_3_place.inputs))
 $(eval $(call pnr_inputs,4_cts,$(BACKEND_SCRIPTS)/cts_repair.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_COMMON) $(PNR)/4_1_cts.inputs))
 $(eval $(call pnr_inputs,5_1_grt,$(BACKEND_SCRIPTS)/route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/4_cts.inputs))
 $(eval $(call pnr_inputs,5_2_route,$(BACKEND_SCRIPTS)/droute.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/5_1_grt.inputs))
 $(eval $(call pnr_inputs,5_3_finish,$(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_COMMON) $(PNR)/5_2_route.inputs))
-$(eval $(call pnr_inputs,6_1_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/5_3_finish.inputs))
+$(eval $(call pnr_inputs,6_1_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/5_3_finish.inputs))
 $(eval $(call pnr_inputs,6_final,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_1_eco.inputs))
 $(eval $(call pnr_inputs,6_final_gds,$(BACKEND_SCRIPTS)/gds.py $(PLATFORM_OUT)/README-generated $(PNR)/6_final.inputs))
 $(eval $(call pnr_inputs,views,$(BACKEND_SCRIPTS)/views.tcl $(BACKEND_COMMON) $(PNR)/6_final.inputs))
@@ -60,8 +60,21 @@ $(PNR)/5_3_finish.odb: $(PNR)/5_3_finish.inputs $(PNR)/5_2_route.odb
 $(PNR)/6_1_eco.odb: $(PNR)/6_1_eco.inputs $(PNR)/5_3_finish.odb
 	$(call backend_stage,6_1_eco,$(THREADS),$(BACKEND_SCRIPTS)/eco.tcl)
 
+# A DRT-1231 stop (exit 3) names a pin whose old wiring blocks its access:
+# the pin goes on a list whose nets the next attempt opens, up to the limit.
+ECO_ROUTE_ATTEMPTS := 8
 $(PNR)/6_final.odb: $(PNR)/6_final.inputs $(PNR)/6_1_eco.odb
-	$(call backend_stage,6_final,$(ROUTE_THREADS),$(BACKEND_SCRIPTS)/eco_route.tcl)
+	rm -f $@ $(PNR)/6_final_access_pins.txt
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  $(BACKEND_ENV) $(BACKEND_OPENROAD) -threads $(ROUTE_THREADS) $(BACKEND_SCRIPTS)/eco_route.tcl 2>&1 \
+	    | tee $(PNR)/logs/6_final.log; status=$${PIPESTATUS[0]}; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  cp $(PNR)/logs/6_final.log $(PNR)/logs/6_final_attempt$$attempt.log; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(PNR)/logs/6_final.log | head -n 1); \
+	  if [ $$status -ne 3 ] || [ -z "$$pin" ]; then rm -f $@; exit 1; fi; \
+	  echo "$$pin" >> $(PNR)/6_final_access_pins.txt; \
+	done; \
+	echo "6_final: DRT-1231 after $(ECO_ROUTE_ATTEMPTS) attempts"; rm -f $@; exit 1
 
 $(PNR)/6_final.gds: $(PNR)/6_final_gds.inputs $(PNR)/6_final.odb
 	$(PYTHON_EXE) $(BACKEND_SCRIPTS)/gds.py --def $(PNR)/6_final.def --out $@ --platform $(PLATFORM_OUT) \

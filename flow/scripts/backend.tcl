@@ -10,6 +10,7 @@ set stage_corners [list $slow_corner $fast_corner]
 
 # clock tree
 set clock_buffer BUFx12f_ASAP7_75t_L
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set clock_wire_layer M5
 set macro_clock_pin clk
 set macro_levels_up 1

@@ -14,9 +14,42 @@ set listing [open $pnr_dir/6_1_eco_nets.txt r]
 set eco_nets [llength [split [string trim [read $listing]] "\n"]]
 close $listing
 puts "eco_route: $eco_nets nets without wires"
+
+# open the nets of pins that an earlier attempt found without access
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not
+# touch, where the net's old wiring blocks every access point. The make
+# recipe then adds the pin to this list and starts the stage again, and the
+# pin's net is routed from its guides like the ECO's own nets.
+set access_list $pnr_dir/6_final_access_pins.txt
+set block [ord::get_db_block]
+if {[file exists $access_list]} {
+  set listing [open $access_list r]
+  foreach pin [split [string trim [read $listing]] "\n"] {
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_route: no instance for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_route: pin $pin has no net"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr eco_nets
+    puts "eco_route: opened [$net getName] for pin $pin"
+  }
+  close $listing
+}
+
 add_top_cut_via
 set route_end_iteration 10
-detailed_route -output_drc $pnr_dir/6_final_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+if {[catch {detailed_route -output_drc $pnr_dir/6_final_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} err]} {
+  puts "eco_route: detailed_route stopped with $err"
+  exit [expr {$err eq "DRT-1231" ? 3 : 1}]
+}
 set violations [drt::detailed_route_num_drvs]
 
 # fill and connect

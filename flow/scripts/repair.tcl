@@ -22,6 +22,11 @@ set repair_parasitics placement
 # an input port, so those are mended first in each mode.
 proc repair_stage_timing {} {
   global setup_margin hold_margin repair_utilization repair_tns_percent repair_iterations hold_iterations
+  set tree [clock_tree_cells]
+  foreach inst $tree {
+    $inst setDoNotTouch 1
+  }
+  puts "repair: [llength $tree] clock tree cells held"
   mend_port_hold
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $repair_utilization \
     -repair_tns $repair_tns_percent -max_iterations $repair_iterations -verbose
@@ -30,6 +35,52 @@ proc repair_stage_timing {} {
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization \
     -max_iterations $hold_iterations -verbose
   read_mode func
+  foreach inst $tree {
+    $inst setDoNotTouch 0
+  }
+}
+
+# List the clock trees' cells: every buffer, inverter and clock gate that the
+# clock ports reach through buffers, inverters and the gates' clock pins.
+# Timing repair leaves them alone: on the placement of a0b786e it swapped 14
+# tree buffers and 2 clock gates to SLVT for setup, which took one gated
+# branch 40 ps ahead of the rest and doubled the skew (34.7 to 67.7 ps at SS).
+proc clock_tree_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  set nets {}
+  foreach name {mclk fclk} {
+    lappend nets [[$block findBTerm $name] getNet]
+  }
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|ICG)} $master]} {
+        continue
+      }
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lappend cells $inst
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $cells
 }
 
 # Give each register that an input port feeds with too little hold a delay
