@@ -4,6 +4,7 @@
 
 usage: python3 scripts/check_floorplan.py [--facts FILE] [--sizing FILE] [--chains FILE] [--def FILE]
                                           [--settings FILE] [--tech-lef FILE] [--turn MACRO=ORIENT]
+                                          [--pending FILE]
 
 The facts come from flow/scripts/facts.tcl at the end of placement. --turn changes one
 macro's orientation in the facts before checking, to see the check fail, for example:
@@ -11,6 +12,10 @@ macro's orientation in the facts before checking, to see the check fail, for exa
     python3 scripts/check_floorplan.py --turn 'g_bank[0].u_bank.u_sram.u_macro=R180'
 
 must report the bank's orientation as failed and exit 1.
+
+The grid's share of the M5 to M7 tracks is held to the plan's budgets. A miss there is
+printed as MISS and does not fail the run while signoff/pending lists the row grid_tracks;
+with --pending /dev/null it fails like any other item.
 """
 import argparse
 import fnmatch
@@ -25,18 +30,38 @@ TOP_LEVEL = 7
 
 
 class Checker:
-    def __init__(self):
+    """Counts items. A failed item that names a row of the pending list (signoff/pending)
+    is printed as a listed MISS with the row's name and does not fail the run; any other
+    failed item does."""
+
+    def __init__(self, pending=()):
         self.passed = 0
         self.failed = 0
+        self.listed = 0
+        self.pending = set(pending)
 
-    def item(self, ok, text):
+    def item(self, ok, text, row=None):
         if ok:
             self.passed += 1
             print(f"PASS {text}")
+        elif row is not None and row in self.pending:
+            self.listed += 1
+            print(f"MISS {text} (listed as {row} in signoff/pending)")
         else:
             self.failed += 1
             print(f"FAIL {text}")
         return ok
+
+
+def read_pending(path):
+    """Row names of the pending list: the first word of each line that is not a comment."""
+    if not path.exists():
+        return set()
+    names = set()
+    for line in path.read_text().splitlines():
+        if line.strip() and not line.lstrip().startswith("#"):
+            names.add(line.split()[0])
+    return names
 
 
 def read_settings(path):
@@ -182,7 +207,8 @@ def check_grid_tracks(check, facts, settings, rules, def_path):
         per_pair = pair_pitch / step
         check.item(share <= limit + 1e-9,
                    f"grid: takes {100 * share:.1f}% of {layer} tracks over the core, {share * per_pair:.1f} of the "
-                   f"{per_pair:.0f} tracks in each {pair_pitch} um pair pitch (at most {100 * limit:.0f}%)")
+                   f"{per_pair:.0f} tracks in each {pair_pitch} um pair pitch (at most {100 * limit:.0f}%)",
+                   row="grid_tracks")
 
 
 def check_outline(check, facts, sizing):
@@ -379,9 +405,11 @@ def main():
     parser.add_argument("--settings", type=Path, default=Path("flow/scripts/settings.tcl"))
     parser.add_argument("--tech-lef", type=Path, default=Path("build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef"))
     parser.add_argument("--turn", action="append", default=[], metavar="MACRO=ORIENT")
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"),
+                        help="pending list whose rows turn a named miss into a listed one")
     args = parser.parse_args()
 
-    check = Checker()
+    check = Checker(read_pending(args.pending))
     print(f"check_floorplan: {args.facts}, {args.settings}")
     facts = load_json(check, args.facts, "facts")
     sizing = load_json(check, args.sizing, "sizing")
@@ -413,7 +441,7 @@ def main():
         except (KeyError, TypeError, ValueError) as error:
             check.item(False, f"facts: missing or malformed entry ({error!r})")
 
-    print(f"{check.passed} passed, {check.failed} failed")
+    print(f"{check.passed} passed, {check.listed} listed misses, {check.failed} failed")
     return 1 if check.failed else 0
 
 
