@@ -22,11 +22,14 @@ set repair_parasitics placement
 # an input port, so those are mended first in each mode.
 proc repair_stage_timing {} {
   global setup_margin hold_margin repair_utilization repair_tns_percent repair_iterations hold_iterations
-  set tree [clock_tree_cells]
-  foreach inst $tree {
-    $inst setDoNotTouch 1
+  set tree {}
+  foreach inst [clock_tree_cells] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend tree $inst
+      $inst setDoNotTouch 1
+    }
   }
-  puts "repair: [llength $tree] clock tree cells held"
+  puts "repair: [llength $tree] clock tree buffers held"
   mend_port_hold
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $repair_utilization \
     -repair_tns $repair_tns_percent -max_iterations $repair_iterations -verbose
@@ -42,9 +45,11 @@ proc repair_stage_timing {} {
 
 # List the clock trees' cells: every buffer, inverter and clock gate that the
 # clock ports reach through buffers, inverters and the gates' clock pins.
-# Timing repair leaves them alone: on the placement of a0b786e it swapped 14
-# tree buffers and 2 clock gates to SLVT for setup, which took one gated
-# branch 40 ps ahead of the rest and doubled the skew (34.7 to 67.7 ps at SS).
+# Timing repair leaves the buffers alone: on the placement of a0b786e it
+# swapped 14 tree buffers and 2 clock gates to SLVT for setup, which took one
+# gated branch 40 ps ahead of the rest and doubled the skew (34.7 to 67.7 ps at
+# SS). The gates stay free, because the resizer stops (RSZ-3006) where it
+# cannot buffer the enable of a dont_touch gate.
 proc clock_tree_cells {} {
   set block [ord::get_db_block]
   set cells {}
