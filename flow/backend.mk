@@ -67,7 +67,7 @@ $(PNR)/6_final.odb: $(PNR)/6_final.inputs $(PNR)/6_1_eco.odb
 	rm -f $@ $(PNR)/6_final_access_pins.txt
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 	  $(BACKEND_ENV) $(BACKEND_OPENROAD) -threads $(ROUTE_THREADS) $(BACKEND_SCRIPTS)/eco_route.tcl 2>&1 \
-	    | tee $(PNR)/logs/6_final.log; status=$${PIPESTATUS[0]}; \
+	    | tee $(PNR)/logs/6_final.log && status=0 || status=$$?; \
 	  if [ $$status -eq 0 ]; then exit 0; fi; \
 	  cp $(PNR)/logs/6_final.log $(PNR)/logs/6_final_attempt$$attempt.log; \
 	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(PNR)/logs/6_final.log | head -n 1); \
