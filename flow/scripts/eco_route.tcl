@@ -44,6 +44,26 @@ if {[file exists $access_list]} {
   close $listing
 }
 
+# open the scan-enable nets
+# In r13 the first two attempts both stopped on an SE pin of an untouched
+# scan flop, 15 to 20 minutes in, so every net that reaches an SE pin is
+# routed again from its guides.
+set scan_enable_nets {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $scan_enable_nets [$net getName]]} {
+    dict set scan_enable_nets [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+incr eco_nets [dict size $scan_enable_nets]
+puts "eco_route: opened [dict size $scan_enable_nets] scan-enable nets"
+
 add_top_cut_via
 set route_end_iteration 10
 if {[catch {detailed_route -output_drc $pnr_dir/6_final_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} err]} {
