@@ -22,7 +22,11 @@ buffer_ports
 
 # place for timing
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-global_placement -timing_driven -density $place_density
+# Spread the host side's match logic by routing demand as well as timing.
+# With timing alone it packed the north-west to the target density, and
+# global routing needed 21 extra iterations and long detours there.
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $groute_adjustment
+global_placement -timing_driven -routability_driven -density $place_density
 
 # connect supplies of the new buffers
 global_connect

@@ -27,7 +27,11 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
   -extend_to_boundary -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Keep the M2-M5 stacks two cuts wide. At the strap's full width their M3 and
+# M4 landings covered 11 M3 tracks at every other row under each strap, and
+# the router left its last spacing and short markers against them. A rail's
+# current per stack is a few microamperes, so two cuts carry it.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns $rail_stack_cuts
 add_pdn_connect -grid core -layers {M5 M6}
 
 # V6 cuts at the default pitch stand 34 nm apart, under the deck's spacing.

@@ -42,6 +42,7 @@ set m5_width 0.408
 set m5_spacing 0.072
 set m5_pitch 4.32
 set m5_offset 0.394
+set rail_stack_cuts 2
 set m6_width 0.544
 set m6_spacing 0.096
 set m6_pitch 5.76
