@@ -13,15 +13,14 @@ register stage.
 ![routed layout](runs/layout_routed.png)
 
 **Status: not signed off.** The RTL is frozen at e88c3e5. The design is placed, has its clock
-trees and is detail-routed (run r11): the router ended at 56 markers, all signal against
-supply on M3, with no antenna violation. The full `signoff run` on the routed GDS ahead of the
-ECO (`-D stage=5_3_finish`, configuration of 11e9bac) ended `SIGNOFF FAIL`: 21 checks pass,
-DRC and static IR drop (2.64% against 3%) among them; routing and LVS fail on the M3 markers,
-slack on mclk setup (-133.6 ps) and hold (-31.1 ps at FF), electrical on 31 slew pins and 10
-unbuffered scan ports, and `rtl` on synthesis's register names. The ECO's repair brought the
-slacks to -78.0 ps and 0 ps on the old parasitics, but its routing session stopped with
-DRT-1231 on an untouched pin, so no final database exists yet. See "Closed and open" below
-and `runs/r11_routed_pass.rst`.
+trees, is detail-routed (r11) and has been through the ECO (r13). The latest full `signoff
+run`, with `--record`, on the ECO's routed GDS (scripts of 5e23ee6) ended `SIGNOFF OPEN`:
+23 checks pass, among them DRC, IR drop, clocks, hold in both modes at every corner, and the
+constraint checks. Open, each with its row in `signoff/pending`: mclk setup at SS (-156.0 ps,
+343 endpoints), one slew pin (0.345 ns), 50 router markers on M3 with two supply shorts at
+the grid's via-stack landings, and `rtl`, which fails on synthesis's register names until the
+renaming synthesis (r12, branch `next`) is routed. The picture above is the routed layout of
+r11. See "Closed and open" below, `runs/r11_routed_pass.rst` and `runs/r13_eco.rst`.
 
 ## Targets and results
 
@@ -53,9 +52,10 @@ off.
 | coverage | 90% of lines and branches | pass; two unreachable default arms uncovered | signoff run, e88c3e5 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff run, e88c3e5 |
 | routed timing | sign-off | mclk setup -162.6 ps, TNS -21.1 ns (505), hold FF -33.5 ps (896), skew 72.3 / 61.9 ps, on the routed database ahead of the ECO | r11, 13b0cdb |
-| routing | no marker | 56 router markers on M3 (signal against supply), 0 antenna violations | r11, 8cdc34b |
+| routing | no marker | 56 router markers on M3 (signal against supply) in r11, 50 after the ECO of r13; 0 antenna violations | r11, 8cdc34b; r13, 5e23ee6 |
 | equivalence, crossings, structure, gatesim | sign-off | pass on the clock-tree database; `rtl` fails on register names (10,375 next states) until the renaming synthesis of the next pass | r11, 4f48739 |
 | sign-off on the routed GDS | SIGNOFF PASS | SIGNOFF FAIL, full run on 5_3_finish: 21 checks pass (drc, gatesim, equiv, crossings, structure, coverage, mutants, bench, design, grid, macros, power, parasitics, corners, sdc, constrained, exceptions, goals among them); open: routing and lvs (56 M3 markers, 2 supply shorts), slack (setup -133.6 ps, 377 endpoints; hold FF -31.1 ps, 856), electrical (31 slew pins, 10 scan ports unbuffered), rtl (register names); failed: ir and clocks only on stale pending rows (removed since), record (no `--record` run yet) | r11, 11e9bac |
+| sign-off after the ECO | SIGNOFF PASS | SIGNOFF OPEN on 6_final: 23 checks pass (hold, clocks, ir, drc, sdc, constrained and exceptions among them); open: slack (setup -156.0 ps, 343 endpoints), electrical (1 slew pin, 0.345 ns), routing and lvs (50 M3 markers, 2 supply shorts), rtl (register names); figures in runs/signoff.csv | r13, 5e23ee6 |
 
 ## Closed and open
 
@@ -76,15 +76,23 @@ change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- The full sign-off run on the routed GDS of r11 ended SIGNOFF FAIL (see the table). The
-  ECO's routing stopped with DRT-1231, so there is no final database, no hand-off views, and
-  no scan shift or four-state run on the routed netlist. No run has been made with
-  `--record` yet, so sign-off's `record` check has no row in `runs/signoff.csv` to compare.
+- The full sign-off run on the routed GDS of r11 ended SIGNOFF FAIL (see the table). Run
+  r13 took r11's routed database through the ECO again, with the scan ports buffered, the
+  clock trees' buffers held out of repair and every scan-enable net opened for routing.
+  Repair reached mclk setup -34.7 ps with hold met on the old parasitics, but once routed
+  (50 M3 markers left) setup read -185.1 ps on the stage's own extraction, with hold met.
+  The full sign-off run on its GDS, with `--record`, ended `SIGNOFF OPEN`: 23 checks pass,
+  hold among them, and only setup (-156.0 ps, 343 endpoints), one slew pin (0.345 ns), the
+  50 M3 markers with their two supply shorts, and `rtl` stay open. The scan shift
+  simulation and the four-state check pass on the routed netlist. See `runs/r13_eco.rst`.
 - The `rtl` check fails because synthesis renames the registers of unpacked arrays and
   recodes state machines. The synthesis change that keeps the RTL's names, the grid's west
   and east pins on the die edge (review finding GR-3) and the M5 offset clear of the bank
-  edges (GR-4) are on branch `next`, placed but not routed; its global-route estimate reads
-  mclk -456 ps, not yet understood.
+  edges (GR-4) are on branch `next`. Run r12 took it through the clock tree (skew 33.9 ps, setup -34.3 ps)
+  and global route, where mclk misses by 659.8 ps: nets in the north-west corner, the
+  busiest region of r11's routing density map, were routed up to five times their
+  bounding box. Removing the grid's edge landings did not clear that congestion in a trial
+  route. The branch was not taken further.
 - The review of the grid change (design review, GR-1 to GR-7) found two high faults, both
   open: the grid misses 3% at the specification's load once the tree is added, and the VSS
   feed points on the west and east edges cannot be reached on M7 in this layout.
@@ -93,8 +101,7 @@ Open:
   has no via, and the router crashes on any shape or guide on M7. The routing scripts now make
   a design via from M7 through V9 to Pad before detailed routing, which let a small design
   route cleanly with M7 in use. It is never placed, but it stands in the database and the DEF;
-  whether sign-off's routing check accepts a via that is not in the technology LEF is not
-  known yet.
+  sign-off's routing, drc and lvs checks raised nothing about it on the routed GDS of r11.
 - Static IR drop: sign-off's ir passes on the routed GDS of r11 (2.64% and 2.53%). The
   project's own estimate on the placed design of r08 read 4.15% against 3% and has not been
   run on a routed database (pending row `ir_drop_estimate`). Sign-off adds the
@@ -104,9 +111,10 @@ Open:
 - Size. 82,167 placed cells against the plan's 50,000 (pending row `placed_cells`), and the
   hold repair adds about 8,500 cells (1,229 hold cells on port inputs, about 7,200 buffers,
   most on scan inputs).
-- Timing after the tree: mclk setup -45.6 ps and hold -36.2 ps at FF remain for the ECO stage.
-  On global-route parasitics the clock skew grows from 32 to 60 ps, because the tree was
-  balanced on an M5 wire estimate.
+- Clock skew on routed parasitics is 68.9 ps at SS in r11 (32.3 ps after the tree), although
+  sign-off's clocks check passes. The tree is balanced on an M5 wire estimate, and timing
+  repair also swapped tree buffers to SLVT until r12; the share of each cause in r11 was
+  not measured.
 - Bank 3's SRAM clock arrives 91.2 ps ahead of the register mean at SS, over the project's
   window of 80 ps (pending row `clock_skew`).
 - Known deviations and weaknesses of the RTL are listed in the specification. Three mutants
