@@ -13,10 +13,11 @@ if {![grt::have_routes]} {
 }
 
 # route in detail
-# The router stops after ten iterations and one antenna round, so that a
-# whole pass, sign-off included, fits one working session; what is left
-# stands in the stage report as drc_violations.
-set route_end_iteration 10
+# The router stops after 40 iterations and one antenna round; what is left
+# stands in the stage report as drc_violations. At ten, the last markers of
+# r11 and r13 were still falling (54, 52, 51, 50), and an iteration with about
+# 50 markers takes under half a minute.
+set route_end_iteration 40
 set antenna_rounds 1
 add_top_cut_via
 # The layers come from set_routing_layers: detailed_route no longer takes them.

@@ -9,7 +9,7 @@ if {![grt::have_routes]} {
 }
 
 # route the nets that the ECO opened
-# Ten iterations at most, as in detailed routing.
+# Forty iterations at most, as in detailed routing.
 set listing [open $pnr_dir/6_1_eco_nets.txt r]
 set eco_nets [llength [split [string trim [read $listing]] "\n"]]
 close $listing
@@ -65,7 +65,7 @@ incr eco_nets [dict size $scan_enable_nets]
 puts "eco_route: opened [dict size $scan_enable_nets] scan-enable nets"
 
 add_top_cut_via
-set route_end_iteration 10
+set route_end_iteration 40
 if {[catch {detailed_route -output_drc $pnr_dir/6_final_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} err]} {
   puts "eco_route: detailed_route stopped with $err"
   exit [expr {$err eq "DRT-1231" ? 3 : 1}]
