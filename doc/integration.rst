@@ -2,8 +2,10 @@
 Laager-BIE integration notes
 ==============================
 
-``laager_bie`` is a hard block, closed flat on ASAP7 with a seven-metal stack. Its die is
-177.444 x 279.180 um in the first layout, with the core set in by about 4 um on each side.
+``laager_bie`` is a hard block, closed flat on ASAP7 with a seven-metal stack. The die is
+sized from the core utilization, so it changes slightly with the netlist: 176.580 x 277.830 um
+in the routed layout of r11 and r13, and 176.904 x 278.370 um from r14 on. The core is set in
+by about 4 um on each side.
 Every signal pin is on the die edge, and the supply pins are on M7 along all four edges.
 These notes give what you need to place the block in the top level. The ports and their
 behaviour are given in the Laager-BIE interface document, and the design in the Laager-BIE
@@ -233,6 +235,12 @@ queues, so they must arrive by their budget like any other input.
 Status
 ======
 
-The block is placed. Routing, the hand-off views from a routed database and the full
-sign-off run are not done yet, so the block is not signed off. Timing, IR drop, DRC and LVS
-have no sign-off figures so far.
+The block is not signed off. The routed layout of r13 passes sign-off's DRC, IR drop, hold
+and clock checks, and fails setup at the slow corner, LVS and routing on M3 markers, one slew
+pin and the register-name check. The README lists each open item with its figure.
+
+Views were written from that layout for a first look at the top level, and are not a
+hand-off. Note that the fast view, read on its own extraction with the model SDC, shows
+hold -13.4 ps, where sign-off with the driving cell shows none. The path starts at ``acc_req_data[18]``
+with no driver. Give the block's
+inputs a driver at least as strong as ``BUFx4_ASAP7_75t_L``, as the constraints assume.
