@@ -1,0 +1,91 @@
+r14: two-cut rail stacks and routability-driven placement
+=========================================================
+
+Run r14 is the renaming synthesis of r12 (RTL e88c3e5) laid out again from the floorplan,
+with three changes from r11 to r13:
+
+- The M2-M5 stacks from the rails to the M5 straps are two cuts wide (``add_pdn_connect
+  -max_columns 2``). At the strap's full width (1 x 11 V2 cuts) each stack's M3 and M4
+  landings were 0.39 um wide, so they covered 11 M3 tracks at every other row under each
+  strap, and both neighbouring tracks too, because the landings sit off the M3 grid. Every
+  marker that the router left in r11 and r13 was an M3 shape against such a landing. A
+  landing is now 80 nm wide. A stack carries a few microamperes, so the extra via
+  resistance is negligible.
+- Global placement is routability-driven as well as timing-driven. In r12 the north-west
+  region, where the host tracker's match logic sits, needed 21 extra global-route
+  iterations and long detours.
+- Detailed and ECO routing run to 40 iterations instead of 10. The last markers of r11 and
+  r13 were still falling at the tenth iteration, and such an iteration takes under half a
+  minute.
+
+Placement
+---------
+
+The routability passes cut the placer's weighted congestion from 1.234 to 1.121 in nine
+iterations, without reaching its target of 1.01. The wirelength estimate grew by 6.7%
+(HPWL 749.2 to 799.5 mm in the placer's units). Global placement took 5 minutes.
+
+.. code-block:: text
+
+   mclk setup WNS -31.0 ps, TNS -818.2 ps, 85 failing endpoints
+   fclk setup WNS 319.6 ps, TNS 0.0 ps, 0 failing endpoints
+   core 168.912 x 270.270 um, utilization 56.38% (cells, taps and macros over the core)
+
+On the placed database the floorplan and scan check passed 119 items with 3 listed misses
+(the grid's track shares, pending row ``grid_tracks``), the placement check passed 17 items,
+and ``signoff run --early`` passed its 5 checks. The global-route estimate
+(``groute_estimate.tcl``) needed 6 extra iterations for no overflow, with 1,187,364 um of
+wire and mclk setup -63.1 ps on its parasitics.
+
+Clock tree and global route
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r10, r11 (main)
+     - r12 (next)
+     - r14
+   * - After the tree and repair: mclk setup WNS at SS (ps)
+     - -45.6
+     - -34.3
+     - -40.5 (203)
+   * - After the tree and repair: mclk hold WNS at FF (ps)
+     - -36.2
+     - -33.1 (1,351)
+     - -32.7 (1,230)
+   * - After the tree: mclk skew SS / FF (ps)
+     - 32.3 / 37.7
+     - 33.9 / 43.6
+     - 31.5 / 44.3
+   * - Global route: extra iterations, overflow
+     - 8, 0
+     - 21, 0
+     - 10, 0
+   * - Global route: wirelength (um)
+     - 1,122,390
+     - 1,231,685
+     - 1,235,968
+   * - Global route: mclk setup WNS / TNS at SS (ps)
+     - -126.1 / -11,557 (366)
+     - -659.8 / -242,819 (954)
+     - -109.5 / -20,693 (451)
+   * - Global route: mclk skew SS / FF (ps)
+     - 76.2 / 61.9
+     - 111.8 / 101.3
+     - 51.8 / 58.7
+
+The long detours of r12 are gone: the worst path at global route is 109.5 ps short, against
+659.8 ps in r12. The wire is still 10% longer than in r11, whose synthesis merged the
+unpacked arrays' words. The clock check of the tree stage passes the SRAM windows and fails
+only the fast-corner register skew (44.3 ps against 40).
+
+Trial: rebalancing the routed tree
+----------------------------------
+
+Before this run, the balancing of ``clock_balance.tcl`` was tried on r13's routed database
+with its own extraction, in a session that wrote nothing back. Three rounds added 44, 162
+and 348 buffers and took the mclk skew from 72.5 to 41.7 ps at SS, but only from 61.9 to
+54.5 ps at FF. Setup moved from -185.1 to -178.6 ps, and the worst hold fell from +0.1 to -17.4 ps. The
+rounds grew because the new buffers' nets had no parasitics, so the ECO does not rebalance.
