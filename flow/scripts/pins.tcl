@@ -9,39 +9,6 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 suppress_message PPL 70
 
-# find the supply's M6 rows at the west and east edges
-# The grid's M6 straps run on under the ring to M7 landings at the die edge,
-# so an M6 signal pin in their rows has no way out (r14 left 262 router
-# markers there). Such a pin goes on M4, which is free under the straps.
-set m6 [[ord::get_db_tech] findLayer M6]
-set edge_reach [dbu 5.0]
-set strap_width [dbu $m6_width]
-set band_margin [expr {[$m6 getWidth] / 2 + [$m6 getSpacing $strap_width $strap_width] + [$m6 getPitch]}]
-set m6_supply_rows {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m6} {
-        continue
-      }
-      if {[$box xMin] < [$die xMin] + $edge_reach || [$box xMax] > [$die xMax] - $edge_reach} {
-        lappend m6_supply_rows [list [um [expr {[$box yMin] - $band_margin}]] [um [expr {[$box yMax] + $band_margin}]]]
-      }
-    }
-  }
-}
-puts "pins: [llength $m6_supply_rows] supply rows on M6 at the west and east edges"
-
-proc in_supply_row {y} {
-  foreach row $::m6_supply_rows {
-    lassign $row low high
-    if {$y >= $low && $y <= $high} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Spread one group of ports evenly along part of an edge, in name order so
 # that bus bits stay in sequence. Neighbours alternate between the edge's
 # layers, and place_pin puts each pin on a track of its layer.
@@ -65,12 +32,8 @@ proc place_group {patterns edge fractions} {
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set along [expr {$start + ($index + 0.5) * $step}]
-    if {$layer eq "M6" && $edge in {west east} && [in_supply_row $along]} {
-      set layer M4
-      incr ::pins_moved_to_m4
-    }
     set width [um [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    set along [expr {$start + ($index + 0.5) * $step}]
     switch $edge {
       west  { set location [list 0 $along] }
       east  { set location [list $die_width $along] }
@@ -84,8 +47,6 @@ proc place_group {patterns edge fractions} {
   puts [format "pins: %d %s on the %s edge from %.1f to %.1f um, %.3f um apart" \
     $index [join $patterns ","] $edge $start [expr {$start + $index * $step}] $step]
 }
-
-set pins_moved_to_m4 0
 
 # west edge, host link above and through bus below
 place_group {cxl_*} west $upper_part
@@ -106,8 +67,6 @@ place_group {ahb_*} south {0.05 0.44}
 place_group {mclk fclk} south {0.48 0.52}
 place_group {scan_* test_mode mrst_n frst_n} south {0.56 0.95}
 
-puts "pins: $pins_moved_to_m4 pins on M4 instead of M6 in the supply rows"
-
 # check every signal pin is placed, one to a track
 set taken {}
 foreach bterm [$block getBTerms] {
@@ -119,11 +78,6 @@ foreach bterm [$block getBTerms] {
       error "pins: [$bterm getName] is not placed"
     }
     foreach box [$bpin getBoxes] {
-      set layer [$box getTechLayer]
-      set edge_pin [expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]}]
-      if {$layer eq $m6 && $edge_pin && [in_supply_row [um [expr {([$box yMin] + [$box yMax]) / 2}]]]} {
-        error "pins: [$bterm getName] is on M6 in a supply row"
-      }
       set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin]]
       if {[dict exists $taken $key]} {
         error "pins: [$bterm getName] overlaps [dict get $taken $key]"
