@@ -81,6 +81,52 @@ The long detours of r12 are gone: the worst path at global route is 109.5 ps sho
 unpacked arrays' words. The clock check of the tree stage passes the SRAM windows and fails
 only the fast-corner register skew (44.3 ps against 40).
 
+Detailed route
+--------------
+
+The router reached 0 violations at its 22nd iteration (counted from 0) and left no antenna
+violation, in 1 h 52 min on 8 threads with a peak of 36.0 GB. Violations after each
+iteration:
+
+.. code-block:: text
+
+   35755  6738  6131  655  470  455  448  445  441  434  339
+   326  319  316  311  262  260  349  305  294  10  10  0
+
+No marker was on M3 at any point that was read (the 15th iteration's report had none), so
+the two-cut stacks removed the cause of r11's and r13's markers. From the 3rd iteration on,
+the markers were M6 signal pins on the west and east edges in the rows of the M6 supply
+straps, which run on to their edge landings (every one of the 262 at the 15th iteration lay
+within 0.3 um of a strap). A pin change that moved such pins to M4 was written and
+committed while the router was at that point, and withdrawn once the router cleared them
+itself, so the flow keeps the scripts that made this database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r11 ``5_2_route``
+     - r14 ``5_2_route``
+   * - Router markers, antenna violations
+     - 56, 0
+     - 0, 0
+   * - mclk setup WNS / TNS at SS (ps)
+     - -162.6 / -21,078 (505)
+     - -172.6 / -32,426 (540)
+   * - mclk hold WNS at FF (ps)
+     - -33.5 (896)
+     - -54.6 (1,472)
+   * - Scan-shift hold at FF (ps)
+     -
+     - -14.8 (15)
+   * - mclk skew SS / FF (ps)
+     - 72.3 / 61.9
+     - 70.9 / 73.9
+
+Timing is repaired in the ECO stage. The finishing stage filled every empty site, and
+``gds.py`` streamed ``5_3_finish.gds`` with 0 errors and no shape on M8, M9, V7 or V8. The
+routing density map of the finished DEF is ``r14_routing_density.png``.
+
 Trial: rebalancing the routed tree
 ----------------------------------
 
