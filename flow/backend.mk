@@ -23,12 +23,12 @@ views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN).gd
 
 # Stamps follow flow/pnr.mk: each holds the hashes of its stage's inputs,
 # the previous stamp among them, and is rewritten only when they change.
-$(eval $(call pnr_inputs,4_1_cts,$(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_COMMON) $(PNR)/3_3_place.inputs))
+$(eval $(call pnr_inputs,4_1_cts,$(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_COMMON) $(PNR)/3_3_place.inputs))
 $(eval $(call pnr_inputs,4_cts,$(BACKEND_SCRIPTS)/cts_repair.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_COMMON) $(PNR)/4_1_cts.inputs))
 $(eval $(call pnr_inputs,5_1_grt,$(BACKEND_SCRIPTS)/route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/4_cts.inputs))
 $(eval $(call pnr_inputs,5_2_route,$(BACKEND_SCRIPTS)/droute.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/5_1_grt.inputs))
 $(eval $(call pnr_inputs,5_3_finish,$(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_COMMON) $(PNR)/5_2_route.inputs))
-$(eval $(call pnr_inputs,6_1_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/5_3_finish.inputs))
+$(eval $(call pnr_inputs,6_1_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/5_3_finish.inputs))
 $(eval $(call pnr_inputs,6_final,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_1_eco.inputs))
 $(eval $(call pnr_inputs,6_final_gds,$(BACKEND_SCRIPTS)/gds.py $(PLATFORM_OUT)/README-generated $(PNR)/6_final.inputs))
 $(eval $(call pnr_inputs,views,$(BACKEND_SCRIPTS)/views.tcl $(BACKEND_COMMON) $(PNR)/6_final.inputs))
