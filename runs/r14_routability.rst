@@ -127,6 +127,68 @@ Timing is repaired in the ECO stage. The finishing stage filled every empty site
 ``gds.py`` streamed ``5_3_finish.gds`` with 0 errors and no shape on M8, M9, V7 or V8. The
 routing density map of the finished DEF is ``r14_routing_density.png``.
 
+Sign-off on the routed database
+-------------------------------
+
+``signoff run signoff/laager_bie.toml -D stage=5_3_finish -j 8 --out build/signoff/r14_routed``
+ran on the finished database ahead of the ECO, in about an hour, and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL laager_bie (not signed off): 22 passed; failed: rtl, routing, ir, lvs, record;
+   open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r13 (``6_final``)
+     - r14 (``5_3_finish``)
+   * - rtl
+     - open: register names (10,375 next states)
+     - pass; its pending row must go ("nothing fails under the pending row"). 1,043 of
+       46,058 compare points rest on 20,000 random cycles, not on a proof
+   * - routing
+     - open: 50 M3 markers
+     - pass; pending row to go
+   * - lvs
+     - open: 2 supply shorts
+     - pass; pending row to go
+   * - ir
+     - pass: 2.64% VDD, 2.53% VSS at 62.1 mW
+     - fail: 3.05% VDD (21.4 mV at ``clkbuf_5_17_0_mclk_regs``, 52.866 um, 180.9 um), 2.97%
+       VSS, at 62.8 mW
+   * - slack
+     - open: setup -156.0 ps (343), hold met
+     - open: setup -132.2 ps (406, from ``u_host_port.u_rwd.out_valid`` to
+       ``u_status.stale_count[11]``), hold at FF -50.2 ps (1,371, mostly scan inputs)
+   * - electrical
+     - open: 1 slew pin
+     - open: 23 slew pins at SS (worst 0.343 ns), 32 at FF (worst 0.346 ns)
+   * - record
+     - written by that run
+     - fail: hold slack and wire length differ from r13's record, as they must on a new layout
+
+Every other check passed, DRC, equivalence, crossings, gatesim, clocks and the constraint
+checks among them. The placed-cell count is 96,729 (pending row ``placed_cells``) and the
+SLVT share 7.9%.
+
+The drop rose by about 0.4 points on both rails against r13. The two-cut rail stacks are
+the main change in the grid, so they are the likely cause. The worst node sits in a cluster
+of nine ``BUFx12f`` clock buffers (leaf, balance and trunk buffers) within 8 um, which no
+run has yet separated from the stacks' share. Three cuts, or fewer clock buffers packed
+together, are the next things to try.
+
+ECO
+---
+
+The ECO's repair (``make eco``) on the stage's own extraction took mclk setup from -172.6 to
+-102.8 ps (319 endpoints) and met hold everywhere, with 4,057 hold buffers, 219 scan-input
+hold cells and 6,034 new or resized cells, and opened 12,039 nets. Its routing
+(``make final``) was still running when this record was written. The round's log line
+``eco: round 1 setup 67.2 ps hold 8.0 ps`` does not agree with the stage report (-102.8 ps),
+so the summary line reads another mode or group and is not to be trusted.
+
 Trial: rebalancing the routed tree
 ----------------------------------
 
