@@ -37,6 +37,10 @@ and ``signoff run --early`` passed its 5 checks. The global-route estimate
 (``groute_estimate.tcl``) needed 6 extra iterations for no overflow, with 1,187,364 um of
 wire and mclk setup -63.1 ps on its parasitics.
 
+After the merge into main (924f74b), ``.ci/run`` passed from a fresh clone with an empty
+``HOME`` in 25 min 19 s, sharing the machine with this run's sign-off, and reproduced the
+placement exactly (legalized HPWL 880,949.8 um, mclk WNS -31.0 ps, 85 endpoints).
+
 Clock tree and global route
 ---------------------------
 

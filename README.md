@@ -12,15 +12,18 @@ register stage.
 
 ![routed layout](runs/layout_routed.png)
 
-**Status: not signed off.** The RTL is frozen at e88c3e5. The design is placed, has its clock
-trees, is detail-routed (r11) and has been through the ECO (r13). The latest full `signoff
-run`, with `--record`, on the ECO's routed GDS (scripts of 5e23ee6) ended `SIGNOFF OPEN`:
-23 checks pass, among them DRC, IR drop, clocks, hold in both modes at every corner, and the
-constraint checks. Open, each with its row in `signoff/pending`: mclk setup at SS (-156.0 ps,
-343 endpoints), one slew pin (0.345 ns), 50 router markers on M3 with two supply shorts at
-the grid's via-stack landings, and `rtl`, which fails on synthesis's register names until the
-renaming synthesis (r12, branch `next`) is routed. The picture above is the routed layout of
-r11. See "Closed and open" below, `runs/r11_routed_pass.rst` and `runs/r13_eco.rst`.
+**Status: not signed off.** The RTL is frozen at e88c3e5. The current layout is run r14
+(flow of e8628d8, in main since 924f74b): synthesis that keeps the RTL's register names,
+the edge-fed grid with two-cut rail stacks, and routability-driven placement. It routed with
+no marker. The full `signoff run` on its routed GDS ahead of the ECO (`-D stage=5_3_finish`)
+passes 22 checks, and `rtl`, `routing` and `lvs` pass there for the first time (they show as
+failed only because their pending rows were still in place during that run, and the rows are
+now removed). Open on r14, each with its row in `signoff/pending`: static IR drop on VDD
+(3.05% against 3%), mclk setup (-132.2 ps) and hold (-50.2 ps at FF) before the ECO, 23 slew
+pins, and `record`, which holds r13's figures. The ECO's repair reached -102.8 ps with hold
+met; its routing had not finished when this README was written. The picture above is the
+routed layout of r11. See `runs/r14_routability.rst`, and `runs/r13_eco.rst` for the last
+ECO'd layout (r13, SIGNOFF OPEN with setup -156.0 ps, 50 M3 markers and `rtl` open).
 
 ## Targets and results
 
@@ -76,26 +79,28 @@ change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- The full sign-off run on the routed GDS of r11 ended SIGNOFF FAIL (see the table). Run
-  r13 took r11's routed database through the ECO again, with the scan ports buffered, the
-  clock trees' buffers held out of repair and every scan-enable net opened for routing.
-  Repair reached mclk setup -34.7 ps with hold met on the old parasitics, but once routed
-  (50 M3 markers left) setup read -185.1 ps on the stage's own extraction, with hold met.
-  The full sign-off run on its GDS, with `--record`, ended `SIGNOFF OPEN`: 23 checks pass,
-  hold among them, and only setup (-156.0 ps, 343 endpoints), one slew pin (0.345 ns), the
-  50 M3 markers with their two supply shorts, and `rtl` stay open. The scan shift
-  simulation and the four-state check pass on the routed netlist. See `runs/r13_eco.rst`.
-- The `rtl` check fails because synthesis renames the registers of unpacked arrays and
-  recodes state machines. The synthesis change that keeps the RTL's names, the grid's west
-  and east pins on the die edge (review finding GR-3) and the M5 offset clear of the bank
-  edges (GR-4) are on branch `next`. Run r12 took it through the clock tree (skew 33.9 ps, setup -34.3 ps)
-  and global route, where mclk misses by 659.8 ps: nets in the north-west corner, the
-  busiest region of r11's routing density map, were routed up to five times their
-  bounding box. Removing the grid's edge landings did not clear that congestion in a trial
-  route. The branch was not taken further.
-- The review of the grid change (design review, GR-1 to GR-7) found two high faults, both
-  open: the grid misses 3% at the specification's load once the tree is added, and the VSS
-  feed points on the west and east edges cannot be reached on M7 in this layout.
+- Run r14 (see the status above and `runs/r14_routability.rst`). The ECO on it was still
+  routing at the time of writing, so r14 has no final database, no sign-off after the ECO,
+  no hand-off views and no scan shift or four-state run on its routed netlist yet.
+- Static IR drop on r14: VDD 3.05% and VSS 2.97% at 62.8 mW, against 2.64% and 2.53% on
+  r13 (pending row `laager_bie:ir`). The two-cut rail stacks are the main change and the
+  likely cause; the worst node lies in a cluster of nine clock buffers, and no run has
+  separated the two yet.
+- Timing on r14: setup -132.2 ps and hold -50.2 ps at FF in sign-off ahead of the ECO. The
+  worst setup paths run through the host port and the host lane (`prefer_replay`,
+  `out_valid`) and lose about 70 ps to clock skew, which grows from about 31 ps after the
+  tree to 71 ps once routed. A trial that rebalanced r13's routed tree took the skew at SS
+  from 72.5 to 41.7 ps but setup only from -185.1 to -178.6 ps, so it was not adopted.
+- Run r13 (`runs/r13_eco.rst`) stays the last layout through the ECO: SIGNOFF OPEN with
+  setup -156.0 ps, one slew pin, 50 M3 markers, two supply shorts and `rtl` open.
+- The ECO's round summary (`eco: round 1 setup ... hold ...`) reads the first path group's
+  slack, not the worst, and printed +67.2 ps where the stage report reads -102.8 ps. The
+  fix touches a script that every stage from the clock tree on hashes, so it waits for the
+  next layout.
+- The review of the grid change (design review, GR-1 to GR-7) found two high faults. The
+  west and east feed points now lie on the die edge as M7 landings (GR-3, in r14's layout).
+  The grid's margin against 3% at the specification's load (GR-1) is still open, and r14
+  reads 3.05% on VDD in sign-off.
 - Detailed routing crashed at the start of track assignment (signal 11 in
   `drt::FlexTAWorker::initFixedObjs`). With M8 and M9 removed, the cut layer above M7 (V9)
   has no via, and the router crashes on any shape or guide on M7. The routing scripts now make
@@ -110,15 +115,13 @@ Open:
   specification's macro powers to the fakeram views' own clock power, which counts the
   macros' power twice against the requirement's figure. The grid already takes more of M5
   to M7 than the plan's budgets; that change to the plan has not had a review of its own.
-- Size. 82,167 placed cells against the plan's 50,000 (pending row `placed_cells`), and the
-  hold repair adds about 8,500 cells (1,229 hold cells on port inputs, about 7,200 buffers,
-  most on scan inputs).
-- Clock skew on routed parasitics is 68.9 ps at SS in r11 (32.3 ps after the tree), although
-  sign-off's clocks check passes. The tree is balanced on an M5 wire estimate, and timing
-  repair also swapped tree buffers to SLVT until r12; the share of each cause in r11 was
-  not measured.
-- Bank 3's SRAM clock arrives 91.2 ps ahead of the register mean at SS, over the project's
-  window of 80 ps (pending row `clock_skew`).
+- Size. 96,729 placed cells on r14's routed database against the plan's 50,000 (pending row
+  `placed_cells`); the tree, hold repair and scan add about 14,000 cells to the 82,167 placed
+  before the tree.
+- Clock skew: after r14's tree and repair, the mclk register skew at FF is 44.3 ps against
+  the project's 40 ps (pending row `clock_skew`), while every SRAM clock pin is now inside
+  its window. The tree is balanced at SS only. On routed parasitics the skew is 70.9 ps at
+  SS, although sign-off's clocks check passes.
 - Known deviations and weaknesses of the RTL are listed in the specification. Three mutants
   survive that change nothing at the ports, and two in control logic (see the test plan).
 
