@@ -144,9 +144,14 @@ proc routing_violations {file} {
 }
 
 proc worst_slack_ps {delay} {
-  set worst [find_timing_paths -path_delay $delay -group_path_count 1]
-  set slack [get_property [lindex $worst 0] slack]
-  return $slack
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 # Path ends are freed by the next search, so each is read before it.

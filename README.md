@@ -93,10 +93,11 @@ Open:
   from 72.5 to 41.7 ps but setup only from -185.1 to -178.6 ps, so it was not adopted.
 - Run r13 (`runs/r13_eco.rst`) stays the last layout through the ECO: SIGNOFF OPEN with
   setup -156.0 ps, one slew pin, 50 M3 markers, two supply shorts and `rtl` open.
-- The ECO's round summary (`eco: round 1 setup ... hold ...`) reads the first path group's
-  slack, not the worst, and printed +67.2 ps where the stage report reads -102.8 ps. The
-  fix touches a script that every stage from the clock tree on hashes, so it waits for the
-  next layout.
+- The ECO's round summary (`eco: round 1 setup ... hold ...`) read the first path group's
+  slack, not the worst, and printed +67.2 ps in r14 where the stage report reads -102.8 ps.
+  It now takes the worst over all groups (on r13's final database: -185.1 ps, where the first
+  group alone gave +113.9 ps). The script is hashed by every stage from the clock tree on,
+  so r14's databases were made before the fix.
 - The review of the grid change (design review, GR-1 to GR-7) found two high faults. The
   west and east feed points now lie on the die edge as M7 landings (GR-3, in r14's layout).
   The grid's margin against 3% at the specification's load (GR-1) is still open, and r14
