@@ -180,8 +180,12 @@ SLVT share 7.9%.
 The drop rose by about 0.4 points on both rails against r13. The two-cut rail stacks are
 the main change in the grid, so they are the likely cause. The worst node sits in a cluster
 of nine ``BUFx12f`` clock buffers (leaf, balance and trunk buffers) within 8 um, which no
-run has yet separated from the stacks' share. Three cuts, or fewer clock buffers packed
-together, are the next things to try.
+run has yet separated from the stacks' share. The drop map of sign-off's VDD node voltages (``r14_ir_vdd.png``,
+``r14_ir_vss.png``, drawn by ``scripts/route_maps.py ir`` in 2 um tiles) shows a smooth rise
+towards the middle of the bank field, with a few single hot tiles on top. Only one tile of
+7,994 is over 3% on VDD, the one at the buffer cluster, and none on VSS (worst 20.78 mV at
+52.866 um, 180.630 um). Spreading that cluster, or three cuts a stack, are the next things
+to try.
 
 ECO
 ---

@@ -84,8 +84,8 @@ Open:
   no hand-off views and no scan shift or four-state run on its routed netlist yet.
 - Static IR drop on r14: VDD 3.05% and VSS 2.97% at 62.8 mW, against 2.64% and 2.53% on
   r13 (pending row `laager_bie:ir`). The two-cut rail stacks are the main change and the
-  likely cause; the worst node lies in a cluster of nine clock buffers, and no run has
-  separated the two yet.
+  likely cause of the general rise; the worst node lies in a cluster of nine clock buffers,
+  and only that one 2 um tile of 7,994 is over 3% (`runs/r14_ir_vdd.png`).
 - Timing on r14: setup -132.2 ps and hold -50.2 ps at FF in sign-off ahead of the ECO. The
   worst setup paths run through the host port and the host lane (`prefer_replay`,
   `out_valid`) and lose about 70 ps to clock skew, which grows from about 31 ps after the
