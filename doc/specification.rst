@@ -512,7 +512,11 @@ It is given its own M5 straps at a 1.44 um pitch, joined to its M4 pins and to M
 core's M5 straps start 0.394 um from the core's west edge. At that offset no strap straddles
 the edge of a bank or of the line buffer, because a strap over a macro edge loses its vias
 to the macro's M4 pins. The grid stage counts those vias per macro and net, and stops when
-one is missing. The supply pins are on M7 along all four edges. The north and south edges
+one is missing. The rails join the M5 straps through M2-M5 via stacks two cuts wide. At the
+strap's full width a stack's M3 and M4 landings covered 11 M3 tracks and sat off the M3
+grid, and the router's last markers in the first layouts were all against them. A stack
+carries a few microamperes on average, but the narrower stacks cost the grid about 0.4
+points of static drop in the routed layout of r14. The supply pins are on M7 along all four edges. The north and south edges
 use the ends of the M7 straps. The west and east edges have an M7 ring pair that joins the
 M6 straps, and their pins are M7 landings at the die edge on the ends of the M6 straps.
 
