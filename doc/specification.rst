@@ -515,8 +515,8 @@ to the macro's M4 pins. The grid stage counts those vias per macro and net, and 
 one is missing. The rails join the M5 straps through M2-M5 via stacks two cuts wide. At the
 strap's full width a stack's M3 and M4 landings covered 11 M3 tracks and sat off the M3
 grid, and the router's last markers in the first layouts were all against them. A stack
-carries a few microamperes on average, but the narrower stacks cost the grid about 0.4
-points of static drop in the routed layout of r14. The supply pins are on M7 along all four edges. The north and south edges
+carries a few microamperes on average. Still, the routed layout of r14 read about 0.4 points
+more static drop than r13, and the narrower stacks are the likely cause. The supply pins are on M7 along all four edges. The north and south edges
 use the ends of the M7 straps. The west and east edges have an M7 ring pair that joins the
 M6 straps, and their pins are M7 landings at the die edge on the ends of the M6 straps.
 
