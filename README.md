@@ -22,7 +22,7 @@ now removed). Open on r14, each with its row in `signoff/pending`: static IR dro
 (3.05% against 3%), mclk setup (-132.2 ps) and hold (-50.2 ps at FF) before the ECO, 23 slew
 pins, and `record`, which holds r13's figures. The ECO's repair reached -102.8 ps with hold
 met; its routing had not finished when this README was written. The picture above is the
-routed layout of r11. See `runs/r14_routability.rst`, and `runs/r13_eco.rst` for the last
+routed layout of r14 (`5_3_finish`, drawn by `flow/scripts/layout_image.py`). See `runs/r14_routability.rst`, and `runs/r13_eco.rst` for the last
 ECO'd layout (r13, SIGNOFF OPEN with setup -156.0 ps, 50 M3 markers and `rtl` open).
 
 ## Targets and results
