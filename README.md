@@ -35,30 +35,30 @@ off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| mclk | 800 MHz, setup uncertainty 40 ps, hold 8 ps | placed WNS -5.7 ps, TNS -32.7 ps (ideal clocks); after the tree and repair WNS -45.6 ps, TNS -1,088 ps (61 endpoints); at global route WNS -93.7 ps, TNS -11.1 ns (no repair there) | r10, e88c3e5 |
-| mclk hold | 8 ps uncertainty, FF | after the tree and repair -36.2 ps (890 endpoints, scan inputs in the functional mode); shift mode -5.0 ps | r10, e88c3e5 |
-| fclk | 500 MHz, setup uncertainty 60 ps, hold 8 ps | after the tree WNS +252.1 ps, hold +7.4 ps | r10, e88c3e5 |
-| clock skew (project target) | mclk 40 ps, fclk 60 ps | mclk 32.3 ps SS, 37.7 ps FF; fclk 39.3 / 39.8 ps; 59.5 ps on global-route parasitics | r10, e88c3e5 |
+| mclk | 800 MHz, setup uncertainty 40 ps, hold 8 ps | placed WNS -31.0 ps, TNS -818 ps (ideal clocks); after the tree and repair -40.5 ps (203 endpoints); global route -109.5 ps; routed, in sign-off ahead of the ECO, -132.2 ps (406 endpoints); ECO repair -102.8 ps on the stage's own extraction, not yet routed | r14, e8628d8 |
+| mclk hold | 8 ps uncertainty, FF | after the tree and repair -32.7 ps (1,230 endpoints, scan inputs in the functional mode); routed, in sign-off, -50.2 ps (1,371); met after the ECO's repair on the old parasitics | r14, e8628d8 |
+| fclk | 500 MHz, setup uncertainty 60 ps, hold 8 ps | after the tree and repair WNS +286.4 ps, hold +8.1 ps (FF); routed +293.0 ps, hold +5.1 ps | r14, e8628d8 |
+| clock skew (project target) | mclk 40 ps, fclk 60 ps | after the tree and repair mclk 31.5 ps SS, 44.3 ps FF (not met at FF); fclk 35.8 / 40.6 ps; every SRAM clock pin inside its window; routed 70.9 / 73.9 ps | r14, e8628d8 |
 | port budgets, modes func and shift | as locked | `signoff --early`: sdc, constrained, exceptions pass in both modes | r10, e88c3e5 |
-| outline | 1.6 times taller than wide, 52% starting utilization | core 168.588 x 269.730 um (1.600), 52.0% at floorplan, 55.84% placed | r10, e88c3e5 |
+| outline | 1.6 times taller than wide, 52% starting utilization | core 168.912 x 270.270 um (1.600), 56.38% placed, 59.1% routed | r14, e8628d8 |
 | layers | M1 to M7, nothing on M8, M9, V7, V8 | derived platform holds none; placed database and settings checked; signals M2 to M7, clocks M4 to M7 | r10, a5fd064 |
-| SLVT share | at most 25% of cells | 14.2% of the synthesized cells | r10, e88c3e5 |
-| placed cells | about 50,000 | 82,167 before the tree (over the plan, not met) | r10, e88c3e5 |
+| SLVT share | at most 25% of cells | 7.9% of the routed cells (7,611) | r14, e8628d8 |
+| placed cells | about 50,000 | 96,729 on the routed database, 82,167 before the tree in r10 (over the plan, not met) | r14, e8628d8 |
 | tracker depth | 24 to 32 | back-invalidate 32, host 24 | r01 |
 | host, accelerator, dirty rates | 100% each | 100.0, 100.0, 100.0 | bench workload, e88c3e5 |
 | host miss to east pins | at most 7 mclk cycles | 6 | bench latency, e88c3e5 |
 | through bus | one register stage | 1 fclk cycle | bench latency, e88c3e5 |
-| static IR drop | at most 3% per rail | sign-off on the routed GDS: 2.64% VDD, 2.53% VSS at 62.0 mW (met); the project's own estimate on the placed design of r08 read 4.15% and 4.00% | r11, 11e9bac; r08, 5223fb0 |
-| global route | no overflow | 0 overflow, 33.4% usage; on M2 to M6 alone it did not converge in 66 extra iterations | r10, c5fafce and ce17068 |
+| static IR drop | at most 3% per rail | sign-off on the routed GDS: 3.05% VDD (one 2 um tile over 3%), 2.97% VSS at 62.8 mW (not met); r13 read 2.64% and 2.53%; the project's own vectorless estimate reads 7.31% and 7.18% at 174 mW on r13 | r14, e8628d8; r13, 5e23ee6 |
+| global route | no overflow | 0 overflow after 10 extra iterations, 36.5% usage, 1,235,968 um | r14, e8628d8 |
 | scan | chains per clock, shift at 100 MHz | 8 chains (7 x 1,983 mclk, 412 fclk), shift simulation passes every bit | r10, d058bfb |
 | reset, four-state | no control output unknown after reset | 23 of 23 on the RTL and on the placed netlist | r10, d058bfb |
 | coverage | 90% of lines and branches | pass; two unreachable default arms uncovered | signoff run, e88c3e5 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff run, e88c3e5 |
-| routed timing | sign-off | mclk setup -162.6 ps, TNS -21.1 ns (505), hold FF -33.5 ps (896), skew 72.3 / 61.9 ps, on the routed database ahead of the ECO | r11, 13b0cdb |
-| routing | no marker | 56 router markers on M3 (signal against supply) in r11, 50 after the ECO of r13; 0 antenna violations | r11, 8cdc34b; r13, 5e23ee6 |
-| equivalence, crossings, structure, gatesim | sign-off | pass on the clock-tree database; `rtl` fails on register names (10,375 next states) until the renaming synthesis of the next pass | r11, 4f48739 |
-| sign-off on the routed GDS | SIGNOFF PASS | SIGNOFF FAIL, full run on 5_3_finish: 21 checks pass (drc, gatesim, equiv, crossings, structure, coverage, mutants, bench, design, grid, macros, power, parasitics, corners, sdc, constrained, exceptions, goals among them); open: routing and lvs (56 M3 markers, 2 supply shorts), slack (setup -133.6 ps, 377 endpoints; hold FF -31.1 ps, 856), electrical (31 slew pins, 10 scan ports unbuffered), rtl (register names); failed: ir and clocks only on stale pending rows (removed since), record (no `--record` run yet) | r11, 11e9bac |
-| sign-off after the ECO | SIGNOFF PASS | SIGNOFF OPEN on 6_final: 23 checks pass (hold, clocks, ir, drc, sdc, constrained and exceptions among them); open: slack (setup -156.0 ps, 343 endpoints), electrical (1 slew pin, 0.345 ns), routing and lvs (50 M3 markers, 2 supply shorts), rtl (register names); figures in runs/signoff.csv | r13, 5e23ee6 |
+| routed timing | sign-off | setup -132.2 ps (406), hold FF -50.2 ps (1,371), 23 slew pins at SS, ahead of the ECO | r14, e8628d8 |
+| routing | no marker | 0 router markers and 0 antenna violations (r14); 50 M3 markers after the ECO of r13 | r14, e8628d8; r13, 5e23ee6 |
+| equivalence, crossings, structure, gatesim, rtl | sign-off | pass on the routed database; `rtl` rests on 20,000 random cycles for 1,043 of 46,058 compare points | r14, e8628d8 |
+| sign-off on the routed GDS | SIGNOFF PASS | SIGNOFF FAIL ahead of the ECO: 22 checks pass and rtl, routing and lvs pass too (failed only on their stale pending rows, removed since); open or failed: ir (3.05%), slack, electrical (23 slew pins), record (r13's figures) | r14, e8628d8 |
+| sign-off after the ECO | SIGNOFF PASS | SIGNOFF OPEN on r13's 6_final (the last layout through the ECO): 23 checks pass (hold, clocks, ir, drc, sdc, constrained and exceptions among them); open: slack (setup -156.0 ps, 343 endpoints), electrical (1 slew pin, 0.345 ns), routing and lvs (50 M3 markers, 2 supply shorts), rtl (register names); figures in runs/signoff.csv | r13, 5e23ee6 |
 
 ## Closed and open
 
