@@ -67,7 +67,7 @@ Murphi models (`make model`: no error in 1,561,548 and 15,861,269 states); the f
 with every macro; the self-checking testbench (12 of 12 runs pass, and `signoff` passes
 design, bench, coverage and mutants); the seven-metal platform; the SDC of both modes;
 synthesis and the placement stages, with `signoff run --early` and the floorplan and scan
-check (122 items) passing on the placed database; scan chains per clock domain, shifted
+check (119 items, with the grid's track shares as 3 listed misses) passing on the placed database; scan chains per clock domain, shifted
 through every bit in simulation; the four-state reset check on RTL and netlist; clock trees
 for mclk and fclk within the project's skew target after repair; a global route with no
 overflow.
@@ -141,6 +141,7 @@ model` also needs Debian's `rumur`. Everything is rebuilt from the committed fil
 | `make model` | model-checks the two Murphi protocol models (outside CI) |
 | `make platform` | derives the seven-metal platform from the installed ASAP7 platform |
 | `make synth`, `make place` | synthesis in ORFS, then the project's own Tcl stages to placement |
+| `make pnr-groute`, `make pnr-ir` | a global-route estimate of the placed design, and the project's own static IR estimate (of a later stage with `IR_STAGE`, such as `6_final`) |
 | `make signoff` | every stage to GDS and the hand-off views, the full `signoff run`, then the project's own checks of the final database (clock skew, SLVT share, cell count, scan shift, four-state reset) |
 | `make scan-shift`, `make xcheck-netlist` | the scan shift simulation and the four-state reset check on a database (`GLS_DB=`, the placed one by default) |
 
