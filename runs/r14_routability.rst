@@ -192,8 +192,49 @@ ECO
 
 The ECO's repair (``make eco``) on the stage's own extraction took mclk setup from -172.6 to
 -102.8 ps (319 endpoints) and met hold everywhere, with 4,057 hold buffers, 219 scan-input
-hold cells and 6,034 new or resized cells, and opened 12,039 nets. Its routing
-(``make final``) was still running when this record was written. The round's log line
+hold cells and 6,034 new or resized cells, and opened 12,039 nets. Its routing (``make final``) stopped once with DRT-1231 on the SI pin of
+``u_bi_tracker.g_line[14].value[22]``, which the ECO had not touched. The retry opened that
+pin's net and the 496 scan-enable nets as well (12,536 nets in all) and reached 0 markers at
+the 7th iteration, in 1 h 7 min on 8 threads with a peak of 35.8 GB:
+
+.. code-block:: text
+
+   26038  3014  2003  119  47  40  40  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (stage's own extraction)
+     - ``5_3_finish``
+     - ECO repair (old parasitics)
+     - ``6_final``
+   * - mclk setup WNS / TNS at SS (ps)
+     - -172.6 / -32,426 (540)
+     - -102.8 / -10,373 (319)
+     - -185.6 / -17,340 (344)
+   * - mclk hold WNS at FF (ps)
+     - -54.6 (1,472)
+     - 0.0
+     - -2.5 (2)
+   * - Scan-shift hold at FF (ps)
+     - -14.8 (15)
+     - +8.0
+     - +7.9
+   * - mclk skew SS / FF (ps)
+     - 70.9 / 73.9
+     - 70.9 / 73.9
+     - 72.4 / 74.9
+   * - Router markers
+     - 0
+     -
+     - 0
+
+As in r13, the repair's setup gain was lost once the opened nets were routed again: the
+worst slack came back 83 ps below the repaired figure, while TNS kept about half of its
+gain. An ECO that opens 12,000 nets is close to a new route, and the next round should
+repair with a margin or open fewer nets. ``6_final.gds`` was streamed with 0 errors. On
+``6_final`` the placed-cell count is 101,269 (pending row ``placed_cells``), the SLVT share
+9.0%, and the clock check of the tree stage still fails only the FF skew (44.3 ps). The round's log line
 ``eco: round 1 setup 67.2 ps hold 8.0 ps`` does not agree with the stage report (-102.8 ps),
 so the summary line reads another mode or group and is not to be trusted.
 
