@@ -238,6 +238,33 @@ repair with a margin or open fewer nets. ``6_final.gds`` was streamed with 0 err
 ``eco: round 1 setup 67.2 ps hold 8.0 ps`` does not agree with the stage report (-102.8 ps),
 so the summary line reads another mode or group and is not to be trusted.
 
+Sign-off after the ECO
+----------------------
+
+``signoff run signoff/laager_bie.toml -j 12 --record --out build/signoff/r14_final`` on
+``6_final``, with the pending rows of 2c72fcd. The checks read before this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lvs, rtl, drc, equiv, gatesim, crossings, structure, grid, macros, power, corners,
+       parasitics, placement, size, design, bench, coverage, mutants
+     - pass; ``rtl`` with every compare point decided
+   * - slack
+     - open: setup -161.3 ps at SS (243 endpoints, 10.06 ns in all, from
+       ``u_host_port.u_rwd.out_valid`` to ``u_status.stale_count[11]``), hold -1.5 ps at FF
+       on one scan input (``u_bi_tracker.g_line[0].value[34]``/SI), in both modes
+   * - electrical
+     - open: 11 slew pins at SS (worst 0.325 ns), 16 at FF (worst 0.342 ns)
+   * - ir
+     - open: VDD 3.04% (21.3 mV at the same clock-buffer cluster), VSS 2.96%, at 63.0 mW
+
+The project's own checks on ``6_final`` (``scan_shift.py`` and ``xcheck_reset.py`` with
+``--db build/pnr/6_final.odb``, run by hand): the scan shift simulation passes all 8 chains,
+and the four-state reset check passes 23 of 23 control outputs.
+
 Trial: rebalancing the routed tree
 ----------------------------------
 
