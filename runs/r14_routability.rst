@@ -251,7 +251,8 @@ Sign-off after the ECO
      - Result
    * - lvs, rtl, drc, equiv, gatesim, crossings, structure, grid, macros, power, corners,
        parasitics, placement, size, design, bench, coverage, mutants
-     - pass; ``rtl`` with every compare point decided
+     - pass; ``rtl`` rests on 20,000 random cycles for 1,015 of 46,058 compare points, not
+       on a proof, and ``drc`` ran its deck on 101 of the die's 504 windows
    * - slack
      - open: setup -161.3 ps at SS (243 endpoints, 10.06 ns in all, from
        ``u_host_port.u_rwd.out_valid`` to ``u_status.stale_count[11]``), hold -1.5 ps at FF
