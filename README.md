@@ -15,15 +15,14 @@ register stage.
 **Status: not signed off.** The RTL is frozen at e88c3e5. The current layout is run r14
 (flow of e8628d8, in main since 924f74b): synthesis that keeps the RTL's register names,
 the edge-fed grid with two-cut rail stacks, and routability-driven placement. It routed with
-no marker. The full `signoff run` on its routed GDS ahead of the ECO (`-D stage=5_3_finish`)
-passes 22 checks, and `rtl`, `routing` and `lvs` pass there for the first time (they show as
-failed only because their pending rows were still in place during that run, and the rows are
-now removed). Open on r14, each with its row in `signoff/pending`: static IR drop on VDD
-(3.05% against 3%), mclk setup (-132.2 ps) and hold (-50.2 ps at FF) before the ECO, 23 slew
-pins, and `record`, which holds r13's figures. The ECO's repair reached -102.8 ps with hold
-met; its routing had not finished when this README was written. The picture above is the
-routed layout of r14 (`5_3_finish`, drawn by `flow/scripts/layout_image.py`). See `runs/r14_routability.rst`, and `runs/r13_eco.rst` for the last
-ECO'd layout (r13, SIGNOFF OPEN with setup -156.0 ps, 50 M3 markers and `rtl` open).
+no marker, and so did its ECO. In the full `signoff run` on the ECO's routed GDS
+(`6_final`), `rtl`, `lvs` and `drc` pass, with every check but four. Open, each with its
+row in `signoff/pending`: mclk setup -161.3 ps at SS (243 endpoints), hold -1.5 ps at FF on
+one scan input, 11 slew pins, and static IR drop on VDD at 3.04% against 3%. The routing and
+record checks of that run had not reported when this README was last written. The scan
+shift simulation and the four-state reset check pass on its netlist. The picture above is
+the routed layout of r14 ahead of the ECO (`5_3_finish`, drawn by
+`flow/scripts/layout_image.py`). See `runs/r14_routability.rst`.
 
 ## Targets and results
 
@@ -58,7 +57,7 @@ off.
 | routing | no marker | 0 router markers and 0 antenna violations (r14); 50 M3 markers after the ECO of r13 | r14, e8628d8; r13, 5e23ee6 |
 | equivalence, crossings, structure, gatesim, rtl | sign-off | pass on the routed database; `rtl` rests on 20,000 random cycles for 1,043 of 46,058 compare points | r14, e8628d8 |
 | sign-off on the routed GDS | SIGNOFF PASS | SIGNOFF FAIL ahead of the ECO: 22 checks pass and rtl, routing and lvs pass too (failed only on their stale pending rows, removed since); open or failed: ir (3.05%), slack, electrical (23 slew pins), record (r13's figures) | r14, e8628d8 |
-| sign-off after the ECO | SIGNOFF PASS | SIGNOFF OPEN on r13's 6_final (the last layout through the ECO): 23 checks pass (hold, clocks, ir, drc, sdc, constrained and exceptions among them); open: slack (setup -156.0 ps, 343 endpoints), electrical (1 slew pin, 0.345 ns), routing and lvs (50 M3 markers, 2 supply shorts), rtl (register names); figures in runs/signoff.csv | r13, 5e23ee6 |
+| sign-off after the ECO | SIGNOFF PASS | on r14's `6_final`: rtl, lvs, drc and every other check read pass except slack (setup -161.3 ps, 243 endpoints; hold -1.5 ps, 1), electrical (11 slew pins) and ir (3.04% VDD); routing and record not yet reported when written. r13's `6_final`: SIGNOFF OPEN with 23 passing | r14, e8628d8; r13, 5e23ee6 |
 
 ## Closed and open
 
@@ -79,14 +78,17 @@ change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- Run r14 (see the status above and `runs/r14_routability.rst`). The ECO on it was still
-  routing at the time of writing, so r14 has no final database, no sign-off after the ECO,
-  no hand-off views and no scan shift or four-state run on its routed netlist yet.
+- Run r14 (see the status above and `runs/r14_routability.rst`). Its hand-off views have
+  not been written. The ECO's repair reached setup -102.8 ps on the old parasitics, and the
+  reroute of the 12,536 nets that it opened took it back to -185.6 ps on the stage's own
+  extraction (-161.3 ps in sign-off), as in r13. The next round should repair with a margin
+  or open fewer nets.
 - Static IR drop on r14: VDD 3.05% and VSS 2.97% at 62.8 mW, against 2.64% and 2.53% on
   r13 (pending row `laager_bie:ir`). The two-cut rail stacks are the main change and the
   likely cause of the general rise; the worst node lies in a cluster of nine clock buffers,
   and only that one 2 um tile of 7,994 is over 3% (`runs/r14_ir_vdd.png`).
-- Timing on r14: setup -132.2 ps and hold -50.2 ps at FF in sign-off ahead of the ECO. The
+- Timing on r14: setup -132.2 ps and hold -50.2 ps at FF in sign-off ahead of the ECO, and
+  -161.3 ps and -1.5 ps after it. The
   worst setup paths run through the host port and the host lane (`prefer_replay`,
   `out_valid`) and lose about 70 ps to clock skew, which grows from about 31 ps after the
   tree to 71 ps once routed. A trial that rebalanced r13's routed tree took the skew at SS
