@@ -242,7 +242,15 @@ Sign-off after the ECO
 ----------------------
 
 ``signoff run signoff/laager_bie.toml -j 12 --record --out build/signoff/r14_final`` on
-``6_final``, with the pending rows of 2c72fcd. The checks read before this record was written:
+``6_final``, with the pending rows of 2c72fcd, ran in 3,701 s and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL laager_bie (not signed off): 25 passed; failed: record; open: ir, slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` failed only because its pending row still stood while the run wrote the record
+(``runs/signoff.csv``, 27 figures); the row is removed. ``routing`` passed (7 of 7 items).
 
 .. list-table::
    :header-rows: 1

@@ -15,11 +15,13 @@ register stage.
 **Status: not signed off.** The RTL is frozen at e88c3e5. The current layout is run r14
 (flow of e8628d8, in main since 924f74b): synthesis that keeps the RTL's register names,
 the edge-fed grid with two-cut rail stacks, and routability-driven placement. It routed with
-no marker, and so did its ECO. In the full `signoff run` on the ECO's routed GDS
-(`6_final`), `rtl`, `lvs` and `drc` pass, with every check but four. Open, each with its
-row in `signoff/pending`: mclk setup -161.3 ps at SS (243 endpoints), hold -1.5 ps at FF on
-one scan input, 11 slew pins, and static IR drop on VDD at 3.04% against 3%. The routing and
-record checks of that run had not reported when this README was last written. The scan
+no marker, and so did its ECO. The full `signoff run --record` on the ECO's routed GDS
+(`6_final`) ended `SIGNOFF FAIL` with 25 checks passing, `rtl`, `lvs`, `routing` and `drc`
+among them. It failed `record` only on that check's stale pending row (the run wrote
+`runs/signoff.csv`, and the row is removed), so three items stay open, each with its row in
+`signoff/pending`: mclk setup -161.3 ps at SS (243 endpoints) and hold -1.5 ps at FF on one
+scan input (`slack`), 11 slew pins (`electrical`), and static IR drop on VDD at 3.04%
+against 3% (`ir`). The scan
 shift simulation and the four-state reset check pass on its netlist. The picture above is
 the routed layout of r14 ahead of the ECO (`5_3_finish`, drawn by
 `flow/scripts/layout_image.py`). See `runs/r14_routability.rst`.
@@ -47,17 +49,17 @@ off.
 | host, accelerator, dirty rates | 100% each | 100.0, 100.0, 100.0 | bench workload, e88c3e5 |
 | host miss to east pins | at most 7 mclk cycles | 6 | bench latency, e88c3e5 |
 | through bus | one register stage | 1 fclk cycle | bench latency, e88c3e5 |
-| static IR drop | at most 3% per rail | sign-off on the routed GDS: 3.05% VDD (one 2 um tile over 3%), 2.97% VSS at 62.8 mW (not met); r13 read 2.64% and 2.53%; the project's own vectorless estimate reads 7.31% and 7.18% at 174 mW on r13 | r14, e8628d8; r13, 5e23ee6 |
+| static IR drop | at most 3% per rail | sign-off on the ECO's routed GDS: 3.04% VDD (one 2 um tile over 3%), 2.96% VSS at 63.0 mW (not met); r13 read 2.64% and 2.53%; the project's own vectorless estimate reads 7.31% and 7.18% at 174 mW on r13 | r14, e8628d8; r13, 5e23ee6 |
 | global route | no overflow | 0 overflow after 10 extra iterations, 36.5% usage, 1,235,968 um | r14, e8628d8 |
 | scan | chains per clock, shift at 100 MHz | 8 chains (7 x 1,983 mclk, 412 fclk), shift simulation passes every bit | r10, d058bfb |
 | reset, four-state | no control output unknown after reset | 23 of 23 on the RTL and on the placed netlist | r10, d058bfb |
 | coverage | 90% of lines and branches | pass; two unreachable default arms uncovered | signoff run, e88c3e5 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff run, e88c3e5 |
-| routed timing | sign-off | setup -132.2 ps (406), hold FF -50.2 ps (1,371), 23 slew pins at SS, ahead of the ECO | r14, e8628d8 |
+| routed timing | sign-off | after the ECO: setup -161.3 ps (243), hold FF -1.5 ps (1), 11 slew pins at SS; ahead of it setup -132.2 ps (406), hold FF -50.2 ps (1,371) | r14, e8628d8 |
 | routing | no marker | 0 router markers and 0 antenna violations (r14); 50 M3 markers after the ECO of r13 | r14, e8628d8; r13, 5e23ee6 |
 | equivalence, crossings, structure, gatesim, rtl | sign-off | pass on the routed database; `rtl` rests on 20,000 random cycles for 1,043 of 46,058 compare points | r14, e8628d8 |
 | sign-off on the routed GDS | SIGNOFF PASS | SIGNOFF FAIL ahead of the ECO: 22 checks pass and rtl, routing and lvs pass too (failed only on their stale pending rows, removed since); open or failed: ir (3.05%), slack, electrical (23 slew pins), record (r13's figures) | r14, e8628d8 |
-| sign-off after the ECO | SIGNOFF PASS | on r14's `6_final`: rtl, lvs, drc and every other check read pass except slack (setup -161.3 ps, 243 endpoints; hold -1.5 ps, 1), electrical (11 slew pins) and ir (3.04% VDD); routing and record not yet reported when written. r13's `6_final`: SIGNOFF OPEN with 23 passing | r14, e8628d8; r13, 5e23ee6 |
+| sign-off after the ECO | SIGNOFF PASS | SIGNOFF FAIL on r14's `6_final`: 25 checks pass (rtl, lvs, routing, drc, equiv, gatesim, clocks among them); open: slack (setup -161.3 ps, 243 endpoints; hold -1.5 ps, 1), electrical (11 slew pins, worst 0.325 ns), ir (3.04% VDD, 2.96% VSS); record failed only on its stale pending row; figures in runs/signoff.csv | r14, e8628d8 |
 
 ## Closed and open
 
