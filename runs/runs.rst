@@ -138,13 +138,13 @@ record in this folder.
      - 105,002 instances, 13,603 um2
    * - r14
      - e88c3e5, renaming synthesis, two-cut rail stacks, routability-driven placement (scripts of e8628d8)
-     - clock tree and repair, global route, detailed route (0 markers), finish, GDS; sign-off and ECO started
-     - -40.5 after the tree; -109.5 at global route; -172.6 routed
-     - -2,284; -20,693; -32,426
-     - -32.7 (FF) after the tree; -54.6 (FF) routed
+     - every stage to GDS, ECO included (0 markers both times); full sign-off: 25 pass, slack, electrical and ir open
+     - -40.5 after the tree; -109.5 at global route; -172.6 routed; -185.6 after the ECO (sign-off -161.3)
+     - -2,284; -20,693; -32,426; -17,340
+     - -32.7 (FF) after the tree; -54.6 (FF) routed; -2.5 (FF) after the ECO (sign-off -1.5)
      - 0 (global route, 10 extra iterations)
      - 0 (router)
-     - 105,990 instances, 13,775 um2
+     - 101,269 placed cells after the ECO, 14,114 um2
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS
