@@ -9,7 +9,7 @@ BACKEND_COMMON := $(BACKEND_SCRIPTS)/common.tcl $(BACKEND_SCRIPTS)/settings.tcl 
 BACKEND_ENV = PNR_DIR=$(PNR) PLATFORM_DIR=$(PLATFORM_OUT) FUNC_SDC=flow/constraints/func.sdc
 BACKEND_OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: cts cts-tree grt route finish eco final gds views backend-checks
+.PHONY: cts cts-tree grt route finish eco eco-route eco2 final gds views backend-checks
 
 cts: $(PNR)/4_cts.odb
 cts-tree: $(PNR)/4_1_cts.odb
@@ -17,6 +17,8 @@ grt: $(PNR)/5_1_grt.odb
 route: $(PNR)/5_2_route.odb
 finish: $(PNR)/5_3_finish.odb
 eco: $(PNR)/6_1_eco.odb
+eco-route: $(PNR)/6_2_eco_route.odb
+eco2: $(PNR)/6_3_eco.odb
 final: $(PNR)/6_final.odb $(PNR)/6_final.gds
 gds: $(PNR)/6_final.gds
 views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN).gds $(VIEWS)/sdc/func.sdc
@@ -29,7 +31,9 @@ $(eval $(call pnr_inputs,5_1_grt,$(BACKEND_SCRIPTS)/route.tcl $(BACKEND_SCRIPTS)
 $(eval $(call pnr_inputs,5_2_route,$(BACKEND_SCRIPTS)/droute.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/5_1_grt.inputs))
 $(eval $(call pnr_inputs,5_3_finish,$(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_COMMON) $(PNR)/5_2_route.inputs))
 $(eval $(call pnr_inputs,6_1_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/5_3_finish.inputs))
-$(eval $(call pnr_inputs,6_final,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_1_eco.inputs))
+$(eval $(call pnr_inputs,6_2_eco_route,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_1_eco.inputs))
+$(eval $(call pnr_inputs,6_3_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_2_eco_route.inputs))
+$(eval $(call pnr_inputs,6_final,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_3_eco.inputs))
 $(eval $(call pnr_inputs,6_final_gds,$(BACKEND_SCRIPTS)/gds.py $(PLATFORM_OUT)/README-generated $(PNR)/6_final.inputs))
 $(eval $(call pnr_inputs,views,$(BACKEND_SCRIPTS)/views.tcl $(BACKEND_COMMON) $(PNR)/6_final.inputs))
 
@@ -56,25 +60,37 @@ $(PNR)/5_2_route.odb: $(PNR)/5_2_route.inputs $(PNR)/5_1_grt.odb
 $(PNR)/5_3_finish.odb: $(PNR)/5_3_finish.inputs $(PNR)/5_2_route.odb
 	$(call backend_stage,5_3_finish,$(THREADS),$(BACKEND_SCRIPTS)/finish.tcl)
 
-# the ECO's repair and its routing run in separate sessions
+# the ECO's repair and its routing run in separate sessions, in two rounds:
+# round 2 repairs the routed result of round 1 on its own extraction
 $(PNR)/6_1_eco.odb: $(PNR)/6_1_eco.inputs $(PNR)/5_3_finish.odb
-	$(call backend_stage,6_1_eco,$(THREADS),$(BACKEND_SCRIPTS)/eco.tcl)
+	$(call backend_stage,6_1_eco,$(THREADS),$(BACKEND_SCRIPTS)/eco.tcl,ECO_ROUND=1)
+
+$(PNR)/6_3_eco.odb: $(PNR)/6_3_eco.inputs $(PNR)/6_2_eco_route.odb
+	$(call backend_stage,6_3_eco,$(THREADS),$(BACKEND_SCRIPTS)/eco.tcl,ECO_ROUND=2)
 
 # A DRT-1231 stop (exit 3) names a pin whose old wiring blocks its access:
 # the pin goes on a list whose nets the next attempt opens, up to the limit.
+# $(1) output stage, $(2) round
 ECO_ROUTE_ATTEMPTS := 8
-$(PNR)/6_final.odb: $(PNR)/6_final.inputs $(PNR)/6_1_eco.odb
-	rm -f $@ $(PNR)/6_final_access_pins.txt
+define eco_route_stage
+	rm -f $@ $(PNR)/$(1)_access_pins.txt
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	  $(BACKEND_ENV) $(BACKEND_OPENROAD) -threads $(ROUTE_THREADS) $(BACKEND_SCRIPTS)/eco_route.tcl 2>&1 \
-	    | tee $(PNR)/logs/6_final.log && status=0 || status=$$?; \
+	  $(BACKEND_ENV) ECO_ROUND=$(2) $(BACKEND_OPENROAD) -threads $(ROUTE_THREADS) $(BACKEND_SCRIPTS)/eco_route.tcl 2>&1 \
+	    | tee $(PNR)/logs/$(1).log && status=0 || status=$$?; \
 	  if [ $$status -eq 0 ]; then exit 0; fi; \
-	  cp $(PNR)/logs/6_final.log $(PNR)/logs/6_final_attempt$$attempt.log; \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(PNR)/logs/6_final.log | head -n 1); \
+	  cp $(PNR)/logs/$(1).log $(PNR)/logs/$(1)_attempt$$attempt.log; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(PNR)/logs/$(1).log | head -n 1); \
 	  if [ $$status -ne 3 ] || [ -z "$$pin" ]; then rm -f $@; exit 1; fi; \
-	  echo "$$pin" >> $(PNR)/6_final_access_pins.txt; \
+	  echo "$$pin" >> $(PNR)/$(1)_access_pins.txt; \
 	done; \
-	echo "6_final: DRT-1231 after $(ECO_ROUTE_ATTEMPTS) attempts"; rm -f $@; exit 1
+	echo "$(1): DRT-1231 after $(ECO_ROUTE_ATTEMPTS) attempts"; rm -f $@; exit 1
+endef
+
+$(PNR)/6_2_eco_route.odb: $(PNR)/6_2_eco_route.inputs $(PNR)/6_1_eco.odb
+	$(call eco_route_stage,6_2_eco_route,1)
+
+$(PNR)/6_final.odb: $(PNR)/6_final.inputs $(PNR)/6_3_eco.odb
+	$(call eco_route_stage,6_final,2)
 
 $(PNR)/6_final.gds: $(PNR)/6_final_gds.inputs $(PNR)/6_final.odb
 	$(PYTHON_EXE) $(BACKEND_SCRIPTS)/gds.py --def $(PNR)/6_final.def --out $@ --platform $(PLATFORM_OUT) \

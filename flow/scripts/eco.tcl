@@ -3,8 +3,25 @@
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
-set input $pnr_dir/5_3_finish
-set input_drc $pnr_dir/5_2_route_drc.rpt
+# ECO rounds
+# Round 1 repairs the finished database, round 2 the routed result of round 1.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+switch -- $eco_round {
+  1 {
+    set input $pnr_dir/5_3_finish
+    set input_drc $pnr_dir/5_2_route_drc.rpt
+    set output 6_1_eco
+  }
+  2 {
+    set input $pnr_dir/6_2_eco_route
+    set input_drc $pnr_dir/6_2_eco_route_drc.rpt
+    set output 6_3_eco
+  }
+  default {
+    error "eco: no round $eco_round"
+  }
+}
+puts "eco: round $eco_round from $input.odb"
 read_db $input.odb
 set block [ord::get_db_block]
 read_corner_views
@@ -14,17 +31,35 @@ read_mode func
 source [file join [file dirname [info script]] route_layers.tcl]
 
 # read parasitics
-# Sign-off's extraction is used where it is newer than the database, else
-# the finishing stage's own.
-foreach corner $stage_corners {
-  set spef $eco_signoff_dir/$corner.spef
-  if {![file exists $spef] || [file mtime $spef] < [file mtime $input.odb]} {
-    set spef $input.spef
+# Sign-off's extraction is used where it is newer than the input database,
+# else the input stage's own.
+proc read_parasitics {} {
+  global stage_corners eco_signoff_dir input
+  foreach corner $stage_corners {
+    set spef $eco_signoff_dir/$corner.spef
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $input.odb]} {
+      set spef $input.spef
+    }
+    read_spef -corner $corner $spef
+    puts "eco: $corner parasitics from $spef"
   }
-  read_spef -corner $corner $spef
-  puts "eco: $corner parasitics from $spef"
 }
-stage_report 6_0_eco_start [shift_hold]
+read_parasitics
+
+# Give the resizer a parasitics source, so that it estimates every net that
+# it changes from its Steiner tree. Without one it warned EST-0027 and timed
+# new and changed nets by wire load models, that is without wire: in r14 a
+# net that repair_design buffered read 196 ps once routed (wire33714 to
+# clone33979 on the worst path), and the ECO's -102.8 ps came back as
+# -185.6 ps. The router's source (detailed_routing) builds those trees from
+# the global routes instead, and on r14's routed database repair_design
+# stopped on them (RSZ-0074, a guide reaching 1 of a net's 4 pins).
+est::set_parasitics_src placement
+stage_report ${output}_start [shift_hold]
+
+# Setup repair keeps the tree stage's 40 iterations: with 100, on r14's ECO
+# database, repair_timing stopped between its 50th and 60th iteration in the
+# incremental global route (GRT-0703, no segment reaching a pin), twice.
 
 # scan hold cells, about 18 and 34 ps at FF
 set scan_hold_rounds 3
@@ -37,19 +72,233 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# repair in rounds
-# One round only in this pass, because later rounds gained little at CTS and
-# each takes about 20 minutes on the routed database.
-set eco_rounds 1
+# The three threshold flavours of a cell share their footprint and pins and
+# differ only in the implant layer, so a swap between them keeps the wiring.
+proc vt_base {name} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $name ""]
+}
+proc vt_swap_only {old new} {
+  return [expr {$old ne $new && [vt_base $old] eq [vt_base $new] && [vt_base $old] ne $old}]
+}
+
+# Swap the cells of the worst setup paths to SLVT
+# Ahead of the resizer, every logic cell on the worst path into each
+# endpoint that misses setup by more than the margin goes to its SLVT twin.
+# Such a swap needs no routing, and the SLVT share (9.0% on r14) is far
+# under its limit of 25%. Clock-tree cells and sequential cells keep theirs.
+proc swap_paths_to_slvt {margin_ps} {
+  set db [ord::get_db]
+  set tree {}
+  foreach inst [clock_tree_cells] {
+    dict set tree [$inst getName] 1
+  }
+  # collect first: a swap invalidates the paths found
+  set insts {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin_ps] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      dict set insts [$inst getName] $inst
+    }
+  }
+  set swapped 0
+  dict for {name inst} $insts {
+    set master [$inst getMaster]
+    if {[dict exists $tree $name] || [$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    if {![regexp {_ASAP7_75t_(L|R)$} [$master getName]]} {
+      continue
+    }
+    set twin [$db findMaster [vt_base [$master getName]]_ASAP7_75t_SL]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
+      continue
+    }
+    $inst swapMaster $twin
+    incr swapped
+  }
+  return $swapped
+}
+
+# Advance the clock of the worst launching registers
+# A register that launches setup misses, and whose own D input has slack to
+# spare, takes its clock from the input of its leaf buffer instead of the
+# output, one level up the same (gated or free) branch. On r14's ECO
+# database u_host_port.u_rwd.out_valid launched the worst path into 115 of
+# the 243 failing endpoints with its clock 54 ps after theirs, while its D
+# input had +252.6 ps. Only buffers are stepped over, so the clock's gating
+# and sense stay the same. Hold at the registers that it drives is
+# repaired afterwards with the rest. Each round looks again at the
+# worst paths, since a moved register lets the next startpoint show.
+# The moved pin is not in the extraction, so until the net is routed again
+# the pin times at its driver's output with no wire: on r14's database
+# u_host_tracker.replay_addr[3] so read 316.2 ps, against the earliest
+# register's 374.4 ps before the moves. The step is the leaf buffer's delay
+# and the upper net's wire to it, and the router adds a short branch back.
+# Estimating the two nets alone (est::estimate_parasitic_net) crashed in
+# computeAverageCutResistance. The extraction is read again after each
+# round, in case a moved pin drops a net's parasitics; on r14's database
+# that changed no figure.
+proc advance_launch_clocks {rounds margin_ps} {
+  set block [ord::get_db_block]
+  set moved {}
+  set nets {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set starts {}
+    foreach path [find_timing_paths -path_delay max -scenes SS -path_group mclk -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0] {
+      set start [get_property $path startpoint]
+      if {[get_property $start is_port]} {
+        continue
+      }
+      dict incr starts [[[sta::sta_to_db_pin $start] getInst] getName]
+    }
+    set count 0
+    dict for {name fails} $starts {
+      if {[dict exists $moved $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set d_pin [get_pins -quiet $name/D]
+      if {$clock_pin eq "NULL" || $d_pin eq ""} {
+        continue
+      }
+      set leaf [$clock_pin getNet]
+      set driver ""
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set buffer [$driver getInst]
+      set parent [[$buffer findITerm A] getNet]
+      set sta_clock [get_pins $name/CLK]
+      set sta_input [get_pins [$buffer getName]/A]
+      set gain [expr {[dict get [::clock_arrival::at_vertex [lindex [$sta_clock vertices] 0] rise] mclk SS] \
+        - [dict get [::clock_arrival::at_vertex [lindex [$sta_input vertices] 0] rise] mclk SS]}]
+      set gain [expr {$gain * 1e12}]
+      set worst_d [find_timing_paths -path_delay max -scenes SS -to $d_pin -group_path_count 1]
+      if {[llength $worst_d] == 0} {
+        continue
+      }
+      set d_slack [get_property [lindex $worst_d 0] slack]
+      if {$d_slack - $gain < $margin_ps} {
+        puts [format "eco: clock of %s stays (D slack %.1f ps, step %.1f ps)" $name $d_slack $gain]
+        dict set moved $name 0
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $parent
+      dict set moved $name 1
+      dict set nets [$leaf getName] $leaf
+      dict set nets [$parent getName] $parent
+      puts [format "eco: clock of %s (%d failing endpoints, D slack %.1f ps) moved up from %s to %s, %.1f ps earlier" \
+        $name $fails $d_slack [$leaf getName] [$parent getName] $gain]
+      incr count
+    }
+    puts "eco: clock advance round $round moved $count registers"
+    if {$count == 0} {
+      break
+    }
+    read_parasitics
+  }
+  return $nets
+}
+
+# Bring back buffers that stand far off their net's way
+# A signal buffer whose driver and loads lie on one side of it, so that its
+# two nets run out and back, goes to the midpoint between its driver and the
+# centre of its loads, and is legalized there with the new cells. On r14's
+# ECO database 119 buffers stood more than 25 um off the way, most of them
+# wire buffers of the first round's repair_design legalized onto a macro's
+# edge; wire33713 on the worst path sat at 59.6, 124.7 um between a driver
+# at 7.1, 216.3 um and loads at 12, 154 um, 153.6 um out of the way.
+proc relocate_detour_buffers {limit_um} {
+  set block [ord::get_db_block]
+  set tree {}
+  foreach inst [clock_tree_cells] {
+    dict set tree [$inst getName] 1
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $tree [$inst getName]] \
+      || [$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set in [$inst findITerm A]
+    set out [$inst findITerm Y]
+    if {$in eq "NULL" || $out eq "NULL" || [$in getNet] eq "NULL" || [$out getNet] eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [[$in getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[$out getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads == 0} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [$inst getLocation] x y
+    set load_x [expr {$sum_x / $loads}]
+    set load_y [expr {$sum_y / $loads}]
+    set via [expr {abs($driver_x - $x) + abs($driver_y - $y) + abs($x - $load_x) + abs($y - $load_y)}]
+    set direct [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]
+    if {$via - $direct > [dbu $limit_um]} {
+      $inst setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+      dict set moved [$inst getName] 1
+    }
+  }
+  return $moved
+}
+
+# repair in passes
+# One pass only, because later passes gained little at CTS and each takes
+# about 20 minutes on the routed database.
+set repair_passes 1
+# The swaps and the clock moves come ahead of the incremental global route:
+# a clock pin moved inside it made the router stop in repair_timing
+# (GRT-0703, no segment reaching the pin). The moved clock nets keep their
+# old guides, and the detailed router patches the guides to the new pin.
+set detour_limit 25
+set relocated [relocate_detour_buffers $detour_limit]
+puts "eco: [dict size $relocated] buffers more than $detour_limit um off their way moved back"
+set slvt_swaps [swap_paths_to_slvt $setup_margin]
+puts "eco: $slvt_swaps cells on the worst setup paths swapped to SLVT"
+set advance_rounds 4
+set advance_margin 20
+set advanced_nets [advance_launch_clocks $advance_rounds $advance_margin]
 remove_fillers
 global_route -start_incremental
 repair_design
 set repair_parasitics ""
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+for {set pass 1} {$pass <= $repair_passes} {incr pass} {
   repair_stage_timing
   set setup [worst_slack_ps max]
   set hold [worst_slack_ps min]
-  puts [format "eco: round %d setup %.1f ps hold %.1f ps" $round $setup $hold]
+  puts [format "eco: pass %d setup %.1f ps hold %.1f ps" $pass $setup $hold]
   if {$setup >= 0 && $hold >= 0} {
     break
   }
@@ -79,15 +328,26 @@ for {set round 1} {$round <= $scan_hold_rounds} {incr round} {
       -buffer_name scan_hold -net_name scan_hold_net
   }
 }
-stage_report 6_0_eco_repaired [shift_hold]
+stage_report ${output}_repaired [list "relocated_buffers [dict size $relocated]" "slvt_swaps $slvt_swaps" \
+  "advanced_clock_nets [dict size $advanced_nets]" {*}[shift_hold]]
 
 # legalize only new and resized cells
-# Every other cell is locked, so that placed wiring stays where it is.
+# Every other cell is locked, so that placed wiring stays where it is; a
+# cell that only changed its threshold flavour counts as unchanged.
 set changed {}
 set locked {}
+set vt_swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  set unchanged [expr {[dict exists $before $name] && [dict get $before $name] eq $master \
+    && ![dict exists $relocated $name]}]
+  if {!$unchanged && [dict exists $before $name] && ![dict exists $relocated $name]
+    && [vt_swap_only [dict get $before $name] $master]} {
+    set unchanged 1
+    incr vt_swapped
+  }
+  if {$unchanged} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -100,7 +360,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "eco: [llength $changed] new or resized cells"
+puts "eco: [llength $changed] new or resized cells, $vt_swapped cells with only a new threshold flavour"
 
 # reroute the nets of every changed cell
 set nets {}
@@ -112,6 +372,12 @@ foreach inst $changed {
     }
   }
 }
+
+# reroute the clock nets whose registers moved up a level
+dict for {name net} $advanced_nets {
+  dict set nets $name $net
+}
+puts "eco: [dict size $advanced_nets] clock nets with moved registers"
 
 # reroute the signal nets of the detailed router's last markers too
 # The router left them against supply shapes on M3 through its last rounds,
@@ -138,14 +404,14 @@ dict for {name net} $nets {
   }
 }
 puts "eco: rerouting [dict size $nets] nets"
-global_route -end_incremental -congestion_report_file $pnr_dir/6_1_eco_congestion.rpt
-stage_report 6_1_eco [list "eco_cells [llength $changed]" "eco_nets [dict size $nets]" {*}[shift_hold]]
+global_route -end_incremental -congestion_report_file $pnr_dir/${output}_congestion.rpt
+stage_report $output [list "eco_cells [llength $changed]" "vt_swaps $vt_swapped" "eco_nets [dict size $nets]" {*}[shift_hold]]
 
 # write the patched database
 # Detailed routing runs in a session of its own, because the router next to
 # the timing data and parasitics took a stage of this block past 49 GB.
-set listing [open $pnr_dir/6_1_eco_nets.txt w]
+set listing [open $pnr_dir/${output}_nets.txt w]
 puts $listing [join [dict keys $nets] "\n"]
 close $listing
-write_db $pnr_dir/6_1_eco.odb
-puts "stage 6_1_eco: wrote $pnr_dir/6_1_eco.odb"
+write_db $pnr_dir/$output.odb
+puts "stage $output: wrote $pnr_dir/$output.odb"

@@ -2,15 +2,30 @@
 
 source [file join [file dirname [info script]] backend.tcl]
 
-read_db $pnr_dir/6_1_eco.odb
+# ECO rounds, as in eco.tcl
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+switch -- $eco_round {
+  1 {
+    set input 6_1_eco
+    set output 6_2_eco_route
+  }
+  2 {
+    set input 6_3_eco
+    set output 6_final
+  }
+  default {
+    error "eco_route: no round $eco_round"
+  }
+}
+read_db $pnr_dir/$input.odb
 source [file join [file dirname [info script]] route_layers.tcl]
 if {![grt::have_routes]} {
-  error "eco_route: 6_1_eco.odb has no global routes"
+  error "eco_route: $input.odb has no global routes"
 }
 
 # route the nets that the ECO opened
 # Forty iterations at most, as in detailed routing.
-set listing [open $pnr_dir/6_1_eco_nets.txt r]
+set listing [open $pnr_dir/${input}_nets.txt r]
 set eco_nets [llength [split [string trim [read $listing]] "\n"]]
 close $listing
 puts "eco_route: $eco_nets nets without wires"
@@ -20,7 +35,7 @@ puts "eco_route: $eco_nets nets without wires"
 # touch, where the net's old wiring blocks every access point. The make
 # recipe then adds the pin to this list and starts the stage again, and the
 # pin's net is routed from its guides like the ECO's own nets.
-set access_list $pnr_dir/6_final_access_pins.txt
+set access_list $pnr_dir/${output}_access_pins.txt
 set block [ord::get_db_block]
 if {[file exists $access_list]} {
   set listing [open $access_list r]
@@ -66,7 +81,7 @@ puts "eco_route: opened [dict size $scan_enable_nets] scan-enable nets"
 
 add_top_cut_via
 set route_end_iteration 40
-if {[catch {detailed_route -output_drc $pnr_dir/6_final_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} err]} {
+if {[catch {detailed_route -output_drc $pnr_dir/${output}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} err]} {
   puts "eco_route: detailed_route stopped with $err"
   exit [expr {$err eq "DRT-1231" ? 3 : 1}]
 }
@@ -80,15 +95,15 @@ check_supplies
 
 # write the final database, DEF and netlist
 # Extraction drops the router's patches, so everything is written first.
-write_db $pnr_dir/6_final.odb
-write_def $pnr_dir/6_final.def
-write_verilog -remove_cells $fill_cells $pnr_dir/6_final.v
-puts "stage 6_final: wrote $pnr_dir/6_final.odb, .def and .v"
+write_db $pnr_dir/$output.odb
+write_def $pnr_dir/$output.def
+write_verilog -remove_cells $fill_cells $pnr_dir/$output.v
+puts "stage $output: wrote $pnr_dir/$output.odb, .def and .v"
 
 # extract and report
 read_corner_views
 prepare_timing
 set ::clock_tree_built 1
 read_mode func
-extract_corners $pnr_dir/6_final
-stage_report 6_final [list "eco_nets $eco_nets" "drc_violations $violations" "empty_sites [empty_sites]" {*}[shift_hold]]
+extract_corners $pnr_dir/$output
+stage_report $output [list "eco_nets $eco_nets" "drc_violations $violations" "empty_sites [empty_sites]" {*}[shift_hold]]
