@@ -145,6 +145,15 @@ record in this folder.
      - 0 (global route, 10 extra iterations)
      - 0 (router)
      - 101,269 placed cells after the ECO, 14,114 um2
+   * - r15
+     - e88c3e5, r14's ECO database, ECO scripts of f2718ae (second round)
+     - ECO round 2 and its routing (0 markers), GDS; full sign-off: 24 pass, clocks fails (3 clock pins' slew), slack, electrical and ir open
+     - -46.4 after the round's repair (sign-off parasitics); -98.2 routed (own extraction); sign-off -66.6 (54)
+     - -666; -4,063; sign-off -1,708
+     - +6.2 (FF) after repair; +1.8 (FF) routed
+     - -
+     - 0 (router)
+     - 101,709 placed cells, 14,147 um2
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS

@@ -12,19 +12,18 @@ register stage.
 
 ![routed layout](runs/layout_routed.png)
 
-**Status: not signed off.** The RTL is frozen at e88c3e5. The current layout is run r14
-(flow of e8628d8, in main since 924f74b): synthesis that keeps the RTL's register names,
-the edge-fed grid with two-cut rail stacks, and routability-driven placement. It routed with
-no marker, and so did its ECO. The full `signoff run --record` on the ECO's routed GDS
-(`6_final`) ended `SIGNOFF FAIL` with 25 checks passing, `rtl`, `lvs`, `routing` and `drc`
-among them. It failed `record` only on that check's stale pending row (the run wrote
-`runs/signoff.csv`, and the row is removed), so three items stay open, each with its row in
-`signoff/pending`: mclk setup -161.3 ps at SS (243 endpoints) and hold -1.5 ps at FF on one
-scan input (`slack`), 11 slew pins (`electrical`), and static IR drop on VDD at 3.04%
-against 3% (`ir`). The scan
-shift simulation and the four-state reset check pass on its netlist. The picture above is
-the routed layout of r14 ahead of the ECO (`5_3_finish`, drawn by
-`flow/scripts/layout_image.py`). See `runs/r14_routability.rst`.
+**Status: not signed off.** The RTL is frozen at e88c3e5. The current layout is run r15: r14's
+routed ECO database (flow of e8628d8) repaired in a second ECO round with the scripts of
+f2718ae, which `make` now runs as two rounds. The round opened 1,644 nets against 12,536 in
+the first, and routed with no marker. The full `signoff run --record` on its GDS
+(`6_final`) ended `SIGNOFF FAIL` with 24 checks passing. Four items stay open, each with its
+row in `signoff/pending`: mclk setup -66.6 ps at SS on 54 endpoints (`slack`; hold is met
+everywhere), 5 pins over the slew limit at SS (`electrical`), static IR drop on VDD at
+3.05% against 3% (`ir`), and the slew of 3 register clock pins (`clocks`, failed: 141.3 ps
+against 60 ps at TT). The last is new in r15: its ECO moved those registers onto upper-level
+clock nets without checking their slew. r14 read -161.3 ps on 243 endpoints. The scan shift simulation
+passes on the final netlist. The picture above is r15's routed layout (`6_final`, drawn by
+`flow/scripts/layout_image.py`). See `runs/r15_eco_round2.rst`.
 
 ## Targets and results
 
@@ -36,30 +35,30 @@ off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| mclk | 800 MHz, setup uncertainty 40 ps, hold 8 ps | placed WNS -31.0 ps, TNS -818 ps (ideal clocks); after the tree and repair -40.5 ps (203 endpoints); global route -109.5 ps; routed, in sign-off ahead of the ECO, -132.2 ps (406 endpoints); ECO repair -102.8 ps on the stage's own extraction, not yet routed | r14, e8628d8 |
-| mclk hold | 8 ps uncertainty, FF | after the tree and repair -32.7 ps (1,230 endpoints, scan inputs in the functional mode); routed, in sign-off, -50.2 ps (1,371); met after the ECO's repair on the old parasitics | r14, e8628d8 |
+| mclk | 800 MHz, setup uncertainty 40 ps, hold 8 ps | r14: placed WNS -31.0 ps (ideal clocks); after the tree and repair -40.5 ps (203 endpoints); global route -109.5 ps; routed -132.2 ps in sign-off; after the first ECO round -161.3 ps (243). r15, the second ECO round: -46.4 ps after its repair on sign-off's extraction, -98.2 ps routed on its own extraction, **-66.6 ps (54 endpoints) in sign-off** | r14, e8628d8; r15, f2718ae |
+| mclk hold | 8 ps uncertainty, FF | r14 routed -50.2 ps (1,371) in sign-off, -1.5 ps (1) after the first ECO round; r15: met in sign-off at every corner and mode | r14, e8628d8; r15, f2718ae |
 | fclk | 500 MHz, setup uncertainty 60 ps, hold 8 ps | after the tree and repair WNS +286.4 ps, hold +8.1 ps (FF); routed +293.0 ps, hold +5.1 ps | r14, e8628d8 |
-| clock skew (project target) | mclk 40 ps, fclk 60 ps | after the tree and repair mclk 31.5 ps SS, 44.3 ps FF (not met at FF); fclk 35.8 / 40.6 ps; every SRAM clock pin inside its window; routed 70.9 / 73.9 ps | r14, e8628d8 |
+| clock skew (project target) | mclk 40 ps, fclk 60 ps | after r14's tree and repair mclk 31.5 ps SS, 44.3 ps FF (not met at FF); fclk 35.8 / 40.6 ps; every SRAM clock pin inside its window; routed 70.9 / 73.9 ps; r15 moved 20 launching registers one buffer up on purpose, and its routed skew is 92.2 / 82.5 ps (own extraction) | r14, e8628d8; r15, f2718ae |
 | port budgets, modes func and shift | as locked | `signoff --early`: sdc, constrained, exceptions pass in both modes | r10, e88c3e5 |
 | outline | 1.6 times taller than wide, 52% starting utilization | core 168.912 x 270.270 um (1.600), 56.38% placed, 59.1% routed | r14, e8628d8 |
 | layers | M1 to M7, nothing on M8, M9, V7, V8 | derived platform holds none; placed database and settings checked; signals M2 to M7, clocks M4 to M7 | r10, a5fd064 |
-| SLVT share | at most 25% of cells | 7.9% of the routed cells (7,611) | r14, e8628d8 |
-| placed cells | about 50,000 | 96,729 on the routed database, 82,167 before the tree in r10 (over the plan, not met) | r14, e8628d8 |
+| SLVT share | at most 25% of cells | 9.8% of r15's routed cells (9,925) | r15, f2718ae |
+| placed cells | about 50,000 | 101,709 on r15's final database, 82,167 before the tree in r10 (over the plan, not met) | r15, f2718ae |
 | tracker depth | 24 to 32 | back-invalidate 32, host 24 | r01 |
 | host, accelerator, dirty rates | 100% each | 100.0, 100.0, 100.0 | bench workload, e88c3e5 |
 | host miss to east pins | at most 7 mclk cycles | 6 | bench latency, e88c3e5 |
 | through bus | one register stage | 1 fclk cycle | bench latency, e88c3e5 |
-| static IR drop | at most 3% per rail | sign-off on the ECO's routed GDS: 3.04% VDD (one 2 um tile over 3%), 2.96% VSS at 63.0 mW (not met); r13 read 2.64% and 2.53%; the project's own vectorless estimate reads 7.31% and 7.18% at 174 mW on r13 | r14, e8628d8; r13, 5e23ee6 |
+| static IR drop | at most 3% per rail | sign-off on r15's GDS: 3.05% VDD at the same cluster of clock buffers as r14 (not met), VSS passes; r14 read 3.04% and 2.96% at 63.0 mW, r13 2.64% and 2.53%; the project's own vectorless estimate reads 7.31% and 7.18% at 174 mW on r13 | r15, f2718ae; r14, e8628d8; r13, 5e23ee6 |
 | global route | no overflow | 0 overflow after 10 extra iterations, 36.5% usage, 1,235,968 um | r14, e8628d8 |
 | scan | chains per clock, shift at 100 MHz | 8 chains (7 x 1,983 mclk, 412 fclk), shift simulation passes every bit | r10, d058bfb |
 | reset, four-state | no control output unknown after reset | 23 of 23 on the RTL and on the placed netlist | r10, d058bfb |
 | coverage | 90% of lines and branches | pass; two unreachable default arms uncovered | signoff run, e88c3e5 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff run, e88c3e5 |
-| routed timing | sign-off | after the ECO: setup -161.3 ps (243), hold FF -1.5 ps (1), 11 slew pins at SS; ahead of it setup -132.2 ps (406), hold FF -50.2 ps (1,371) | r14, e8628d8 |
-| routing | no marker | 0 router markers and 0 antenna violations (r14); 50 M3 markers after the ECO of r13 | r14, e8628d8; r13, 5e23ee6 |
-| equivalence, crossings, structure, gatesim, rtl | sign-off | pass on the routed database; `rtl` rests on 20,000 random cycles for 1,043 of 46,058 compare points | r14, e8628d8 |
+| routed timing | sign-off | r15: setup -66.6 ps (54 endpoints, 1.708 ns in all) at SS, hold met, 5 slew pins at SS (worst `place18148/A`, 0.377 ns), none at FF; r14 after its ECO: -161.3 ps (243), hold -1.5 ps, 11 slew pins | r15, f2718ae |
+| routing | no marker | 0 router markers after both ECO rounds (r14, r15); 0 antenna violations in r14's detailed route | r15, f2718ae; r14, e8628d8 |
+| equivalence, crossings, structure, gatesim, rtl | sign-off | pass on the routed database of r15 (and of r14); `rtl` rests on 20,000 random cycles for 1,015 of 46,058 compare points, not on a proof | r15, f2718ae |
 | sign-off on the routed GDS | SIGNOFF PASS | SIGNOFF FAIL ahead of the ECO: 22 checks pass and rtl, routing and lvs pass too (failed only on their stale pending rows, removed since); open or failed: ir (3.05%), slack, electrical (23 slew pins), record (r13's figures) | r14, e8628d8 |
-| sign-off after the ECO | SIGNOFF PASS | SIGNOFF FAIL on r14's `6_final`: 25 checks pass (rtl, lvs, routing, drc, equiv, gatesim, clocks among them); open: slack (setup -161.3 ps, 243 endpoints; hold -1.5 ps, 1), electrical (11 slew pins, worst 0.325 ns), ir (3.04% VDD, 2.96% VSS); record failed only on its stale pending row; figures in runs/signoff.csv | r14, e8628d8 |
+| sign-off after the ECO | SIGNOFF PASS | SIGNOFF FAIL on r15's `6_final` (second ECO round): 24 checks pass (rtl, lvs, routing, drc, equiv, gatesim among them); failed: clocks (3 clock pins over the slew limit); open: slack (setup -66.6 ps, 54 endpoints; hold met), electrical (5 slew pins at SS, worst 0.377 ns), ir (3.054% VDD); figures in runs/signoff.csv. r14's `6_final`: 25 pass; open slack (-161.3 ps, 243), electrical (11), ir (3.04%) | r15, f2718ae; r14, e8628d8 |
 
 ## Closed and open
 
@@ -80,21 +79,33 @@ change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- Run r14 (see the status above and `runs/r14_routability.rst`). Its hand-off views have
-  not been written. The ECO's repair reached setup -102.8 ps on the old parasitics, and the
-  reroute of the 12,536 nets that it opened took it back to -185.6 ps on the stage's own
-  extraction (-161.3 ps in sign-off), as in r13. The next round should repair with a margin
-  or open fewer nets.
-- Static IR drop on r14: VDD 3.05% and VSS 2.97% at 62.8 mW, against 2.64% and 2.53% on
-  r13 (pending row `laager_bie:ir`). The two-cut rail stacks are the main change and the
-  likely cause of the general rise; the worst node lies in a cluster of nine clock buffers,
-  and only that one 2 um tile of 7,994 is over 3% (`runs/r14_ir_vdd.png`).
-- Timing on r14: setup -132.2 ps and hold -50.2 ps at FF in sign-off ahead of the ECO, and
-  -161.3 ps and -1.5 ps after it. The
-  worst setup paths run through the host port and the host lane (`prefer_replay`,
-  `out_valid`) and lose about 70 ps to clock skew, which grows from about 31 ps after the
-  tree to 71 ps once routed. A trial that rebalanced r13's routed tree took the skew at SS
-  from 72.5 to 41.7 ps but setup only from -185.1 to -178.6 ps, so it was not adopted.
+- Timing on r15 (`runs/r15_eco_round2.rst`): setup -66.6 ps at SS on 54 endpoints in
+  sign-off, hold met. The worst path launches from `u_host_port.u_req.out_data[31]`, whose
+  clock comes through the request queue's head clock gate 71.5 ps after its capture clock.
+  The second ECO round moved 20 launching registers one buffer up their clock branch; that
+  register was not among them, since the round's four passes stopped while it still had
+  +359 ps at its own input. A further round on r15's database, or the same steps in the
+  first round of a new layout, is the next step. The routed tree's skew also grows from
+  about 31 ps after the tree to 71 ps on r14's routed database without any move; the
+  difference builds up in the upper levels of a tree up to 16 buffers deep, and its cause
+  has not been found.
+- Clock slew on r15 (sign-off `clocks`, pending row `laager_bie:clocks`): 3 register clock
+  pins at 141.3 ps against 60 ps at TT. They are registers that the second ECO round moved
+  onto upper-level clock nets, whose slow edges the step did not check (164.7, 120.2 and
+  110.2 ps at SS on the stage's own extraction). The step needs a slew check before it is
+  used again; the scripts of f2718ae do not have one.
+- Static IR drop on r15: VDD 3.05% against 3% (pending row `laager_bie:ir`), VSS passes.
+  The two-cut rail stacks of r14 are the likely cause of the general rise over r13's 2.64%;
+  the worst node lies in a cluster of BUFx12f clock buffers (leaf buffers and the balance
+  buffers beside them), which no ECO moves. Three-cut stacks, or smaller balance buffers,
+  need a new layout.
+- Slew on r15: 5 pins over 0.32 ns at SS (worst `place18148/A`, 0.377 ns; pending row
+  `laager_bie:electrical`), none at FF.
+- The hand-off views of r15 were written (one corner a session). The FF view session,
+  with the model SDC that leaves out `set_driving_cell`, reads hold -7.18 ps, where
+  sign-off, with the SDC's driving cells, finds hold met. The miss is the input port path
+  from `acc_req_data[30]` to `u_accel_port.u_req.out_data[31]`, timed with no driver at
+  the port, as in r13's view; a top that drives the port adds the driver's delay.
 - Run r13 (`runs/r13_eco.rst`) stays the last layout through the ECO: SIGNOFF OPEN with
   setup -156.0 ps, one slew pin, 50 M3 markers, two supply shorts and `rtl` open.
 - The ECO's round summary (`eco: round 1 setup ... hold ...`) read the first path group's
@@ -146,7 +157,7 @@ model` also needs Debian's `rumur`. Everything is rebuilt from the committed fil
 | `make platform` | derives the seven-metal platform from the installed ASAP7 platform |
 | `make synth`, `make place` | synthesis in ORFS, then the project's own Tcl stages to placement |
 | `make pnr-groute`, `make pnr-ir` | a global-route estimate of the placed design, and the project's own static IR estimate (of a later stage with `IR_STAGE`, such as `6_final`) |
-| `make signoff` | every stage to GDS and the hand-off views, the full `signoff run`, then the project's own checks of the final database (clock skew, SLVT share, cell count, scan shift, four-state reset) |
+| `make signoff` | every stage to GDS (the ECO in two rounds: `make eco`, `eco-route`, `eco2`, `final`) and the hand-off views, the full `signoff run`, then the project's own checks of the final database (clock skew, SLVT share, cell count, scan shift, four-state reset) |
 | `make scan-shift`, `make xcheck-netlist` | the scan shift simulation and the four-state reset check on a database (`GLS_DB=`, the placed one by default) |
 
 The documents are in `doc/`: the specification (`specification.rst`), the ports and registers
