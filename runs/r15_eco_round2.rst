@@ -201,11 +201,28 @@ model SDC that leaves out ``set_driving_cell``): SS worst setup -95.03 ps, hold 
 FF worst setup +267.53 ps, hold -7.18 ps, on the input port path from ``acc_req_data[30]``
 to ``u_accel_port.u_req.out_data[31]``, timed with no driver at the port.
 
+After sign-off: a slew check for the clock step
+-----------------------------------------------
+
+The step now leaves a register where it is when the slew at its leaf buffer's input, at
+SS, is over 50 ps (``advance_slew_limit``; sign-off's limit is 60 ps at TT). On r14's ECO
+database with sign-off's extraction, the leaf buffers that the three failing registers
+were moved over read 160.9, 108.7 and 103.4 ps there, so the check turns all three down,
+and also the one at 51.3 ps (``clkbuf_leaf_46_mclk_regs``, whose three registers passed
+sign-off at 59 ps SS); two others read 45.2 ps and under. The check came after r15, which
+was made without it.
+
+A trial of the round with the check, on r15's ``6_final`` and sign-off's extraction of it,
+written to a scratch folder and not routed, moved 16 more registers (no candidate was
+turned down by the slew check) and repaired setup to -21.6 ps on 14 endpoints in its own
+report, with hold at +7.1 ps. It does not move the three registers of r15 that fail the
+clock slew limit, since they no longer launch failing paths.
+
 Next steps
 ----------
 
-- Give the clock step a slew check, and let it run more passes: the worst path now
-  launches from ``u_host_port.u_req.out_data[31]``, 71.5 ps behind its capture clock.
+- A round that also takes back, or moves down to a leaf, the registers whose clock pins
+  are over the slew limit, and then the trial above routed.
 - The remaining slew pins and the IR hotspot: ``repair_design`` on sign-off's extraction
   for the first; for the second a new layout (three-cut rail stacks, or balance buffers
   smaller than BUFx12f beside the leaf buffers).

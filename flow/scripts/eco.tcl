@@ -142,7 +142,7 @@ proc swap_paths_to_slvt {margin_ps} {
 # computeAverageCutResistance. The extraction is read again after each
 # round, in case a moved pin drops a net's parasitics; on r14's database
 # that changed no figure.
-proc advance_launch_clocks {rounds margin_ps} {
+proc advance_launch_clocks {rounds margin_ps slew_limit_ps} {
   set block [ord::get_db_block]
   set moved {}
   set nets {}
@@ -192,6 +192,12 @@ proc advance_launch_clocks {rounds margin_ps} {
         continue
       }
       set d_slack [get_property [lindex $worst_d 0] slack]
+      set upper_slew [get_property $sta_input slew_max]
+      if {$upper_slew > $slew_limit_ps} {
+        puts [format "eco: clock of %s stays (slew %.1f ps at %s/A)" $name $upper_slew [$buffer getName]]
+        dict set moved $name 0
+        continue
+      }
       if {$d_slack - $gain < $margin_ps} {
         puts [format "eco: clock of %s stays (D slack %.1f ps, step %.1f ps)" $name $d_slack $gain]
         dict set moved $name 0
@@ -289,7 +295,11 @@ set slvt_swaps [swap_paths_to_slvt $setup_margin]
 puts "eco: $slvt_swaps cells on the worst setup paths swapped to SLVT"
 set advance_rounds 4
 set advance_margin 20
-set advanced_nets [advance_launch_clocks $advance_rounds $advance_margin]
+# The upper net's slew at the leaf buffer's input, at SS, stays under sign-off's
+# 60 ps clock slew limit at TT with room: in r15 three registers moved onto
+# upper-level nets read 110 to 165 ps at SS and failed that limit.
+set advance_slew_limit 50
+set advanced_nets [advance_launch_clocks $advance_rounds $advance_margin $advance_slew_limit]
 remove_fillers
 global_route -start_incremental
 repair_design

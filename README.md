@@ -92,8 +92,10 @@ Open:
 - Clock slew on r15 (sign-off `clocks`, pending row `laager_bie:clocks`): 3 register clock
   pins at 141.3 ps against 60 ps at TT. They are registers that the second ECO round moved
   onto upper-level clock nets, whose slow edges the step did not check (164.7, 120.2 and
-  110.2 ps at SS on the stage's own extraction). The step needs a slew check before it is
-  used again; the scripts of f2718ae do not have one.
+  110.2 ps at SS on the stage's own extraction). The step now turns a register down where
+  the slew at its leaf buffer's input is over 50 ps at SS, which on r14's database rejects
+  all three moves; that check came after r15 and has not yet been routed. The three
+  registers of r15 still need to be taken back to a leaf net.
 - Static IR drop on r15: VDD 3.05% against 3% (pending row `laager_bie:ir`), VSS passes.
   The two-cut rail stacks of r14 are the likely cause of the general rise over r13's 2.64%;
   the worst node lies in a cluster of BUFx12f clock buffers (leaf buffers and the balance
