@@ -117,6 +117,73 @@ proc check_supplies {} {
 }
 
 # Count the row sites that no cell covers.
+# Give guides to the nets that the incremental global route left without any
+# The incremental global route gave no guides to a net whose pins all lie in
+# one gcell: in r16 two of the three new clock-pin nets, buffer and register
+# side by side. The detailed router needs a guide for every net, and
+# grt::have_routes is false while one is missing. Each such net gets guides
+# on M1 to M3 over the gcells around its pins, as the global router gives a
+# local net of its own.
+proc guide_local_nets {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set grid_x [lsort -integer [$grid getGridX]]
+  set grid_y [lsort -integer [$grid getGridY]]
+  set die [$block getDieArea]
+  set layers {}
+  foreach {name via} {M1 M2 M2 M3 M3 M3} {
+    lappend layers [$tech findLayer $name] [$tech findLayer $via]
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getTermCount] < 2 || [llength [$net getGuides]] > 0} {
+      continue
+    }
+    set x0 [$die xMax]
+    set y0 [$die yMax]
+    set x1 [$die xMin]
+    set y1 [$die yMin]
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      error "guide_local_nets: [$net getName] has a port and no guides"
+    }
+    # widen the box to whole gcells
+    set gx0 [$die xMin]
+    set gx1 [$die xMax]
+    foreach x $grid_x {
+      if {$x <= $x0} {
+        set gx0 $x
+      }
+      if {$x >= $x1 && $x < $gx1} {
+        set gx1 $x
+      }
+    }
+    set gy0 [$die yMin]
+    set gy1 [$die yMax]
+    foreach y $grid_y {
+      if {$y <= $y0} {
+        set gy0 $y
+      }
+      if {$y >= $y1 && $y < $gy1} {
+        set gy1 $y
+      }
+    }
+    foreach {layer via} $layers {
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+    }
+    puts "guides: [$net getName] given local guides over [um $gx0] [um $gy0] [um $gx1] [um $gy1] um"
+    incr count
+  }
+  return $count
+}
+
 proc empty_sites {} {
   set block [ord::get_db_block]
   set row_area 0

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
 # ECO rounds
-# Round 1 repairs the finished database, round 2 the routed result of round 1.
+# Round 1 repairs the finished database, each later round the routed result
+# of the round before it on that result's extraction.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 switch -- $eco_round {
   1 {
@@ -16,6 +17,11 @@ switch -- $eco_round {
     set input $pnr_dir/6_2_eco_route
     set input_drc $pnr_dir/6_2_eco_route_drc.rpt
     set output 6_3_eco
+  }
+  3 {
+    set input $pnr_dir/6_4_eco_route
+    set input_drc $pnr_dir/6_4_eco_route_drc.rpt
+    set output 6_5_eco
   }
   default {
     error "eco: no round $eco_round"
@@ -142,7 +148,7 @@ proc swap_paths_to_slvt {margin_ps} {
 # computeAverageCutResistance. The extraction is read again after each
 # round, in case a moved pin drops a net's parasitics; on r14's database
 # that changed no figure.
-proc advance_launch_clocks {rounds margin_ps slew_limit_ps} {
+proc advance_launch_clocks {rounds margin_ps slew_limit_ps reach_um} {
   set block [ord::get_db_block]
   set moved {}
   set nets {}
@@ -182,6 +188,18 @@ proc advance_launch_clocks {rounds margin_ps slew_limit_ps} {
       }
       set buffer [$driver getInst]
       set parent [[$buffer findITerm A] getNet]
+      if {[string match clock_pin_buf* [$buffer getName]]} {
+        dict set moved $name 0
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set reach [um [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
+      if {$reach > $reach_um} {
+        puts [format "eco: clock of %s stays (%.1f um from %s)" $name $reach [$buffer getName]]
+        dict set moved $name 0
+        continue
+      }
       set sta_clock [get_pins $name/CLK]
       set sta_input [get_pins [$buffer getName]/A]
       set gain [expr {[dict get [::clock_arrival::at_vertex [lindex [$sta_clock vertices] 0] rise] mclk SS] \
@@ -280,6 +298,143 @@ proc relocate_detour_buffers {limit_um} {
   return $moved
 }
 
+# Give each register whose clock pin is slow a clock buffer of its own
+# A register that an earlier round moved onto an upper-level net can sit far
+# from that net's buffers: in r15 u_host_tracker.replay_addr[3] read 164.7 ps
+# at SS (141.3 ps at TT, against sign-off's 60 ps clock slew limit), 75 um
+# from its driver. A small buffer next to the register takes the long branch
+# on its input, where the other buffers of that net see the same slew, and
+# drives the one pin; the register's clock comes later by about the
+# buffer's delay.
+proc buffer_slow_clock_pins {slew_limit_ps cell} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_limit_ps} {
+      lappend pins [list $pin $slew [[$iterm getNet] getName]]
+    }
+  }
+  set buffered {}
+  foreach item $pins {
+    lassign $item pin slew net_name
+    set name [get_full_name $pin]
+    set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name clock_pin_buf -net_name clock_pin_net]
+    dict set buffered $name $net_name
+    set db_buffer [[sta::sta_to_db_pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]] getInst]
+    puts [format "eco: %s (slew %.1f ps at SS on %s) gets a clock buffer of its own, %s at %s" $name $slew $net_name \
+      [$db_buffer getName] [$db_buffer getLocation]]
+  }
+  return $buffered
+}
+
+# Move the large clock buffers off the ends of the supply rails
+# The rails of a row are fed by the M2-M5 stacks under the M5 straps, every
+# 4.32 um, but a row that starts beside a macro's halo has no stack at its
+# first strap. In r15 sign-off's worst IR drop, 21.4 mV (3.054%) on VDD and
+# 2.97% on VSS, was at clkbuf_5_17_0_mclk_regs, 41 uW, standing at the
+# west end of its row 4.3 um from the nearest stack; the next worst, 2.77%,
+# was balance_buf24231, one such row further down. Each clock buffer of the
+# tree's cell whose rails have no stack within the limit goes to the
+# nearest point between a VDD and a VSS stack of its rows, and is
+# legalized there with the new cells.
+proc relieve_rail_ends {limit_um cell} {
+  set block [ord::get_db_block]
+  set stacks {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M2"} {
+          continue
+        }
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend stacks $y [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set limit [dbu $limit_um]
+  set moved {}
+  foreach inst [clock_tree_cells] {
+    if {[[$inst getMaster] getName] ne $cell || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set rails [list [$box yMin] [$box yMax]]
+    # distance from x to the nearest stack of each rail, the larger of two
+    set worst_at {{x} {
+      upvar 1 stacks stacks rails rails
+      set worst 0
+      foreach y $rails {
+        set nearest 1000000000
+        if {[dict exists $stacks $y]} {
+          foreach sx [dict get $stacks $y] {
+            set nearest [expr {min($nearest, abs($sx - $x))}]
+          }
+        }
+        set worst [expr {max($worst, $nearest)}]
+      }
+      return $worst
+    }}
+    set before [apply $worst_at $centre]
+    if {$before <= $limit} {
+      continue
+    }
+    set best ""
+    foreach y $rails {
+      if {![dict exists $stacks $y]} {
+        continue
+      }
+      foreach sx [dict get $stacks $y] {
+        if {abs($sx - $centre) > [dbu 20]} {
+          continue
+        }
+        foreach x [list $sx [expr {$sx - $width / 4}] [expr {$sx + $width / 4}]] {
+          set after [apply $worst_at $x]
+          if {$after > $limit} {
+            continue
+          }
+          if {$best eq "" || abs($x - $centre) < abs([lindex $best 0] - $centre)} {
+            set best [list $x $after]
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: [$inst getName] stays, [um $before] um from a stack, none near"
+      continue
+    }
+    lassign $best x after
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation [expr {$x - $width / 2}] $old_y
+    dict set moved [$inst getName] 1
+    puts [format "eco: %s moved %.2f um along its row, %.2f to %.2f um from a stack" [$inst getName] \
+      [um [expr {$x - $centre}]] [um $before] [um $after]]
+  }
+  return $moved
+}
+
 # repair in passes
 # One pass only, because later passes gained little at CTS and each takes
 # about 20 minutes on the routed database.
@@ -293,13 +448,25 @@ set relocated [relocate_detour_buffers $detour_limit]
 puts "eco: [dict size $relocated] buffers more than $detour_limit um off their way moved back"
 set slvt_swaps [swap_paths_to_slvt $setup_margin]
 puts "eco: $slvt_swaps cells on the worst setup paths swapped to SLVT"
+# Slow clock pins are buffered first, from the extraction: a register moved
+# in this round has no parasitics yet, and the clock step skips a register
+# that has a clock buffer of its own.
+set clock_pin_slew_limit 60
+set clock_pin_cell BUFx4f_ASAP7_75t_L
+set clock_pin_buffers [buffer_slow_clock_pins $clock_pin_slew_limit $clock_pin_cell]
+puts "eco: [dict size $clock_pin_buffers] registers with a clock buffer of their own"
 set advance_rounds 4
 set advance_margin 20
 # The upper net's slew at the leaf buffer's input, at SS, stays under sign-off's
 # 60 ps clock slew limit at TT with room: in r15 three registers moved onto
 # upper-level nets read 110 to 165 ps at SS and failed that limit.
 set advance_slew_limit 50
-set advanced_nets [advance_launch_clocks $advance_rounds $advance_margin $advance_slew_limit]
+# The upper net reaches the register through a new branch as long as the
+# register's distance from the buffer stepped over; in r16's first attempt
+# u_host_port.u_req.out_valid would have gone up a second time, 75 um from
+# balance_buf24231, onto a branch that long.
+set advance_reach 20
+set advanced_nets [advance_launch_clocks $advance_rounds $advance_margin $advance_slew_limit $advance_reach]
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -339,7 +506,18 @@ for {set round 1} {$round <= $scan_hold_rounds} {incr round} {
   }
 }
 stage_report ${output}_repaired [list "relocated_buffers [dict size $relocated]" "slvt_swaps $slvt_swaps" \
-  "advanced_clock_nets [dict size $advanced_nets]" {*}[shift_hold]]
+  "advanced_clock_nets [dict size $advanced_nets]" "clock_pin_buffers [dict size $clock_pin_buffers]" {*}[shift_hold]]
+
+# The clock buffers leave the rail ends after the repair, as the last change:
+# the resizer times a moved cell's nets on new Steiner estimates, and in r16
+# the 72 moves shifted whole subtrees on those estimates (g_bank[1]'s clock
+# pin 9.3 ps earlier at SS in the stage's last report than in the repaired
+# one). Each move is under 4 um along the row, so the router's result shows
+# its timing; the repaired report above is taken ahead of them.
+set rail_end_limit 2.4
+set rail_moves [relieve_rail_ends $rail_end_limit $clock_buffer]
+puts "eco: [dict size $rail_moves] clock buffers moved off rail ends"
+set relocated [dict merge $relocated $rail_moves]
 
 # legalize only new and resized cells
 # Every other cell is locked, so that placed wiring stays where it is; a
@@ -415,7 +593,12 @@ dict for {name net} $nets {
 }
 puts "eco: rerouting [dict size $nets] nets"
 global_route -end_incremental -congestion_report_file $pnr_dir/${output}_congestion.rpt
-stage_report $output [list "eco_cells [llength $changed]" "vt_swaps $vt_swapped" "eco_nets [dict size $nets]" {*}[shift_hold]]
+set local_guides [guide_local_nets]
+puts "eco: $local_guides nets given local guides"
+if {![grt::have_routes]} {
+  error "eco: the global routes are incomplete or congested"
+}
+stage_report $output [list "eco_cells [llength $changed]" "vt_swaps $vt_swapped" "rail_end_moves [dict size $rail_moves]" "eco_nets [dict size $nets]" {*}[shift_hold]]
 
 # write the patched database
 # Detailed routing runs in a session of its own, because the router next to

@@ -11,6 +11,10 @@ switch -- $eco_round {
   }
   2 {
     set input 6_3_eco
+    set output 6_4_eco_route
+  }
+  3 {
+    set input 6_5_eco
     set output 6_final
   }
   default {
