@@ -64,7 +64,8 @@ $(PNR)/5_2_route.odb: $(PNR)/5_2_route.inputs $(PNR)/5_1_grt.odb
 $(PNR)/5_3_finish.odb: $(PNR)/5_3_finish.inputs $(PNR)/5_2_route.odb
 	$(call backend_stage,5_3_finish,$(THREADS),$(BACKEND_SCRIPTS)/finish.tcl)
 
-# the ECO's repair and its routing run in separate sessions, in three rounds:
+# the ECO's repair and its routing run in separate sessions, in three rounds
+# (eco_rounds in flow/scripts/backend.tcl):
 # each later round repairs the routed result of the round before on its own
 # extraction
 $(PNR)/6_1_eco.odb: $(PNR)/6_1_eco.inputs $(PNR)/5_3_finish.odb

@@ -7,26 +7,17 @@ source [file join [file dirname [info script]] repair.tcl]
 # Round 1 repairs the finished database, each later round the routed result
 # of the round before it on that result's extraction.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-switch -- $eco_round {
-  1 {
-    set input $pnr_dir/5_3_finish
-    set input_drc $pnr_dir/5_2_route_drc.rpt
-    set output 6_1_eco
-  }
-  2 {
-    set input $pnr_dir/6_2_eco_route
-    set input_drc $pnr_dir/6_2_eco_route_drc.rpt
-    set output 6_3_eco
-  }
-  3 {
-    set input $pnr_dir/6_4_eco_route
-    set input_drc $pnr_dir/6_4_eco_route_drc.rpt
-    set output 6_5_eco
-  }
-  default {
-    error "eco: no round $eco_round"
-  }
+if {$eco_round < 1 || $eco_round > $eco_rounds} {
+  error "eco: no round $eco_round of $eco_rounds"
 }
+if {$eco_round == 1} {
+  set input $pnr_dir/5_3_finish
+  set input_drc $pnr_dir/5_2_route_drc.rpt
+} else {
+  set input $pnr_dir/6_[expr {2 * $eco_round - 2}]_eco_route
+  set input_drc ${input}_drc.rpt
+}
+set output 6_[expr {2 * $eco_round - 1}]_eco
 puts "eco: round $eco_round from $input.odb"
 read_db $input.odb
 set block [ord::get_db_block]
@@ -239,6 +230,87 @@ proc advance_launch_clocks {rounds margin_ps slew_limit_ps reach_um} {
   return $nets
 }
 
+# Delay the clock of the worst capturing registers
+# A register that captures setup misses, whose own launched paths and input
+# hold have room, takes its clock through a small buffer of its own, placed
+# by its group of registers on the same leaf net. r15's sign-off misses
+# ended at a few state registers (u_host_tracker.free_count,
+# u_host_lane.late_idx and late_hit, u_status.stale_count), launched from
+# the request queue's head behind its clock gate 71.5 ps after their clock.
+# A register fed by or feeding a port is left alone, since sign-off holds
+# port registers to a skew of 62.5 ps about their mean. Each round looks
+# again at the failing endpoints, so a register can take up to one buffer
+# a round.
+proc delay_capture_clocks {rounds cell out_margin_ps hold_margin_ps} {
+  set block [ord::get_db_block]
+  set delayed {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set groups {}
+    set seen {}
+    # collect first: a later query frees the paths found (a segmentation
+    # fault in r17's first attempt)
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -scenes SS -path_group mclk -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0] {
+      set end [get_property $path endpoint]
+      if {![get_property $end is_port]} {
+        lappend ends [[sta::sta_to_db_pin $end] getInst] [get_property $path slack]
+      }
+    }
+    foreach {inst slack} $ends {
+      set name [$inst getName]
+      if {[dict exists $seen $name] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set seen $name 1
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      set sta_clock [get_pins $name/CLK]
+      # worst setup slack through its outputs, worst hold slack at its inputs
+      set out_slack 1e6
+      set hold_slack 1e6
+      foreach pin [get_pins -of_objects [get_cells $name]] {
+        if {[get_property $pin direction] eq "output"} {
+          set out_slack [expr {min($out_slack, [get_property $pin slack_max])}]
+        } elseif {[get_property $pin lib_pin_name] ne "CLK"} {
+          set hold_slack [expr {min($hold_slack, [get_property $pin slack_min])}]
+        }
+      }
+      set data_inputs {}
+      foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "CLK"} {
+          lappend data_inputs $pin
+        }
+      }
+      if {[llength [find_timing_paths -from [all_inputs -no_clocks] -to $data_inputs -group_path_count 1]] > 0
+        || [llength [find_timing_paths -from $sta_clock -to [all_outputs] -group_path_count 1]] > 0} {
+        puts "eco: clock of $name stays (a port register)"
+        continue
+      }
+      if {$out_slack < $out_margin_ps || $hold_slack < $hold_margin_ps} {
+        puts [format "eco: clock of %s stays (slack %.1f ps, launched %.1f ps, hold %.1f ps)" $name \
+          $slack $out_slack $hold_slack]
+        continue
+      }
+      dict lappend groups [[$clock_pin getNet] getName] $sta_clock
+      dict incr delayed $name
+    }
+    if {[dict size $groups] == 0} {
+      puts "eco: capture delay round $round found no register"
+      break
+    }
+    dict for {net_name pins} $groups {
+      insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
+        -buffer_name clock_delay_buf -net_name clock_delay_net
+      puts "eco: [llength $pins] registers on $net_name take a delayed clock: [join [lmap pin $pins {get_full_name $pin}]]"
+    }
+    puts "eco: capture delay round $round, [dict size $groups] buffers"
+  }
+  return $delayed
+}
+
 # Bring back buffers that stand far off their net's way
 # A signal buffer whose driver and loads lie on one side of it, so that its
 # two nets run out and back, goes to the midpoint between its driver and the
@@ -341,100 +413,6 @@ proc buffer_slow_clock_pins {slew_limit_ps cell} {
   return $buffered
 }
 
-# Move the large clock buffers off the ends of the supply rails
-# The rails of a row are fed by the M2-M5 stacks under the M5 straps, every
-# 4.32 um, but a row that starts beside a macro's halo has no stack at its
-# first strap. In r15 sign-off's worst IR drop, 21.4 mV (3.054%) on VDD and
-# 2.97% on VSS, was at clkbuf_5_17_0_mclk_regs, 41 uW, standing at the
-# west end of its row 4.3 um from the nearest stack; the next worst, 2.77%,
-# was balance_buf24231, one such row further down. Each clock buffer of the
-# tree's cell whose rails have no stack within the limit goes to the
-# nearest point between a VDD and a VSS stack of its rows, and is
-# legalized there with the new cells.
-proc relieve_rail_ends {limit_um cell} {
-  set block [ord::get_db_block]
-  set stacks {}
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia]} {
-          continue
-        }
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$box getTechVia]
-        }
-        if {[[$via getBottomLayer] getName] ne "M2"} {
-          continue
-        }
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        dict lappend stacks $y [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-  set limit [dbu $limit_um]
-  set moved {}
-  foreach inst [clock_tree_cells] {
-    if {[[$inst getMaster] getName] ne $cell || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    set rails [list [$box yMin] [$box yMax]]
-    # distance from x to the nearest stack of each rail, the larger of two
-    set worst_at {{x} {
-      upvar 1 stacks stacks rails rails
-      set worst 0
-      foreach y $rails {
-        set nearest 1000000000
-        if {[dict exists $stacks $y]} {
-          foreach sx [dict get $stacks $y] {
-            set nearest [expr {min($nearest, abs($sx - $x))}]
-          }
-        }
-        set worst [expr {max($worst, $nearest)}]
-      }
-      return $worst
-    }}
-    set before [apply $worst_at $centre]
-    if {$before <= $limit} {
-      continue
-    }
-    set best ""
-    foreach y $rails {
-      if {![dict exists $stacks $y]} {
-        continue
-      }
-      foreach sx [dict get $stacks $y] {
-        if {abs($sx - $centre) > [dbu 20]} {
-          continue
-        }
-        foreach x [list $sx [expr {$sx - $width / 4}] [expr {$sx + $width / 4}]] {
-          set after [apply $worst_at $x]
-          if {$after > $limit} {
-            continue
-          }
-          if {$best eq "" || abs($x - $centre) < abs([lindex $best 0] - $centre)} {
-            set best [list $x $after]
-          }
-        }
-      }
-    }
-    if {$best eq ""} {
-      puts "eco: [$inst getName] stays, [um $before] um from a stack, none near"
-      continue
-    }
-    lassign $best x after
-    lassign [$inst getLocation] old_x old_y
-    $inst setLocation [expr {$x - $width / 2}] $old_y
-    dict set moved [$inst getName] 1
-    puts [format "eco: %s moved %.2f um along its row, %.2f to %.2f um from a stack" [$inst getName] \
-      [um [expr {$x - $centre}]] [um $before] [um $after]]
-  }
-  return $moved
-}
-
 # repair in passes
 # One pass only, because later passes gained little at CTS and each takes
 # about 20 minutes on the routed database.
@@ -467,6 +445,23 @@ set advance_slew_limit 50
 # balance_buf24231, onto a branch that long.
 set advance_reach 20
 set advanced_nets [advance_launch_clocks $advance_rounds $advance_margin $advance_slew_limit $advance_reach]
+# A BUFx4f with a few registers delays them by about 20 to 25 ps at SS and
+# 12 to 15 ps at FF; the margins leave room for that and for the estimate.
+# The step is off. Its first attempt in r17 stopped the stage with a
+# segmentation fault (a path read after a later query had freed it); with
+# that mended, a trial on r15's database with sign-off's extraction left
+# every failing endpoint where it was: all had 300 to 960 ps to spare on
+# the paths they launch, but only 9 to 25 ps of hold at their inputs, scan
+# inputs among them, against the 25 ps margin. A hold check on the
+# functional inputs alone, the scan inputs being mended by their own hold
+# cells, is the next change to it.
+set capture_delay_rounds 0
+set capture_delay_cell BUFx4f_ASAP7_75t_L
+set capture_out_margin 40
+set capture_hold_margin 25
+set delayed_captures [delay_capture_clocks $capture_delay_rounds $capture_delay_cell $capture_out_margin \
+  $capture_hold_margin]
+puts "eco: [dict size $delayed_captures] registers take a delayed clock"
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -506,18 +501,17 @@ for {set round 1} {$round <= $scan_hold_rounds} {incr round} {
   }
 }
 stage_report ${output}_repaired [list "relocated_buffers [dict size $relocated]" "slvt_swaps $slvt_swaps" \
-  "advanced_clock_nets [dict size $advanced_nets]" "clock_pin_buffers [dict size $clock_pin_buffers]" {*}[shift_hold]]
+  "advanced_clock_nets [dict size $advanced_nets]" "clock_pin_buffers [dict size $clock_pin_buffers]" \
+  "delayed_captures [dict size $delayed_captures]" {*}[shift_hold]]
 
-# The clock buffers leave the rail ends after the repair, as the last change:
-# the resizer times a moved cell's nets on new Steiner estimates, and in r16
-# the 72 moves shifted whole subtrees on those estimates (g_bank[1]'s clock
-# pin 9.3 ps earlier at SS in the stage's last report than in the repaired
-# one). Each move is under 4 um along the row, so the router's result shows
-# its timing; the repaired report above is taken ahead of them.
-set rail_end_limit 2.4
-set rail_moves [relieve_rail_ends $rail_end_limit $clock_buffer]
-puts "eco: [dict size $rail_moves] clock buffers moved off rail ends"
-set relocated [dict merge $relocated $rail_moves]
+# No clock buffer is moved for IR drop. In r16 72 tree buffers left the
+# ends of supply rails after the repair, and the clock nets that they
+# opened (110 with the round's other clock changes) came back from the
+# router longer and with more vias:
+# clknet_2_0_0_mclk, 8 pins, went from 272 um and 73 vias to 321 um and 191
+# vias, and the slew at clkbuf_leaf_4_mclk's input from 153 to 318 ps (SS);
+# the routed mclk skew at SS grew from 92.2 ps (r15) to 134.5 ps, both on
+# the stage's own extraction.
 
 # legalize only new and resized cells
 # Every other cell is locked, so that placed wiring stays where it is; a
@@ -598,7 +592,7 @@ puts "eco: $local_guides nets given local guides"
 if {![grt::have_routes]} {
   error "eco: the global routes are incomplete or congested"
 }
-stage_report $output [list "eco_cells [llength $changed]" "vt_swaps $vt_swapped" "rail_end_moves [dict size $rail_moves]" "eco_nets [dict size $nets]" {*}[shift_hold]]
+stage_report $output [list "eco_cells [llength $changed]" "vt_swaps $vt_swapped" "eco_nets [dict size $nets]" {*}[shift_hold]]
 
 # write the patched database
 # Detailed routing runs in a session of its own, because the router next to

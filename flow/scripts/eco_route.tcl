@@ -4,23 +4,11 @@ source [file join [file dirname [info script]] backend.tcl]
 
 # ECO rounds, as in eco.tcl
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-switch -- $eco_round {
-  1 {
-    set input 6_1_eco
-    set output 6_2_eco_route
-  }
-  2 {
-    set input 6_3_eco
-    set output 6_4_eco_route
-  }
-  3 {
-    set input 6_5_eco
-    set output 6_final
-  }
-  default {
-    error "eco_route: no round $eco_round"
-  }
+if {$eco_round < 1 || $eco_round > $eco_rounds} {
+  error "eco_route: no round $eco_round of $eco_rounds"
 }
+set input 6_[expr {2 * $eco_round - 1}]_eco
+set output [expr {$eco_round == $eco_rounds ? "6_final" : "6_[expr {2 * $eco_round}]_eco_route"}]
 read_db $pnr_dir/$input.odb
 source [file join [file dirname [info script]] route_layers.tcl]
 if {![grt::have_routes]} {
