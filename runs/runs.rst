@@ -154,6 +154,24 @@ record in this folder.
      - -
      - 0 (router)
      - 101,709 placed cells, 14,147 um2
+   * - r16
+     - e88c3e5, r15's routed database, ECO scripts of 8a13602 (third round)
+     - ECO round 3 and its routing (0 markers); not signed off: its own extraction showed the rerouted clock nets worse
+     - -63.1 after the round's repair (sign-off parasitics); -159.3 (301) routed (own extraction)
+     - -1,885; -14,326
+     - +1.7 (FF) after repair; -66.2 (595, FF) routed
+     - -
+     - 0 (router)
+     - 102,149 placed cells, 14,181 um2
+   * - r17
+     - e88c3e5, r15's routed database, ECO scripts of 7c1589a (third round, no clock buffer moves)
+     - ECO round 3 and its routing (0 markers), GDS; full sign-off OPEN: 26 pass, none fails; slack and ir open
+     - -63.1 after the round's repair (sign-off parasitics); -91.3 (117) routed (own extraction); sign-off -66.1 (58)
+     - -1,885; -4,204; sign-off -1,690
+     - +1.7 (FF) after repair; -5.8 (1, FF) routed; sign-off -4.0 (1, FF)
+     - -
+     - 0 (router)
+     - 102,149 placed cells, 14,181 um2
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS
