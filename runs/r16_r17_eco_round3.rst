@@ -153,7 +153,9 @@ reset check passes 23 of 23 control outputs (``xcheck_reset.py``), the SLVT shar
 (pass), and the placed-cell count of 102,149 fails against the plan's 50,000 (pending row
 ``placed_cells``). Hand-off views were written from it, one corner a session, with the
 model SDC: SS worst setup -91.30 ps, hold +13.40 ps; FF worst setup +267.47 ps, hold
--7.50 ps (on the stage's own extraction).
+-7.50 ps (on the views' own extraction). The FF hold miss is the input port path from
+``acc_req_data[37]`` to ``u_accel_port.u_req.out_data[38]``, timed with no driver at the
+port (the model SDC leaves out ``set_driving_cell``), as in r13's and r15's views.
 
 Sign-off of r17
 ~~~~~~~~~~~~~~~

@@ -104,11 +104,14 @@ Open:
   The worst node, `clkbuf_5_17_0_mclk_regs` (41.3 uW in r15's sign-off power), stands at
   the west end of a row that starts beside `g_bank[1]`'s halo, where the first M5 strap
   has no rail stack; its current runs 4 um along M1 and M2 from the nearest stack. Moving
-  the buffers (r16) cost far more timing than it could gain. A rail stack at the first strap
+  such buffers in the ECO (r16) reopened their clock nets and cost far more timing; r16 was
+  not signed off, so its IR drop was not measured. A rail stack at the first strap
   of such rows, or three-cut stacks, needs a change to the supply grid and a new layout.
 - The hand-off views of r17 were written (one corner a session). The FF view session, with
-  the model SDC that leaves out `set_driving_cell`, reads hold -7.50 ps, timed with no driver
-  at the input ports as in r13's and r15's views.
+  the model SDC that leaves out `set_driving_cell`, reads hold -7.50 ps on the input port
+  path from `acc_req_data[37]` to `u_accel_port.u_req.out_data[38]`, timed with no driver at
+  the port, as in r13's and r15's views; sign-off, with the SDC's driving cells, finds no
+  input-port hold miss.
 - The ECO's round summary (`eco: round 1 setup ... hold ...`) read the first path group's
   slack, not the worst, and printed +67.2 ps in r14 where the stage report reads -102.8 ps.
   It now takes the worst over all groups (on r13's final database: -185.1 ps, where the first
