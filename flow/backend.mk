@@ -9,7 +9,7 @@ BACKEND_COMMON := $(BACKEND_SCRIPTS)/common.tcl $(BACKEND_SCRIPTS)/settings.tcl 
 BACKEND_ENV = PNR_DIR=$(PNR) PLATFORM_DIR=$(PLATFORM_OUT) FUNC_SDC=flow/constraints/func.sdc
 BACKEND_OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: cts cts-tree grt route finish eco eco-route eco2 eco2-route eco3 final gds views backend-checks
+.PHONY: cts cts-tree grt route finish eco eco-route eco2 eco2-route eco3 eco3-route eco4 final gds views backend-checks
 
 cts: $(PNR)/4_cts.odb
 cts-tree: $(PNR)/4_1_cts.odb
@@ -21,6 +21,8 @@ eco-route: $(PNR)/6_2_eco_route.odb
 eco2: $(PNR)/6_3_eco.odb
 eco2-route: $(PNR)/6_4_eco_route.odb
 eco3: $(PNR)/6_5_eco.odb
+eco3-route: $(PNR)/6_6_eco_route.odb
+eco4: $(PNR)/6_7_eco.odb
 final: $(PNR)/6_final.odb $(PNR)/6_final.gds
 gds: $(PNR)/6_final.gds
 views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN).gds $(VIEWS)/sdc/func.sdc
@@ -37,7 +39,9 @@ $(eval $(call pnr_inputs,6_2_eco_route,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEN
 $(eval $(call pnr_inputs,6_3_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_2_eco_route.inputs))
 $(eval $(call pnr_inputs,6_4_eco_route,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_3_eco.inputs))
 $(eval $(call pnr_inputs,6_5_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_4_eco_route.inputs))
-$(eval $(call pnr_inputs,6_final,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_5_eco.inputs))
+$(eval $(call pnr_inputs,6_6_eco_route,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_5_eco.inputs))
+$(eval $(call pnr_inputs,6_7_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_6_eco_route.inputs))
+$(eval $(call pnr_inputs,6_final,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_7_eco.inputs))
 $(eval $(call pnr_inputs,6_final_gds,$(BACKEND_SCRIPTS)/gds.py $(PLATFORM_OUT)/README-generated $(PNR)/6_final.inputs))
 $(eval $(call pnr_inputs,views,$(BACKEND_SCRIPTS)/views.tcl $(BACKEND_COMMON) $(PNR)/6_final.inputs))
 
@@ -64,7 +68,7 @@ $(PNR)/5_2_route.odb: $(PNR)/5_2_route.inputs $(PNR)/5_1_grt.odb
 $(PNR)/5_3_finish.odb: $(PNR)/5_3_finish.inputs $(PNR)/5_2_route.odb
 	$(call backend_stage,5_3_finish,$(THREADS),$(BACKEND_SCRIPTS)/finish.tcl)
 
-# the ECO's repair and its routing run in separate sessions, in three rounds
+# the ECO's repair and its routing run in separate sessions, in four rounds
 # (eco_rounds in flow/scripts/backend.tcl):
 # each later round repairs the routed result of the round before on its own
 # extraction
@@ -76,6 +80,9 @@ $(PNR)/6_3_eco.odb: $(PNR)/6_3_eco.inputs $(PNR)/6_2_eco_route.odb
 
 $(PNR)/6_5_eco.odb: $(PNR)/6_5_eco.inputs $(PNR)/6_4_eco_route.odb
 	$(call backend_stage,6_5_eco,$(THREADS),$(BACKEND_SCRIPTS)/eco.tcl,ECO_ROUND=3)
+
+$(PNR)/6_7_eco.odb: $(PNR)/6_7_eco.inputs $(PNR)/6_6_eco_route.odb
+	$(call backend_stage,6_7_eco,$(THREADS),$(BACKEND_SCRIPTS)/eco.tcl,ECO_ROUND=4)
 
 # A DRT-1231 stop (exit 3) names a pin whose old wiring blocks its access:
 # the pin goes on a list whose nets the next attempt opens, up to the limit.
@@ -101,8 +108,11 @@ $(PNR)/6_2_eco_route.odb: $(PNR)/6_2_eco_route.inputs $(PNR)/6_1_eco.odb
 $(PNR)/6_4_eco_route.odb: $(PNR)/6_4_eco_route.inputs $(PNR)/6_3_eco.odb
 	$(call eco_route_stage,6_4_eco_route,2)
 
-$(PNR)/6_final.odb: $(PNR)/6_final.inputs $(PNR)/6_5_eco.odb
-	$(call eco_route_stage,6_final,3)
+$(PNR)/6_6_eco_route.odb: $(PNR)/6_6_eco_route.inputs $(PNR)/6_5_eco.odb
+	$(call eco_route_stage,6_6_eco_route,3)
+
+$(PNR)/6_final.odb: $(PNR)/6_final.inputs $(PNR)/6_7_eco.odb
+	$(call eco_route_stage,6_final,4)
 
 $(PNR)/6_final.gds: $(PNR)/6_final_gds.inputs $(PNR)/6_final.odb
 	$(PYTHON_EXE) $(BACKEND_SCRIPTS)/gds.py --def $(PNR)/6_final.def --out $@ --platform $(PLATFORM_OUT) \

@@ -34,7 +34,7 @@ foreach vt $vt_tags {
 # Each round repairs the routed result of the round before on its
 # extraction; the last one's routing writes 6_final. flow/backend.mk has a
 # rule for each round.
-set eco_rounds 3
+set eco_rounds 4
 set eco_signoff_dir build/signoff/$design/parasitics
 
 # The kit ships a second SIMPLE RVT FF library (250407); sign-off reads the

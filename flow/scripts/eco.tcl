@@ -268,13 +268,14 @@ proc delay_capture_clocks {rounds cell out_margin_ps hold_margin_ps} {
         continue
       }
       set sta_clock [get_pins $name/CLK]
-      # worst setup slack through its outputs, worst hold slack at its inputs
+      # worst setup slack through its outputs, worst hold slack at its functional
+      # inputs; a scan input that misses hold gets a scan hold cell below
       set out_slack 1e6
       set hold_slack 1e6
       foreach pin [get_pins -of_objects [get_cells $name]] {
         if {[get_property $pin direction] eq "output"} {
           set out_slack [expr {min($out_slack, [get_property $pin slack_max])}]
-        } elseif {[get_property $pin lib_pin_name] ne "CLK"} {
+        } elseif {[get_property $pin lib_pin_name] ni {CLK SI}} {
           set hold_slack [expr {min($hold_slack, [get_property $pin slack_min])}]
         }
       }
@@ -447,18 +448,17 @@ set advance_reach 20
 set advanced_nets [advance_launch_clocks $advance_rounds $advance_margin $advance_slew_limit $advance_reach]
 # A BUFx4f with a few registers delays them by about 20 to 25 ps at SS and
 # 12 to 15 ps at FF; the margins leave room for that and for the estimate.
-# The step is off. Its first attempt in r17 stopped the stage with a
-# segmentation fault (a path read after a later query had freed it); with
-# that mended, a trial on r15's database with sign-off's extraction left
-# every failing endpoint where it was: all had 300 to 960 ps to spare on
-# the paths they launch, but only 9 to 25 ps of hold at their inputs, scan
-# inputs among them, against the 25 ps margin. A hold check on the
-# functional inputs alone, the scan inputs being mended by their own hold
-# cells, is the next change to it.
-set capture_delay_rounds 0
+# Its first attempt in r17 stopped the stage with a segmentation fault (a
+# path read after a later query had freed it); with that mended, a trial on
+# r15's database with sign-off's extraction left every failing endpoint where
+# it was: all had 300 to 960 ps to spare on the paths they launch, but only
+# 9 to 25 ps of hold at their inputs, scan inputs among them, against a
+# 25 ps margin. The hold check now leaves out the scan inputs, which the
+# scan hold cells below mend, and the margin is 20 ps.
+set capture_delay_rounds 2
 set capture_delay_cell BUFx4f_ASAP7_75t_L
 set capture_out_margin 40
-set capture_hold_margin 25
+set capture_hold_margin 20
 set delayed_captures [delay_capture_clocks $capture_delay_rounds $capture_delay_cell $capture_out_margin \
   $capture_hold_margin]
 puts "eco: [dict size $delayed_captures] registers take a delayed clock"
