@@ -464,6 +464,32 @@ set delayed_captures [delay_capture_clocks $capture_delay_rounds $capture_delay_
 puts "eco: [dict size $delayed_captures] registers take a delayed clock"
 remove_fillers
 global_route -start_incremental
+# Mark the nets that the steps above changed as the incremental global
+# route's own: they changed before it started, so it took their old guides
+# as their routes, and in r18's first attempt repair_timing stopped on one
+# (GRT-0703, no segment reaching a pin) after the capture-delay buffers. A
+# pin taken off and put back makes the net one that it routes again.
+set premarked {}
+dict for {name net} $advanced_nets {
+  dict set premarked $name $net
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![dict exists $relocated [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set premarked [$net getName] $net
+    }
+  }
+}
+dict for {name net} $premarked {
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
+puts "eco: [dict size $premarked] nets changed ahead of the incremental global route marked for it"
 repair_design
 set repair_parasitics ""
 for {set pass 1} {$pass <= $repair_passes} {incr pass} {
