@@ -14,5 +14,8 @@ started from -23.9 ps.
 
 Both attempts of the round stopped in ``repair_timing`` with GRT-0703 (no segment of the
 incremental global route reaching a pin), the second after the nets changed ahead of the
-incremental global route had each had a pin taken off and put back. A third attempt puts
-the step inside the incremental global route.
+incremental global route had each had a pin taken off and put back. A third attempt, with
+the step moved inside the incremental global route (a copy of the scripts, not committed),
+stopped the same way at the resizer's 10th to 20th iteration (start -29.7 ps). The cause
+is not found: the next trial is the step after the repair with a hold repair of its own,
+or ``repair_timing`` with fewer iterations.
