@@ -172,6 +172,24 @@ record in this folder.
      - -
      - 0 (router)
      - 102,149 placed cells, 14,181 um2
+   * - r18
+     - e88c3e5, r17's routed database, ECO scripts of 9eab388 and d1a4ae9 (fourth round, capture-clock step)
+     - ECO round 4 stopped three times in repair_timing (GRT-0703); not routed
+     - -66.1 at the round's start; -49.1 after the capture-clock step alone; -23.9 to -29.7 at the resizer's start (sign-off parasitics)
+     - -
+     - -4.0 (FF) at the round's start
+     - -
+     - -
+     - -
+   * - r19
+     - e88c3e5, r17's routed database, ECO scripts of RESULT-PENDING (fourth round, repair ahead of the incremental global route)
+     - RESULT-PENDING
+     - +6.6 after the round's repair (sign-off parasitics); RESULT-PENDING
+     - RESULT-PENDING
+     - +8.0 (FF) after repair; RESULT-PENDING
+     - -
+     - RESULT-PENDING
+     - RESULT-PENDING
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS

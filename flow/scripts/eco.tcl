@@ -63,10 +63,28 @@ set scan_hold_rounds 3
 set scan_hold_small_cell HB2xp67_ASAP7_75t_R
 set scan_hold_cell HB4xp67_ASAP7_75t_R
 
-# record the masters
+# record the masters and the connections
+# A pin swap of the repair changes a cell's connections but not its master;
+# with the incremental global route opened after the repair, such nets are
+# found by their connections. In r19's first attempt net24022, whose load
+# had its inputs swapped, kept its old route, and the detailed router
+# stopped at the end (DRT-0206, a pin not reached).
+proc connection_signature {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [join [lsort $terms] " "]
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set before_connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_connections [$net getName] [connection_signature $net]
+  }
 }
 
 # The three threshold flavours of a cell share their footprint and pins and
@@ -633,6 +651,18 @@ foreach inst $changed {
   }
 }
 
+# reroute the nets whose connections changed in place
+set reconnected 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && ![dict exists $nets $name] && [dict exists $before_connections $name]
+    && [dict get $before_connections $name] ne [connection_signature $net]} {
+    dict set nets $name $net
+    incr reconnected
+  }
+}
+puts "eco: $reconnected more nets whose connections changed in place"
+
 # reroute the clock nets whose registers moved up a level
 dict for {name net} $advanced_nets {
   dict set nets $name $net
@@ -679,7 +709,112 @@ puts "eco: $local_guides nets given local guides"
 if {![grt::have_routes]} {
   error "eco: the global routes are incomplete or congested"
 }
-stage_report $output [list "eco_cells [llength $changed]" "vt_swaps $vt_swapped" "eco_nets [dict size $nets]" {*}[shift_hold]]
+
+# mend hold that the global route shows
+# The repair times a changed clock net on its old extraction, and the global
+# route then gives it its new way. In r19's first attempt out_valid's old
+# 76 um branch left clknet_5_16_0_mclk_regs, the leaf buffers below
+# balance_buf24231 came earlier, and 38 endpoints read hold down to -24.0 ps
+# at FF (u_host_port.u_req.g_store.g_entry[0].value[7]/SI) on the routed
+# estimate, after +8.0 ps at the repair's end. Each endpoint under the
+# margin, in either mode, gets a hold cell of its own on its pin, as the
+# scan inputs do, where its setup slack leaves room; the cells are
+# legalized and routed in a second incremental global route, which holds
+# no repair_timing.
+set late_hold_margin 5
+set late_hold_setup_room 60
+set late_hold_rounds 2
+# Each session ends with the incremental global route, after which the
+# changed nets read their new estimates: in r19's second attempt one session
+# left 7 endpoints at down to -14.6 ps, timed again only after it, so the
+# sessions repeat until one finds no endpoint under the margin.
+set late_hold_sessions 3
+set all_late_cells {}
+for {set session 1} {$session <= $late_hold_sessions} {incr session} {
+  set known {}
+  foreach inst [$block getInsts] {
+    dict set known [$inst getName] 1
+  }
+  global_route -start_incremental
+  for {set round 1} {$round <= $late_hold_rounds} {incr round} {
+    set count 0
+    foreach mode {func shift} {
+      read_mode $mode
+      set ends {}
+      foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $late_hold_margin] {
+        set pin [get_property $path endpoint]
+        if {![get_property $pin is_port]} {
+          lappend ends $pin [get_property $path slack]
+        }
+      }
+      foreach {pin slack} $ends {
+        set name [get_full_name $pin]
+        set setup [get_property $pin slack_max]
+        if {$setup < $late_hold_setup_room} {
+          puts [format "eco: %s keeps its hold miss of %.1f ps (%s, setup %.1f ps)" $name $slack $mode $setup]
+          continue
+        }
+        set cell [expr {$slack > -15.0 ? $scan_hold_small_cell : $scan_hold_cell}]
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+          -buffer_name late_hold -net_name late_hold_net
+        puts [format "eco: %s (hold %.1f ps, %s) gets %s" $name $slack $mode $cell]
+        incr count
+      }
+    }
+    read_mode func
+    puts "eco: late hold round $round, $count hold cells"
+    if {$count == 0} {
+      break
+    }
+  }
+  set late_cells {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $known [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend late_cells $inst
+    }
+  }
+  if {[llength $late_cells] > 0} {
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $late_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        set first [lindex [$net getITerms] 0]
+        $first disconnect
+        $first connect $net
+      }
+    }
+  }
+  puts "eco: late hold session $session, [llength $late_cells] hold cells, rerouting [dict size $nets] nets in all"
+  global_route -end_incremental -congestion_report_file $pnr_dir/${output}_late_congestion.rpt
+  set local_guides [guide_local_nets]
+  puts "eco: $local_guides more nets given local guides"
+  if {![grt::have_routes]} {
+    error "eco: the global routes are incomplete or congested after the late hold cells"
+  }
+  set all_late_cells [concat $all_late_cells $late_cells]
+  if {[llength $late_cells] == 0} {
+    break
+  }
+}
+stage_report $output [list "eco_cells [llength $changed]" "late_hold_cells [llength $all_late_cells]" "vt_swaps $vt_swapped" \
+  "eco_nets [dict size $nets]" {*}[shift_hold]]
 
 # write the patched database
 # Detailed routing runs in a session of its own, because the router next to
