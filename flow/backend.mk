@@ -9,7 +9,7 @@ BACKEND_COMMON := $(BACKEND_SCRIPTS)/common.tcl $(BACKEND_SCRIPTS)/settings.tcl 
 BACKEND_ENV = PNR_DIR=$(PNR) PLATFORM_DIR=$(PLATFORM_OUT) FUNC_SDC=flow/constraints/func.sdc
 BACKEND_OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: cts cts-tree grt route finish eco eco-route eco2 eco2-route eco3 eco3-route eco4 final gds views backend-checks
+.PHONY: cts cts-tree grt route finish eco eco-route eco2 eco2-route eco3 eco3-route eco4 eco4-route final gds views backend-checks
 
 cts: $(PNR)/4_cts.odb
 cts-tree: $(PNR)/4_1_cts.odb
@@ -23,6 +23,7 @@ eco2-route: $(PNR)/6_4_eco_route.odb
 eco3: $(PNR)/6_5_eco.odb
 eco3-route: $(PNR)/6_6_eco_route.odb
 eco4: $(PNR)/6_7_eco.odb
+eco4-route: $(PNR)/6_8_eco_route.odb
 final: $(PNR)/6_final.odb $(PNR)/6_final.gds
 gds: $(PNR)/6_final.gds
 views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN).gds $(VIEWS)/sdc/func.sdc
@@ -41,7 +42,8 @@ $(eval $(call pnr_inputs,6_4_eco_route,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEN
 $(eval $(call pnr_inputs,6_5_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_4_eco_route.inputs))
 $(eval $(call pnr_inputs,6_6_eco_route,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_5_eco.inputs))
 $(eval $(call pnr_inputs,6_7_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_6_eco_route.inputs))
-$(eval $(call pnr_inputs,6_final,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_7_eco.inputs))
+$(eval $(call pnr_inputs,6_8_eco_route,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_7_eco.inputs))
+$(eval $(call pnr_inputs,6_final,$(BACKEND_SCRIPTS)/vt_swap.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_COMMON) $(PNR)/6_8_eco_route.inputs))
 $(eval $(call pnr_inputs,6_final_gds,$(BACKEND_SCRIPTS)/gds.py $(PLATFORM_OUT)/README-generated $(PNR)/6_final.inputs))
 $(eval $(call pnr_inputs,views,$(BACKEND_SCRIPTS)/views.tcl $(BACKEND_COMMON) $(PNR)/6_final.inputs))
 
@@ -111,8 +113,13 @@ $(PNR)/6_4_eco_route.odb: $(PNR)/6_4_eco_route.inputs $(PNR)/6_3_eco.odb
 $(PNR)/6_6_eco_route.odb: $(PNR)/6_6_eco_route.inputs $(PNR)/6_5_eco.odb
 	$(call eco_route_stage,6_6_eco_route,3)
 
-$(PNR)/6_final.odb: $(PNR)/6_final.inputs $(PNR)/6_7_eco.odb
-	$(call eco_route_stage,6_final,4)
+$(PNR)/6_8_eco_route.odb: $(PNR)/6_8_eco_route.inputs $(PNR)/6_7_eco.odb
+	$(call eco_route_stage,6_8_eco_route,4)
+
+# the last stage swaps the cells of setup paths that still miss to SLVT on
+# the routed database, which keeps every cell and wire in place
+$(PNR)/6_final.odb: $(PNR)/6_final.inputs $(PNR)/6_8_eco_route.odb
+	$(call backend_stage,6_final,$(THREADS),$(BACKEND_SCRIPTS)/vt_swap.tcl)
 
 $(PNR)/6_final.gds: $(PNR)/6_final_gds.inputs $(PNR)/6_final.odb
 	$(PYTHON_EXE) $(BACKEND_SCRIPTS)/gds.py --def $(PNR)/6_final.def --out $@ --platform $(PLATFORM_OUT) \

@@ -8,7 +8,9 @@ if {$eco_round < 1 || $eco_round > $eco_rounds} {
   error "eco_route: no round $eco_round of $eco_rounds"
 }
 set input 6_[expr {2 * $eco_round - 1}]_eco
-set output [expr {$eco_round == $eco_rounds ? "6_final" : "6_[expr {2 * $eco_round}]_eco_route"}]
+# the last round's routing is followed by the threshold swap (vt_swap.tcl),
+# which writes 6_final
+set output 6_[expr {2 * $eco_round}]_eco_route
 read_db $pnr_dir/$input.odb
 source [file join [file dirname [info script]] route_layers.tcl]
 if {![grt::have_routes]} {
