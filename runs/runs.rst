@@ -182,14 +182,23 @@ record in this folder.
      - -
      - -
    * - r19
-     - e88c3e5, r17's routed database, ECO scripts of RESULT-PENDING (fourth round, repair ahead of the incremental global route)
-     - RESULT-PENDING
-     - +6.6 after the round's repair (sign-off parasitics); RESULT-PENDING
-     - RESULT-PENDING
-     - +8.0 (FF) after repair; RESULT-PENDING
+     - e88c3e5, r17's routed database, ECO scripts of 368c48f (fourth round, repair ahead of the incremental global route, named IR and clock moves, late hold cells)
+     - ECO round 4 (fourth attempt) and its routing (0 markers), GDS; full sign-off: slack open (setup only), ir passes its figures (2.75%, 2.58%)
+     - +6.6 after the round's repair, +2.4 on the global-route estimate (sign-off parasitics); -42.2 (89) routed (own extraction); sign-off -19.2 (29)
+     - -1,552 routed; sign-off -246
+     - +5.2 (FF) on the global-route estimate; +1.8 (FF) routed; sign-off met
      - -
-     - RESULT-PENDING
-     - RESULT-PENDING
+     - 0 (router)
+     - 102,337 placed cells, 14,195 um2
+   * - r20
+     - e88c3e5, r19's routed database, threshold swap of vt_swap.tcl (59319f9)
+     - threshold swap (75 cells to SLVT, 1 taken back for hold), GDS; full sign-off SIGNOFF PASS: 28 pass, 6 not applicable
+     - +4.1 after the swap (sign-off parasitics of r19, wiring unchanged); sign-off +4.1
+     - 0
+     - +0.8 (FF) after the swap; sign-off +0.8 (FF)
+     - -
+     - 0 (wiring of r19)
+     - 102,337 placed cells, 14,195 um2
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS

@@ -66,9 +66,10 @@ set scan_hold_cell HB4xp67_ASAP7_75t_R
 # record the masters and the connections
 # A pin swap of the repair changes a cell's connections but not its master;
 # with the incremental global route opened after the repair, such nets are
-# found by their connections. In r19's first attempt net24022, whose load
-# had its inputs swapped, kept its old route, and the detailed router
-# stopped at the end (DRT-0206, a pin not reached).
+# found by their connections. In r19's first attempt, after a repair pass
+# with 8 pin swaps, net24022 (driven by rebuffer24023, no new or resized
+# cell on it) kept its old route, and the detailed router stopped at the
+# end (DRT-0206, a pin not reached).
 proc connection_signature {net} {
   set terms {}
   foreach iterm [$net getITerms] {
