@@ -115,7 +115,9 @@ FF, as sign-off did.
 - The stage as committed counts registers outside the clock trees too: eight rounds swapped
   75 cells and registers to SLVT (setup -4.2, -3.4, -1.1, +0.2, +2.1, +2.1, +2.1, +4.1 ps),
   and one swap was taken back where a hold path then missed. It ended at setup +4.1 ps at SS
-  and hold +0.8 ps at FF, +2.0 ps in shift.
+  and hold +0.8 ps at FF, +2.0 ps in shift. The stage's own extraction of the same wiring,
+  made afterwards for its report, reads setup -34.8 ps at SS (83 endpoints) and hold
+  +1.8 ps at FF; the difference between the two extractions has not been traced.
 
 The GDS was streamed again from the new DEF (``gds.py``, 0 errors). The project's own checks
 on r20's database: scan shift 8 of 8 chains, the four-state reset check 23 of 23, SLVT 10.2%

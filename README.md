@@ -90,7 +90,9 @@ Open:
 
 - Timing on r20 (`runs/r19_r20_eco_round4.rst`): sign-off passes with thin margins, setup
   +4.1 ps at SS and hold +0.8 ps at FF. They rest on sign-off's extraction; the flow's own
-  extraction reads setup about 23 ps worse (r19: -42.2 against -19.2 ps).
+  extraction of the same wiring reads setup -34.8 ps on r20 (83 endpoints) and -42.2 ps on
+  r19, against sign-off's +4.1 and -19.2 ps; the difference between the two extractions
+  has not been traced.
   The fourth round's fixes are hand moves named by r17's database (the IR buffer and
   `out_valid`'s clock, listed in `flow/scripts/eco.tcl`): a rebuild from an empty build
   folder gives other earlier rounds and other names, and keeps those cells where they are,
