@@ -117,7 +117,8 @@ FF, as sign-off did.
   and one swap was taken back where a hold path then missed. It ended at setup +4.1 ps at SS
   and hold +0.8 ps at FF, +2.0 ps in shift. The stage's own extraction of the same wiring,
   made afterwards for its report, reads setup -34.8 ps at SS (83 endpoints) and hold
-  +1.8 ps at FF; the difference between the two extractions has not been traced.
+  +1.8 ps at FF; the difference is the extraction rules file, traced in
+  ``r20_r21_seven_metal_rules.rst``.
 
 The GDS was streamed again from the new DEF (``gds.py``, 0 errors). The project's own checks
 on r20's database: scan shift 8 of 8 chains, the four-state reset check 23 of 23, SLVT 10.2%
@@ -143,14 +144,17 @@ from 21:30 to 22:23 UTC, while r19's run finished its timing audits):
 The pending rows ``laager_bie:slack`` and ``laager_bie:ir`` are removed. The hand-off views
 of r20 were written, one corner a session, on the flow's own extraction and the model SDC
 without driving cells: the SS session reads setup -31.62 ps, the FF session hold -7.61 ps;
-their paths were not traced.
+the SS figure is the rules difference of ``r20_r21_seven_metal_rules.rst``, and the FF
+figure is the input port path from ``acc_req_data[61]`` to
+``u_accel_port.u_req.g_store.g_entry[0].value[62]``, timed with no driver at the port.
 
 What this does not show
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- The two hand moves of round 4 are named by r17's database. ``make`` from an empty build
-  folder runs the same scripts on other earlier rounds, where the names do not exist and the
-  cells stay where they are, so it does not reproduce r19 or r20.
+- The two hand moves of round 4 are named by r17's database. The names come from the clock
+  tree, which a rebuild makes again, but ``make`` from an empty build folder runs today's
+  scripts in every earlier round, so it does not reproduce r19 or r20, and whether the
+  moves help there is not known.
 - The margins are thin: +4.1 ps setup and +0.8 ps hold, on the typical-only SRAM timing
   views.
 - Placed cells (102,337 against 50,000), the routed clock skew (89.8 ps at SS on r19's own

@@ -199,6 +199,24 @@ record in this folder.
      - -
      - 0 (wiring of r19)
      - 102,337 placed cells, 14,195 um2
+   * - r20_rcx7
+     - r20's final database; sign-off with the seven-metal extraction rules
+     - sign-off timing group only: slack and electrical fail, parasitics and corners pass
+     - -34.8 (83) in sign-off, as the flow's own extraction
+     - sign-off -1,099
+     - met (FF)
+     - -
+     - 0 (wiring of r19)
+     - 102,337 placed cells, 14,195 um2
+   * - r21
+     - e88c3e5, r20's final database, vt_swap.tcl of this run (slew step, narrower hold take-back), seven-metal extraction
+     - threshold swap (309 to SLVT, 7 taken back for hold; 1 register swapped for slew), GDS
+     - -16.9 after the swaps, -28.5 (38) after the take-back (own extraction)
+     - -378.4 (own extraction)
+     - +1.5 (FF, own extraction)
+     - -
+     - 0 (wiring of r19)
+     - 102,337 placed cells
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS

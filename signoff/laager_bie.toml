@@ -21,6 +21,26 @@ lef = [
   "build/platform/asap7_7m/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
 
+# corners
+# Parasitics are extracted with the seven-metal rules that the platform
+# script derives from the kit's, as the flow extracts them. The kit's own
+# rules, which still hold the tables for M8 and M9, gave 6.8% less
+# capacitance on the same wiring of r20 and 39 ps more setup slack.
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+
 # modes, each with its own constraints
 [[mode]]
 name = "func"

@@ -12,12 +12,24 @@ register stage.
 
 ![routed layout](runs/layout_routed.png)
 
-**Status: signed off by `signoff run` (SIGNOFF PASS on run r20); the project's own targets listed as open below stay open.** The RTL is frozen at e88c3e5. The current layout is run r20: r17's
-routed database repaired in a fourth ECO round (run r19, scripts of 368c48f) and then given
-the flow's last stage, a threshold swap on the routed database that keeps every cell and
+**Status: not signed off.** Sign-off now extracts parasitics with the seven-metal rules
+that the platform script derives from the kit's, as the flow does (`signoff/laager_bie.toml`,
+corners). With these rules the timing checks on r20's GDS (run `r20_rcx7`, `--only timing`)
+fail: setup -34.8 ps at SS on 83 endpoints and one pin 4.9 ps over its slew limit, both in
+`signoff/pending`. The full run on r20 with the kit's own rules, which still hold the tables
+of M8 and M9 and give 6.8% less capacitance on the same wiring, ended SIGNOFF PASS (setup
++4.1 ps). Besides, r20 was made by running each ECO round with the scripts of its day on the
+database of the round before, not by one `make signoff` from a clean checkout, and four of
+the project's own targets miss (placed cells, the own IR estimate, clock skew and the
+grid's track shares). The design is signed off only when one `make signoff` from a clean
+checkout gives SIGNOFF PASS and the project's own checks pass.
+
+The RTL is frozen at e88c3e5. The current layout is run r20: r17's routed database repaired
+in a fourth ECO round (run r19, scripts of 368c48f) and then given the flow's last stage, a threshold swap on the routed database that keeps every cell and
 wire in place (`flow/scripts/vt_swap.tcl`, 59319f9; 75 cells and registers on the setup
 paths that still missed went to SLVT, one was taken back for hold). `make` now runs four
-ECO rounds and the swap. The full `signoff run --record` on r20's GDS (`6_final`) ended
+ECO rounds and the swap. The full `signoff run --record` on r20's GDS (`6_final`), with the
+kit's extraction rules, ended
 `SIGNOFF PASS laager_bie: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults, record`: setup +4.1 ps at SS and hold +0.8 ps at FF, both thin, and static IR drop
 2.75% (VDD) and 2.58% (VSS) at 63.1 mW.
@@ -42,7 +54,7 @@ open.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| mclk | 800 MHz, setup uncertainty 40 ps, hold 8 ps | r14: placed WNS -31.0 ps (ideal clocks); after the tree and repair -40.5 ps (203 endpoints); global route -109.5 ps; routed -132.2 ps in sign-off; after the first ECO round -161.3 ps (243). r15, the second round: -66.6 ps (54) in sign-off; r17, the third: -66.1 ps (58); r19, the fourth: -19.2 ps (29) in sign-off, -42.2 ps (89) on its own extraction. **r20, r19 with the threshold swap: +4.1 ps in sign-off** (met, thin) | r17, 7c1589a; r19, 368c48f; r20, 59319f9 |
+| mclk | 800 MHz, setup uncertainty 40 ps, hold 8 ps | r14: placed WNS -31.0 ps (ideal clocks); after the tree and repair -40.5 ps (203 endpoints); global route -109.5 ps; routed -132.2 ps in sign-off; after the first ECO round -161.3 ps (243). r15, the second round: -66.6 ps (54) in sign-off; r17, the third: -66.1 ps (58); r19, the fourth: -19.2 ps (29) in sign-off, -42.2 ps (89) on its own extraction. r20, r19 with the threshold swap: +4.1 ps in sign-off with the kit's extraction rules; **with the seven-metal rules, now sign-off's: -34.8 ps (83), not met**; r21, r20 swapped again on them: -28.5 ps (38) on the flow's extraction | r17, 7c1589a; r19, 368c48f; r20, 59319f9; r20_rcx7; r21 |
 | mclk hold | 8 ps uncertainty, FF | r14 routed -50.2 ps (1,371) in sign-off; r15 met; r17 -4.0 ps on one scan input; r19 met in sign-off; **r20: +0.8 ps at FF in sign-off** (met, thin) | r19, 368c48f; r20, 59319f9 |
 | fclk | 500 MHz, setup uncertainty 60 ps, hold 8 ps | after the tree and repair WNS +286.4 ps, hold +8.1 ps (FF); routed +293.0 ps, hold +5.1 ps | r14, e8628d8 |
 | clock skew (project target) | mclk 40 ps, fclk 60 ps | after r14's tree and repair mclk 31.5 ps SS, 44.3 ps FF (not met at FF); fclk 35.8 / 40.6 ps; every SRAM clock pin inside its window; routed 70.9 / 73.9 ps; with the ECO rounds' moved and delayed registers, r17 89.5 / 83.0 ps and r19 89.8 / 83.0 ps (own extraction; not met) | r14, e8628d8; r19, 368c48f |
@@ -61,11 +73,11 @@ open.
 | reset, four-state | no control output unknown after reset | 23 of 23 on the RTL and on the placed netlist | r10, d058bfb |
 | coverage | 90% of lines and branches | pass; two unreachable default arms uncovered | signoff run, e88c3e5 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff run, e88c3e5 |
-| routed timing | sign-off | r20: setup +4.1 ps at SS, hold +0.8 ps at FF, every slew, capacitance and clock check passes; r19: setup -19.2 ps (29 endpoints, 0.246 ns in all) at SS, hold met; r17: -66.1 ps (58), hold -4.0 ps (1, FF) | r19, 368c48f; r20, 59319f9 |
+| routed timing | sign-off | r20 with the seven-metal rules (r20_rcx7): setup -34.8 ps at SS (83 endpoints), hold met, one pin over its slew limit (324.9 against 320 ps); r20 with the kit's rules: setup +4.1 ps at SS, hold +0.8 ps at FF, every slew, capacitance and clock check passes; r19: setup -19.2 ps (29 endpoints, 0.246 ns in all) at SS, hold met; r17: -66.1 ps (58), hold -4.0 ps (1, FF) | r19, 368c48f; r20, 59319f9 |
 | routing | no marker | 0 router markers after each ECO round (r14, r15, r16, r17, r19); r20 keeps r19's wiring; 0 antenna violations in r14's detailed route | r19, 368c48f; r14, e8628d8 |
 | equivalence, crossings, structure, gatesim, rtl | sign-off | pass on the routed database of r20 (and of r19, r17); `rtl` compares the RTL with scan_en and test_mode at 0 | r20, 59319f9 |
 | sign-off on the routed GDS | SIGNOFF PASS | SIGNOFF FAIL ahead of the ECO: 22 checks pass and rtl, routing and lvs pass too (failed only on their stale pending rows, removed since); open or failed: ir (3.05%), slack, electrical (23 slew pins), record (r13's figures) | r14, e8628d8 |
-| sign-off after the ECO | SIGNOFF PASS | **SIGNOFF PASS on r20's `6_final`**: 28 checks pass, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record). Before it, r19's `6_final` (fourth round, before the swap): slack open (setup -19.2 ps, 29 endpoints), ir passes its figures (the check failed only on the stale pending row, removed since), every other check passes. r17's: SIGNOFF OPEN, slack (-66.1 ps) and ir (3.06%) open; figures in runs/signoff.csv | r20, 59319f9; r19, 368c48f; r17, 7c1589a |
+| sign-off after the ECO | SIGNOFF PASS | With the seven-metal extraction rules, timing only (r20_rcx7): slack and electrical fail on r20. With the kit's rules, **SIGNOFF PASS on r20's `6_final`**: 28 checks pass, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record). Before it, r19's `6_final` (fourth round, before the swap): slack open (setup -19.2 ps, 29 endpoints), ir passes its figures (the check failed only on the stale pending row, removed since), every other check passes. r17's: SIGNOFF OPEN, slack (-66.1 ps) and ir (3.06%) open; figures in runs/signoff.csv | r20, 59319f9; r19, 368c48f; r17, 7c1589a |
 
 ## Closed and open
 
@@ -77,9 +89,10 @@ synthesis and the placement stages, with `signoff run --early` and the floorplan
 check (119 items, with the grid's track shares as 3 listed misses) passing on the placed database; scan chains per clock domain, shifted
 through every bit in simulation; the four-state reset check on RTL and netlist; clock trees
 for mclk and fclk within the project's skew target after repair; a global route with no
-overflow; static IR drop within 3% in sign-off (r19 and r20: 2.75% and 2.58%); routed timing in
-sign-off (r20: setup +4.1 ps at SS, hold +0.8 ps at FF); and the full sign-off, SIGNOFF PASS
-on r20's GDS (59319f9).
+overflow; static IR drop within 3% in sign-off with the kit's extraction rules (r19 and
+r20: 2.75% and 2.58%); and a full sign-off with the kit's extraction rules, SIGNOFF PASS on
+r20's GDS (59319f9). Routed timing on the seven-metal rules, which sign-off now uses, is
+open.
 
 RTL freeze: the RTL is frozen at e88c3e5. Its last changes came from this pass's reports and
 tests: the clock-gate enables that the clock tree could not meet (r09), and a stale line
@@ -88,27 +101,37 @@ change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- Timing on r20 (`runs/r19_r20_eco_round4.rst`): sign-off passes with thin margins, setup
-  +4.1 ps at SS and hold +0.8 ps at FF. They rest on sign-off's extraction; the flow's own
-  extraction of the same wiring reads setup -34.8 ps on r20 (83 endpoints) and -42.2 ps on
-  r19, against sign-off's +4.1 and -19.2 ps; the difference between the two extractions
-  has not been traced.
+- Timing on the seven-metal extraction rules (`runs/r20_r21_seven_metal_rules.rst`): r20
+  misses setup by 34.8 ps at SS on 83 endpoints and has one pin 4.9 ps over its slew
+  limit. The threshold swap with a slew step on r20 (r21) reaches -28.5 ps on 38 endpoints
+  on the flow's extraction, with the slew pin fixed and hold +1.5 ps at FF; sign-off has
+  not been run on r21. The kit's own rules, with which sign-off passed r20 (+4.1 ps at SS,
+  hold +0.8 ps at FF), give the same resistance and 6.8% less capacitance on the same
+  wiring (183.0 against 195.5 pF), up to 37% less on nets with no wire above M5. The
+  derived file's tables equal the kit's where both have them, and why OpenRCX reads more
+  capacitance from it has not been found, so which is right for the seven-metal stack is
+  open; sign-off follows the requirements' definition of the technology.
   The fourth round's fixes are hand moves named by r17's database (the IR buffer and
-  `out_valid`'s clock, listed in `flow/scripts/eco.tcl`): a rebuild from an empty build
-  folder gives other earlier rounds and other names, and keeps those cells where they are,
-  so `make` alone does not reproduce r19 and r20. The routed tree's skew (89.8 ps at SS on
-  r19's own extraction) stays over the project's 40 ps target; the difference builds up in
-  the upper levels of a tree up to 16 buffers deep, and its cause has not been found.
+  `out_valid`'s clock, listed in `flow/scripts/eco.tcl`). The names come from the clock
+  tree, which a rebuild makes again (both stand in the clock tree stage's database of r14),
+  but the earlier rounds of a rebuild differ from r14 to r17, so whether the moves still
+  help there is not known, and `make` has not yet been shown to reproduce a passing design
+  from a clean checkout. The routed tree's skew (89.8 ps at SS on r19's own extraction)
+  stays over the project's 40 ps target; the difference builds up in the upper levels of a
+  tree up to 16 buffers deep, and its cause has not been found.
 - Each ECO round adds hold buffers after its clock changes: r19's repair timed a clock net
   that lost a 76 um branch on its old extraction, and 108 hold cells went in after the global
   route showed hold down to -24.0 ps at FF; whether all are needed once routed has not been
   checked. Clock nets opened by an ECO come back longer with more vias (r16).
 - The hand-off views were written for r20 (one corner a session) on the flow's own
-  extraction, with the model SDC that leaves out `set_driving_cell`: the SS session reads
-  setup -31.62 ps and the FF session hold -7.61 ps. The paths behind these two figures were
-  not traced for r20; in r17 the FF figure was the input port path from `acc_req_data[37]`
-  to `u_accel_port.u_req.out_data[38]`, timed with no driver at the port. A block that uses
-  these views at the top sees these misses until they are read against sign-off's figures.
+  extraction (the derived rules above), with the model SDC that leaves out
+  `set_driving_cell`: the SS session reads setup -31.62 ps, the rules difference above,
+  and the FF session hold -7.61 ps. The FF figure is the input port path from
+  `acc_req_data[61]` to `u_accel_port.u_req.g_store.g_entry[0].value[62]`, timed with no
+  driver at the port and a capturing clock 61.1 ps after the port's reference latency; the
+  two next are `acc_req_data[60]` (-7.3 ps) and `cxl_m2s_rwd_data[114]` (-6.9 ps). With the
+  driving cell that the SDC names, sign-off reads hold +0.8 ps at FF. A block that uses
+  these views at the top sees these misses until it adds its own drivers.
 - The ECO's round summary (`eco: round 1 setup ... hold ...`) read the first path group's
   slack, not the worst, and printed +67.2 ps in r14 where the stage report reads -102.8 ps.
   It now takes the worst over all groups (on r13's final database: -185.1 ps, where the first
