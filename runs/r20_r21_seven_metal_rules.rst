@@ -99,6 +99,29 @@ the 17.9 ps that the swaps had gained. The slew step swapped the register named 
 left no pin over its limit. The swap cannot close the rest: the remaining paths are long
 (the free-count path has 30 cells) and already mostly SLVT.
 
+Sign-off of r21
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/laager_bie.toml -j 8 --record`` on r21's GDS (run ``r21_final``, the
+seven-metal rules, 01:58 to 02:55 UTC):
+
+- ``slack`` open: setup -28.5 ps at SS on 38 of 30,080 endpoints, 0.378 ns in all, worst
+  ``u_host_port.u_req.out_data[15]`` to ``u_host_tracker.free_count[2]``; the same figure as
+  the flow's own extraction. Hold +1.1 ps (SS) and +1.5 ps (FF).
+- ``electrical`` failed only on its pending row: no pin is over its slew limit now, and the
+  row is removed.
+- ``ir`` passes: 2.79% (19.5 mV) at 63.4 mW. ``power``, ``drc``, ``lvs``, ``gatesim``,
+  ``equiv``, ``rtl``, ``clocks``, ``routing`` and the rest pass (26 in all).
+- Verdict: ``SIGNOFF FAIL laager_bie (not signed off): 26 passed; failed: electrical; open:
+  slack``. Its 27 figures replace r20's in ``runs/signoff.csv``.
+
+The project's own checks on r21's database: scan shift 8 of 8 chains, the four-state reset
+check 23 of 23, SLVT 10.5% (10,759 cells), placed cells 102,337 (fails against the plan's
+50,000, as listed). Of the 38 failing endpoints, 20 are ``u_host_lane.late_idx``, 11
+``u_status.stale_count``, 4 the host tracker's free count and 3 ``u_host_lane.late_hit``;
+in r20_rcx7's 83 there were also 12 bits of ``u_mc_port.u_ard.out_data``, which the swap
+cleared.
+
 What this does not show
 -----------------------
 

@@ -209,11 +209,11 @@ record in this folder.
      - 0 (wiring of r19)
      - 102,337 placed cells, 14,195 um2
    * - r21
-     - e88c3e5, r20's final database, vt_swap.tcl of this run (slew step, narrower hold take-back), seven-metal extraction
-     - threshold swap (309 to SLVT, 7 taken back for hold; 1 register swapped for slew), GDS
-     - -16.9 after the swaps, -28.5 (38) after the take-back (own extraction)
-     - -378.4 (own extraction)
-     - +1.5 (FF, own extraction)
+     - e88c3e5, r20's final database, vt_swap.tcl of 31a8509 (slew step, narrower hold take-back), seven-metal extraction
+     - threshold swap (309 to SLVT, 7 taken back for hold; 1 register swapped for slew), GDS; full sign-off: slack open, electrical failed only on its stale pending row, every other check passes, IR 2.79%
+     - -16.9 after the swaps, -28.5 (38) after the take-back (own extraction); sign-off -28.5 (38)
+     - -378.4 (own extraction); sign-off -378
+     - +1.5 (FF, own extraction); sign-off +1.1 (SS), +1.5 (FF)
      - -
      - 0 (wiring of r19)
      - 102,337 placed cells

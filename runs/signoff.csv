@@ -18,11 +18,11 @@ laager_bie,core_area_um2,45651.8
 laager_bie,die_area_um2,49244.8
 laager_bie,excepted_endpoints,328
 laager_bie,exceptions,14
-laager_bie,hold_slack_ns,0.000758
+laager_bie,hold_slack_ns,0.001111
 laager_bie,max_delays_ns,13.25
 laager_bie,period_ns,1.25
-laager_bie,power_mw,63.1382
-laager_bie,setup_slack_ns,0.004144
+laager_bie,power_mw,63.4166
+laager_bie,setup_slack_ns,-0.028487
 laager_bie,synth_cells,80597
 laager_bie,timed_endpoints,62916
 laager_bie,wire_length_um,1.06333e+06

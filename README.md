@@ -12,27 +12,29 @@ register stage.
 
 ![routed layout](runs/layout_routed.png)
 
-**Status: not signed off.** Sign-off now extracts parasitics with the seven-metal rules
-that the platform script derives from the kit's, as the flow does (`signoff/laager_bie.toml`,
-corners). With these rules the timing checks on r20's GDS (run `r20_rcx7`, `--only timing`)
-fail: setup -34.8 ps at SS on 83 endpoints and one pin 4.9 ps over its slew limit, both in
-`signoff/pending`. The full run on r20 with the kit's own rules, which still hold the tables
-of M8 and M9 and give 6.8% less capacitance on the same wiring, ended SIGNOFF PASS (setup
-+4.1 ps). Besides, r20 was made by running each ECO round with the scripts of its day on the
-database of the round before, not by one `make signoff` from a clean checkout, and four of
-the project's own targets miss (placed cells, the own IR estimate, clock skew and the
-grid's track shares). The design is signed off only when one `make signoff` from a clean
-checkout gives SIGNOFF PASS and the project's own checks pass.
+**Status: not signed off.** Sign-off extracts parasitics with the seven-metal rules that
+the platform script derives from the kit's, as the flow does (`signoff/laager_bie.toml`,
+corners). The current layout is run r21, r20's routed database after the threshold swap
+timed on these rules: the full `signoff run --record` on its GDS ended `SIGNOFF FAIL
+laager_bie (not signed off): 26 passed; failed: electrical; open: slack`. Setup misses by
+28.5 ps at SS on 38 endpoints (pending row `laager_bie:slack`); electrical failed only on its
+pending row, since the slew pin that r20 had is fixed, and the row is removed. Hold is met
+(+1.1 ps), and static IR drop is 2.79% at 63.4 mW. With the kit's own rules, which still
+hold the tables of M8 and M9 and give 6.8% less capacitance on the same wiring, the full
+run on r20 had ended SIGNOFF PASS (setup +4.1 ps); with the seven-metal rules r20 misses by
+34.8 ps (run `r20_rcx7`). Besides, r20 and r21 were made by running each ECO round with the
+scripts of its day on the database of the round before, not by one `make signoff` from a
+clean checkout, and four of the project's own targets miss (placed cells, the own IR
+estimate, clock skew and the grid's track shares). The design is signed off only when one
+`make signoff` from a clean checkout gives SIGNOFF PASS and the project's own checks pass.
 
-The RTL is frozen at e88c3e5. The current layout is run r20: r17's routed database repaired
-in a fourth ECO round (run r19, scripts of 368c48f) and then given the flow's last stage, a threshold swap on the routed database that keeps every cell and
-wire in place (`flow/scripts/vt_swap.tcl`, 59319f9; 75 cells and registers on the setup
-paths that still missed went to SLVT, one was taken back for hold). `make` now runs four
-ECO rounds and the swap. The full `signoff run --record` on r20's GDS (`6_final`), with the
-kit's extraction rules, ended
-`SIGNOFF PASS laager_bie: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults, record`: setup +4.1 ps at SS and hold +0.8 ps at FF, both thin, and static IR drop
-2.75% (VDD) and 2.58% (VSS) at 63.1 mW.
+The RTL is frozen at e88c3e5. r20 is r17's routed database repaired in a fourth ECO round
+(run r19, scripts of 368c48f) and then given the flow's last stage, a threshold swap on the
+routed database that keeps every cell and wire in place (`flow/scripts/vt_swap.tcl`,
+59319f9). r21 runs that stage again (31a8509, with a slew step) on r20 with the
+seven-metal extraction: 309 cells and registers went to SLVT, 7 were taken back for hold.
+`make` runs four ECO rounds and the swap.
+
 Run r19, the routed fourth round before the swap, read in sign-off setup -19.2 ps at SS on
 29 endpoints, hold met, and static IR drop 2.75% (VDD) and 2.58% (VSS), which closes r17's
 3.06%: the one buffer at the end of a supply rail beside `g_bank[1]`'s halo
@@ -40,8 +42,9 @@ Run r19, the routed fourth round before the swap, read in sign-off setup -19.2 p
 most of r17's misses (`u_host_port.u_req.out_valid`) now takes its clock from a nearby leaf
 net instead of a 76 um branch, and 34 capturing registers take their clock through delay
 buffers. The scan shift simulation (8 of 8 chains) and the four-state reset check (23 of
-23) pass on r20's netlist. The picture above is r20's routed layout (`6_final`, drawn by
-`flow/scripts/layout_image.py`). See `runs/r19_r20_eco_round4.rst`.
+23) pass on r20's and r21's netlists. The picture above is r20's routed layout (`6_final`,
+drawn by `flow/scripts/layout_image.py`); r21 has the same cells and wires. See
+`runs/r19_r20_eco_round4.rst` and `runs/r20_r21_seven_metal_rules.rst`.
 
 ## Targets and results
 
@@ -54,30 +57,30 @@ open.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| mclk | 800 MHz, setup uncertainty 40 ps, hold 8 ps | r14: placed WNS -31.0 ps (ideal clocks); after the tree and repair -40.5 ps (203 endpoints); global route -109.5 ps; routed -132.2 ps in sign-off; after the first ECO round -161.3 ps (243). r15, the second round: -66.6 ps (54) in sign-off; r17, the third: -66.1 ps (58); r19, the fourth: -19.2 ps (29) in sign-off, -42.2 ps (89) on its own extraction. r20, r19 with the threshold swap: +4.1 ps in sign-off with the kit's extraction rules; **with the seven-metal rules, now sign-off's: -34.8 ps (83), not met**; r21, r20 swapped again on them: -28.5 ps (38) on the flow's extraction | r17, 7c1589a; r19, 368c48f; r20, 59319f9; r20_rcx7; r21 |
-| mclk hold | 8 ps uncertainty, FF | r14 routed -50.2 ps (1,371) in sign-off; r15 met; r17 -4.0 ps on one scan input; r19 met in sign-off; **r20: +0.8 ps at FF in sign-off** (met, thin) | r19, 368c48f; r20, 59319f9 |
+| mclk | 800 MHz, setup uncertainty 40 ps, hold 8 ps | r14: placed WNS -31.0 ps (ideal clocks); after the tree and repair -40.5 ps (203 endpoints); global route -109.5 ps; routed -132.2 ps in sign-off; after the first ECO round -161.3 ps (243). r15, the second round: -66.6 ps (54) in sign-off; r17, the third: -66.1 ps (58); r19, the fourth: -19.2 ps (29) in sign-off, -42.2 ps (89) on its own extraction. r20, r19 with the threshold swap: +4.1 ps in sign-off with the kit's extraction rules; **with the seven-metal rules, now sign-off's: -34.8 ps (83), not met**; **r21, r20 swapped again on them: -28.5 ps (38) in sign-off, not met** | r17, 7c1589a; r19, 368c48f; r20, 59319f9; r20_rcx7; r21 |
+| mclk hold | 8 ps uncertainty, FF | r14 routed -50.2 ps (1,371) in sign-off; r15 met; r17 -4.0 ps on one scan input; r19 met in sign-off; r20: +0.8 ps at FF in sign-off with the kit's rules; **r21: +1.5 ps at FF, +1.1 ps at SS in sign-off with the seven-metal rules** (met, thin) | r19, 368c48f; r20, 59319f9; r21, 31a8509 |
 | fclk | 500 MHz, setup uncertainty 60 ps, hold 8 ps | after the tree and repair WNS +286.4 ps, hold +8.1 ps (FF); routed +293.0 ps, hold +5.1 ps | r14, e8628d8 |
 | clock skew (project target) | mclk 40 ps, fclk 60 ps | after r14's tree and repair mclk 31.5 ps SS, 44.3 ps FF (not met at FF); fclk 35.8 / 40.6 ps; every SRAM clock pin inside its window; routed 70.9 / 73.9 ps; with the ECO rounds' moved and delayed registers, r17 89.5 / 83.0 ps and r19 89.8 / 83.0 ps (own extraction; not met) | r14, e8628d8; r19, 368c48f |
 | port budgets, modes func and shift | as locked | `signoff --early`: sdc, constrained, exceptions pass in both modes | r10, e88c3e5 |
 | outline | 1.6 times taller than wide, 52% starting utilization | core 168.912 x 270.270 um (1.600), 56.38% placed, 59.1% routed | r14, e8628d8 |
 | layers | M1 to M7, nothing on M8, M9, V7, V8 | derived platform holds none; placed database and settings checked; signals M2 to M7, clocks M4 to M7 | r10, a5fd064 |
-| SLVT share | at most 25% of cells | 10.2% of r20's routed cells (10,449) | r20, 59319f9 |
-| placed cells | about 50,000 | 102,337 on r20's final database, 82,167 before the tree in r10 (over the plan, not met) | r20, 59319f9 |
+| SLVT share | at most 25% of cells | 10.5% of r21's routed cells (10,759); 10.2% on r20 | r21, 31a8509 |
+| placed cells | about 50,000 | 102,337 on r21's and r20's final databases, 82,167 before the tree in r10 (over the plan, not met) | r20, 59319f9; r21, 31a8509 |
 | tracker depth | 24 to 32 | back-invalidate 32, host 24 | r01 |
 | host, accelerator, dirty rates | 100% each | 100.0, 100.0, 100.0 | bench workload, e88c3e5 |
 | host miss to east pins | at most 7 mclk cycles | 6 | bench latency, e88c3e5 |
 | through bus | one register stage | 1 fclk cycle | bench latency, e88c3e5 |
-| static IR drop | at most 3% per rail | sign-off on r19's GDS: 2.75% VDD, 2.58% VSS at 63.1 mW; r20 the same (same cells and wiring as r19, 2.75% and 2.58% at 63.1 mW); r17 3.06% VDD at `clkbuf_5_17_0_mclk_regs` (not met), r13 2.64% and 2.53%; the project's own vectorless estimate reads 7.31% and 7.18% at 174 mW on r13 | r19, 368c48f; r20, 59319f9 |
+| static IR drop | at most 3% per rail | sign-off on r21's GDS with the seven-metal rules: 2.79% at 63.4 mW (met); sign-off on r19's GDS: 2.75% VDD, 2.58% VSS at 63.1 mW; r20 the same (same cells and wiring as r19, 2.75% and 2.58% at 63.1 mW); r17 3.06% VDD at `clkbuf_5_17_0_mclk_regs` (not met), r13 2.64% and 2.53%; the project's own vectorless estimate reads 7.31% and 7.18% at 174 mW on r13 | r19, 368c48f; r20, 59319f9; r21, 31a8509 |
 | global route | no overflow | 0 overflow after 10 extra iterations, 36.5% usage, 1,235,968 um | r14, e8628d8 |
 | scan | chains per clock, shift at 100 MHz | 8 chains (7 x 1,983 mclk, 412 fclk), shift simulation passes every bit | r10, d058bfb |
 | reset, four-state | no control output unknown after reset | 23 of 23 on the RTL and on the placed netlist | r10, d058bfb |
 | coverage | 90% of lines and branches | pass; two unreachable default arms uncovered | signoff run, e88c3e5 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff run, e88c3e5 |
-| routed timing | sign-off | r20 with the seven-metal rules (r20_rcx7): setup -34.8 ps at SS (83 endpoints), hold met, one pin over its slew limit (324.9 against 320 ps); r20 with the kit's rules: setup +4.1 ps at SS, hold +0.8 ps at FF, every slew, capacitance and clock check passes; r19: setup -19.2 ps (29 endpoints, 0.246 ns in all) at SS, hold met; r17: -66.1 ps (58), hold -4.0 ps (1, FF) | r19, 368c48f; r20, 59319f9 |
+| routed timing | sign-off | r21 (seven-metal rules): setup -28.5 ps at SS (38 endpoints), hold +1.1 ps, no slew pin over; r20 with the seven-metal rules (r20_rcx7): setup -34.8 ps at SS (83 endpoints), hold met, one pin over its slew limit (324.9 against 320 ps); r20 with the kit's rules: setup +4.1 ps at SS, hold +0.8 ps at FF, every slew, capacitance and clock check passes; r19: setup -19.2 ps (29 endpoints, 0.246 ns in all) at SS, hold met; r17: -66.1 ps (58), hold -4.0 ps (1, FF) | r19, 368c48f; r20, 59319f9; r21, 31a8509 |
 | routing | no marker | 0 router markers after each ECO round (r14, r15, r16, r17, r19); r20 keeps r19's wiring; 0 antenna violations in r14's detailed route | r19, 368c48f; r14, e8628d8 |
-| equivalence, crossings, structure, gatesim, rtl | sign-off | pass on the routed database of r20 (and of r19, r17); `rtl` compares the RTL with scan_en and test_mode at 0 | r20, 59319f9 |
+| equivalence, crossings, structure, gatesim, rtl | sign-off | pass on the routed database of r21 (and of r20, r19, r17); `rtl` compares the RTL with scan_en and test_mode at 0 | r20, 59319f9; r21, 31a8509 |
 | sign-off on the routed GDS | SIGNOFF PASS | SIGNOFF FAIL ahead of the ECO: 22 checks pass and rtl, routing and lvs pass too (failed only on their stale pending rows, removed since); open or failed: ir (3.05%), slack, electrical (23 slew pins), record (r13's figures) | r14, e8628d8 |
-| sign-off after the ECO | SIGNOFF PASS | With the seven-metal extraction rules, timing only (r20_rcx7): slack and electrical fail on r20. With the kit's rules, **SIGNOFF PASS on r20's `6_final`**: 28 checks pass, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record). Before it, r19's `6_final` (fourth round, before the swap): slack open (setup -19.2 ps, 29 endpoints), ir passes its figures (the check failed only on the stale pending row, removed since), every other check passes. r17's: SIGNOFF OPEN, slack (-66.1 ps) and ir (3.06%) open; figures in runs/signoff.csv | r20, 59319f9; r19, 368c48f; r17, 7c1589a |
+| sign-off after the ECO | SIGNOFF PASS | **r21, seven-metal rules: SIGNOFF FAIL, 26 pass, slack open (setup -28.5 ps), electrical failed only on its stale pending row (removed since)**; its figures are in runs/signoff.csv. With the seven-metal rules, timing only (r20_rcx7): slack and electrical fail on r20. With the kit's rules, **SIGNOFF PASS on r20's `6_final`**: 28 checks pass, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record). Before it, r19's `6_final` (fourth round, before the swap): slack open (setup -19.2 ps, 29 endpoints), ir passes its figures (the check failed only on the stale pending row, removed since), every other check passes. r17's: SIGNOFF OPEN, slack (-66.1 ps) and ir (3.06%) open | r21, 31a8509; r20, 59319f9; r19, 368c48f; r17, 7c1589a |
 
 ## Closed and open
 
@@ -104,8 +107,10 @@ Open:
 - Timing on the seven-metal extraction rules (`runs/r20_r21_seven_metal_rules.rst`): r20
   misses setup by 34.8 ps at SS on 83 endpoints and has one pin 4.9 ps over its slew
   limit. The threshold swap with a slew step on r20 (r21) reaches -28.5 ps on 38 endpoints
-  on the flow's extraction, with the slew pin fixed and hold +1.5 ps at FF; sign-off has
-  not been run on r21. The kit's own rules, with which sign-off passed r20 (+4.1 ps at SS,
+  in sign-off, the same as on the flow's extraction, with the slew pin fixed and hold
+  +1.1 ps; the misses end at `u_host_lane.late_idx`, `u_status.stale_count`, the host
+  tracker's free count and `u_host_lane.late_hit`, behind paths of about 30 cells. The
+  swap has no more to give there; the next step is ECO rounds timed on these rules. The kit's own rules, with which sign-off passed r20 (+4.1 ps at SS,
   hold +0.8 ps at FF), give the same resistance and 6.8% less capacitance on the same
   wiring (183.0 against 195.5 pF), up to 37% less on nets with no wire above M5. The
   derived file's tables equal the kit's where both have them, and why OpenRCX reads more
