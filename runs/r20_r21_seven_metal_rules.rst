@@ -36,7 +36,11 @@ read up to 37% more (``net21605``: 24.2 against 17.7 fF). The derived file's tab
 kit's where both have them (checked for M4 under M7, and by structure for every layer).
 Why OpenRCX reads more capacitance from it has not been found. Extraction with
 ``DIAGMODEL OFF`` stopped with a crash in both files, so the diagonal model was not ruled
-out.
+out. OpenRCX does read the kit's M8 and M9 tables although the layout has no shape there:
+the kit's file with every table that names M8 or M9 emptied (count 0) gave 167.6 pF, less
+than either file, with a median ratio of 1.078 to the kit's per net. The extraction of the
+seven-metal layout thus depends on tables for layers that it does not have, and of the
+three files the derived one reads the most capacitance.
 
 The decision
 ------------

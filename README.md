@@ -114,8 +114,10 @@ Open:
   hold +0.8 ps at FF), give the same resistance and 6.8% less capacitance on the same
   wiring (183.0 against 195.5 pF), up to 37% less on nets with no wire above M5. The
   derived file's tables equal the kit's where both have them, and why OpenRCX reads more
-  capacitance from it has not been found, so which is right for the seven-metal stack is
-  open; sign-off follows the requirements' definition of the technology.
+  capacitance from it has not been found. OpenRCX also reads the kit's M8 and M9 tables
+  with no shape on those layers (with them emptied: 167.6 pF), so which file is right for
+  the seven-metal stack is open; sign-off follows the requirements' definition of the
+  technology, which is also the most pessimistic of the three.
   The fourth round's fixes are hand moves named by r17's database (the IR buffer and
   `out_valid`'s clock, listed in `flow/scripts/eco.tcl`). The names come from the clock
   tree, which a rebuild makes again (both stand in the clock tree stage's database of r14),
