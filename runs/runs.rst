@@ -217,6 +217,15 @@ record in this folder.
      - -
      - 0 (wiring of r19)
      - 102,337 placed cells
+   * - r22
+     - 31a8509 (stages to the route from e8d4c7a, same inputs), ``make signoff`` from a clean checkout and an empty build folder
+     - routed (0 markers); ECO round 1 running when recorded
+     - -211.5 (565) routed (own extraction); r14 -172.6
+     - -29,264 routed
+     - -46.5 (FF) routed
+     - -
+     - 0 (router)
+     - 106,016 instances after the global route (r14 105,990)
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS

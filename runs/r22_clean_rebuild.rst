@@ -1,0 +1,59 @@
+r22: make signoff from a clean checkout
+=======================================
+
+r20 and r21 were made by running each ECO round with the scripts of its day on the routed
+database of the round before. The design counts as signed off only when one ``make signoff``
+from a clean checkout passes, so r22 is that run: a checkout with an empty build folder, the
+full flow from synthesis, four ECO rounds timed on the flow's own (seven-metal) extraction,
+the threshold swap, the views and sign-off.
+
+How it ran
+----------
+
+``make finish`` started at 23:13 UTC on e8d4c7a. While the detailed route ran, the checkout
+moved to 31a8509, whose changes (the threshold swap, sign-off's corners, documents) are no
+input of the stages before the ECO. ``make signoff`` then began at 02:01 on 31a8509 and kept
+every stage through ``5_3_finish``: the log names only the ECO stages and ``6_final`` as
+changed.
+
+Results so far
+--------------
+
+- Synthesis and placement: the placed DEF is identical to r14's.
+- Clock tree: not bit for bit. After the tree's repair, hold TNS at FF reads -10,896.2 ps
+  where r14 read -10,896.4 ps, and after the global route there are 106,016 instances
+  against 105,990. The cause is not known; a second rebuild was not run.
+- Detailed route: 0 violations after 1 h 29 min on 8 threads (peak 35.7 GB), against r14's
+  1 h 52 min.
+- Routed (``5_3_finish``, own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r22
+     - r14
+   * - setup mclk SS
+     - -211.5 ps (565)
+     - -172.6 ps (540)
+   * - setup TNS mclk SS
+     - -29,264 ps
+     - -32,426 ps
+   * - hold mclk FF
+     - -46.5 ps (1,541)
+     - -54.6 ps (1,472)
+   * - mclk skew SS / FF
+     - 67.9 / 68.5 ps
+     - 70.9 / 73.9 ps
+
+- ECO round 1 was running when this record was written: its first repair pass read setup
+  -42.2 ps and hold -23.7 ps on the stage's estimate, and it placed 824 late hold cells
+  after the global route.
+
+What this does not show yet
+---------------------------
+
+The run had not reached the later ECO rounds, the threshold swap, the views or sign-off,
+so there is no verdict. The figures above are the flow's own, on the seven-metal rules.
+Because r14 to r17 were made by earlier versions of ``eco.tcl``, r22's ECO rounds differ
+from theirs, and its result will not equal r20 or r21.
