@@ -46,9 +46,13 @@ Results so far
      - 67.9 / 68.5 ps
      - 70.9 / 73.9 ps
 
-- ECO round 1 was running when this record was written: its first repair pass read setup
-  -42.2 ps and hold -23.7 ps on the stage's estimate, and it placed 824 late hold cells
-  after the global route.
+- ECO round 1 (``6_1_eco``, 64 minutes): 5,236 cells added or changed, 2,050 threshold swaps
+  and 881 late hold cells; on the stage's global-route estimate setup -42.4 ps (60 endpoints)
+  and hold +5.0 ps at FF. Its routing (``6_2_eco_route``, 74 minutes, 0 violations) reads on
+  the stage's extraction setup -120.8 ps on 154 endpoints (TNS -6,572 ps), hold -18.4 ps at
+  FF on 119 endpoints, and mclk skew 98.4 ps at SS. The estimate's gap to the routed result
+  is the one seen since r14 (-102.8 ps estimated, -185.6 ps routed in r14's first round).
+- ECO round 2 had started when this record was written.
 
 What this does not show yet
 ---------------------------

@@ -219,10 +219,10 @@ record in this folder.
      - 102,337 placed cells
    * - r22
      - 31a8509 (stages to the route from e8d4c7a, same inputs), ``make signoff`` from a clean checkout and an empty build folder
-     - routed (0 markers); ECO round 1 running when recorded
-     - -211.5 (565) routed (own extraction); r14 -172.6
-     - -29,264 routed
-     - -46.5 (FF) routed
+     - routed (0 markers); ECO round 1 and its routing (0 markers); round 2 running when recorded
+     - -211.5 (565) routed (own extraction; r14 -172.6); round 1 routed -120.8 (154)
+     - -29,264 routed; round 1 routed -6,572
+     - -46.5 (FF) routed; round 1 routed -18.4 (FF, 119)
      - -
      - 0 (router)
      - 106,016 instances after the global route (r14 105,990)

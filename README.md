@@ -124,8 +124,9 @@ Open:
   but the earlier rounds of a rebuild differ from r14 to r17, so whether the moves still
   help there is not known, and `make` has not yet been shown to reproduce a passing design
   from a clean checkout. Such a run (r22, `runs/r22_clean_rebuild.rst`) had reached the
-  first ECO round at this commit: its placement equals r14's, its clock tree differs
-  slightly, and it routed to setup -211.5 ps on the flow's extraction (r14: -172.6 ps). The routed tree's skew (89.8 ps at SS on r19's own extraction)
+  second ECO round at this commit: its placement equals r14's, its clock tree differs
+  slightly, it routed to setup -211.5 ps on the flow's extraction (r14: -172.6 ps), and
+  its first round routed to -120.8 ps with hold -18.4 ps at FF. The routed tree's skew (89.8 ps at SS on r19's own extraction)
   stays over the project's 40 ps target; the difference builds up in the upper levels of a
   tree up to 16 buffers deep, and its cause has not been found.
 - Each ECO round adds hold buffers after its clock changes: r19's repair timed a clock net
