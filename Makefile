@@ -32,8 +32,8 @@ bench:
 model:
 	bash model/run_models.sh
 
-# sign-off, the parts CI runs
-signoff-ci:
+# sign-off, the parts CI runs (the corners' extraction rules come from the derived platform)
+signoff-ci: platform
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 signoff-early: $(BUILD)/pnr/3_3_place.odb
