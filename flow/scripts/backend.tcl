@@ -32,9 +32,12 @@ foreach vt $vt_tags {
 
 # ECO
 # Each round repairs the routed result of the round before on its
-# extraction; the last one's routing writes 6_final. flow/backend.mk has a
-# rule for each round.
-set eco_rounds 4
+# extraction; the threshold swap (vt_swap.tcl) follows the last one's
+# routing and writes 6_final. flow/backend.mk has a rule for each round.
+# Five rounds: in r23 a fifth round on r21's database (setup -28.5 ps at SS
+# on the seven-metal extraction) changed 219 cells and 484 nets, routed to
+# -1.9 ps with 0 markers, and the swap after it reached +2.0 ps.
+set eco_rounds 5
 set eco_signoff_dir build/signoff/$design/parasitics
 
 # The kit ships a second SIMPLE RVT FF library (250407); sign-off reads the
