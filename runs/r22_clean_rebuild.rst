@@ -52,7 +52,14 @@ Results so far
   the stage's extraction setup -120.8 ps on 154 endpoints (TNS -6,572 ps), hold -18.4 ps at
   FF on 119 endpoints, and mclk skew 98.4 ps at SS. The estimate's gap to the routed result
   is the one seen since r14 (-102.8 ps estimated, -185.6 ps routed in r14's first round).
-- ECO round 2 had started when this record was written.
+- ECO round 2 (``6_3_eco``, 46 minutes, started again on eed0df1, whose only change is to
+  the CI target): 644 cells added or changed, 360 threshold swaps and 61 late hold cells; on
+  its global-route estimate setup -1.4 ps (2 endpoints), hold +5.1 ps at FF and +5.5 ps in
+  shift, mclk skew 129.5 ps at SS. Its routing waited while r23's routing and sign-off
+  used the machine's memory.
+- From ab1bfee the flow runs five ECO rounds. That commit changes ``backend.tcl``, which
+  every stage from the clock tree hashes, so a checkout of it would start again from the
+  clock tree; r22 stays on eed0df1 and tests the four-round flow.
 
 What this does not show yet
 ---------------------------

@@ -219,13 +219,22 @@ record in this folder.
      - 102,337 placed cells
    * - r22
      - 31a8509 (stages to the route from e8d4c7a, same inputs), ``make signoff`` from a clean checkout and an empty build folder
-     - routed (0 markers); ECO round 1 and its routing (0 markers); round 2 running when recorded
-     - -211.5 (565) routed (own extraction; r14 -172.6); round 1 routed -120.8 (154)
+     - routed (0 markers); ECO round 1 and its routing (0 markers); ECO round 2 (not yet routed)
+     - -211.5 (565) routed (own extraction; r14 -172.6); round 1 routed -120.8 (154); round 2 -1.4 (2) on its global-route estimate
      - -29,264 routed; round 1 routed -6,572
      - -46.5 (FF) routed; round 1 routed -18.4 (FF, 119)
      - -
      - 0 (router)
      - 106,016 instances after the global route (r14 105,990)
+   * - r23
+     - e88c3e5, r21's final database, a fifth ECO round and the threshold swap (scripts of eed0df1 with five rounds, committed in ab1bfee), seven-metal extraction
+     - ECO round 5 and its routing (0 markers), threshold swap (34 cells, none taken back), GDS; full sign-off (r23_final): slack failed only on its stale pending row, every other check passes; with the row removed, the second full run (r23_pass) ends SIGNOFF PASS, 29 checks pass
+     - +1.8 on the global-route estimate; -1.9 (4) routed; +2.0 after the swap (own extraction); sign-off +2.0
+     - -6.9 routed; 0 after the swap
+     - +5.5 (FF) routed; sign-off +1.8 (FF)
+     - -
+     - 0 (router)
+     - 102,573 placed cells, 14,213 um2
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS
