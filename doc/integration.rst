@@ -235,12 +235,15 @@ queues, so they must arrive by their budget like any other input.
 Status
 ======
 
-The block is not signed off. The routed layout of r13 passes sign-off's DRC, IR drop, hold
-and clock checks, and fails setup at the slow corner, LVS and routing on M3 markers, one slew
-pin and the register-name check. The README lists each open item with its figure.
+The routed layout of r23 is signed off: the full sign-off run on its GDS (run r23_pass)
+ends SIGNOFF PASS, with setup met by 2.0 ps at the slow corner, hold by 1.8 ps at the fast
+corner, and static IR drop at 2.79% at 63.4 mW. The margins are thin. The layout was made
+one ECO round at a time, and a rebuild from a clean checkout has not yet been shown to reach
+it. The README, under Closed and open, lists these points with the project's own targets that
+the block misses (placed cells, the own IR estimate, clock skew and the grid's track shares).
 
-Views were written from that layout for a first look at the top level, and are not a
-hand-off. Note that the fast view, read on its own extraction with the model SDC, shows
-hold -13.4 ps, where sign-off with the driving cell shows none. The path starts at ``acc_req_data[18]``
-with no driver. Give the block's
-inputs a driver at least as strong as ``BUFx4_ASAP7_75t_L``, as the constraints assume.
+The views under ``build/pnr/views`` were written from r23's final database. Read on their
+own extraction with the model SDC, which leaves out the driving cell, the slow view's
+session shows setup +2.01 ps and hold +1.12 ps, and the fast view's hold +5.67 ps. Give the
+block's inputs a driver at least as strong as ``BUFx4_ASAP7_75t_L``, as the constraints
+assume.
