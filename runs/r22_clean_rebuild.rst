@@ -22,7 +22,12 @@ Results so far
 - Synthesis and placement: the placed DEF is identical to r14's.
 - Clock tree: not bit for bit. After the tree's repair, hold TNS at FF reads -10,896.2 ps
   where r14 read -10,896.4 ps, and after the global route there are 106,016 instances
-  against 105,990. The cause is not known; a second rebuild was not run.
+  against 105,990. A rerun of r22's two clock tree stages on its placed database, at 4
+  threads with the scripts of eed0df1 (same content as r22's), wrote databases
+  (``4_1_cts.odb``, ``4_cts.odb``) equal byte for byte to r22's, so the stages repeat
+  exactly at a fixed thread count. r14 ran them with the scripts of e8628d8, which differ
+  from r22's only in ECO procedures of ``backend.tcl``; r14's thread count is not recorded,
+  and the cause of the difference is not known.
 - Detailed route: 0 violations after 1 h 29 min on 8 threads (peak 35.7 GB), against r14's
   1 h 52 min.
 - Routed (``5_3_finish``, own extraction):

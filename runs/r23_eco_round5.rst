@@ -73,6 +73,11 @@ signoff run signoff/laager_bie.toml -j 8 on the same GDS at ab1bfee (run r23_pas
 runs/signoff.csv and passes (29 of 29 items). Verdict:
 SIGNOFF PASS laager_bie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults.
 
+signoff run signoff/laager_bie.toml -j 8 --release at ca7143b (run r23_release,
+3,248 s), with the release bars, under which no item may be open: every check and figure as
+in r23_pass, the project lists no fault of its own, and the verdict is again
+SIGNOFF PASS laager_bie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults.
+
 The project's own checks on r23's final database: scan shift 8 of 8 chains, the four-state
 reset check 23 of 23, SLVT 10.6% (10,835 cells, limit 25%), placed cells 102,573 against the
 plan's 50,000 (fails, pending row ``placed_cells``).
