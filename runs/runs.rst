@@ -228,7 +228,7 @@ record in this folder.
      - 106,016 instances after the global route (r14 105,990)
    * - r23
      - e88c3e5, r21's final database, a fifth ECO round and the threshold swap (scripts of eed0df1 with five rounds, committed in ab1bfee), seven-metal extraction
-     - ECO round 5 and its routing (0 markers), threshold swap (34 cells, none taken back), GDS; full sign-off (r23_final): slack failed only on its stale pending row, every other check passes; with the row removed, the second full run (r23_pass) ends SIGNOFF PASS, 29 checks pass
+     - ECO round 5 and its routing (0 markers), threshold swap (34 cells, none taken back), GDS; full sign-off (r23_final): slack failed only on its stale pending row, every other check passes; with the row removed, the second full run (r23_pass) ends SIGNOFF PASS, 29 checks pass; with the release bars (r23_release) SIGNOFF PASS too
      - +1.8 on the global-route estimate; -1.9 (4) routed; +2.0 after the swap (own extraction); sign-off +2.0
      - -6.9 routed; 0 after the swap
      - +5.5 (FF) routed; sign-off +1.8 (FF)

@@ -14,7 +14,8 @@ register stage.
 
 **Status: SIGNOFF PASS on the current layout, r23; not yet reproduced by one `make
 signoff` from a clean checkout, and four of the project's own targets miss.** The full
-`signoff run` on r23's GDS at ab1bfee (run `r23_pass`) ended `SIGNOFF PASS laager_bie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Sign-off
+`signoff run` on r23's GDS at ab1bfee (run `r23_pass`) ended `SIGNOFF PASS laager_bie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. The run with the release bars
+(`signoff run --release`, run `r23_release` at ca7143b) ended the same. Sign-off
 extracts parasitics with the seven-metal rules that the platform script derives from the
 kit's, as the flow does (`signoff/laager_bie.toml`, corners). Setup is met by 2.0 ps at SS
 and hold by 1.8 ps at FF, and the worst slew pin is 0.6 ps under its limit: thin margins.
@@ -37,6 +38,42 @@ The picture above is r23's routed layout (`6_final`, drawn by `flow/scripts/layo
 The hand-off views (timing models for SS and FF, one corner a session, the abstract LEF,
 the netlist, the GDS and the SDC) were written from r23's final database by
 `flow/scripts/views.tcl`, the script of `make views`; they are build results, not committed.
+
+## Targets and results
+
+Figures name the run in `runs/` that made them and the commit of its inputs. Slacks are at
+the slow corner (SS) with 5% derates and the SDC's uncertainties, hold at the fast corner
+(FF). Before the clock tree they use ideal clocks, and every figure that rests on the SRAM
+macros has only their typical view behind it, so it is an estimate. Sign-off's verdict is
+the row 'sign-off after the ECO'; the other rows are the project's targets, some of which stay
+open.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| mclk | 800 MHz, setup uncertainty 40 ps, hold 8 ps | r14: placed WNS -31.0 ps (ideal clocks); after the tree and repair -40.5 ps (203 endpoints); global route -109.5 ps; routed -132.2 ps in sign-off; after the first ECO round -161.3 ps (243). r15, the second round: -66.6 ps (54) in sign-off; r17, the third: -66.1 ps (58); r19, the fourth: -19.2 ps (29) in sign-off, -42.2 ps (89) on its own extraction. r20, r19 with the threshold swap: +4.1 ps in sign-off with the kit's extraction rules; **with the seven-metal rules, now sign-off's: -34.8 ps (83), not met**; r21, r20 swapped again on them: -28.5 ps (38) in sign-off; **r23, a fifth ECO round and the swap: +2.0 ps in sign-off (met)** | r17, 7c1589a; r19, 368c48f; r20, 59319f9; r20_rcx7; r21; r23, ab1bfee |
+| mclk hold | 8 ps uncertainty, FF | r14 routed -50.2 ps (1,371) in sign-off; r15 met; r17 -4.0 ps on one scan input; r19 met in sign-off; r20: +0.8 ps at FF in sign-off with the kit's rules; r21: +1.5 ps at FF, +1.1 ps at SS in sign-off with the seven-metal rules; **r23: +1.8 ps at FF in sign-off** (met, thin) | r19, 368c48f; r20, 59319f9; r21, 31a8509; r23, ab1bfee |
+| fclk | 500 MHz, setup uncertainty 60 ps, hold 8 ps | after the tree and repair WNS +286.4 ps, hold +8.1 ps (FF); routed +293.0 ps, hold +5.1 ps | r14, e8628d8 |
+| clock skew (project target) | mclk 40 ps, fclk 60 ps | after r14's tree and repair mclk 31.5 ps SS, 44.3 ps FF (not met at FF); fclk 35.8 / 40.6 ps; every SRAM clock pin inside its window; routed 70.9 / 73.9 ps; with the ECO rounds' moved and delayed registers, r17 89.5 / 83.0 ps and r19 89.8 / 83.0 ps (own extraction), r23 103.2 / 83.4 ps (not met) | r14, e8628d8; r19, 368c48f; r23, ab1bfee |
+| port budgets, modes func and shift | as locked | `signoff --early`: sdc, constrained, exceptions pass in both modes | r10, e88c3e5 |
+| outline | 1.6 times taller than wide, 52% starting utilization | core 168.912 x 270.270 um (1.600), 56.38% placed, 59.1% routed | r14, e8628d8 |
+| layers | M1 to M7, nothing on M8, M9, V7, V8 | derived platform holds none; placed database and settings checked; signals M2 to M7, clocks M4 to M7 | r10, a5fd064 |
+| SLVT share | at most 25% of cells | 10.6% of r23's routed cells (10,835); 10.5% on r21, 10.2% on r20 | r23, ab1bfee |
+| placed cells | about 50,000 | 102,573 on r23's final database, 102,337 on r21's and r20's, 82,167 before the tree in r10 (over the plan, not met) | r23, ab1bfee |
+| tracker depth | 24 to 32 | back-invalidate 32, host 24 | r01 |
+| host, accelerator, dirty rates | 100% each | 100.0, 100.0, 100.0 | bench workload, e88c3e5 |
+| host miss to east pins | at most 7 mclk cycles | 6 | bench latency, e88c3e5 |
+| through bus | one register stage | 1 fclk cycle | bench latency, e88c3e5 |
+| static IR drop | at most 3% per rail | sign-off on r23's GDS: 2.79% VDD, 2.62% VSS at 63.4 mW (met); on r21's GDS 2.79% at 63.4 mW; sign-off on r19's GDS: 2.75% VDD, 2.58% VSS at 63.1 mW; r20 the same (same cells and wiring as r19, 2.75% and 2.58% at 63.1 mW); r17 3.06% VDD at `clkbuf_5_17_0_mclk_regs` (not met), r13 2.64% and 2.53%; the project's own vectorless estimate reads 7.31% and 7.18% at 174 mW on r13 | r23, ab1bfee; r19, 368c48f; r20, 59319f9; r21, 31a8509 |
+| global route | no overflow | 0 overflow after 10 extra iterations, 36.5% usage, 1,235,968 um | r14, e8628d8 |
+| scan | chains per clock, shift at 100 MHz | 8 chains (7 x 1,983 mclk, 412 fclk), shift simulation passes every bit | r10, d058bfb |
+| reset, four-state | no control output unknown after reset | 23 of 23 on the RTL and on the placed netlist | r10, d058bfb |
+| coverage | 90% of lines and branches | pass; two unreachable default arms uncovered | signoff run, e88c3e5 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff run, e88c3e5 |
+| routed timing | sign-off | **r23: setup +2.0 ps at SS, hold +1.8 ps at FF, no slew pin over (worst 319.4 against 320 ps)**; r21 (seven-metal rules): setup -28.5 ps at SS (38 endpoints), hold +1.1 ps, no slew pin over; r20 with the seven-metal rules (r20_rcx7): setup -34.8 ps at SS (83 endpoints), hold met, one pin over its slew limit (324.9 against 320 ps); r20 with the kit's rules: setup +4.1 ps at SS, hold +0.8 ps at FF, every slew, capacitance and clock check passes; r19: setup -19.2 ps (29 endpoints, 0.246 ns in all) at SS, hold met; r17: -66.1 ps (58), hold -4.0 ps (1, FF) | r23, ab1bfee; r19, 368c48f; r20, 59319f9; r21, 31a8509 |
+| routing | no marker | 0 router markers after each ECO round (r14, r15, r16, r17, r19, r23); r20 and r21 keep r19's wiring; 0 antenna violations in r14's detailed route | r19, 368c48f; r14, e8628d8 |
+| equivalence, crossings, structure, gatesim, rtl | sign-off | pass on the routed database of r23 (and of r21, r20, r19, r17); `rtl` compares the RTL with scan_en and test_mode at 0 | r20, 59319f9; r21, 31a8509 |
+| sign-off on the routed GDS | SIGNOFF PASS | SIGNOFF FAIL ahead of the ECO: 22 checks pass and rtl, routing and lvs pass too (failed only on their stale pending rows, removed since); open or failed: ir (3.05%), slack, electrical (23 slew pins), record (r13's figures) | r14, e8628d8 |
+| sign-off after the ECO | SIGNOFF PASS | **r23: SIGNOFF PASS (run r23_pass, and again with the release bars in r23_release): 29 checks pass, the record check among them against r23_final's figures in runs/signoff.csv; frozen, antenna, rebuilt, levels and faults not applicable**. r21, seven-metal rules: SIGNOFF FAIL, 26 pass, slack open (setup -28.5 ps), electrical failed only on its stale pending row (removed since)**; its figures are in runs/signoff.csv. With the seven-metal rules, timing only (r20_rcx7): slack and electrical fail on r20. With the kit's rules, **SIGNOFF PASS on r20's `6_final`**: 28 checks pass, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record). Before it, r19's `6_final` (fourth round, before the swap): slack open (setup -19.2 ps, 29 endpoints), ir passes its figures (the check failed only on the stale pending row, removed since), every other check passes. r17's: SIGNOFF OPEN, slack (-66.1 ps) and ir (3.06%) open | r23_final, r23_pass and r23_release, ab1bfee; r21, 31a8509; r20, 59319f9; r19, 368c48f; r17, 7c1589a |
 
 ## Closed and open
 
