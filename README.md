@@ -103,7 +103,8 @@ Open:
   rebuild makes again (both stand in the clock tree stage's database of r14), but the
   earlier rounds of a rebuild differ from r14 to r17, so whether the moves still help there
   is not known. Run r22 (`runs/r22_clean_rebuild.rst`, the four-round flow of eed0df1):
-  its placement equals r14's, its clock tree differs slightly, it routed to setup
+  its placement equals r14's, its clock tree differs slightly from r14's (a rerun of r22's
+  clock tree stages at the same 4 threads gave its databases byte for byte), it routed to setup
   -211.5 ps on the flow's extraction (r14: -172.6 ps), its first round routed to -120.8 ps
   with hold -18.4 ps at FF, and its second round's repair reached -1.4 ps on the global-route
   estimate. The large early rounds lose much on routing (r22's first: -42.4 ps estimated,
@@ -143,8 +144,9 @@ Open:
   so r14's databases were made before the fix.
 - The review of the grid change (design review, GR-1 to GR-7) found two high faults. The
   west and east feed points now lie on the die edge as M7 landings (GR-3, in r14's layout).
-  The grid's margin against 3% at the specification's load (GR-1) is still open: r19 reads
-  2.75% on VDD in sign-off after one buffer moved off a rail end, where r17 read 3.06%.
+  The grid's margin against 3% at the specification's load (GR-1) is still open: r23 reads
+  2.79% on VDD in sign-off (r19 2.75%, after one buffer moved off a rail end, where r17
+  read 3.06%).
 - Detailed routing crashed at the start of track assignment (signal 11 in
   `drt::FlexTAWorker::initFixedObjs`). With M8 and M9 removed, the cut layer above M7 (V9)
   has no via, and the router crashes on any shape or guide on M7. The routing scripts now make
