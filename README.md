@@ -28,8 +28,8 @@ row of `signoff/pending`.
 r23 was made one round at a time: r14's flow to the first ECO round, rounds 2 to 4 with the
 scripts of their day on the database of the round before (r15, r17, r19), the threshold swap
 (r20, then r21 on the seven-metal rules), and a fifth ECO round with the swap after it
-(r23, `runs/r23_eco_round5.rst`). `make` runs the same stages in a row (five ECO rounds,
-then the swap), but a clean run of it has not yet reached the end: run r22
+(r23, `runs/r23_eco_round5.rst`). `make` runs five ECO rounds in a row and then the swap
+(without the swaps that r20 and r21 made between the fourth and fifth rounds), but a clean run of it has not yet reached the end: run r22
 (`runs/r22_clean_rebuild.rst`) follows the four-round flow of eed0df1 and had routed its
 first round and repaired its second. So `make` is not yet shown to rebuild a passing
 design. The RTL is frozen at e88c3e5.
