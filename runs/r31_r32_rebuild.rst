@@ -169,3 +169,47 @@ stage's report reads -0.4 ps of setup at SS on 2 endpoints and +5.0 ps of hold a
 skew 62.4 ps at SS and 41.3 ps at FF, 109,830 instances and 8,684 nets to reroute (3,085 s).
 Its routing was held while r31's ECO routing ran, which was in its second iteration (20,228
 markers after the first) at the end of this pass; neither reached a routed result.
+
+Where r32 lost 74 ps between the global route and the extraction
+-----------------------------------------------------------------
+
+``correlate.tcl`` of af1db76 read r32's ``5_3_finish`` (its extraction, which picks the 200
+worst mclk endpoints at SS) and ``5_1_grt`` (``estimate_parasitics -global_routing``), and
+``correlate_summary.py`` split the paths (3 threads each, beside the ECO's routing):
+
+.. code-block:: text
+
+   stage   slack        launch       capture      crpr       clock      cell           wire   (mean / median, ps)
+   grt     41.3 / 38.1  477.4 / 480.4 408.0 / 410.3 25.8 / 28.6 43.6 / 39.6 1036.1 / 1049.9 65.7 / 61.0
+   route    1.3 / 11.7  487.3 / 484.7 413.5 / 414.8 28.0 / 28.9 45.9 / 42.3 1019.6 / 1015.6 119.8 / 131.7
+   grt to route: slack -39.9, clock +2.3, cell -16.5, wire +54.0
+
+The loss is in the wire, not the clock tree. 99 of the 200 routed worst paths, the worst two
+endpoints among them (``u_host_port.u_req.g_head_gate.u_gate.u_icg/ENA``, -64.3 ps, and
+``u_host_lane.late_idx[4][2]``, -52.4 ps, both launched by ``u_host_lane.prefer_replay``),
+run through one net: ``net21586``, 75 pins, driven by ``place21587`` (BUFx10) with 78.0 fF of
+load, 108.6 ps of wire delay to its worst pin once routed, and a slow edge after it
+(``_094656_``, OA211x2, 122.2 ps). None of the 200 worst paths on the global-route estimate
+goes through it. ``flow/scripts/net_elmore.py`` on the two SPEF files (the global route's
+written by ``correlate.tcl``, the extraction of ``5_3_finish``) gives the same wire in both
+and a different tree:
+
+.. code-block:: text
+
+   net net21586: 74 sinks
+   grt: wire capacitance 30.9 fF, resistance 10130 ohm
+   route: wire capacitance 35.4 fF, resistance 9911 ohm
+   sink          grt ps  route ps   (wire-only Elmore delay)
+   place21585:A  22.7    43.8
+   _094901_:B    22.6    43.7
+
+The global route's guides put the net on M5 to M7 (26.8, 46.2 and 62.7 um of guide); the
+detailed router laid it as 11.4 um of M2, 27.0 um of M3, 22.0 um of M4, 17.1 um of M5, 7.5 um
+of M6 and 28.7 um of M7 (read from ``5_3_finish.def``), reaching its many pins through the
+resistive lower layers. Of the 752 other nets on the fixed start-to-end paths, the largest
+rise in wire delay from the estimate to the extraction is 19.1 ps (``net18169``); they add
+little beside this one. 1,133 signal nets have more than 24 pins (716 more than 32).
+
+Fix, in the route stage of 5ee941e: a fanout limit of 32 (``set_max_fanout``, the flow's own,
+not the sign-off constraints') ahead of its ``repair_design``, so that such nets get a
+buffer tree and each routed tree stays local. Its rebuild is r33.
