@@ -208,7 +208,7 @@ detailed router laid it as 11.4 um of M2, 27.0 um of M3, 22.0 um of M4, 17.1 um 
 of M6 and 28.7 um of M7 (read from ``5_3_finish.def``), reaching its many pins through the
 resistive lower layers. Of the 752 other nets on the fixed start-to-end paths, the largest
 rise in wire delay from the estimate to the extraction is 19.1 ps (``net18169``); they add
-little beside this one. 1,133 signal nets have more than 24 pins (716 more than 32).
+little beside this one. 1,133 signal nets have more than 24 pins, 715 of them 32 or more.
 
 Fix, in the route stage of 5ee941e: a fanout limit of 32 (``set_max_fanout``, the flow's own,
 not the sign-off constraints') ahead of its ``repair_design``, so that such nets get a
