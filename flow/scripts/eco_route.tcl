@@ -17,68 +17,59 @@ if {![grt::have_routes]} {
   error "eco_route: $input.odb has no global routes"
 }
 
-# route the nets that the ECO opened
-# Forty iterations at most, as in detailed routing.
+# route every signal net again from its guides
+# The ECO's database keeps the global route of every net: the ECO's own
+# incremental global route for the nets that it opened, the route stage's for
+# the rest (r32's 6_1_eco: 102,888 nets with guides, 8,684 of them without
+# wires). Routing only the opened nets among the old wires did not converge:
+# r32's ECO routing stopped once with DRT-1231 on a pin of an untouched net
+# (g_bank[4].u_bank.s4_op[24]$_DFF_P_/D), and in its second attempt stood at
+# 26,486, 8,343, 6,762, 5,949, 5,500, 5,346 and 5,328 markers after its first
+# eight iterations, about 8 minutes each with 2.4 of its 12 threads busy.
+# The stage's routing from the guides took about 38 minutes and ended with 0
+# markers (r32's 5_2_route), so every wire goes and every net is routed from
+# its guides, as the detailed route stage does; the unchanged nets keep their
+# guides, so their routes stay close to the extraction that the ECO timed.
 set listing [open $pnr_dir/${input}_nets.txt r]
 set eco_nets [llength [split [string trim [read $listing]] "\n"]]
 close $listing
-puts "eco_route: $eco_nets nets without wires"
-
-# open the nets of pins that an earlier attempt found without access
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch, where the net's old wiring blocks every access point. The make
-# recipe then adds the pin to this list and starts the stage again, and the
-# pin's net is routed from its guides like the ECO's own nets.
-set access_list $pnr_dir/${output}_access_pins.txt
 set block [ord::get_db_block]
-if {[file exists $access_list]} {
-  set listing [open $access_list r]
-  foreach pin [split [string trim [read $listing]] "\n"] {
-    set cut [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco_route: no instance for pin $pin"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco_route: pin $pin has no net"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr eco_nets
-    puts "eco_route: opened [$net getName] for pin $pin"
-  }
-  close $listing
-}
-
-# open the scan-enable nets
-# In r13 the first two attempts both stopped on an SE pin of an untouched
-# scan flop, 15 to 20 minutes in, so every net that reaches an SE pin is
-# routed again from its guides.
-set scan_enable_nets {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+set opened 0
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  set net [[$inst findITerm SE] getNet]
-  if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $scan_enable_nets [$net getName]]} {
-    dict set scan_enable_nets [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unguided
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr opened
   }
 }
-incr eco_nets [dict size $scan_enable_nets]
-puts "eco_route: opened [dict size $scan_enable_nets] scan-enable nets"
+if {$unguided > 0} {
+  error "eco_route: $unguided nets with two or more pins have no guides"
+}
+puts "eco_route: the ECO changed $eco_nets nets; $opened more wires removed, every net routed from its guides"
 
 add_top_cut_via
 set route_end_iteration 40
-if {[catch {detailed_route -output_drc $pnr_dir/${output}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} err]} {
+set antenna_rounds 1
+set route_options [list -output_drc $pnr_dir/${output}_drc.rpt -droute_end_iter $route_end_iteration \
+  -drc_report_iter_step 1 -verbose 1]
+if {[catch {detailed_route {*}$route_options} err]} {
   puts "eco_route: detailed_route stopped with $err"
-  exit [expr {$err eq "DRT-1231" ? 3 : 1}]
+  exit 1
 }
+# repair antennas and route again, as the detailed route stage does
+set round 0
+while {[check_antennas] > 0 && $round < $antenna_rounds} {
+  repair_antennas
+  detailed_route {*}$route_options
+  incr round
+}
+set antennas [check_antennas -report_file $pnr_dir/${output}_antennas.rpt]
 set violations [drt::detailed_route_num_drvs]
 
 # fill and connect
@@ -100,4 +91,4 @@ prepare_timing
 set ::clock_tree_built 1
 read_mode func
 extract_corners $pnr_dir/$output
-stage_report $output [list "eco_nets $eco_nets" "drc_violations $violations" "empty_sites [empty_sites]" {*}[shift_hold]]
+stage_report $output [list "eco_nets $eco_nets" "drc_violations $violations" "antenna_violations $antennas" "empty_sites [empty_sites]" {*}[shift_hold]]
