@@ -39,21 +39,8 @@ if {$overflow > 0} {
 # 6,931 buffers, and the detailed placement after it crashed in the global
 # router's callbacks (signal 11 in GlobalRouter::addDirtyNet). The tree's
 # buffers are held, as in the tree stage's repair.
-#
-# Wide nets get a buffer tree here. In r32 the worst 99 of the 200 worst
-# routed mclk paths ran through one 75-pin net (net21586, a BUFx10 driving
-# 78 fF across about 114 um): its routed tree reached the far pins through
-# about twice the resistance of the global-route estimate (wire-only Elmore
-# delay 43.8 against 22.7 ps, with the same 10 kOhm and about the same
-# capacitance in all), which read 108.6 ps of wire delay to the worst pin
-# once routed, and most of the 74 ps that the paths lost between the two.
-# The detailed router reaches each of many pins on M2 and M3 where the
-# global route counts M5 to M7. A limit on the pins of a net keeps each
-# such tree local; it is the flow's, not the sign-off constraints'.
-set grt_max_fanout 32
 estimate_parasitics -global_routing
 detailed_placement
-set_max_fanout $grt_max_fanout [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set tree {}
 foreach inst [clock_tree_cells] {
