@@ -183,13 +183,105 @@ foreach mode {func shift} {
 read_mode func
 puts "vt_swap: [dict size $swapped] cells swapped to SLVT, $restored taken back for hold"
 
+# slow the hold paths that still miss by threshold
+# A hold miss that the ECO's routing leaves cannot take a hold cell here,
+# since this stage keeps every wire. A cell on the failing path whose setup
+# has room goes to its next slower flavour instead (SLVT to LVT, LVT to RVT),
+# with the same footprint: on each failing path the cell with the most setup
+# slack at its output, if that is at least the room below, and the paths
+# are timed again after each pass. Clock-tree cells keep theirs. Its trial on
+# r32's routed database before the ECO (5_3_finish, hold -35.8 ps at FF on
+# 1,103 endpoints, shift -21.6 ps on 18) slowed 1,570 cells: hold misses fell
+# to 404 (-29.2 ps, TNS -7,877 to -2,831 ps) and shift to 6 (-12.4 ps), with
+# setup unchanged (-64.3 ps). Short paths with few cells stay for the ECO.
+proc slower_twin {master} {
+  set name [$master getName]
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> base]} {
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+  } else {
+    return NULL
+  }
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  return $twin
+}
+proc inst_setup_slack {name} {
+  set worst 1e6
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF"} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+set hold_slow_room 40
+set hold_slow_passes 6
+set hold_slowed {}
+foreach mode {func shift} {
+  read_mode $mode
+  for {set pass 1} {$pass <= $hold_slow_passes} {incr pass} {
+    # collect first: a later query frees the paths found (a segmentation
+    # fault in this stage's first trial, as in r17's ECO)
+    set path_cells {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set names {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port]} {
+          lappend names [[[sta::sta_to_db_pin $pin] getInst] getName]
+        }
+      }
+      lappend path_cells $names
+    }
+    set picks {}
+    set rooms {}
+    foreach names $path_cells {
+      set best ""
+      set best_room $hold_slow_room
+      foreach name $names {
+        set inst [$block findInst $name]
+        if {[dict exists $tree $name] || [[$inst getMaster] isBlock] || [slower_twin [$inst getMaster]] eq "NULL"} {
+          continue
+        }
+        if {![dict exists $rooms $name]} {
+          dict set rooms $name [inst_setup_slack $name]
+        }
+        set room [dict get $rooms $name]
+        if {$room >= $best_room} {
+          set best $name
+          set best_room $room
+        }
+      }
+      if {$best ne ""} {
+        dict set picks $best 1
+      }
+    }
+    if {[dict size $picks] == 0} {
+      break
+    }
+    foreach name [dict keys $picks] {
+      set inst [$block findInst $name]
+      dict lappend hold_slowed $name [[$inst getMaster] getName]
+      $inst swapMaster [slower_twin [$inst getMaster]]
+    }
+    puts [format "vt_swap: %s hold pass %d slowed %d cells, hold %.1f ps, setup %.1f ps" $mode $pass \
+      [dict size $picks] [worst_slack_ps min] [worst_slack_ps max]]
+  }
+}
+read_mode func
+puts "vt_swap: [dict size $hold_slowed] cells slowed by threshold for hold"
+
 # write the final database, DEF and netlist
 write_db $pnr_dir/$output.odb
 write_def $pnr_dir/$output.def
 write_verilog -remove_cells $fill_cells $pnr_dir/$output.v
 puts "stage $output: wrote $pnr_dir/$output.odb, .def and .v"
-stage_report ${output}_swapped [list "vt_swaps [dict size $swapped]" "vt_restored $restored" {*}[shift_hold]]
+stage_report ${output}_swapped [list "vt_swaps [dict size $swapped]" "vt_restored $restored" "hold_slowed [dict size $hold_slowed]" {*}[shift_hold]]
 
 # the stage's own extraction and report, as the route stages give
 extract_corners $pnr_dir/$output
-stage_report $output [list "vt_swaps [dict size $swapped]" "vt_restored $restored" "empty_sites [empty_sites]" {*}[shift_hold]]
+stage_report $output [list "vt_swaps [dict size $swapped]" "vt_restored $restored" "hold_slowed [dict size $hold_slowed]" "empty_sites [empty_sites]" {*}[shift_hold]]
