@@ -249,6 +249,76 @@ proc advance_launch_clocks {rounds margin_ps slew_limit_ps reach_um} {
   return $nets
 }
 
+# Advance the clock of the SRAM macros whose inputs miss hold
+# A macro whose input pins miss hold at the routed extraction takes its
+# clock from the input of its leaf buffer instead of the output, one level
+# up, where its inputs' setup leaves room for the step. Each input needs its
+# 50 ps of hold at every corner, and in r32 the line buffer's clock came
+# 13.2 ps after the mean register at FF: its ECO round put one more hold
+# cell on each of its 256 data inputs and on the logic before them (705 to
+# 1,227 hold cells in a channel of 14 by 44 um at the macro's pin edge), and
+# the routing of that round stood at about 7,300 markers there after ten
+# iterations. The macro's outputs come 218 ps after its clock at every
+# corner, so their hold keeps ample room.
+proc advance_macro_clocks {setup_margin_ps hold_margin_ps slew_limit_ps} {
+  global macro_clock_pin
+  set nets {}
+  foreach inst [macro_insts] {
+    set name [$inst getName]
+    set clock_pin [$inst findITerm $macro_clock_pin]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set setup 1e6
+    set hold 1e6
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq $macro_clock_pin} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF"} {
+        set setup [expr {min($setup, $slack)}]
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF"} {
+        set hold [expr {min($hold, $slack)}]
+      }
+    }
+    if {$hold >= $hold_margin_ps} {
+      continue
+    }
+    set leaf [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "eco: clock of $name stays (no buffer drives [$leaf getName])"
+      continue
+    }
+    set buffer [$driver getInst]
+    set parent [[$buffer findITerm A] getNet]
+    set sta_input [get_pins [$buffer getName]/A]
+    set gain [expr {([dict get [::clock_arrival::at_vertex [lindex [[get_pins $name/$macro_clock_pin] vertices] 0] rise] mclk SS] \
+      - [dict get [::clock_arrival::at_vertex [lindex [$sta_input vertices] 0] rise] mclk SS]) * 1e12}]
+    set upper_slew [get_property $sta_input slew_max]
+    if {$upper_slew > $slew_limit_ps || $setup - $gain < $setup_margin_ps} {
+      puts [format "eco: clock of %s stays (input hold %.1f ps, input setup %.1f ps, step %.1f ps, slew %.1f ps)" \
+        $name $hold $setup $gain $upper_slew]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    dict set nets [$leaf getName] $leaf
+    dict set nets [$parent getName] $parent
+    puts [format "eco: clock of %s (input hold %.1f ps, input setup %.1f ps) moved up from %s to %s, %.1f ps earlier at SS" \
+      $name $hold $setup [$leaf getName] [$parent getName] $gain]
+  }
+  return $nets
+}
+
 # Delay the clock of the worst capturing registers
 # A register that captures setup misses, whose own launched paths and input
 # hold have room, takes its clock through a small buffer of its own, placed
@@ -467,6 +537,12 @@ set advance_slew_limit 50
 # balance_buf24231, onto a branch that long.
 set advance_reach 20
 set advanced_nets [advance_launch_clocks $advance_rounds $advance_margin $advance_slew_limit $advance_reach]
+set macro_clock_nets [advance_macro_clocks $eco_setup_margin $hold_margin $advance_slew_limit]
+puts "eco: [dict size $macro_clock_nets] clock nets of macros moved up a level"
+if {[dict size $macro_clock_nets] > 0} {
+  read_parasitics
+}
+set advanced_nets [dict merge $advanced_nets $macro_clock_nets]
 # A BUFx4f with a few registers delays them by about 20 to 25 ps at SS and
 # 12 to 15 ps at FF; the margins leave room for that and for the estimate.
 # Its first attempt in r17 stopped the stage with a segmentation fault (a
