@@ -325,6 +325,15 @@ record in this folder.
      - 0
      - 0 (router)
      - 105,477 instances
+   * - r33
+     - 4c4b799 (r32's stages to the tree, same inputs; fanout limit of 32 in the route stage), trial
+     - detailed route (0 markers, 39 minutes beside another routing); stopped
+     - -38.5 (126) on the global-route estimate; -86.2 (174) routed
+     - -4,465.7 routed
+     - -37.6 (FF) routed, 1,116 endpoints
+     - 0
+     - 0 (router)
+     - 106,008 instances (565 fanout buffers)
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS
