@@ -2,8 +2,8 @@
 
 PNR := $(BUILD)/pnr
 VIEWS := $(PNR)/views
-ECO_ROUNDS := $(shell sed -n 's/^set eco_rounds \([12]\)$$/\1/p' flow/scripts/backend.tcl)
-$(if $(ECO_ROUNDS),,$(error flow/scripts/backend.tcl sets no eco_rounds of 1 or 2))
+ECO_ROUNDS := $(shell sed -n 's/^set eco_rounds \([12]\)$$/\1/p' flow/scripts/eco_rounds.tcl)
+$(if $(ECO_ROUNDS),,$(error flow/scripts/eco_rounds.tcl sets no eco_rounds of 1 or 2))
 ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),6_4_eco_route,6_2_eco_route)
 # Detailed routing peaked at 35.7 GB on 8 threads until the rail vias were
 # thinned (run r29), which took about 45% of its memory.
@@ -39,11 +39,13 @@ $(eval $(call pnr_inputs,4_cts,$(BACKEND_SCRIPTS)/cts_repair.tcl $(BACKEND_SCRIP
 $(eval $(call pnr_inputs,5_1_grt,$(BACKEND_SCRIPTS)/route.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/4_cts.inputs))
 $(eval $(call pnr_inputs,5_2_route,$(BACKEND_SCRIPTS)/droute.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/5_1_grt.inputs))
 $(eval $(call pnr_inputs,5_3_finish,$(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_COMMON) $(PNR)/5_2_route.inputs))
+# The first round and its routing read eco_rounds.tcl only to check their
+# round, so it is not among their inputs.
 $(eval $(call pnr_inputs,6_1_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/5_3_finish.inputs))
 $(eval $(call pnr_inputs,6_2_eco_route,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_1_eco.inputs))
-$(eval $(call pnr_inputs,6_3_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_2_eco_route.inputs))
-$(eval $(call pnr_inputs,6_4_eco_route,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_3_eco.inputs))
-$(eval $(call pnr_inputs,6_final,$(BACKEND_SCRIPTS)/vt_swap.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_COMMON) $(PNR)/$(ECO_LAST).inputs))
+$(eval $(call pnr_inputs,6_3_eco,$(BACKEND_SCRIPTS)/eco_rounds.tcl $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_2_eco_route.inputs))
+$(eval $(call pnr_inputs,6_4_eco_route,$(BACKEND_SCRIPTS)/eco_rounds.tcl $(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_3_eco.inputs))
+$(eval $(call pnr_inputs,6_final,$(BACKEND_SCRIPTS)/eco_rounds.tcl $(BACKEND_SCRIPTS)/vt_swap.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_COMMON) $(PNR)/$(ECO_LAST).inputs))
 $(eval $(call pnr_inputs,6_final_gds,$(BACKEND_SCRIPTS)/gds.py $(PLATFORM_OUT)/README-generated $(PNR)/6_final.inputs))
 $(eval $(call pnr_inputs,views,$(BACKEND_SCRIPTS)/views.tcl $(BACKEND_COMMON) $(PNR)/6_final.inputs))
 $(eval $(call pnr_inputs,layout_clock,$(BACKEND_SCRIPTS)/layout_views.py $(PNR)/4_cts.inputs))
@@ -74,7 +76,7 @@ $(PNR)/5_3_finish.odb: $(PNR)/5_3_finish.inputs $(PNR)/5_2_route.odb
 	$(call backend_stage,5_3_finish,$(THREADS),$(BACKEND_SCRIPTS)/finish.tcl)
 
 # the ECO's repair and its routing run in separate sessions, in one or two
-# rounds (eco_rounds in flow/scripts/backend.tcl); a second round repairs the
+# rounds (eco_rounds in flow/scripts/eco_rounds.tcl); a second round repairs the
 # routed result of the first on its own extraction
 $(PNR)/6_1_eco.odb: $(PNR)/6_1_eco.inputs $(PNR)/5_3_finish.odb
 	$(call backend_stage,6_1_eco,$(THREADS),$(BACKEND_SCRIPTS)/eco.tcl,ECO_ROUND=1)

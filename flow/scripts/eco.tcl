@@ -1,6 +1,7 @@
 # Timing ECO
 
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] eco_rounds.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
 # ECO rounds

@@ -1,6 +1,7 @@
 # ECO routing
 
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] eco_rounds.tcl]
 
 # ECO rounds, as in eco.tcl
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]

@@ -9,6 +9,7 @@
 # endpoints of the routed database with hold met, after the fourth ECO round.
 
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] eco_rounds.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
 set input $pnr_dir/6_[expr {2 * $eco_rounds}]_eco_route
