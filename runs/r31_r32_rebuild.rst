@@ -213,3 +213,40 @@ little beside this one. 1,133 signal nets have more than 24 pins, 715 of them 32
 Fix, in the route stage of 5ee941e: a fanout limit of 32 (``set_max_fanout``, the flow's own,
 not the sign-off constraints') ahead of its ``repair_design``, so that such nets get a
 buffer tree and each routed tree stays local. Its rebuild is r33.
+
+r32's ECO routing (this pass)
+-----------------------------
+
+``make signoff`` of af1db76 was resumed at ``6_2_eco_route`` in the same build folder (the
+earlier stages' inputs unchanged by their hashes). The stage then routed the 8,684 nets that
+the ECO had opened among the old wires: the first attempt stopped after about 10 minutes with
+DRT-1231 on a pin of an untouched net (``g_bank[4].u_bank.s4_op[24]$_DFF_P_/D``), and the
+second stood at 26,486, 8,343, 6,762, 5,949, 5,500, 5,346 and 5,328 markers after its first
+iterations, about 8 minutes each with 2.4 of its 12 threads busy. It was stopped, and the
+stage changed to route every net again from its guides, as the detailed route stage does
+(4c4b799; the closing notes of the flow's tool report a whole-block reroute from guides after
+an ECO within 7 ps of the ECO's slack). That run (make at 7a6fe66, whose flow differs from
+af1db76 only in the ECO routing) fell from 56,895 markers to 8,213 in three iterations and
+then stood: 7,797, 7,561, 7,440, 7,394 and 7,258 by its ninth.
+
+The markers were in one place. Of the 7,394 in the ninth iteration's report, 6,713 lay in
+x 110 to 120 um, y 230 to 270 um, the channel between the back-invalidate tracker's payload
+macro and the line buffer macro, at the line buffer's pin edge (its pins are all on its left
+side). In that 14 by 44 um box the routed database held 2,072 cells (705 hold cells), and the
+ECO's database 2,715 (1,227 hold cells, 85 late hold cells). Following each hold cell's chain
+to its end: 256 ended at the line buffer's inputs before the ECO and 511 after, 295 and 527 at
+the AOI21 cells ahead of them, 120 and 199 at scan registers. The line buffer's inputs need
+50 ps of hold at every corner, and its clock came 13.2 ps after the mean register at FF (a
+balance buffer in front of its leaf), so each of its 256 data inputs took one more hold cell
+once routed, and the channel no longer routed.
+
+Fix (b95234e, ``eco.tcl``): an SRAM macro whose inputs miss hold takes its clock from the
+input of its leaf buffer, one level up, where its inputs' setup leaves room for the step. The
+macros' outputs come 218 ps after their clock at every corner, so their own hold keeps room.
+The ECO round run again with it (make at b95234e) moved the line buffer (input hold -35.8 ps,
+input setup 211.0 ps) and five bank macros up a level, 47 to 83 ps earlier at SS on the
+estimate, which counts no wire on the new branch; it added 3,306 cells and 369 late hold
+cells (3,994 and 452 before), and the channel held 2,226 cells with 786 hold cells. Its
+report after its global route: setup -15.8 ps at SS on 4 endpoints (the first run of the
+round read -0.4 ps), hold +5.0 ps at FF, skew 62.3 ps at SS and 35.6 ps at FF, 109,061
+instances, 7,230 nets to reroute.
