@@ -224,7 +224,7 @@ DRT-1231 on a pin of an untouched net (``g_bank[4].u_bank.s4_op[24]$_DFF_P_/D``)
 second stood at 26,486, 8,343, 6,762, 5,949, 5,500, 5,346 and 5,328 markers after its first
 iterations, about 8 minutes each with 2.4 of its 12 threads busy. It was stopped, and the
 stage changed to route every net again from its guides, as the detailed route stage does
-(4c4b799; the closing notes of the flow's tool report a whole-block reroute from guides after
+(4c4b799; the sign-off command's help on closing reports a whole-block reroute from guides after
 an ECO within 7 ps of the ECO's slack). That run (make at 7a6fe66, whose flow differs from
 af1db76 only in the ECO routing) fell from 56,895 markers to 8,213 in three iterations and
 then stood: 7,797, 7,561, 7,440, 7,394 and 7,258 by its ninth.
