@@ -2,8 +2,8 @@
 
 PNR := $(BUILD)/pnr
 VIEWS := $(PNR)/views
-ECO_ROUNDS := $(shell sed -n 's/^set eco_rounds \([12]\)$$/\1/p' flow/scripts/eco_rounds.tcl)
-$(if $(ECO_ROUNDS),,$(error flow/scripts/eco_rounds.tcl sets no eco_rounds of 1 or 2))
+ECO_ROUNDS := $(or $(shell sed -n 's/^set eco_rounds \([12]\)$$/\1/p' flow/scripts/eco_rounds.tcl),$(shell sed -n 's/^set eco_rounds \([12]\)$$/\1/p' flow/scripts/backend.tcl))
+$(if $(ECO_ROUNDS),,$(error neither flow/scripts/eco_rounds.tcl nor flow/scripts/backend.tcl sets eco_rounds to 1 or 2))
 ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),6_4_eco_route,6_2_eco_route)
 # Detailed routing peaked at 35.7 GB on 8 threads until the rail vias were
 # thinned (run r29), which took about 45% of its memory.

@@ -34,8 +34,11 @@ foreach vt $vt_tags {
 }
 
 # ECO
-# The number of ECO rounds is set in eco_rounds.tcl, which only the ECO
-# stages read, so that a change to it reruns only those stages.
+# One round repairs the finished database on its extraction; a second, if
+# set, repairs the first round's routed result. The threshold swap
+# (vt_swap.tcl) follows the last one's routing and writes 6_final.
+# flow/backend.mk reads the count from here (1 or 2).
+set eco_rounds 1
 set eco_signoff_dir build/signoff/$design/parasitics
 
 # The kit ships a second SIMPLE RVT FF library (250407); sign-off reads the
