@@ -189,7 +189,7 @@ puts "vt_swap: [dict size $swapped] cells swapped to SLVT, $restored taken back 
 # since this stage keeps every wire. A cell on the failing path whose setup
 # has room goes to its next slower flavour instead (SLVT to LVT, LVT to RVT),
 # with the same footprint: on each failing path the cell with the most setup
-# slack at its output, if that is at least the room below, and the paths
+# slack at its output, if that is at least the room below (20 ps), and the paths
 # are timed again after each pass. Clock-tree cells keep theirs. Its trial on
 # r32's routed database before the ECO (5_3_finish, hold -35.8 ps at FF on
 # 1,103 endpoints, shift -21.6 ps on 18) slowed 1,570 cells: hold misses fell
@@ -219,7 +219,11 @@ proc inst_setup_slack {name} {
   }
   return $worst
 }
-set hold_slow_room 40
+# r32's routed first ECO round: the pass with 40 ps of room took hold at FF
+# from -14.1 ps on 96 endpoints to -6.0 ps on 23 and then found no cell with
+# that much room on the paths left; 20 ps keeps each slowed cell's paths
+# above the ECO's setup guard band of 10 ps.
+set hold_slow_room 20
 set hold_slow_passes 6
 set hold_slowed {}
 foreach mode {func shift} {
