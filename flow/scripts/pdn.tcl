@@ -30,10 +30,17 @@ proc build_grid {offset} {
     -extend_to_core_ring
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
     -extend_to_boundary -snap_to_grid
-  # Space the rail-to-rail V1 cuts at rail_cut_pitch. At the minimum pitch the
-  # followpins held 3.07 million V1 cuts, which took about 45% of the detailed
-  # router's memory; a cell's rail current per micron is a few microamperes.
-  add_pdn_connect -grid core -layers {M1 M2} -cut_pitch [list $rail_cut_pitch $rail_cut_pitch]
+  # The rail-to-rail V1 cuts: at the minimum pitch (rail_cut_pitch 0) the
+  # followpins hold about 3.07 million V1 cuts, which took about 45% of the
+  # detailed router's memory (r29). With a cut every 1.08 um, r32's sign-off
+  # read 3.03% of static drop on VDD at the workload's 63.6 mW, over the
+  # requirement's 3% (r23 read 2.79% with the minimum pitch), so the minimum
+  # pitch is back and the router's memory with it.
+  if {$rail_cut_pitch > 0} {
+    add_pdn_connect -grid core -layers {M1 M2} -cut_pitch [list $rail_cut_pitch $rail_cut_pitch]
+  } else {
+    add_pdn_connect -grid core -layers {M1 M2}
+  }
   # Keep the M2-M5 stacks two cuts wide. At the strap's full width their M3 and
   # M4 landings covered 11 M3 tracks at every other row under each strap, and
   # the router left its last spacing and short markers against them. A rail's

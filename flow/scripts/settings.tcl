@@ -45,7 +45,8 @@ set m5_offset 0.394
 set m5_offset_step 0.072
 set m5_offset_tries 30
 set rail_stack_cuts 2
-set rail_cut_pitch 1.08
+# 0 is the minimum pitch (flow/scripts/pdn.tcl); 1.08 um read 3.03% of drop in r32
+set rail_cut_pitch 0
 set m6_width 0.544
 set m6_spacing 0.096
 set m6_pitch 5.76
