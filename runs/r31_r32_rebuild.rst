@@ -250,3 +250,100 @@ cells (3,994 and 452 before), and the channel held 2,226 cells with 786 hold cel
 report after its global route: setup -15.8 ps at SS on 4 endpoints (the first run of the
 round read -0.4 ps), hold +5.0 ps at FF, skew 62.3 ps at SS and 35.6 ps at FF, 109,061
 instances, 7,230 nets to reroute.
+
+r32's routing, threshold swap and sign-off
+------------------------------------------
+
+The ECO round's routing from the guides (make at b95234e, 12 threads, 2,294 s with its
+extraction, peak 15.4 GB) fell from 45,964 markers after its first iteration to 0, with 0
+antenna violations. On its own extraction:
+
+.. code-block:: text
+
+   setup mclk SS wns    -26.4 tns     -109.9 violators     11
+   hold  mclk FF wns    -14.1 tns     -446.9 violators     96
+   hold  mclk FF shift wns    -14.1 tns      -84.7 violators     24
+   clock mclk SS sinks 13801 min 418.4 max 498.5 mean 450.1 skew 80.1
+   clock mclk FF sinks 13801 min 258.2 max 306.2 mean 274.8 skew 48.1
+
+The round's estimate (-15.8 ps setup, +5.0 ps hold) lost 10.6 ps of setup and 19.1 ps of hold
+once routed. The final threshold swap (``6_final``, 891 s) swapped 86 cells to SLVT (one
+taken back for hold) and slowed 134 cells on hold paths by threshold, with 40 ps of setup
+room asked of each: setup -3.5 ps at SS (1 endpoint), hold -6.0 ps at FF (23), shift hold
+-3.6 ps (1). The hold paths left had no cell with that room; the room is 20 ps from
+3712097.
+
+Sign-off (``signoff run``, 4 cores, in r32's clone): ``SIGNOFF FAIL``. ``slack`` fails 3 of
+36 items: setup -3.5 ps at SS and hold -6.0 ps at FF, the same figures as the flow's own
+extraction. ``ir`` fails one of two: VDD drops 3.03% (21.2 mV worst, 7.8 mV average) at
+63.6 mW, over the requirement's 3%; VSS 2.58%. r23 read 2.79% and 2.62% at 63.4 mW with the
+rail vias at the minimum pitch, so the thinned rail vias of r29 (one every 1.08 um) cost
+about 0.24 points on VDD, twice the 0.12 points that the flow's own estimate pointed to.
+The grid is back at the minimum pitch (698ca74). ``drc``, ``lvs``, ``electrical``,
+``parasitics``, ``corners``, ``power``, ``macros``, ``grid``, ``gatesim``, ``equiv``,
+``rtl``, ``mutants`` and the RTL groups pass; the lock comparison reads N/A in a clone
+(``signoff lock`` in the repository passes).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - r22 (eed0df1, clean make)
+     - r23 (signed off, ab1bfee)
+     - r32 (make signoff, b95234e)
+   * - Placement, mclk setup (ideal clocks)
+     - -31.0 ps
+     - as r22 (same placement)
+     - -19.9 ps
+   * - After the tree's repair: setup / hold FF
+     - -40.5 / -32.7 ps
+     - r14's tree
+     - -65.6 / -36.3 ps
+   * - Global route (estimate): setup / hold FF
+     - -151.5 / -39.1 ps
+     - -
+     - +9.8 / -28.3 ps
+   * - Routed before the ECO: setup / hold FF
+     - -211.5 / -46.5 ps
+     - -
+     - -64.3 / -35.8 ps
+   * - Routed skew SS / FF before the ECO; mean latency at SS
+     - 67.9 / 68.5 ps
+     - -
+     - 53.8 / 39.5 ps; 447.6 ps
+   * - ECO rounds; cells added or changed
+     - 2 (5,236 and 644), then r23's rounds
+     - 5 rounds in all (round 5: 219)
+     - 1 (3,306 and 369 late hold cells)
+   * - After the ECO: setup / hold FF (own extraction)
+     - round 1 -120.8 / -18.4 ps
+     - +2.0 / +1.8 ps (sign-off)
+     - -26.4 / -14.1 ps; -3.5 / -6.0 ps after the swap (sign-off the same)
+   * - Skew after the ECO SS / FF
+     - 98.4 ps at SS (round 1)
+     - 103.2 / 83.4 ps
+     - 80.1 / 48.1 ps
+   * - Cells: placed; after the ECO
+     - 85,5xx; 106,016 after the global route
+     - 102,573 placed cells (final)
+     - 85,561; 109,061 instances before fill
+   * - Detailed route: time, peak memory
+     - 89 min on 8 threads, 35.7 GB
+     - -
+     - 38 min on 12 threads, 15.7 GB (thinned rail vias)
+   * - ECO routing
+     - 74 min (opened nets only)
+     - -
+     - 38 min, every net from its guides, 15.4 GB
+   * - Whole run
+     - not finished in one session
+     - one round at a time over several sessions
+     - about 5 hours of stages for one ECO round, in several make starts
+   * - Sign-off
+     - not reached
+     - SIGNOFF PASS (r23_pass)
+     - SIGNOFF FAIL: slack (-3.5 / -6.0 ps), ir (VDD 3.03%)
