@@ -328,7 +328,7 @@ Before and after
      - 103.2 / 83.4 ps
      - 80.1 / 48.1 ps
    * - Cells: placed; after the ECO
-     - 85,5xx; 106,016 after the global route
+     - 85,549; 106,016 after the global route
      - 102,573 placed cells (final)
      - 85,561; 109,061 instances before fill
    * - Detailed route: time, peak memory

@@ -317,14 +317,14 @@ record in this folder.
      - 0 (router)
      - 106,840 instances
    * - r32
-     - clean make signoff of af1db76 (new clock tree), empty build folder
-     - detailed route (12 threads, about 38 minutes alone, 15.7 GB peak); ECO started
-     - +9.8 (global-route estimate); -64.3 routed (63)
-     - -1,816.5 routed
-     - -35.8 (FF) routed, 1,103 endpoints
+     - make signoff in a build folder begun empty at b054521, make started again at af1db76 (new clock tree), 7a6fe66 (ECO routing from the guides) and b95234e (macro clock step), each time only changed stages run
+     - detailed route (12 threads, about 38 minutes alone, 15.7 GB peak); one ECO round, its routing from the guides (0 markers), threshold swap, GDS, views, full sign-off: SIGNOFF FAIL on slack and ir (VDD 3.03%)
+     - +9.8 (global-route estimate); -64.3 routed (63); ECO -15.8 estimated, -26.4 routed (11), -3.5 (1) after the swap; sign-off -3.5
+     - -1,816.5 routed; -3.5 final
+     - -35.8 (FF) routed, 1,103 endpoints; -14.1 (96) after the ECO; -6.0 (23) final and in sign-off
      - 0
-     - 0 (router)
-     - 105,477 instances
+     - 0 (router and sign-off)
+     - 105,477 instances after the global route, 109,061 after the ECO
    * - r33
      - 4c4b799 (r32's stages to the tree, same inputs; fanout limit of 32 in the route stage), trial
      - detailed route (0 markers, 39 minutes beside another routing); stopped
