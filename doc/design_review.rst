@@ -441,6 +441,18 @@ the global route (the rest of CT-1), the SRAM clock pins' join after balancing (
 M2S Req head gate's enable with the gate lead in the budgets (CT-4) are open. The clean
 rebuild of the current flow is their first run.
 
+The clean rebuild (r32, ``runs/r31_r32_rebuild.rst``) met CT-3 as the review foresaw. The line
+buffer was clocked 13.2 ps after the register mean at FF, its 256 data inputs each took one
+more hold cell in the ECO round (705 to 1,227 hold cells in the 14 by 44 um channel at its
+pin edge), and that round's routing stalled there at about 7,300 markers. The ECO now steps a
+macro whose inputs miss hold one clock level up where its input setup has room (b95234e),
+which moved the line buffer 83.4 ps earlier at SS on the estimate and let the round route
+with 0 markers; the join at the tree stage that CT-3 asks for is still open, and the ECO's
+step takes bank macros up by 47 to 77 ps where a lead of about 40 ps was planned. The same
+rebuild showed that the thinned rail vias of r29 cost 0.24 points of static drop on VDD
+(3.03% against 3% in sign-off, 2.79% in r23): GR-1's margin is gone at that pitch, and the
+grid is back at the minimum cut pitch (698ca74), not yet measured on a layout.
+
 Checked without a fault: the gate placement (the 121 gates were legalized by at most 2.3 um
 after the move, so none landed on a macro or its halo, and no enable other than CT-4's is
 among the reported worst paths), gates whose registers are spread (the ``u_host_port.u_rwd``
