@@ -273,7 +273,12 @@ room asked of each: setup -3.5 ps at SS (1 endpoint), hold -6.0 ps at FF (23), s
 -3.6 ps (1). The hold paths left had no cell with that room; the room is 20 ps from
 3712097.
 
-Sign-off (``signoff run``, 4 cores, in r32's clone): ``SIGNOFF FAIL``. ``slack`` fails 3 of
+Sign-off (``signoff run``, 4 cores, in r32's clone, 3,354 s): ``SIGNOFF FAIL laager_bie (not
+signed off): 25 passed; failed: ir, slack, record; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults``. ``record`` fails 4 of 29 items because ``runs/signoff.csv`` holds
+r23's figures at ``BI_DEPTH`` 32 (``bench_slow_host_bi_live_max`` 31 against 32,
+``bench_slow_host_rate_pct`` 46 against 47.8, and ``bench_bi_busy_max`` and ``bench_bi_depth``
+not recorded); a ``--record`` run on the signed-off layout writes them. ``slack`` fails 3 of
 36 items: setup -3.5 ps at SS and hold -6.0 ps at FF, the same figures as the flow's own
 extraction. ``ir`` fails one of two: VDD drops 3.03% (21.2 mV worst, 7.8 mV average) at
 63.6 mW, over the requirement's 3%; VSS 2.58%. r23 read 2.79% and 2.62% at 63.4 mW with the
@@ -281,7 +286,8 @@ rail vias at the minimum pitch, so the thinned rail vias of r29 (one every 1.08 
 about 0.24 points on VDD, twice the 0.12 points that the flow's own estimate pointed to.
 The grid is back at the minimum pitch (698ca74). ``drc``, ``lvs``, ``electrical``,
 ``parasitics``, ``corners``, ``power``, ``macros``, ``grid``, ``gatesim``, ``equiv``,
-``rtl``, ``mutants`` and the RTL groups pass; the lock comparison reads N/A in a clone
+``rtl``, ``mutants``, ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``goals`` and the RTL groups pass; the lock comparison reads N/A in a clone
 (``signoff lock`` in the repository passes).
 
 Before and after

@@ -29,9 +29,13 @@ on two checks:
   af1db76, 7a6fe66 and b95234e as the flow changed; each time only the stages whose inputs
   changed by content hash ran again (the ECO and its routing). Its sign-off run (in its own
   clone, so the lock comparison reads N/A there; `signoff lock` in this repository passes)
-  ends `SIGNOFF FAIL` on `slack` (33 of 36 items) and `ir` (VDD 3.03% against 3%, VSS 2.58%).
-  DRC, LVS, electrical, clocks of the macros, power, gate-level simulation, mutants and the
-  rest that finished pass. The flow's own figures on its final database: setup -3.5 ps at SS
+  ends `SIGNOFF FAIL laager_bie (not signed off): 25 passed; failed: ir, slack, record; not
+  applicable: lock, frozen, antenna, rebuilt, levels, faults`. `slack` fails 3 of 36 items,
+  `ir` fails on VDD (3.03% against 3%, VSS 2.58%), and `record` fails 4 of 29 because
+  `runs/signoff.csv` still holds r23's figures at `BI_DEPTH` 32 (the slow-host bench's live
+  maximum 32 and rate 47.8% now read 31 and 46%, and two new bench figures are unrecorded);
+  the signed-off run's `--record` writes them. DRC, LVS, routing, clocks, electrical, power,
+  gate-level simulation, mutants and the rest pass. The flow's own figures on its final database: setup -3.5 ps at SS
   (1 endpoint), hold -6.0 ps at FF (23), scan-shift hold -3.6 ps (1), mclk skew 80.1 ps at SS.
 - The IR miss comes from the thinned rail vias (a V1 cut every 1.08 um, run r29), which the
   flow's own estimate put at about 2.91%; the grid is back at the minimum cut pitch
@@ -63,7 +67,7 @@ macros have only their typical view behind them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, ir (r23 at `BI_DEPTH` 32: SIGNOFF PASS) | r32, b95234e; r23_pass, ab1bfee |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, ir, record; 25 checks pass (r23 at `BI_DEPTH` 32: SIGNOFF PASS) | r32, b95234e; r23_pass, ab1bfee |
 | mclk setup | 800 MHz, 40 ps uncertainty | -3.5 ps at SS, 1 endpoint (fails); flow after the ECO: -26.4 ps routed, -3.5 ps after the threshold swap | r32, b95234e |
 | mclk hold | 8 ps uncertainty | -6.0 ps at FF (fails) | r32, b95234e |
 | Static IR drop | at most 3% per rail at the workload's power | 3.03% VDD (fails), 2.58% VSS at 63.6 mW | r32, b95234e |
@@ -111,7 +115,7 @@ r32's stages, on 4 threads with detailed routing on 12: synthesis about 4 minute
 to placement 14, the clock tree 7 and its repair 29, the global route with its repair 38,
 detailed routing 38 (15.7 GB), finish 4, the ECO round 41, its routing from the guides 38
 (15.4 GB), the threshold swap 15, then the GDS, the views and the full sign-off run (about
-SIGNOFF_MIN minutes on 4 cores): about 5 hours in all for one ECO round. The stages did not run in
+56 minutes on 4 cores): about 5 hours in all for one ECO round. The stages did not run in
 one unbroken make (see Status).
 
 ## Using the repository
