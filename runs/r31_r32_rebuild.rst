@@ -353,3 +353,31 @@ Before and after
      - not reached
      - SIGNOFF PASS (r23_pass)
      - SIGNOFF FAIL: slack (-3.5 / -6.0 ps), ir (VDD 3.03%)
+
+r32b: a second ECO round on r32's routed first round
+----------------------------------------------------
+
+``eco_rounds.tcl`` (3beb878) sets two rounds for the ECO stages only. Its second round ran
+on a copy of r32's build folder by the committed scripts (eco.tcl and eco_route.tcl with
+ECO_ROUND=2, then vt_swap.tcl of 3712097), by hand outside make, since the round-one scripts
+had changed (they now read ``eco_rounds.tcl``) and make would have run round one again. It is
+a trial, not a make run.
+
+- Round two (``6_3_eco``): two more macros stepped up a level (bank 0 and bank 6, 60.2 and
+  70.6 ps at SS), 613 new or resized cells and 112 late hold cells, 1,433 nets to reroute;
+  on its estimate after its global route setup +6.1 ps at SS, hold +5.0 ps at FF, shift
+  +5.1 ps, skew 75.6 / 49.4 ps.
+- Its routing from the guides (``6_4_eco_route``, 2,370 s, peak 14.9 GB): 0 markers; setup
+  -11.8 ps at SS (6 endpoints), hold -8.3 ps at FF (110), shift -8.3 ps (6), skew 79.0 /
+  48.7 ps.
+- The threshold swap: 48 cells to SLVT without a gain at the worst endpoint (its cells were
+  SLVT already), 159 cells slowed for hold (hold about -2.6 ps at FF after the second pass,
+  then no cell with 20 ps of room left on the paths).
+
+So routing every net again from its guides moved the round's figures by 18 ps of setup and
+13 ps of hold against its estimate, more than the guard bands (10 and 8 ps), and a second
+round on those terms does not converge: r32b ends worse in setup than r32's one round
+(-11.8 against -3.5 ps). Its sign-off was not run, since its slack and its grid (the same
+thinned rail vias) would fail as r32's did. The next step is an ECO routing that keeps the
+wires of the nets that it did not change, now that the line buffer's channel is relieved,
+or a guard band that covers the reroute's measured spread.

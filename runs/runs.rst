@@ -325,6 +325,15 @@ record in this folder.
      - 0
      - 0 (router and sign-off)
      - 105,477 instances after the global route, 109,061 after the ECO
+   * - r32b
+     - r32's routed first ECO round, second round by the scripts of 3beb878 and 3712097, run by hand outside make (trial)
+     - second ECO round, its routing from the guides (0 markers), threshold swap; sign-off not run
+     - +6.1 on its estimate; -11.8 (6) routed and after the swap
+     - -25.8 routed
+     - -8.3 (FF, 110) routed; about -2.6 after the swap
+     - 0
+     - 0 (router)
+     - 109,778 instances after the round
    * - r33
      - 4c4b799 (r32's stages to the tree, same inputs; fanout limit of 32 in the route stage), trial
      - detailed route (0 markers, 39 minutes beside another routing); stopped
