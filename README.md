@@ -41,7 +41,9 @@ on two checks:
   flow's own estimate put at about 2.91%; the grid is back at the minimum cut pitch
   (698ca74), which r23 passed at 2.79%, not yet measured on a new layout.
 - r32b: a second ECO round by the committed scripts (3beb878, 3712097) on r32's routed first
-  round, run by hand outside make; see `runs/r31_r32_rebuild.rst` for where it stands.
+  round, run by hand outside make: its estimate of +6.1 ps setup and +5.0 ps hold routed at
+  -11.8 and -8.3 ps, because routing every net again from its guides moves the figures by
+  more than the guard bands (`runs/r31_r32_rebuild.rst`).
 - r34: `make signoff` of 698ca74 (minimum-pitch rail vias, two ECO rounds) was started in a
   clean clone at the end of this pass and had not finished.
 
