@@ -35,7 +35,10 @@ on two checks:
   `runs/signoff.csv` still holds r23's figures at `BI_DEPTH` 32 (the slow-host bench's live
   maximum 32 and rate 47.8% now read 31 and 46%, and two new bench figures are unrecorded);
   the signed-off run's `--record` writes them. DRC, LVS, routing, clocks, electrical, power,
-  gate-level simulation, mutants and the rest pass. The flow's own figures on its final database: setup -3.5 ps at SS
+  gate-level simulation, mutants and the rest pass. The project's own checks that make runs
+  after it: scan shift 8 of 8 chains and the four-state reset check 23 of 23 on the final
+  database pass; the tree stage's skew at FF (42.3 ps against 40 ps) is a listed miss.
+  The flow's own figures on its final database: setup -3.5 ps at SS
   (1 endpoint), hold -6.0 ps at FF (23), scan-shift hold -3.6 ps (1), mclk skew 80.1 ps at SS.
 - The IR miss comes from the thinned rail vias (a V1 cut every 1.08 um, run r29), which the
   flow's own estimate put at about 2.91%; the grid is back at the minimum cut pitch
