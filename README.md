@@ -23,7 +23,7 @@ wiring. All three are drawn by `flow/scripts/layout_views.py` (`make pictures`).
 run `r23_pass` at ab1bfee), but it holds the RTL at `BI_DEPTH` 32 and the flow of that
 time, and was made one ECO round at a time. The current design (`BI_DEPTH` 31, the 1.6 die,
 the reworked flow) has been built end to end once by `make signoff` (r32) and fails sign-off
-on two checks:
+on three checks, two of them by a few picoseconds or hundredths of a point:
 
 - r32: `make signoff` in a build folder begun empty at b054521, with make started again at
   af1db76, 7a6fe66 and b95234e as the flow changed; each time only the stages whose inputs
