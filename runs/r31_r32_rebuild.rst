@@ -371,7 +371,8 @@ a trial, not a make run.
   -11.8 ps at SS (6 endpoints), hold -8.3 ps at FF (110), shift -8.3 ps (6), skew 79.0 /
   48.7 ps.
 - The threshold swap: 48 cells to SLVT without a gain at the worst endpoint (its cells were
-  SLVT already), 159 cells slowed for hold (hold about -2.6 ps at FF after the second pass,
+  SLVT already), 159 cells slowed for hold (hold -2.6 ps at FF on 7 endpoints and shift hold
+  0.0 ps at its end, from its final report,
   then no cell with 20 ps of room left on the paths).
 
 So routing every net again from its guides moved the round's figures by 18 ps of setup and

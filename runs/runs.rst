@@ -330,7 +330,7 @@ record in this folder.
      - second ECO round, its routing from the guides (0 markers), threshold swap; sign-off not run
      - +6.1 on its estimate; -11.8 (6) routed and after the swap
      - -25.8 routed
-     - -8.3 (FF, 110) routed; about -2.6 after the swap
+     - -8.3 (FF, 110) routed; -2.6 (7) after the swap
      - 0
      - 0 (router)
      - 109,778 instances after the round
