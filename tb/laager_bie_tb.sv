@@ -150,6 +150,10 @@ module laager_bie_tb #(
   int unsigned order_ard_value[int];
   longint order_awr_offered;
 
+  // accelerator reads whose line a later write offered on mc_awr first
+  longint overtaken_at[int];
+  int overtaken_by[int];
+
   // drivers
   int req_cur;
   int rwd_cur;
@@ -282,6 +286,44 @@ module laager_bie_tb #(
   endtask
 
   // ---------------------------------------------------------------------------
+  // Accelerator write against earlier reads of its line
+
+  // Mark every read of the line that was accepted on acc_req before the write offered
+  // on mc_awr and has not gone to the memory controller yet.
+  function automatic void mark_overtaken_reads();
+    int unsigned stamp;
+    int write_tag;
+    write_tag = -1;
+    if (!decode_beat(mc_awr_addr, mc_awr_data, 0, stamp)) return;
+    foreach (model.atxn[tag])
+      if (model.atxn[tag].opcode == ACC_WRITE && model.atxn[tag].line == mc_awr_addr &&
+          model.atxn[tag].stamp == stamp && model.atxn[tag].accepted >= 0 && model.atxn[tag].mc_done < 0)
+        write_tag = tag;
+    if (write_tag < 0) return;
+    foreach (model.atxn[tag])
+      if (model.atxn[tag].opcode == ACC_READ && model.atxn[tag].line == mc_awr_addr &&
+          model.atxn[tag].accepted >= 0 && model.atxn[tag].accepted < model.atxn[write_tag].accepted &&
+          model.atxn[tag].rsp_beats == 0 && !overtaken_at.exists(tag)) begin
+        overtaken_at[tag] = model.cycle;
+        overtaken_by[tag] = write_tag;
+      end
+  endfunction
+
+  // A marked read is judged when it reaches mc_ard. A read that is answered with
+  // forwarded data never goes there, and the bench cannot tell the two apart earlier.
+  task automatic check_write_after_read();
+    int tag;
+    if (mc_awr_valid && !mc_awr_last) mark_overtaken_reads();
+    tag = int'(mc_ard_tag);
+    if (mc_ard_valid && mc_ard_ready && overtaken_at.exists(tag)) begin
+      model.fail($sformatf("mc_awr offered line %h (write tag %h) at cycle %0d, before the earlier read tag %h was accepted on mc_ard",
+                           mc_ard_addr, overtaken_by[tag], overtaken_at[tag], tag));
+      overtaken_at.delete(tag);
+      overtaken_by.delete(tag);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Transfers out of the engine
 
   task automatic observe_outputs();
@@ -332,6 +374,7 @@ module laager_bie_tb #(
     end
     if (order_watch && mc_awr_valid && !mc_awr_last && mc_awr_addr == order_line && order_awr_offered < 0)
       order_awr_offered = model.cycle;
+    check_write_after_read();
     if (mc_ard_valid && mc_ard_ready) model.mc_take_ard(mc_ard_addr, mc_ard_tag);
     if (mc_awr_valid && mc_awr_ready) model.mc_take_awr(mc_awr_addr, mc_awr_data, mc_awr_last);
 
@@ -357,6 +400,10 @@ module laager_bie_tb #(
       if (rsp_open_tag >= 0 && int'(acc_rsp_tag) != rsp_open_tag)
         model.fail($sformatf("acc_rsp tag %h between the beats of tag %h", acc_rsp_tag, rsp_open_tag));
       rsp_open_tag = (acc_rsp_opcode == ACC_RSP_DATA && !acc_rsp_last) ? int'(acc_rsp_tag) : -1;
+      if (acc_rsp_opcode == ACC_RSP_DATA && acc_rsp_last) begin
+        overtaken_at.delete(int'(acc_rsp_tag));
+        overtaken_by.delete(int'(acc_rsp_tag));
+      end
       model.acc_take_rsp(acc_rsp_opcode, acc_rsp_tag, acc_rsp_data, acc_rsp_last);
     end
   endtask
@@ -527,6 +574,8 @@ module laager_bie_tb #(
         acc_beat = 0;
         rsp_open_tag = -1;
         hrd_first_valid.delete();
+        overtaken_at.delete();
+        overtaken_by.delete();
       end
       m_low_edges++;
       m_high_edges = 0;
