@@ -926,7 +926,8 @@ contract usable as follows:
 * it holds each request until every accelerator write to its line that was looked up
   earlier has been accepted on ``mc_awr``,
 * it holds an accelerator write until every accelerator read of its line that was looked
-  up earlier has been accepted on ``mc_ard``,
+  up earlier and goes to ``mc_ard`` has been accepted there (a read answered with a
+  forwarded line does not hold it),
 * a back-invalidate entry ends only after its waiting accelerator write was accepted,
 * a host writeback attached to an entry is accepted on ``mc_hwr`` before the entry's
   accelerator write is offered on ``mc_awr``, and before a released accelerator read is

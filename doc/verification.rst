@@ -44,7 +44,9 @@ at acceptance), forwarded lines on ``acc_rsp`` and host reads. A line that the h
 holds when its data arrives must be the newest value at that moment, and an accelerator write
 must not complete while the host holds an older copy of the line. Together these catch a
 missed back-invalidate, a stale forward and a request that overtakes a write to its line,
-without fixing an order that the interface leaves free.
+without fixing an order that the interface leaves free. A write that overtakes an earlier
+read of its line is not caught this way, because the read then falls inside the write's
+window. The memory-controller check below covers that order at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +71,12 @@ without fixing an order that the interface leaves free.
      - Every ``mc_hrd`` and ``mc_ard`` names a request in flight with its tag and line. Every
        write line carries the data of one host writeback or accelerator write in flight,
        beat 0 then beat 1, with the same line. No line is offered on two channels in one
-       cycle, nor on another channel between the beats of a write.
+       cycle, nor on another channel between the beats of a write. Beat 0 of an accelerator
+       write is not offered on ``mc_awr`` before every accelerator read of its line that
+       was accepted on ``acc_req`` ahead of the write has been accepted on ``mc_ard``.
+       Accelerator requests are looked up in the order of ``acc_req``. A read is judged
+       when it reaches ``mc_ard``, because a read that is answered with a forwarded line
+       never goes there.
    * - ``acc_rsp``
      - ``Cmp`` only for a write after ``mc_awr`` accepted its beat 1. ``Data`` in two beats
        of one host writeback of the line, never for a read that went to ``mc_ard``.
@@ -221,16 +228,23 @@ After 50 cycles ``mc_ard_ready`` rises. The case fails when:
 * the first read does not return the value from before the write,
 * the second read does not return the written value.
 
+The memory-controller check (see `Checks`_) flags the same overtake in every run, whatever
+the data.
+
 To see the case fail, the term that holds ``mc_awr`` for an earlier read was removed from a
 copy of ``bie_mc_port`` under the build folder. ``tb/run_bench.sh``, pointed at a copy of
 ``design.json`` that names that file, then fails ``bi_flows`` with lines such as::
 
   ERROR bi_flows cycle 1409: mc_awr offered line 00800090ad at cycle 1373 while an earlier read of it waits at mc_ard
+  ERROR bi_flows cycle 1412: mc_awr offered line 00800090ad (write tag 00000027) at cycle 1373, before the earlier read tag 00000026 was accepted on mc_ard
   ERROR bi_flows cycle 1413: read ahead of a write to line 00800090ad returned value 22, expected the old value 21
 
-The bench without this case passes all twelve runs on the same copy. Run r26b repeated the
-check on a copy outside the repository with the whole hold reversed. ``bi_flows`` failed with
-the same lines at seeds 1 to 5, and the other eleven runs passed.
+Run r26b made this check before the port check existed, on a copy with the whole hold
+reversed. ``bi_flows`` failed at seeds 1 to 5, and the other eleven runs passed. Run
+bench_war repeated it with the port check. The port check fired on all eight failing
+combinations of the case and once in the random mix of ``bi_flows``, and it also failed
+``evictions`` at seeds 1, 3 and 5 through that run's random mix, where the data checks
+pass.
 
 Clean writeback behind its snoop answer
 ---------------------------------------
@@ -255,7 +269,10 @@ Results
 
 The runs below were made with ``tb/run_bench.sh`` on the RTL with the finished core, with
 Verilator 5.046. The whole set takes about 3 s (158 us of simulated time), of which ``ahb``
-takes 0.9 s for the counter saturation, and the build about one minute.
+takes 0.9 s for the counter saturation, and the build about one minute. Run bench_war
+repeated all twelve runs with the memory-controller check for a write behind an earlier
+read. Every run passed with the same rates and latencies, and the notes of ``bi_flows``,
+``full`` and ``rates`` below come from that run.
 
 .. list-table::
    :header-rows: 1
@@ -273,13 +290,14 @@ takes 0.9 s for the counter saturation, and the build about one minute.
      - ``miss_latency_cycles`` 6, ``rr_latency_cycles`` 1
    * - ``test=bi_flows,seed=1``
      - pass
-     - About 500 reads checked against the write history
+     - 2,012 reads checked against the write history
    * - ``test=evictions,seed=1``
      - pass
      -
    * - ``test=full,seed=1``
      - pass
-     - 29 of 30 blocked host reads were acknowledged ahead of their ``Cmp``
+     - 22 of the 30 host reads were acknowledged as blocked, one for each host-tracker entry
+       that M2S Req may hold
    * - ``test=parity,seed=1``
      - pass
      -
@@ -299,7 +317,7 @@ takes 0.9 s for the counter saturation, and the build about one minute.
    * - ``test=rates,seed=1``
      - pass
      - ``waiting_bank_host_rate_pct`` 100.0, ``single_bank_host_rate_pct`` 50.0,
-       ``slow_host_rate_pct`` 47.8 (32 entries live)
+       ``slow_host_rate_pct`` 46.0 (31 entries live)
    * - ``test=model,seed=1``
      - pass
      -
@@ -312,7 +330,9 @@ Seeds 1 to 30 of ``bi_flows`` and seeds 1 to 5 of ``evictions``, ``full``, ``mod
 ``reset_mclk`` were also run with the earlier bench, and passed. With the current bench,
 seeds 1 to 12 of ``bi_flows`` were run, and passed, and seeds 2 to 5 of the runs that gained
 cases here (``bi_flows``, ``evictions``, ``ahb``, ``reset_mclk``, ``reset_fclk`` and
-``rates``). Earlier RTL versions showed four faults that the
+``rates``). With the port check, seeds 2 to 10 of ``workload``, ``bi_flows``, ``evictions``,
+``full``, ``reset_mclk``, ``rates`` and ``model`` passed as well. Earlier RTL versions showed
+four faults that the
 bench caught and that no longer show with the current RTL:
 
 * a forwarded line lost when several read entries of one set held writebacks (a stale read on

@@ -343,6 +343,15 @@ record in this folder.
      - 0
      - 0 (router)
      - 106,008 instances (565 fanout buffers)
+   * - bench_war
+     - RTL of c3628b3 and a copy without the accelerator read hold, bench of c15a3cb (port check for a write behind an earlier read)
+     - bench, all twelve runs
+     -
+     -
+     -
+     -
+     -
+     - copy 10 of 12 (``bi_flows``, and ``evictions`` by the port check alone), committed RTL 12 of 12 with unchanged figures
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS
