@@ -36,8 +36,9 @@ Findings
        the tracker without a host-tracker entry or buffer slot.
      - ``bi_flows`` (reads and writes against S, E and modified lines, a read of a modified
        line forwarded, BIConflict with the host read blocked and with it looked up),
-       ``full`` (host tracker full of blocked reads, writebacks still complete), message
-       model (``BUG_BLOCK_RWD`` deadlocks)
+       ``full`` (host tracker full of blocked reads, writebacks still complete), ``model``
+       (a ``MemWr`` with metavalue S during the entry, a BIRsp right after the ``MemWr``),
+       message model (``BUG_BLOCK_RWD`` deadlocks)
    * - DR-2
      - high
      - 32 accelerator write lines waiting for back-invalidates fill the line buffer. Host
@@ -62,7 +63,9 @@ Findings
        allocations and victims in flight, and wait. Waiters are released after the
        writeback is accepted.
      - ``evictions`` (reads, then writes, of every line of the set at distances 0 to 10
-       after the evicting miss), pipeline model (``BUG_NO_STAGE5_BI_MATCH``)
+       after the evicting miss), ``model`` (an eviction decided from 4 cycles before to 2
+       cycles after accelerator writes to the set), pipeline model
+       (``BUG_NO_STAGE5_BI_MATCH``)
    * - DR-5
      - high
      - Two host misses to one set, one cycle apart. The second reads the set before the
@@ -71,13 +74,14 @@ Findings
        with an update pending is never a victim.
      - ``evictions`` (one set from each pair of lanes in one cycle and one cycle apart, and
        in each bank a miss that looks up its set while the way taken two cycles ahead is
-       written), pipeline model (``BUG_NO_FORWARD``)
+       written), ``model`` (back-to-back lookups of one set), pipeline model
+       (``BUG_NO_FORWARD``)
    * - DR-6
      - high
      - Clock-gated tracker entries get no edge in a synchronous reset. A valid entry survives
        ``mrst_n``, and from an all-ones start the first back-invalidate hangs.
      - Every clock gate is open while its domain is in reset.
-     - Sign-off's ``gatesim`` from all ones (passed in run r23_pass), ``reset_mclk``
+     - Sign-off's ``gatesim`` from all ones (passed in runs r23_pass and r32), ``reset_mclk``
        (back-invalidate right after a reset taken with entries live)
    * - DR-7
      - high
@@ -102,8 +106,9 @@ Findings
        rate measures the testbench host's latency.
      - The workload's mix, bank pattern and the 20-cycle BIRsp latency are specified, and
        ``BI_DEPTH`` is derived from them.
-     - ``workload``, ``rates`` (host answering after 60 cycles, 47.8%), run r26 (workload at
-       24 to 32 entries, full rate from 31 with the bench host's 24-cycle answer)
+     - ``workload``, ``rates`` (host answering after 60 cycles, 46.0% at 31 entries in run
+       bench_war), run r26 (workload at 24 to 32 entries, full rate from 31 with the bench
+       host's 24-cycle answer)
    * - DR-10
      - medium
      - The line-buffer port is booked at exactly 100% (two writes and two reads a line). A
@@ -135,7 +140,7 @@ Findings
      - The memory-controller port holds every request behind earlier looked-up accelerator
        writes to its line. An entry ends only after its own waiting accelerator write was
        accepted.
-     - ``bi_flows`` (host read behind a held accelerator write), message model
+     - ``bi_flows`` and ``model`` (host read behind a held accelerator write), message model
        (``BUG_NO_AWR_HOLD``)
    * - R5-2
      - high
@@ -151,15 +156,17 @@ Findings
      - The host-tracker match is repeated at stage 5 and on release. A ``MemWr`` keeps its
        host-tracker entry until ``mc_hwr`` accepted the line.
      - ``bi_flows`` (accelerator read behind a held writeback, and a held writeback against
-       an accelerator read and write at every offset from -4 to 4), pipeline model
-       (``BUG_NO_STAGE5_MATCH``)
+       an accelerator read and write at every offset from -4 to 4), ``model`` (an
+       accelerator read from 1 cycle before to 3 cycles after a held writeback), pipeline
+       model (``BUG_NO_STAGE5_MATCH``)
    * - R5-4
      - high
      - Blocked host requests take every host-tracker entry, so a ``MemWr`` finds none, RwD
        stops and the back-invalidate that blocks them never ends.
      - Two host-tracker entries are reserved for ``MemWr``.
-     - ``full`` (30 blocked reads hold the host tracker, a further M2S Req is not accepted,
-       four writebacks complete)
+     - ``full`` (host reads to 30 lines under back-invalidate, of which 22 hold every
+       host-tracker entry that M2S Req may take, a further M2S Req is not accepted, four
+       writebacks complete)
    * - R5-5
      - medium
      - With a one-bit generation, a BIRsp that arrives late across two mclk resets matches a
@@ -244,8 +251,10 @@ track count of GR-5 was corrected. The last column names what covers each findin
        with the tree's load taken from the clock tree database.
      - Sign-off's ``ir`` on the routed GDS of r23, with the clock tree and the macros as
        sign-off counts them: 2.79% on VDD (worst node ``balance_buf24316``) and 2.62% on
-       VSS at 63.4 mW. Not covered at the specification's macro powers alone, because no
-       run since r08 has used them
+       VSS at 63.4 mW. Sign-off's ``ir`` on r32, with the thinned rail vias of r29, failed
+       at 3.03% on VDD (2.58% on VSS) at 63.6 mW. The grid is back at r23's rail via pitch
+       and has not been measured on a layout since. Not covered at the specification's
+       macro powers alone, because no run since r08 has used them
    * - GR-2
      - medium
      - The finding that more metal barely helps (4.15% to 4.12%) rests on readings whose
@@ -294,8 +303,8 @@ track count of GR-5 was corrected. The last column names what covers each findin
        and raise the global-route adjustments per layer.
      - The specification's track table now counts wide-wire spacing (22.0, 21.0 and 20.8
        tracks a pair), and ``scripts/check_floorplan.py`` counts the same way. The grid
-       misses its budgets (24.5%, 23.4% and 29.7%), which stands as the pending row
-       ``grid_tracks``. The routing stage sets its adjustment per layer
+       misses its budgets (24.6%, 23.2% and 29.7% on r32's placed database), which stands
+       as the pending row ``grid_tracks``. The routing stage sets its adjustment per layer
    * - GR-6
      - low
      - The through bus's share of M6 (273 of 3,917 tracks, 7%) uses an old core height and
@@ -370,9 +379,11 @@ global route of every net.
        runs. Measure the skew at both corners in the global-route stage, with the layer RC,
        and balance there before detailed routing. Stop that stage when the skew is over
        40 ps at either corner.
-     - ``scripts/check_clocks.py`` on the tree stage's report and, added, on the
-       global-route stage's report (``5_1_grt.rpt``), at SS and FF. A rerun of the r27
-       comparison through the repair and the global route with the fix
+     - ``scripts/check_clocks.py`` on the tree stage's report (``4_cts.rpt``) at SS and FF,
+       which make runs after the backend. In r32 it failed at FF (39.9 ps at SS and 42.3 ps
+       at FF after the repair), and the global route read 45.8 and 28.1 ps, which stands as
+       the pending row ``clock_skew``. The script is not run on the global-route report, and
+       no stage stops on skew, because only the gate-cell half of the fix is made
    * - CT-2
      - high
      - The trunk rule draws M5 at 0.048 um and M6 and M7 at 0.064 um. Neither width is
@@ -389,9 +400,8 @@ global route of every net.
        whose resistance is about 60% of M5's (11.9 and 12.5 against 19.3 ohm/um), or draw
        them at the first allowed width (0.12 um on M5, 0.16 um on M6 and M7, five tracks
        each) and count those tracks in the specification's track budgets.
-     - A detailed route of the tree stage's database with the chosen rule, sign-off's
-       ``drc`` on its GDS with no M5.W.3, M6.W.3 or M7.W.3 marker, and the r27 skew
-       measured again on that route
+     - Run r32, routed with the trunks at the minimum width (9b2a231). Sign-off's ``drc``
+       passed on its GDS, and its routed skew was 53.8 ps at SS and 39.5 ps at FF
    * - CT-3
      - medium
      - The balancing never moves an SRAM clock pin on purpose. ``register_arrivals`` leaves
@@ -411,8 +421,10 @@ global route of every net.
        its pin, on the tree net whose arrival puts it a set lead (40 ps, say) ahead of the
        register mean at SS and not after the mean at FF. Stop the tree stage when a macro
        leaves the window at either corner.
-     - ``scripts/check_clocks.py`` on ``4_cts.rpt``, which checks both corners, and the
-       tree stage's hold at FF into the macros' data pins
+     - ``scripts/check_clocks.py`` on ``4_cts.rpt`` at both corners, whose window (80 ps
+       ahead of the register mean to 40 ps after it) does not flag a macro clocked after
+       the mean at FF. Run r32 met the case (the line buffer 13.2 ps after the mean at FF,
+       see below). The join after the balancing is not made
    * - CT-4
      - medium
      - The plan keeps late enables off clock gates, yet the head register of the M2S Req
@@ -431,8 +443,8 @@ global route of every net.
        for the memory controller's read queues). Add the gate's lead and the ICG setup to
        every enable budget in the specification, the race check and the ready inputs that
        pop gated heads included.
-     - A run through the tree stage with the fix, with no clock-gate enable under +15 ps at
-       SS before the repair and no clock gate changed by it
+     - Not covered, because the fix is open (see below). The M2S Req input queue
+       (``u_host_port.u_req``) still has the queue's gated head register
 
 Two findings are fixed in the flow since the review (9b2a231): the trunks keep the minimum
 width (CT-2), and only ICGx1 in RVT may stand for a clock gate in any stage, so that no repair
