@@ -84,11 +84,23 @@ $(PNR)/6_1_eco.odb: $(PNR)/6_1_eco.inputs $(PNR)/5_3_finish.odb
 $(PNR)/6_3_eco.odb: $(PNR)/6_3_eco.inputs $(PNR)/6_2_eco_route.odb
 	$(call backend_stage,6_3_eco,$(THREADS),$(BACKEND_SCRIPTS)/eco.tcl,ECO_ROUND=2)
 
-# ECO routing: every net is routed again from its guides (eco_route.tcl)
+# ECO routing (eco_route.tcl)
+# A DRT-1231 stop (exit 3) names a pin whose access the old wires block: the
+# pin goes on a list whose nets the next attempt opens, up to the limit.
 # $(1) output stage, $(2) round
+ECO_ROUTE_ATTEMPTS := 6
 define eco_route_stage
-	$(BACKEND_ENV) ECO_ROUND=$(2) $(BACKEND_OPENROAD) -threads $(ROUTE_THREADS) $(BACKEND_SCRIPTS)/eco_route.tcl 2>&1 \
-	  | tee $(PNR)/logs/$(1).log || { rm -f $@; exit 1; }
+	rm -f $@ $(PNR)/$(1)_access_pins.txt
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  $(BACKEND_ENV) ECO_ROUND=$(2) $(BACKEND_OPENROAD) -threads $(ROUTE_THREADS) $(BACKEND_SCRIPTS)/eco_route.tcl 2>&1 \
+	    | tee $(PNR)/logs/$(1).log && status=0 || status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  cp $(PNR)/logs/$(1).log $(PNR)/logs/$(1)_attempt$$attempt.log; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(PNR)/logs/$(1).log | head -n 1); \
+	  if [ $$status -ne 3 ] || [ -z "$$pin" ]; then rm -f $@; exit 1; fi; \
+	  echo "$$pin" >> $(PNR)/$(1)_access_pins.txt; \
+	done; \
+	echo "$(1): DRT-1231 after $(ECO_ROUTE_ATTEMPTS) attempts"; rm -f $@; exit 1
 endef
 
 $(PNR)/6_2_eco_route.odb: $(PNR)/6_2_eco_route.inputs $(PNR)/6_1_eco.odb

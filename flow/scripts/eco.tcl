@@ -252,8 +252,9 @@ proc advance_launch_clocks {rounds margin_ps slew_limit_ps reach_um} {
 
 # Advance the clock of the SRAM macros whose inputs miss hold
 # A macro whose input pins miss hold at the routed extraction takes its
-# clock from the input of its leaf buffer instead of the output, one level
-# up, where its inputs' setup leaves room for the step. Each input needs its
+# clock through a buffer of its own from the input of its leaf buffer, or
+# from higher up the tree until the step covers the miss, where its inputs'
+# setup leaves room for the step. Each input needs its
 # 50 ps of hold at every corner, and in r32 the line buffer's clock came
 # 13.2 ps after the mean register at FF: its ECO round put one more hold
 # cell on each of its 256 data inputs and on the logic before them (705 to
@@ -262,7 +263,9 @@ proc advance_launch_clocks {rounds margin_ps slew_limit_ps reach_um} {
 # iterations. The macro's outputs come 218 ps after its clock at every
 # corner, so their hold keeps ample room.
 proc advance_macro_clocks {setup_margin_ps hold_margin_ps slew_limit_ps} {
-  global macro_clock_pin
+  global macro_clock_pin macro_clock_cell macro_clock_delay_ps
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $macro_clock_cell]
   set nets {}
   foreach inst [macro_insts] {
     set name [$inst getName]
@@ -288,34 +291,80 @@ proc advance_macro_clocks {setup_margin_ps hold_margin_ps slew_limit_ps} {
     if {$hold >= $hold_margin_ps} {
       continue
     }
+
+    # climb the tree until the step covers the hold need
+    set need [expr {$hold_margin_ps - $hold}]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins $name/$macro_clock_pin] vertices] 0] rise] mclk SS]
     set leaf [$clock_pin getNet]
-    set driver ""
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+    set net $leaf
+    set tap ""
+    set gain 0.0
+    set reason "no buffer drives [$leaf getName]"
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
       }
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set sta_input [get_pins [[$driver getInst] getName]/A]
+      set step [expr {($arrival - [dict get [::clock_arrival::at_vertex [lindex [$sta_input vertices] 0] rise] mclk SS]) \
+        * 1e12 - $macro_clock_delay_ps}]
+      set slew [get_property $sta_input slew_max]
+      if {$slew > $slew_limit_ps || $setup - $step < $setup_margin_ps} {
+        set reason [format "step %.1f ps, slew %.1f ps" $step $slew]
+        break
+      }
+      set tap [[$driver getInst] findITerm A]
+      set gain $step
+      if {$step >= $need} {
+        break
+      }
+      set net [$tap getNet]
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      puts "eco: clock of $name stays (no buffer drives [$leaf getName])"
+    if {$tap eq "" || $gain <= 0} {
+      puts [format "eco: clock of %s stays (input hold %.1f ps, input setup %.1f ps, %s)" $name $hold $setup $reason]
       continue
     }
-    set buffer [$driver getInst]
-    set parent [[$buffer findITerm A] getNet]
-    set sta_input [get_pins [$buffer getName]/A]
-    set gain [expr {([dict get [::clock_arrival::at_vertex [lindex [[get_pins $name/$macro_clock_pin] vertices] 0] rise] mclk SS] \
-      - [dict get [::clock_arrival::at_vertex [lindex [$sta_input vertices] 0] rise] mclk SS]) * 1e12}]
-    set upper_slew [get_property $sta_input slew_max]
-    if {$upper_slew > $slew_limit_ps || $setup - $gain < $setup_margin_ps} {
-      puts [format "eco: clock of %s stays (input hold %.1f ps, input setup %.1f ps, step %.1f ps, slew %.1f ps)" \
-        $name $hold $setup $gain $upper_slew]
-      continue
-    }
+
+    # give the macro a clock buffer of its own at the tap
+    # Hung straight on an upper tree net, the macro's long clock wire slowed
+    # that net's other buffers: in r32b a bank macro on balance_net26077 took
+    # clkbuf_3_3_0_mclk_regs from 19.1 to 36.2 ps at FF, and 130 register
+    # inputs below it missed hold once routed.
+    set tap_net [$tap getNet]
+    set location [[$tap getInst] getLocation]
+    set suffix ${::eco_round}_[incr ::macro_clock_count]
+    set buffer [odb::dbInst_create $block $master macro_clock_buf_$suffix]
+    set buffer_net [odb::dbNet_create $block macro_clock_net_$suffix]
+    $buffer_net setSigType CLOCK
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $buffer_net
     $clock_pin disconnect
-    $clock_pin connect $parent
+    $clock_pin connect $buffer_net
+
+    # drop an earlier round's buffer that now drives nothing
+    set old_driver [$leaf getFirstOutput]
+    if {[llength [$leaf getITerms]] == 1 && $old_driver ne "NULL" \
+      && [string match macro_clock_buf_* [[$old_driver getInst] getName]]} {
+      set old_buffer [$old_driver getInst]
+      set old_input [[$old_buffer findITerm A] getNet]
+      puts "eco: [$old_buffer getName] of an earlier round removed"
+      odb::dbInst_destroy $old_buffer
+      odb::dbNet_destroy $leaf
+      dict set nets [$old_input getName] $old_input
+      set leaf $old_input
+    }
     dict set nets [$leaf getName] $leaf
-    dict set nets [$parent getName] $parent
-    puts [format "eco: clock of %s (input hold %.1f ps, input setup %.1f ps) moved up from %s to %s, %.1f ps earlier at SS" \
-      $name $hold $setup [$leaf getName] [$parent getName] $gain]
+    dict set nets [$tap_net getName] $tap_net
+    dict set nets [$buffer_net getName] $buffer_net
+    puts [format "eco: clock of %s (input hold %.1f ps, input setup %.1f ps) moved from %s to %s behind %s, about %.1f ps earlier at SS" \
+      $name $hold $setup [$leaf getName] [$tap_net getName] [$buffer getName] $gain]
   }
   return $nets
 }
@@ -538,6 +587,11 @@ set advance_slew_limit 50
 # balance_buf24231, onto a branch that long.
 set advance_reach 20
 set advanced_nets [advance_launch_clocks $advance_rounds $advance_margin $advance_slew_limit $advance_reach]
+# A BUFx12f with a macro's clock wire takes about 20 ps at SS, and the wire
+# has no extraction in this session, so 25 ps are counted.
+set macro_clock_cell BUFx12f_ASAP7_75t_L
+set macro_clock_delay_ps 25
+set macro_clock_count 0
 set macro_clock_nets [advance_macro_clocks $eco_setup_margin $hold_margin $advance_slew_limit]
 puts "eco: [dict size $macro_clock_nets] clock nets of macros moved up a level"
 if {[dict size $macro_clock_nets] > 0} {

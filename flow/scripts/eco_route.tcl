@@ -18,24 +18,19 @@ if {![grt::have_routes]} {
   error "eco_route: $input.odb has no global routes"
 }
 
-# route every signal net again from its guides
-# The ECO's database keeps the global route of every net: the ECO's own
-# incremental global route for the nets that it opened, the route stage's for
-# the rest (r32's 6_1_eco: 102,888 nets with guides, 8,684 of them without
-# wires). Routing only the opened nets among the old wires did not converge:
-# r32's ECO routing stopped once with DRT-1231 on a pin of an untouched net
-# (g_bank[4].u_bank.s4_op[24]$_DFF_P_/D), and in its second attempt stood at
-# 26,486, 8,343, 6,762, 5,949, 5,500, 5,346 and 5,328 markers after its first
-# eight iterations, about 8 minutes each with 2.4 of its 12 threads busy.
-# The stage's routing from the guides took about 38 minutes and ended with 0
-# markers (r32's 5_2_route), so every wire goes and every net is routed from
-# its guides, as the detailed route stage does; the unchanged nets keep their
-# guides, so their routes stay close to the extraction that the ECO timed.
+# open the nets to route
+# The first round routes every net again from its guides, as the detailed
+# route stage does: routing only its 8,684 opened nets among the old wires
+# (r32) needed two attempts (DRT-1231 on an untouched pin) and about as long,
+# and routed 12 ps worse. A later round changes about 1,400 nets and keeps
+# every other net's wires: on r32b's second round that routed clean in one
+# attempt of 14 minutes, against 38 for a full reroute, at -13.8 ps setup and
+# -10.3 ps hold against -11.8 and -8.3 ps.
 set listing [open $pnr_dir/${input}_nets.txt r]
 set eco_nets [llength [split [string trim [read $listing]] "\n"]]
 close $listing
 set block [ord::get_db_block]
-set opened 0
+set keep_wires [expr {$eco_round > 1}]
 set unguided 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -44,15 +39,62 @@ foreach net [$block getNets] {
   if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unguided
   }
-  if {[$net getWire] ne "NULL"} {
+  if {!$keep_wires && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr opened
   }
 }
 if {$unguided > 0} {
   error "eco_route: $unguided nets with two or more pins have no guides"
 }
-puts "eco_route: the ECO changed $eco_nets nets; $opened more wires removed, every net routed from its guides"
+
+# open the scan-enable nets and the nets of pins without access
+# Among old wires the router stopped with DRT-1231 on the SE pin of an
+# untouched scan flop, and once on a D pin. The make recipe adds each such
+# pin to a list and starts the stage again.
+if {$keep_wires} {
+  set scan_enable_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $scan_enable_nets [$net getName]]} {
+      dict set scan_enable_nets [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "eco_route: opened [dict size $scan_enable_nets] scan-enable nets"
+  set access_list $pnr_dir/${output}_access_pins.txt
+  if {[file exists $access_list]} {
+    set listing [open $access_list r]
+    foreach pin [split [string trim [read $listing]] "\n"] {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco_route: no instance for pin $pin"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco_route: pin $pin has no net"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco_route: opened [$net getName] for pin $pin"
+    }
+    close $listing
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco_route: the ECO changed $eco_nets nets; $unrouted nets are routed from their guides"
 
 add_top_cut_via
 set route_end_iteration 40
@@ -61,7 +103,7 @@ set route_options [list -output_drc $pnr_dir/${output}_drc.rpt -droute_end_iter 
   -drc_report_iter_step 1 -verbose 1]
 if {[catch {detailed_route {*}$route_options} err]} {
   puts "eco_route: detailed_route stopped with $err"
-  exit 1
+  exit [expr {$err eq "DRT-1231" && $keep_wires ? 3 : 1}]
 }
 # repair antennas and route again, as the detailed route stage does
 set round 0
