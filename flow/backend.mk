@@ -15,7 +15,7 @@ BACKEND_ENV = PNR_DIR=$(PNR) PLATFORM_DIR=$(PLATFORM_OUT) FUNC_SDC=flow/constrai
 BACKEND_OPENROAD = openroad -no_init -no_splash -exit
 
 .PHONY: cts cts-tree grt route finish eco eco-route eco2 eco2-route final gds views view-check backend-checks \
-  pictures pin-table
+  pictures pin-table integration-tables
 
 cts: $(PNR)/4_cts.odb
 cts-tree: $(PNR)/4_1_cts.odb
@@ -130,13 +130,45 @@ $(VIEWS)/$(DESIGN)_%.lib: $(PNR)/views.inputs $(PNR)/6_final.odb $(VIEWS)/model_
 	$(call backend_stage,views_$*,$(THREADS),$(BACKEND_SCRIPTS)/views.tcl,VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) \
 	  FUNC_SDC=$(VIEWS)/model_sdc/func.sdc)
 
-# the timing models against the block's own port timing, one corner a session
-view-check: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib
-	for corner in SS FF; do \
-	  $(BACKEND_ENV) VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) FUNC_SDC=$(VIEWS)/model_sdc/func.sdc \
-	    VIEW_CHECK_REPORT=$(VIEWS)/view_check_$$corner.rpt $(BACKEND_OPENROAD) -threads $(THREADS) \
-	    $(BACKEND_SCRIPTS)/view_check.tcl 2>&1 | tee $(PNR)/logs/view_check_$$corner.log; \
-	done
+# the timing models against the block's own port timing, one corner and one
+# port group a session
+# A whole corner took 25 to 28 minutes on one thread (run r32), nearly all of
+# it in the port loop, so the groups run as separate sessions that make -jN
+# spreads over N threads. Every session also measures the clock latency.
+VIEW_CHECK_GROUPS := cxl mc acc ahb rr
+VIEW_CHECK_REPORTS := $(foreach corner,SS FF,$(foreach group,$(VIEW_CHECK_GROUPS),$(VIEWS)/view_check_$(corner)_$(group).rpt))
+
+view-check: $(VIEW_CHECK_REPORTS)
+
+define view_check_corner
+$(VIEWS)/view_check_$(1)_%.rpt: $(VIEWS)/$(DESIGN)_$(1).lib $(BACKEND_SCRIPTS)/view_check.tcl
+	$(BACKEND_ENV) VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS) FUNC_SDC=$(VIEWS)/model_sdc/func.sdc VIEW_CHECK_PORTS='$$*_*' \
+	  VIEW_CHECK_REPORT=$$@ $(BACKEND_OPENROAD) -threads 1 $(BACKEND_SCRIPTS)/view_check.tcl 2>&1 \
+	  | tee $(PNR)/logs/view_check_$(1)_$$*.log || { rm -f $$@; exit 1; }
+endef
+$(foreach corner,SS FF,$(eval $(call view_check_corner,$(corner))))
+
+# clock latency and a few ports under the functional constraints, whose
+# drivers slow the edges at the clock and input pins
+INTEGRATION_PORTS := cxl_m2s_req_addr[20] cxl_s2m_ndr_ready cxl_s2m_ndr_valid[0] mc_hwr_ready mc_hwr_data[5] \
+  acc_req_data[61] acc_rsp_ready acc_req_ready ahb_haddr[4] ahb_hreadyout rr_in_data[135] rr_out_data[135]
+
+$(VIEWS)/func_check_%.rpt: $(VIEWS)/$(DESIGN)_%.lib $(BACKEND_SCRIPTS)/view_check.tcl
+	$(BACKEND_ENV) VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) VIEW_CHECK_PORTS="$(INTEGRATION_PORTS)" VIEW_CHECK_REPORT=$@ \
+	  $(BACKEND_OPENROAD) -threads 1 $(BACKEND_SCRIPTS)/view_check.tcl 2>&1 \
+	  | tee $(PNR)/logs/func_check_$*.log || { rm -f $@; exit 1; }
+
+# tables of the integration notes from the final database's reports
+# RUN and COMMIT name the run and the commit that built the database, and
+# INTEGRATION_DOC, when set, takes the tables into that document.
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
+INTEGRATION_DOC ?=
+
+integration-tables: $(PNR)/pin_table.rst $(VIEW_CHECK_REPORTS) $(VIEWS)/func_check_SS.rpt $(VIEWS)/func_check_FF.rpt
+	python3 $(BACKEND_SCRIPTS)/integration_tables.py --pnr $(PNR) --run "$(RUN)" --commit "$(COMMIT)" \
+	  --view-check $(VIEW_CHECK_REPORTS) --signoff-report $(SIGNOFF_REPORT) --ports "$(INTEGRATION_PORTS)" \
+	  --out $(PNR)/integration_tables.rst \
+	  $(if $(INTEGRATION_DOC),--doc $(INTEGRATION_DOC)) 2>&1 | tee $(PNR)/logs/integration_tables.log
 
 $(VIEWS)/$(DESIGN).gds: $(PNR)/6_final.gds
 	@mkdir -p $(dir $@)

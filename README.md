@@ -140,8 +140,9 @@ under `build/`.
 | `make grt`, `make route`, `make final` | global route, detailed route, and the ECO rounds (two, set in `flow/scripts/eco_rounds.tcl`) with the threshold swap |
 | `make signoff` | every stage to GDS, the hand-off views, the full `signoff run`, then the project's own checks (clock skew, SLVT share, cell count, scan shift, four-state reset) |
 | `make views` | GDS, abstract LEF, Liberty at SS and FF (one corner a session), netlist, SPEF and SDC |
-| `make view-check` | the hand-off timing models against the block's own port timing, and the clock latency and skew at the port registers, one corner a session |
+| `make view-check` | the hand-off timing models against the block's own port timing, and the clock latency and skew at the port registers, one corner and one port group a session (`make -j4` runs four side by side) |
 | `make pictures`, `make pin-table` | the layout pictures, and the pin order and feed points for the integration notes |
+| `make integration-tables RUN=r COMMIT=c` | the integration notes' tables of the final database (pin order, feed points, IR drop, clock latency, models against the block), in `build/pnr/integration_tables.rst`; `INTEGRATION_DOC=doc/integration.rst` also puts them into the notes |
 | `make pnr-groute`, `make pnr-ir` | a global-route estimate of the placed design, and the flow's own IR estimate |
 | `make scan-shift`, `make xcheck-netlist` | the scan shift simulation and the four-state reset check (`GLS_DB=` names the database) |
 
