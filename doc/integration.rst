@@ -7,54 +7,31 @@ runs on two asynchronous clocks, ``mclk`` at 800 MHz and ``fclk`` at 500 MHz. Ev
 signal pin is on the die edge, and the supply pins are on M7 along all four edges. The
 ports and their behaviour are given in the Laager-BIE interface document, and the design in
 the Laager-BIE specification. These notes give what you need to place, supply, clock and
-time the block in the top level.
+time the block in the top level. The figures that change from build to build are collected
+under Build figures at the end, and every table there names the run and the commit that
+built its database.
 
 Outline
 =======
 
 The die is a rectangle 1.6 times taller than wide. The floorplan stage sizes it from the
 synthesized netlist for a starting utilization of 52%, with the core 4 um inside the die on
-every side. For the frozen netlist the die is 175.446 x 280.800 um (run r28). The flow has
-sized the die this way since commit d6ad4fd. Before that commit the core, not the die, was
-1.6 times taller than wide, so the signed-off layout of run r23 has a die of 176.904 x
-278.370 um. The views in hand, the pin positions and the feed points under Pin order are
-r23's. The abstract LEF of the next rebuild will have the 1.6 die.
+every side. The table Outline under Build figures gives the die, the core and the number of
+pins of the build. The flow has sized the die this way since commit d6ad4fd. Before that
+commit the core, not the die, was 1.6 times taller than wide, so the layout of run r23 has a
+die of 176.904 x 278.370 um (aspect 1.574).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 36 36
-
-   * - Figure
-     - r23 (views in hand, signed off)
-     - Next rebuild (frozen netlist, flow of d6ad4fd and later)
-   * - Die (um)
-     - 176.904 x 278.370, aspect 1.574
-     - 175.446 x 280.800, aspect 1.600 (r28)
-   * - Die area (um2)
-     - 49,245
-     - 49,265
-   * - Core (um)
-     - 168.912 x 270.270
-     - 167.454 x 272.700
-   * - Core offset from the die corner (um)
-     - 3.996, 4.050
-     - 3.996, 4.050
-   * - Supply pins, VDD and VSS
-     - 168 and 170
-     - 168 and 168
-
-The supply-pin count of the next rebuild comes from the floorplan, grid and pin stages of
-commit e44e9e3 run on the frozen netlist, which give r28's die. The signal pins keep their
-order, and each group keeps its fraction of its edge, so the positions scale with the
-edge. Take every position from the LEF of the build that you integrate, or from ``make
-pin-table`` on it.
+The signal pins keep their order from build to build, and each group keeps its fraction of
+its edge, so the positions scale with the edge. Take every position from the LEF of the
+build that you integrate, or from the tables under Build figures, which ``make
+integration-tables`` writes from the same database.
 
 Hand-off views
 ==============
 
 ``make views`` writes the views under ``build/pnr/views`` from the final database
-``build/pnr/6_final.odb`` and its GDS. The views in hand were written this way from r23's
-final database, the layout that the full sign-off passed at commit ab1bfee (run r23_pass).
+``build/pnr/6_final.odb`` and its GDS. The figures under Build figures are measured on the
+same database and its views.
 
 .. list-table::
    :header-rows: 1
@@ -159,57 +136,8 @@ Each group of ports is spread evenly along its part of an edge, in dictionary or
 port names, so that the bits of a bus stay in sequence (``addr[2]`` before ``addr[10]``).
 Pins on the west and east edges alternate between M4 and M6, and pins on the north and south
 edges are on M5. Each pin is 0.3 um deep and sits on a track of its layer. Positions are
-measured from the south-west corner of the die. The spans below are r23's.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 10 22 24
-
-   * - Group
-     - Edge
-     - Pins
-     - Span (um)
-     - Pitch (um)
-   * - ``cxl_*``
-     - west
-     - 505
-     - y 139.6 to 268.0
-     - 0.254
-   * - ``rr_in_*``
-     - west
-     - 273
-     - y 33.5 to 117.3
-     - 0.307
-   * - ``mc_*``
-     - east
-     - 706
-     - y 139.6 to 268.0
-     - 0.182
-   * - ``rr_out_*``
-     - east
-     - 273
-     - y 33.5 to 117.3
-     - 0.307
-   * - ``acc_*``
-     - north
-     - 578
-     - x 8.9 to 168.6
-     - 0.276
-   * - ``ahb_*``
-     - south
-     - 106
-     - x 8.9 to 78.1
-     - 0.653
-   * - ``mclk``, ``fclk``
-     - south
-     - 2
-     - x 85.2 to 92.3
-     - 3.549
-   * - ``scan_*``, ``test_mode``, ``mrst_n``, ``frst_n``
-     - south
-     - 20
-     - x 99.4 to 168.6
-     - 3.460
+measured from the south-west corner of the die. The table Pin groups under Build figures
+gives the pins of each group, the centres of its first and last pin, and its pitch.
 
 The host and memory-controller groups take 0.50 to 0.96 of the height, and the through bus
 0.12 to 0.42, so that ``rr_out_*`` is level with ``rr_in_*``. Place the CXL controller to
@@ -220,7 +148,7 @@ The clocks enter at the middle of the south edge, under the column between the t
 pairs, where the tree trunks run north on free lower layers. Keep the clock sources of the
 top level close to that point.
 
-Every port's position, bus by bus, is given under Pin order at the end of these notes.
+Every port's position, bus by bus, is given in the pin order tables under Build figures.
 
 Supplies
 ========
@@ -228,69 +156,33 @@ Supplies
 VDD and VSS are fed on M7 along all four edges, at the feed points of the block's grid.
 The pitches are those of the grid's straps, derived in the Laager-BIE specification, section
 Feed points. On the north and south edges a pin sits on the end of every M7 strap and
-reaches 3.45 um into the block, over the M6 ring. On the west and east edges a pin is an M7
-landing of 0.544 x 0.544 um at the die edge, on the end of every M6 strap. Positions are pin
-centres in um from the south-west corner of the die, along the edge.
+reaches 3.45 um into the block, over the M6 ring, so each net repeats at the M7 strap pair
+pitch (4.48 um). On the west and east edges a pin is an M7 landing of 0.544 x 0.544 um at
+the die edge, on the end of every M6 strap, so each net repeats at the M6 strap pair pitch
+(5.76 um). The table Supply feed points under Build figures gives the pins of each edge and
+net, with the centres of the first and last.
 
-.. list-table:: Feed points
-   :header-rows: 1
-   :widths: 16 12 14 18 20 20
-
-   * - Edges
-     - Width (um)
-     - Pitch, each net (um)
-     - First point, VDD and VSS (um)
-     - Points a net on each edge, r23
-     - Points a net on each edge, next rebuild
-   * - North, south
-     - 0.544
-     - 4.48 (M7 strap pair pitch)
-     - x 7.632 and 6.992
-     - 37 VDD, 38 VSS
-     - 37 VDD, 37 VSS
-   * - West, east
-     - 0.544
-     - 5.76 (M6 strap pair pitch)
-     - y 6.690 and 6.050
-     - 47 VDD, 47 VSS
-     - 47 VDD, 47 VSS
-
-The last point of each row is given in the generated table under Pin order. The power-grid
-stage also writes the list to ``build/pnr/feed_points.txt``, one point a line (net, layer, x
-and y in um), and the same points are given to sign-off as the supply sources. The kit's
-deck allows no M7 shape wider than 0.64 um (M7.W.2), so each pin is reached by an M7 wire
-no wider than that, abutting it from outside the die. Connect every pin, because the block's
-drop is computed with all of them held at the supply.
+The power-grid stage also writes the list to ``build/pnr/feed_points.txt``, one point a line
+(net, layer, x and y in um), and the same points are given to sign-off as the supply
+sources. ``make integration-tables`` fails if that list and the supply pins of the database
+disagree. The kit's deck allows no M7 shape wider than 0.64 um (M7.W.2), so each pin is
+reached by an M7 wire no wider than that, abutting it from outside the die. Connect every
+pin, because the block's drop is computed with all of them held at the supply.
 
 IR drop
 -------
 
-The block's static drop, measured from its own supply pins at the typical corner (0.7 V), is
-2.79% on VDD and 2.62% on VSS in r23's sign-off (run r23_pass, commit ab1bfee). That is at
-the load that the specification holds the grid to, the workload's power as sign-off counts
-it, 63.4 mW (Laager-BIE specification, section Grid load). The limit of 3% per rail is
-shared between the levels, because their drops add. Your grid must therefore deliver the
-supply to the block's pins within the rest, with the block drawing 63.4 mW through them.
+The block's static drop is measured by sign-off from its own supply pins at the typical
+corner (0.7 V), at the load that the specification holds the grid to, the workload's power
+as sign-off counts it (Laager-BIE specification, section Grid load). The table Static IR drop
+under Build figures gives the drop on each rail and the power in its title, read from the
+sign-off report of the run. The limit of 3% per rail is shared between the levels, because
+their drops add. Your grid must therefore deliver the supply to the block's pins within the
+rest, with the block drawing that power through them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - Rail
-     - Block, r23
-     - Limit
-     - Left for the top level
-   * - VDD
-     - 2.79% (19.6 mV)
-     - 3% (21 mV)
-     - 0.21 points (1.5 mV)
-   * - VSS
-     - 2.62% (18.3 mV)
-     - 3% (21 mV)
-     - 0.38 points (2.7 mV)
-
-The share left to the top level is small. If your grid cannot hold it, the split between
-the levels has to be agreed again, and a lower block share needs a denser grid in the block.
+The share left to the top level is small, and a rail on which the block alone reaches the
+limit leaves none. If your grid cannot hold the share, the split between the levels has to be
+agreed again, and a lower block share needs a denser grid in the block.
 
 Clocks and resets
 =================
@@ -303,93 +195,32 @@ balance the two clocks against each other.
 Insertion delay and skew
 ------------------------
 
-The table gives the clock latency from each clock port to the register clock pins of r23's
-final database, with its extraction, one corner a session. Each register is taken midway
-between its early and late arrival (5% derates), as sign-off measures it, with the
-constraints' driver (``BUFx4_ASAP7_75t_L``) on the clock port. The port registers of an
-interface are the registers that its inputs feed and those that feed its outputs. Skew is
-the largest latency less the smallest. ``flow/scripts/view_check.tcl`` measures it, and the
-table comes from its sessions with the functional constraints (``FUNC_SDC`` set to
-``flow/constraints/func.sdc``). ``make view-check`` reads the model SDC and gives the
-ideal-edge figures below.
+The table Clock latency under Build figures gives the clock latency from each clock port to
+the register clock pins of the final database, with its extraction, one corner a session.
+Each register is taken midway between its early and late arrival (5% derates), as sign-off
+measures it, with the constraints' driver (``BUFx4_ASAP7_75t_L``) on the clock port. The port
+registers of an interface are the registers that its inputs feed and those that feed its
+outputs. Skew is the largest latency less the smallest. ``flow/scripts/view_check.tcl``
+measures it in sessions with the functional constraints (``FUNC_SDC`` set to
+``flow/constraints/func.sdc``), which ``make integration-tables`` runs.
 
-.. list-table:: Clock latency in ps, min / mean / max, and skew (r23)
-   :header-rows: 1
-   :widths: 24 8 10 22 9 22 9
-
-   * - Registers
-     - Clock
-     - Count
-     - SS
-     - SS skew
-     - FF
-     - FF skew
-   * - All mclk registers
-     - mclk
-     - 13,859
-     - 369.8 / 413.4 / 473.0
-     - 103.2
-     - 229.5 / 264.3 / 312.9
-     - 83.4
-   * - ``cxl_*`` port registers
-     - mclk
-     - 967
-     - 386.2 / 422.4 / 460.2
-     - 74.0
-     - 240.8 / 273.3 / 312.9
-     - 72.1
-   * - ``mc_*`` port registers
-     - mclk
-     - 986
-     - 377.8 / 407.0 / 419.0
-     - 41.2
-     - 234.2 / 262.1 / 280.0
-     - 45.8
-   * - ``acc_*`` port registers
-     - mclk
-     - 890
-     - 398.3 / 421.5 / 433.8
-     - 35.5
-     - 241.9 / 274.7 / 284.0
-     - 42.1
-   * - All fclk registers
-     - fclk
-     - 412
-     - 124.2 / 141.7 / 156.1
-     - 31.9
-     - 76.5 / 95.1 / 110.6
-     - 34.1
-   * - ``ahb_*`` port registers
-     - fclk
-     - 54
-     - 127.6 / 139.5 / 142.9
-     - 15.3
-     - 79.0 / 91.7 / 95.1
-     - 16.0
-   * - ``rr_*`` port registers
-     - fclk
-     - 273
-     - 124.2 / 143.9 / 156.1
-     - 31.9
-     - 76.5 / 98.1 / 110.6
-     - 34.1
-
-Over all 2,843 mclk port registers the skew is 82.4 ps at SS and 78.7 ps at FF. No port
-register is more than 46.8 ps (SS) or 48.6 ps (FF) from the mean of all mclk registers,
-which is sign-off's port-skew figure (limit 62.5 ps). The timing models were written with
-an ideal edge on the clock ports, and with that edge every latency is lower. The mclk mean
-is then 385.0 ps at SS and 253.4 ps at FF (28.4 and 10.9 ps less), and the fclk mean 122.8
-and 88.0 ps (18.9 and 7.1 ps less).
+The table Every port register of a clock gives the skew over all port registers of each
+clock, and how far the farthest of them is from the mean of all registers of that clock.
+That distance is sign-off's port-skew figure, which must stay within 62.5 ps for ``mclk``
+and 100 ps for ``fclk``, and the sign-off report's own figure is shown beside it when the run
+has been signed off. The timing models were written with an ideal edge on the clock ports,
+and with that edge every latency is lower. The table Mean register clock arrival gives the
+mean both ways, and the difference is the share of the driver's slower edge.
 
 The port budgets count from the mean arrival at the block's registers, because the
 constraints give every input and output delay the register nearest that mean as its
 reference pin. Your tree must therefore clock the neighbours' registers at that mean after
-the edge reaches the block's clock pin, which is 413 ps for ``mclk`` and 142 ps for ``fclk``
-at SS (264 ps and 95 ps at FF). Give the block's clock pins these insertion delays when you
-build your tree. The timing models also carry ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on both clocks (SS, ``mclk`` rise 307.8 and 455.2 ps), written
-with the ideal edge. They bound the tree, but the budgets count from the mean, so balance
-to the mean.
+the edge reaches the block's clock pin, which is given in the column With the constraints'
+driver of the table Mean register clock arrival, at SS and at FF. Give the block's clock pins
+these insertion delays when you build your tree. The final stage report measures the same
+mean, and its clock lines are listed for comparison. The timing models also carry
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clocks, written with the
+ideal edge. They bound the tree, but the budgets count from the mean, so balance to the mean.
 
 Resets
 ------
@@ -477,12 +308,12 @@ Timing models against the block
 -------------------------------
 
 ``make view-check`` (``flow/scripts/view_check.tcl``) times every port of the final database
-in one session per corner, with the netlist, extraction and model SDC from which the models
-were written, and reads the models' arcs for the same pins. The figures below come from r23's
-final database and the views of commit ab1bfee. These sessions read the block's worst slack
-as setup +2.0 ps and hold +1.1 ps at SS, and hold +5.7 ps at FF. With the functional
-constraints the FF session also reads +5.7 ps, where sign-off reads +1.8 ps. That difference
-was not traced.
+with the netlist, extraction and model SDC from which the models were written, one corner
+and one port group a session, and reads the models' arcs for the same pins. The tables under
+Timing models in Build figures come from these sessions. The table Worst slack in the check
+sessions gives the block's worst slack in them. These sessions can read a few ps away from
+sign-off, whose figures are in the table Status. In r23, hold at FF read +5.7 ps in them and
++1.8 ps in sign-off, and that difference was not traced.
 
 The block's figures are put in the models' terms. An input's setup is the data delay from the
 pin to the capturing register plus the register's setup time, less the capture clock
@@ -493,726 +324,172 @@ or clock-gate enables, the largest requirement is taken. An output's clock-to-ou
 latest and its earliest arrival at the pin with the constraints' 10 fF load, and the
 model's is its table at 10 fF.
 
-.. list-table:: Models against the block, a few ports (r23, ps)
-   :header-rows: 1
-   :widths: 30 22 12 12 12 12
-
-   * - Port
-     - Arc
-     - SS model
-     - SS block
-     - FF model
-     - FF block
-   * - ``cxl_m2s_req_addr[20]``
-     - Setup
-     - -138.9
-     - -109.7
-     - -142.0
-     - -124.2
-   * -
-     - Hold
-     - 249.6
-     - 277.7
-     - 190.2
-     - 207.8
-   * - ``cxl_s2m_ndr_ready``
-     - Setup
-     - 165.5
-     - 209.1
-     - 24.6
-     - 49.3
-   * -
-     - Hold
-     - 217.3
-     - 245.0
-     - 169.7
-     - 186.6
-   * - ``cxl_s2m_ndr_valid[0]``
-     - Clock to output, latest
-     - 578.6
-     - 621.9
-     - 353.0
-     - 377.2
-   * -
-     - Clock to output, earliest
-     - 565.9
-     - 517.4
-     - 351.4
-     - 323.3
-   * - ``mc_hwr_ready``
-     - Setup
-     - 175.3
-     - 219.5
-     - 61.3
-     - 87.4
-   * -
-     - Hold
-     - 242.0
-     - 267.9
-     - 169.1
-     - 185.6
-   * - ``mc_hwr_data[5]``
-     - Clock to output, latest
-     - 550.9
-     - 551.3
-     - 338.8
-     - 343.2
-   * -
-     - Clock to output, earliest
-     - 538.9
-     - 467.4
-     - 338.0
-     - 297.6
-   * - ``acc_req_data[61]``
-     - Setup
-     - -193.7
-     - -167.9
-     - -164.8
-     - -148.3
-   * -
-     - Hold
-     - 296.4
-     - 322.4
-     - 209.6
-     - 226.8
-   * - ``acc_rsp_ready``
-     - Setup
-     - 59.3
-     - 81.8
-     - -9.0
-     - 5.6
-   * -
-     - Hold
-     - 319.1
-     - 341.3
-     - 198.8
-     - 212.9
-   * - ``acc_req_ready``
-     - Clock to output, latest
-     - 592.2
-     - 600.7
-     - 350.6
-     - 358.5
-   * -
-     - Clock to output, earliest
-     - 575.5
-     - 507.9
-     - 349.9
-     - 312.2
-   * - ``ahb_haddr[4]``
-     - Setup
-     - 375.4
-     - 404.1
-     - 157.9
-     - 173.3
-   * -
-     - Hold
-     - -50.4
-     - -34.8
-     - 0.4
-     - 9.5
-   * - ``ahb_hreadyout``
-     - Clock to output, latest
-     - 443.2
-     - 442.9
-     - 240.8
-     - 241.0
-   * -
-     - Clock to output, earliest
-     - 427.2
-     - 274.1
-     - 236.5
-     - 160.1
-   * - ``rr_in_data[135]``
-     - Setup
-     - 16.6
-     - 28.3
-     - -22.8
-     - -15.8
-   * -
-     - Hold
-     - 32.8
-     - 43.6
-     - 45.4
-     - 52.7
-   * - ``rr_out_data[135]``
-     - Clock to output, latest
-     - 430.6
-     - 429.9
-     - 250.8
-     - 250.8
-   * -
-     - Clock to output, earliest
-     - 428.3
-     - 368.0
-     - 246.5
-     - 215.1
-
-Over every port with an arc, the block's figure less the model's lies in the ranges below.
-A positive difference on setup, hold or the latest clock-to-output, and a negative one on
-the earliest clock-to-output, means that the model is optimistic.
-
-.. list-table:: Block less model over all ports (r23, ps, SS and FF)
-   :header-rows: 1
-   :widths: 12 16 18 18 18 18
-
-   * - Ports
-     - Inputs, outputs
-     - Setup
-     - Hold
-     - Clock to output, latest
-     - Clock to output, earliest
-   * - ``cxl_*``
-     - 403, 97
-     - 21.6 to 43.6, 13.3 to 26.8
-     - 23.9 to 32.8, 15.4 to 19.9
-     - 0.5 to 43.3, 4.7 to 24.2
-     - -73.4 to -48.5, -42.4 to -28.1
-   * - ``mc_*``
-     - 4, 702
-     - 35.3 to 44.2, 20.8 to 26.1
-     - 23.4 to 26.1, 14.4 to 16.5
-     - 0.0 to 34.1, 3.9 to 19.6
-     - -89.4 to -48.2, -49.8 to -26.9
-   * - ``acc_*``
-     - 308, 268
-     - 21.9 to 33.9, 13.7 to 20.5
-     - 22.2 to 32.5, 14.1 to 19.7
-     - 0.4 to 17.7, 4.4 to 10.9
-     - -86.9 to -67.1, -46.3 to -37.0
-   * - ``ahb_*``
-     - 37, 34
-     - 12.3 to 28.7, 7.1 to 15.5
-     - 10.1 to 15.6, 6.1 to 9.1
-     - -12.6 to -0.3, -4.2 to 1.6
-     - -153.1 to -39.7, -76.4 to -22.3
-   * - ``rr_*``
-     - 273, 273
-     - 9.1 to 13.9, 5.8 to 8.3
-     - 9.3 to 12.8, 6.0 to 8.7
-     - -13.3 to 3.1, -4.7 to 2.9
-     - -66.5 to -44.2, -36.2 to -23.7
+The table Models against the block, sample ports gives both for a few ports. Over every port
+with an arc, the block's figure less the model's lies in the ranges of the table Block less
+model. A positive difference on setup, hold or the latest clock-to-output, and a negative one
+on the earliest clock-to-output, means that the model is optimistic.
 
 The differences have three causes. The models' setup and hold arcs carry no on-chip
 variation derate, while the block is timed with 5% on every cell and wire. Each input's
-difference is 5% of its underated data path and capture clock path. On
-``cxl_s2m_ndr_ready`` at SS these are 508.3 ps and 363.4 ps, and 0.05 x (508.3 + 363.4) =
-43.6 ps is the whole difference. ``mc_hwr_ready`` (44.2 ps) and ``rr_in_data[76]`` (9.1 ps)
-give the same result. Add these differences to the models' setup and hold in your
-constraints, or time the boundary flat with the block's netlist and SPEF.
+difference is 5% of its underated data path and capture clock path. In r23, on
+``cxl_s2m_ndr_ready`` at SS these were 508.3 ps and 363.4 ps, and 0.05 x (508.3 + 363.4) =
+43.6 ps was the whole difference. Add these differences to the models' setup and hold in
+your constraints, or time the boundary flat with the block's netlist and SPEF.
 
 The models' output tables are indexed by the total capacitance of the output net, which
 includes the block's own wire from its output buffer to the pin, but your tool looks them up
-at the capacitance of the top-level net alone. Most output buffers sit next to their pins,
-and there the models agree with the block within about 5 ps. The buffer of
-``cxl_s2m_ndr_valid[0]`` sits 82 um inside the die and drives 15.4 fF of the block's wire.
-The model reads 578.6 ps at 10 fF and 617.7 ps at 25.4 fF, against 621.9 ps in the block.
-Of the 1,374 outputs with an arc, 83 have more than 5 fF of their own wire, and the most
-are on ``cxl_s2m_ndr_valid[1:0]`` (15.2 and 15.4 fF) and ``mc_hrd_addr[13]`` (12.0 fF).
-``make view-check`` lists each output's own wire capacitance, so that you can add it to your
-load.
+at the capacitance of the top-level net alone. Where an output buffer sits next to its pin,
+the model agrees with the block within a few ps. The table Own wire on the outputs counts the
+outputs with more than 5 fF of their own wire and gives the three with the most, with the
+model read at 10 fF and at 10 fF plus that wire. In r23 the buffer of
+``cxl_s2m_ndr_valid[0]`` sat 82 um inside the die, and its model read 578.6 ps at 10 fF
+against 621.9 ps in the block. ``make view-check`` lists each output's own wire capacitance,
+so that you can add it to your load.
 
 Each model has one table per output arc, written from the latest arrival, so a hold check
 at your receiving register sees every output later than the block can drive it. The block's
-earliest arrival is 40 to 90 ps ahead of the model's at SS and 22 to 50 ps at FF
-(``ahb_hreadyout``, which several registers drive, 153 and 76 ps). This is the largest
-difference, and it is unsafe. Check hold at your receivers with the block's netlist and
-SPEF, or with the block's earliest arrivals from ``make view-check``.
+earliest arrival is ahead of the model's by the amounts in the column Clock to output,
+earliest of the table Block less model. This is the largest difference, and it is unsafe.
+Check hold at your receivers with the block's netlist and SPEF, or with the block's earliest
+arrivals from ``make view-check``.
 
 The arcs count from the edge at the block's clock pin and already include the block's tree,
-about 400 ps of mclk latency at SS in every clock-to-output. The port budgets count from the
-block's mean register arrival instead, so the models give the block's own slack only when
-your neighbours are clocked at the block's mean insertion delay after its pin, as given under
-Clocks and resets. The models were also written with ideal
-edges on the clock and input pins. With the constraints' drivers, the block's hold
-requirement on ``cxl_m2s_req_addr[20]`` at SS rises from 277.7 to 301.4 ps, and
-``acc_req_ready`` is driven 30.7 ps later (631.4 ps), mostly through the slower edge on
-``mclk``. A model has one value for these arcs whatever edge you deliver.
+whose mean is the ideal-edge column of the table Mean register clock arrival, in every
+clock-to-output. The port budgets count from the block's mean register arrival instead, so
+the models give the block's own slack only when your neighbours are clocked at the block's
+mean insertion delay after its pin, as given under Clocks and resets. The models were also
+written with ideal edges on the clock and input pins. With the constraints' drivers the
+block's hold requirements rise and its outputs are driven later, mostly through the slower
+edge on ``mclk``, as the table Block figures with ideal edges and with the constraints'
+drivers shows for the sample ports. A model has one value for these arcs whatever edge you
+deliver.
 
-Some ports have no arc in either model, because the netlist leaves them unconnected or
-ties them low, or because the functional mode holds them:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Ports
-     - Reason
-   * - ``acc_req_last``, ``ahb_haddr[31:12]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:18]``
-     - Inputs that the logic does not use
-   * - ``acc_rsp_opcode[1]``, ``cxl_s2m_bisnp_opcode[3:2]``, ``cxl_s2m_ndr_opcode[7]``,
-       ``cxl_s2m_ndr_opcode[5:4]``
-     - Outputs tied low
-   * - ``scan_en``, ``test_mode``, ``scan_out[7:0]``
-     - Held or gated by ``scan_en`` and ``test_mode`` at 0 in the functional mode
+Some ports have no arc in either model, and the table Ports without an arc in the models
+lists them. The inputs among them are not used by the logic, and the outputs are tied low.
+``scan_en``, ``test_mode`` and ``scan_out[7:0]`` have no arc either, because the functional
+mode holds them at 0 or gates them by ``scan_en`` and ``test_mode``, and ``make view-check``
+does not compare them.
 
 Status
 ======
 
-The routed layout of r23 is signed off. The full sign-off run on its GDS at commit ab1bfee
-(run r23_pass) ends SIGNOFF PASS, with setup met by 2.0 ps at the slow corner and hold by
-1.8 ps at the fast corner, and static IR drop at 2.79% at 63.4 mW. The margins are thin.
-r23 was made one ECO round at a time, and a clean rebuild with the reworked flow (the die at
-1.6, the lighter rail vias) is in progress. Its views will replace the ones in hand. The
-README, under Closed and open, lists what is closed and what is open.
+The layout of run r23 is the last one signed off. The full sign-off run on its GDS at commit
+ab1bfee (run r23_pass) ended SIGNOFF PASS, with setup met by 2.0 ps at the slow corner, hold
+by 1.8 ps at the fast corner, and static IR drop at 2.79% at 63.4 mW. The run whose figures
+are given under Build figures, and its own sign-off verdict, are named in the table Status
+there. The README, under Closed and open, lists what is closed and what is open.
 
-Pin order
-=========
+.. integration tables start
+.. Written by flow/scripts/integration_tables.py from the final database of run r32 (commit b95234e).
+.. Rerun make integration-tables instead of editing this section.
 
-.. pin table start
-.. Written by flow/scripts/pin_table.py from 6_final.odb of run r23.
-.. Rerun it instead of editing these tables.
+Build figures
+=============
 
-The tables below are generated by ``flow/scripts/pin_table.py`` from ``6_final.odb`` of run
-r23, whose die is 176.904 x 278.370 um (``make pin-table`` writes them for the current build
-to ``build/pnr/pin_table.rst``). Positions are pin centres in um from the south-west corner
-of the die. A bus whose bits sit next to each other in sequence is one row, and its range
-gives the bits in the order in which they are placed along the edge.
+The tables in this section are written by ``flow/scripts/integration_tables.py`` (``make
+integration-tables``) from the reports of the final database of run r32, built at commit
+b95234e. Its sign-off ended SIGNOFF FAIL, failing the checks listed in the table Status, so
+its figures are not signed off.
 
-.. list-table:: North edge, west to east (x in um)
+.. list-table:: Status (run r32, commit b95234e)
    :header-rows: 1
-   :widths: 44 8 10 24 14
+   :widths: 50 50
 
-   * - Port
-     - Pins
-     - Layer
-     - Position (um)
-     - Pitch (um)
-   * - ``acc_req_addr[0:39]``
-     - 40
-     - M5
-     - 8.988 to 19.740
-     - 0.276
-   * - ``acc_req_data[0:255]``
-     - 256
-     - M5
-     - 19.980 to 90.252
-     - 0.276
-   * - ``acc_req_last``
-     - 1
-     - M5
-     - 90.540
-     -
-   * - ``acc_req_opcode[0:1]``
-     - 2
-     - M5
-     - 90.780 to 91.068
-     - 0.288
-   * - ``acc_req_ready``
-     - 1
-     - M5
-     - 91.356
-     -
-   * - ``acc_req_tag[0:7]``
-     - 8
-     - M5
-     - 91.644 to 93.564
-     - 0.274
-   * - ``acc_req_valid``
-     - 1
-     - M5
-     - 93.804
-     -
-   * - ``acc_rsp_data[0:255]``
-     - 256
-     - M5
-     - 94.092 to 164.364
-     - 0.276
-   * - ``acc_rsp_last``
-     - 1
-     - M5
-     - 164.604
-     -
-   * - ``acc_rsp_opcode[0:1]``
-     - 2
-     - M5
-     - 164.892 to 165.180
-     - 0.288
-   * - ``acc_rsp_ready``
-     - 1
-     - M5
-     - 165.420
-     -
-   * - ``acc_rsp_tag[0:7]``
-     - 8
-     - M5
-     - 165.708 to 167.628
-     - 0.274
-   * - ``acc_rsp_valid``
-     - 1
-     - M5
-     - 167.916
-     -
+   * - Figure
+     - Value
+   * - Sign-off verdict
+     - SIGNOFF FAIL
+   * - Failing checks
+     - ir, record, slack
+   * - Sign-off worst setup slack, SS (ps)
+     - -3.5
+   * - Sign-off worst hold slack, FF (ps)
+     - -6.0
+   * - Check sessions with the functional constraints, worst setup at SS and hold at FF (ps)
+     - -3.5 and -6.0
 
-.. list-table:: East edge, south to north (y in um)
+Outline and pins
+----------------
+
+.. list-table:: Outline (run r32, commit b95234e)
    :header-rows: 1
-   :widths: 44 8 10 24 14
+   :widths: 40 60
 
-   * - Port
-     - Pins
-     - Layer
-     - Position (um)
-     - Pitch (um)
-   * - ``rr_out_data[0:271]``
-     - 272
-     - M4, M6
-     - 33.564 to 116.432
-     - 0.306
-   * - ``rr_out_valid``
-     - 1
-     - M4
-     - 116.748
-     -
-   * - ``mc_ard_addr[0:39]``
-     - 40
-     - M4, M6
-     - 139.260 to 146.320
-     - 0.181
-   * - ``mc_ard_ready``
-     - 1
-     - M4
-     - 146.508
-     -
-   * - ``mc_ard_tag[0:7]``
-     - 8
-     - M4, M6
-     - 146.704 to 147.996
-     - 0.185
-   * - ``mc_ard_valid``
-     - 1
-     - M6
-     - 148.176
-     -
-   * - ``mc_awr_addr[0:39]``
-     - 40
-     - M4, M6
-     - 148.332 to 155.408
-     - 0.181
-   * - ``mc_awr_data[0:255]``
-     - 256
-     - M4, M6
-     - 155.580 to 201.872
-     - 0.182
-   * - ``mc_awr_last``
-     - 1
-     - M4
-     - 202.044
-     -
-   * - ``mc_awr_ready``
-     - 1
-     - M6
-     - 202.192
-     -
-   * - ``mc_awr_valid``
-     - 1
-     - M4
-     - 202.380
-     -
-   * - ``mc_hrd_addr[0:39]``
-     - 40
-     - M4, M6
-     - 202.576 to 209.628
-     - 0.181
-   * - ``mc_hrd_ready``
-     - 1
-     - M6
-     - 209.808
-     -
-   * - ``mc_hrd_tag[0:15]``
-     - 16
-     - M4, M6
-     - 210.012 to 212.752
-     - 0.183
-   * - ``mc_hrd_valid``
-     - 1
-     - M4
-     - 212.892
-     -
-   * - ``mc_hwr_addr[0:39]``
-     - 40
-     - M4, M6
-     - 213.072 to 220.188
-     - 0.182
-   * - ``mc_hwr_data[0:255]``
-     - 256
-     - M4, M6
-     - 220.368 to 266.604
-     - 0.181
-   * - ``mc_hwr_last``
-     - 1
-     - M6
-     - 266.768
-     -
-   * - ``mc_hwr_ready``
-     - 1
-     - M4
-     - 266.940
-     -
-   * - ``mc_hwr_valid``
-     - 1
-     - M6
-     - 267.152
-     -
+   * - Figure
+     - Value
+   * - Die (um)
+     - 175.176 x 280.260, aspect 1.600
+   * - Die area (um2)
+     - 49,095
+   * - Core (um)
+     - 167.184 x 272.160
+   * - Core offset from the die corner (um)
+     - 3.996, 4.050
+   * - Signal pins
+     - 2,463
+   * - Supply pins, VDD and VSS
+     - 168 and 168
 
-.. list-table:: South edge, west to east (x in um)
+.. list-table:: Pin groups (run r32, commit b95234e)
    :header-rows: 1
-   :widths: 44 8 10 24 14
+   :widths: 34 8 8 18 16 16
 
-   * - Port
+   * - Group
+     - Edge
      - Pins
-     - Layer
-     - Position (um)
+     - First to last pin (um)
+     - Share of the edge
      - Pitch (um)
-   * - ``ahb_haddr[0:31]``
-     - 32
-     - M5
-     - 9.180 to 29.340
-     - 0.650
-   * - ``ahb_hrdata[0:31]``
-     - 32
-     - M5
-     - 30.012 to 50.172
-     - 0.650
-   * - ``ahb_hready``
-     - 1
-     - M5
-     - 50.844
-     -
-   * - ``ahb_hreadyout``
-     - 1
-     - M5
-     - 51.468
-     -
-   * - ``ahb_hresp``
-     - 1
-     - M5
-     - 52.140
-     -
-   * - ``ahb_hsel``
-     - 1
-     - M5
-     - 52.764
-     -
-   * - ``ahb_hsize[0:2]``
-     - 3
-     - M5
-     - 53.436 to 54.732
-     - 0.648
-   * - ``ahb_htrans[0:1]``
-     - 2
-     - M5
-     - 55.404 to 56.028
-     - 0.624
-   * - ``ahb_hwdata[0:31]``
-     - 32
-     - M5
-     - 56.700 to 76.860
-     - 0.650
-   * - ``ahb_hwrite``
-     - 1
-     - M5
-     - 77.532
-     -
-   * - ``fclk``
-     - 1
-     - M5
-     - 86.700
-     -
-   * - ``mclk``
-     - 1
-     - M5
-     - 90.204
-     -
-   * - ``frst_n``
-     - 1
-     - M5
-     - 100.812
-     -
-   * - ``mrst_n``
-     - 1
-     - M5
-     - 104.220
-     -
-   * - ``scan_en``
-     - 1
-     - M5
-     - 107.676
-     -
-   * - ``scan_in[0:7]``
-     - 8
-     - M5
-     - 111.132 to 135.276
-     - 3.449
-   * - ``scan_out[0:7]``
-     - 8
-     - M5
-     - 138.732 to 162.876
-     - 3.449
-   * - ``test_mode``
-     - 1
-     - M5
-     - 166.332
-     -
-
-.. list-table:: West edge, south to north (y in um)
-   :header-rows: 1
-   :widths: 44 8 10 24 14
-
-   * - Port
-     - Pins
-     - Layer
-     - Position (um)
-     - Pitch (um)
-   * - ``rr_in_data[0:271]``
-     - 272
-     - M4, M6
-     - 33.564 to 116.432
-     - 0.306
-   * - ``rr_in_valid``
-     - 1
-     - M4
-     - 116.748
-     -
-   * - ``cxl_m2s_birsp_bitag[0:11]``
-     - 12
-     - M4, M6
-     - 139.308 to 142.096
-     - 0.253
-   * - ``cxl_m2s_birsp_opcode[0:3]``
-     - 4
-     - M4, M6
-     - 142.332 to 143.120
-     - 0.263
-   * - ``cxl_m2s_birsp_ready``
-     - 1
-     - M4
-     - 143.388
-     -
-   * - ``cxl_m2s_birsp_valid``
-     - 1
-     - M6
-     - 143.632
-     -
-   * - ``cxl_m2s_req_addr[0:39]``
-     - 40
-     - M4, M6
-     - 143.868 to 153.744
-     - 0.253
-   * - ``cxl_m2s_req_opcode[0:3]``
-     - 4
-     - M4, M6
-     - 153.996 to 154.768
-     - 0.257
-   * - ``cxl_m2s_req_ready``
-     - 1
-     - M4
-     - 155.052
-     -
-   * - ``cxl_m2s_req_snptype[0:2]``
-     - 3
-     - M4, M6
-     - 155.280 to 155.792
-     - 0.256
-   * - ``cxl_m2s_req_tag[0:15]``
-     - 16
-     - M4, M6
-     - 156.060 to 159.824
-     - 0.251
-   * - ``cxl_m2s_req_valid``
-     - 1
-     - M4
-     - 160.092
-     -
-   * - ``cxl_m2s_rwd_addr[0:39]``
-     - 40
-     - M4, M6
-     - 160.336 to 170.268
+   * - ``cxl_*``
+     - west
+     - 505
+     - y 140.3 to 268.9
+     - 0.50 to 0.96
      - 0.255
-   * - ``cxl_m2s_rwd_data[0:255]``
-     - 256
-     - M4, M6
-     - 170.512 to 235.164
-     - 0.254
-   * - ``cxl_m2s_rwd_last``
-     - 1
-     - M6
-     - 235.408
-     -
-   * - ``cxl_m2s_rwd_metavalue[0:1]``
+   * - ``rr_in_*``
+     - west
+     - 273
+     - y 33.8 to 117.6
+     - 0.12 to 0.42
+     - 0.308
+   * - ``mc_*``
+     - east
+     - 706
+     - y 140.2 to 268.9
+     - 0.50 to 0.96
+     - 0.183
+   * - ``rr_out_*``
+     - east
+     - 273
+     - y 33.8 to 117.6
+     - 0.12 to 0.42
+     - 0.308
+   * - ``acc_*``
+     - north
+     - 578
+     - x 8.9 to 166.3
+     - 0.05 to 0.95
+     - 0.273
+   * - ``ahb_*``
+     - south
+     - 106
+     - x 9.1 to 76.8
+     - 0.05 to 0.44
+     - 0.645
+   * - ``mclk``, ``fclk``
+     - south
      - 2
-     - M4, M6
-     - 235.644 to 235.920
-     - 0.276
-   * - ``cxl_m2s_rwd_opcode[0:3]``
-     - 4
-     - M4, M6
-     - 236.172 to 236.944
-     - 0.257
-   * - ``cxl_m2s_rwd_ready``
-     - 1
-     - M4
-     - 237.180
-     -
-   * - ``cxl_m2s_rwd_tag[0:15]``
-     - 16
-     - M4, M6
-     - 237.456 to 241.260
-     - 0.254
-   * - ``cxl_m2s_rwd_valid``
-     - 1
-     - M6
-     - 241.488
-     -
-   * - ``cxl_s2m_bisnp_addr[0:39]``
-     - 40
-     - M4, M6
-     - 241.740 to 251.664
-     - 0.254
-   * - ``cxl_s2m_bisnp_bitag[0:11]``
-     - 12
-     - M4, M6
-     - 251.916 to 254.672
-     - 0.251
-   * - ``cxl_s2m_bisnp_opcode[0:3]``
-     - 4
-     - M4, M6
-     - 254.940 to 255.696
-     - 0.252
-   * - ``cxl_s2m_bisnp_ready``
-     - 1
-     - M4
-     - 255.948
-     -
-   * - ``cxl_s2m_bisnp_valid``
-     - 1
-     - M6
-     - 256.208
-     -
-   * - ``cxl_s2m_ndr_opcode[0:7]``
-     - 8
-     - M4, M6
-     - 256.476 to 258.256
-     - 0.254
-   * - ``cxl_s2m_ndr_ready``
-     - 1
-     - M4
-     - 258.492
-     -
-   * - ``cxl_s2m_ndr_tag[0:31]``
-     - 32
-     - M4, M6
-     - 258.768 to 266.604
-     - 0.253
-   * - ``cxl_s2m_ndr_valid[0:1]``
-     - 2
-     - M4, M6
-     - 266.832 to 267.132
-     - 0.300
+     - x 85.8 to 89.3
+     - 0.49 to 0.51
+     - 3.504
+   * - ``scan_*``, ``test_mode``, ``mrst_n``, ``frst_n``
+     - south
+     - 20
+     - x 99.8 to 164.7
+     - 0.57 to 0.94
+     - 3.416
 
-The supply pins are the feed points of the grid. Width is the pin's extent along the edge,
-and First and Last are the centres of the first and last pin.
-
-.. list-table:: Supply feed points
+.. list-table:: Supply feed points (run r32, commit b95234e)
    :header-rows: 1
    :widths: 10 8 8 8 10 22 12 12
 
@@ -1235,11 +512,11 @@ and First and Last are the centres of the first and last pin.
    * - North
      - VSS
      - M7
-     - 38
+     - 37
      - 0.544
      - 4.480
      - 6.992
-     - 172.752
+     - 168.272
    * - East
      - VDD
      - M7
@@ -1267,11 +544,11 @@ and First and Last are the centres of the first and last pin.
    * - South
      - VSS
      - M7
-     - 38
+     - 37
      - 0.544
      - 4.480
      - 6.992
-     - 172.752
+     - 168.272
    * - West
      - VDD
      - M7
@@ -1289,4 +566,962 @@ and First and Last are the centres of the first and last pin.
      - 6.050
      - 271.010
 
-.. pin table end
+IR drop
+-------
+
+.. list-table:: Static IR drop at 63.6 mW (run r32, commit b95234e, sign-off report)
+   :header-rows: 1
+   :widths: 10 24 30 14 22
+
+   * - Rail
+     - Block
+     - Worst point
+     - Limit
+     - Left for the top level
+   * - VDD
+     - 3.03% (21.2 mV)
+     - ``clkbuf_3_2_0_mclk_regs (90.504, 100.98)``
+     - 3% (21 mV)
+     - none, the block is 0.03 points over
+   * - VSS
+     - 2.58% (18.1 mV)
+     - ``balance_buf25657 (92.61, 224.91)``
+     - 3% (21 mV)
+     - 0.42 points (3.0 mV)
+
+Clocks
+------
+
+.. list-table:: Clock latency in ps, min / mean / max, and skew (run r32, commit b95234e)
+   :header-rows: 1
+   :widths: 24 8 10 22 9 22 9
+
+   * - Registers
+     - Clock
+     - Count
+     - SS
+     - SS skew
+     - FF
+     - FF skew
+   * - All mclk registers
+     - mclk
+     - 13,801
+     - 418.4 / 450.1 / 498.5
+     - 80.1
+     - 258.2 / 274.8 / 306.2
+     - 48.1
+   * - ``cxl_*`` port registers
+     - mclk
+     - 966
+     - 435.0 / 453.4 / 479.2
+     - 44.1
+     - 262.4 / 279.2 / 293.2
+     - 30.7
+   * - ``mc_*`` port registers
+     - mclk
+     - 984
+     - 436.6 / 451.1 / 480.9
+     - 44.3
+     - 265.9 / 276.9 / 297.4
+     - 31.4
+   * - ``acc_*`` port registers
+     - mclk
+     - 890
+     - 435.1 / 455.8 / 466.2
+     - 31.1
+     - 262.5 / 277.1 / 286.2
+     - 23.7
+   * - All fclk registers
+     - fclk
+     - 412
+     - 172.8 / 180.4 / 208.0
+     - 35.2
+     - 104.0 / 114.1 / 121.3
+     - 17.2
+   * - ``ahb_*`` port registers
+     - fclk
+     - 54
+     - 177.3 / 180.9 / 187.1
+     - 9.8
+     - 109.8 / 115.2 / 117.4
+     - 7.7
+   * - ``rr_*`` port registers
+     - fclk
+     - 273
+     - 172.8 / 180.0 / 208.0
+     - 35.2
+     - 104.0 / 114.4 / 121.3
+     - 17.2
+
+.. list-table:: Every port register of a clock, ps (run r32, commit b95234e)
+   :header-rows: 1
+   :widths: 8 12 10 14 10 14 32
+
+   * - Clock
+     - Port registers
+     - Skew SS
+     - From the mean SS
+     - Skew FF
+     - From the mean FF
+     - Sign-off port skew, SS and FF
+   * - mclk
+     - 2,840
+     - 45.9
+     - 30.8
+     - 34.9
+     - 22.6
+     - 30.8 and 22.6 (at most 62.5, 2,842 registers)
+   * - fclk
+     - 327
+     - 35.2
+     - 27.6
+     - 17.2
+     - 10.1
+     - 27.6 and 10.0 (at most 100, 327 registers)
+
+.. list-table:: Mean register clock arrival, SS and FF, ps (run r32, commit b95234e)
+   :header-rows: 1
+   :widths: 8 18 18 18 16 22
+
+   * - Clock
+     - With the constraints' driver
+     - Final stage report
+     - Ideal edge (models)
+     - Driver's share
+     - Models' clock tree path arcs (rise)
+   * - mclk
+     - 450.1 and 274.8
+     - 450.1 and 274.8
+     - 432.6 and 267.3
+     - 17.5 and 7.5
+     - 314.7 to 489.3, 203.0 to 303.1
+   * - fclk
+     - 180.4 and 114.1
+     - 180.4 and 114.1
+     - 166.3 and 107.7
+     - 14.1 and 6.4
+     - 154.2 to 196.4, 96.1 to 117.7
+
+.. list-table:: Clock lines of the final stage report, ps (run r32, commit b95234e)
+   :header-rows: 1
+   :widths: 10 10 12 17 17 17 17
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - mclk
+     - SS
+     - 13,801
+     - 418.4
+     - 450.1
+     - 498.5
+     - 80.1
+   * - mclk
+     - FF
+     - 13,801
+     - 258.2
+     - 274.8
+     - 306.2
+     - 48.1
+   * - fclk
+     - SS
+     - 412
+     - 172.8
+     - 180.4
+     - 208.0
+     - 35.2
+   * - fclk
+     - FF
+     - 412
+     - 104.0
+     - 114.1
+     - 121.3
+     - 17.2
+
+Timing models
+-------------
+
+.. list-table:: Worst slack in the check sessions, ps (run r32, commit b95234e)
+   :header-rows: 1
+   :widths: 44 12 22 22
+
+   * - Constraints
+     - Corner
+     - Setup
+     - Hold
+   * - Model constraints (ideal edges)
+     - SS
+     - -3.5
+     - 2.7
+   * - Model constraints (ideal edges)
+     - FF
+     - 252.9
+     - -6.7
+   * - Functional constraints
+     - SS
+     - -3.5
+     - 5.1
+   * - Functional constraints
+     - FF
+     - 241.9
+     - -6.0
+
+.. list-table:: Models against the block, sample ports, ps (run r32, commit b95234e)
+   :header-rows: 1
+   :widths: 30 22 12 12 12 12
+
+   * - Port
+     - Arc
+     - SS model
+     - SS block
+     - FF model
+     - FF block
+   * - ``cxl_m2s_req_addr[20]``
+     - Setup
+     - -249.4
+     - -220.1
+     - -178.0
+     - -161.2
+   * -
+     - Hold
+     - 333.4
+     - 359.7
+     - 212.9
+     - 228.9
+   * - ``cxl_s2m_ndr_ready``
+     - Setup
+     - 91.5
+     - 126.7
+     - -12.7
+     - 8.6
+   * -
+     - Hold
+     - 265.8
+     - 296.9
+     - 193.6
+     - 212.0
+   * - ``cxl_s2m_ndr_valid[0]``
+     - Clock to output, latest
+     - 714.5
+     - 722.8
+     - 415.8
+     - 424.6
+   * -
+     - Clock to output, earliest
+     - 704.1
+     - 617.1
+     - 415.0
+     - 367.4
+   * - ``mc_hwr_ready``
+     - Setup
+     - 103.5
+     - 150.2
+     - 18.9
+     - 45.0
+   * -
+     - Hold
+     - 311.7
+     - 340.2
+     - 207.9
+     - 225.2
+   * - ``mc_hwr_data[5]``
+     - Clock to output, latest
+     - 587.9
+     - 590.9
+     - 340.2
+     - 345.0
+   * -
+     - Clock to output, earliest
+     - 578.4
+     - 505.3
+     - 339.5
+     - 300.9
+   * - ``acc_req_data[61]``
+     - Setup
+     - -203.1
+     - -172.6
+     - -152.8
+     - -135.1
+   * -
+     - Hold
+     - 333.4
+     - 362.5
+     - 219.2
+     - 236.4
+   * - ``acc_rsp_ready``
+     - Setup
+     - 53.2
+     - 79.8
+     - -7.5
+     - 8.1
+   * -
+     - Hold
+     - 267.0
+     - 297.5
+     - 188.0
+     - 205.8
+   * - ``acc_req_ready``
+     - Clock to output, latest
+     - 609.2
+     - 621.0
+     - 349.9
+     - 358.8
+   * -
+     - Clock to output, earliest
+     - 594.9
+     - 529.6
+     - 348.6
+     - 313.1
+   * - ``ahb_haddr[4]``
+     - Setup
+     - 344.6
+     - 376.3
+     - 139.7
+     - 156.7
+   * -
+     - Hold
+     - 1.8
+     - 19.0
+     - 33.7
+     - 43.6
+   * - ``ahb_hreadyout``
+     - Clock to output, latest
+     - 443.2
+     - 443.3
+     - 238.1
+     - 238.5
+   * -
+     - Clock to output, earliest
+     - 436.2
+     - 295.8
+     - 235.4
+     - 172.1
+   * - ``rr_in_data[135]``
+     - Setup
+     - -14.3
+     - -0.8
+     - -35.6
+     - -27.9
+   * -
+     - Hold
+     - 62.2
+     - 74.7
+     - 57.5
+     - 65.4
+   * - ``rr_out_data[135]``
+     - Clock to output, latest
+     - 477.3
+     - 474.2
+     - 266.3
+     - 267.2
+   * -
+     - Clock to output, earliest
+     - 461.6
+     - 405.2
+     - 258.7
+     - 228.6
+
+.. list-table:: Block less model over all ports, ps, SS and FF (run r32, commit b95234e)
+   :header-rows: 1
+   :widths: 12 16 18 18 18 18
+
+   * - Ports
+     - Inputs, outputs
+     - Setup
+     - Hold
+     - Clock to output, latest
+     - Clock to output, earliest
+   * - ``cxl_*``
+     - 403, 97
+     - 21.4 to 44.8, 12.7 to 27.8
+     - 26.2 to 31.6, 15.9 to 19.2
+     - 3.2 to 32.9, 5.5 to 19.5
+     - -87.0 to -54.7, -47.6 to -29.8
+   * - ``mc_*``
+     - 4, 702
+     - 40.1 to 46.7, 22.2 to 27.6
+     - 27.4 to 29.6, 16.4 to 18.0
+     - 2.4 to 40.2, 4.5 to 22.2
+     - -88.1 to -56.7, -48.0 to -30.1
+   * - ``acc_*``
+     - 308, 268
+     - 23.4 to 35.6, 13.7 to 20.5
+     - 26.3 to 34.0, 15.7 to 19.7
+     - 2.9 to 21.3, 4.7 to 12.0
+     - -84.8 to -65.3, -43.2 to -35.3
+   * - ``ahb_*``
+     - 37, 34
+     - 14.5 to 31.7, 8.5 to 17.0
+     - 12.0 to 17.3, 7.2 to 9.9
+     - -10.9 to 0.1, -3.2 to 0.4
+     - -140.4 to -47.8, -63.3 to -26.1
+   * - ``rr_*``
+     - 273, 273
+     - 12.6 to 16.0, 7.5 to 9.3
+     - 12.4 to 15.7, 7.6 to 9.3
+     - -9.6 to 3.5, -3.0 to 3.3
+     - -61.6 to -42.2, -33.9 to -22.2
+
+.. list-table:: Own wire on the outputs at SS, latest clock to output in ps (run r32, commit b95234e)
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - Outputs with an arc
+     - 1,374
+   * - Outputs with more than 5 fF of their own wire
+     - 81
+   * - ``mc_hwr_addr[19]``, own wire 11.04 fF
+     - model 657.8 at 10 fF and 685.8 at 21.04 fF, block 693.5
+   * - ``mc_hwr_addr[36]``, own wire 11.03 fF
+     - model 679.1 at 10 fF and 707.1 at 21.03 fF, block 715.9
+   * - ``mc_hwr_addr[38]``, own wire 10.60 fF
+     - model 652.7 at 10 fF and 679.7 at 20.60 fF, block 687.0
+
+.. list-table:: Block figures with ideal edges and with the constraints' drivers, ps (run r32, commit b95234e)
+   :header-rows: 1
+   :widths: 30 22 12 12 12 12
+
+   * - Port
+     - Arc
+     - SS ideal
+     - SS driven
+     - FF ideal
+     - FF driven
+   * - ``cxl_m2s_req_addr[20]``
+     - Hold
+     - 359.7
+     - 371.3
+     - 228.9
+     - 233.4
+   * - ``cxl_s2m_ndr_ready``
+     - Hold
+     - 296.9
+     - 301.6
+     - 212.0
+     - 213.9
+   * - ``cxl_s2m_ndr_valid[0]``
+     - Clock to output, latest
+     - 722.8
+     - 741.4
+     - 424.6
+     - 432.5
+   * - ``mc_hwr_ready``
+     - Hold
+     - 340.2
+     - 344.2
+     - 225.2
+     - 227.8
+   * - ``mc_hwr_data[5]``
+     - Clock to output, latest
+     - 590.9
+     - 609.5
+     - 345.0
+     - 352.9
+   * - ``acc_req_data[61]``
+     - Hold
+     - 362.5
+     - 362.5
+     - 236.4
+     - 236.2
+   * - ``acc_rsp_ready``
+     - Hold
+     - 297.5
+     - 298.3
+     - 205.8
+     - 205.4
+   * - ``acc_req_ready``
+     - Clock to output, latest
+     - 621.0
+     - 639.6
+     - 358.8
+     - 366.7
+   * - ``ahb_haddr[4]``
+     - Hold
+     - 19.0
+     - 29.4
+     - 43.6
+     - 48.2
+   * - ``ahb_hreadyout``
+     - Clock to output, latest
+     - 443.3
+     - 458.4
+     - 238.5
+     - 245.3
+   * - ``rr_in_data[135]``
+     - Hold
+     - 74.7
+     - 84.7
+     - 65.4
+     - 69.7
+   * - ``rr_out_data[135]``
+     - Clock to output, latest
+     - 474.2
+     - 489.2
+     - 267.2
+     - 273.9
+
+.. list-table:: Ports without an arc in the models (run r32, commit b95234e)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Direction
+     - Ports
+   * - Inputs
+     - ``acc_req_last``, ``ahb_haddr[31:12]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:18]``
+   * - Outputs
+     - ``acc_rsp_opcode[1]``, ``cxl_s2m_bisnp_opcode[3:2]``, ``cxl_s2m_ndr_opcode[7]``, ``cxl_s2m_ndr_opcode[5:4]``
+
+Pin order
+---------
+
+Positions are pin centres in um from the south-west corner of the die. A bus whose bits sit
+next to each other in sequence is one row, and its range gives the bits in the order in
+which they are placed along the edge.
+
+.. list-table:: North edge, west to east, x in um (run r32, commit b95234e)
+   :header-rows: 1
+   :widths: 44 8 10 24 14
+
+   * - Port
+     - Pins
+     - Layer
+     - Position (um)
+     - Pitch (um)
+   * - ``acc_req_addr[0:39]``
+     - 40
+     - M5
+     - 8.892 to 19.548
+     - 0.273
+   * - ``acc_req_data[0:255]``
+     - 256
+     - M5
+     - 19.788 to 89.340
+     - 0.273
+   * - ``acc_req_last``
+     - 1
+     - M5
+     - 89.628
+     -
+   * - ``acc_req_opcode[0:1]``
+     - 2
+     - M5
+     - 89.916 to 90.156
+     - 0.240
+   * - ``acc_req_ready``
+     - 1
+     - M5
+     - 90.444
+     -
+   * - ``acc_req_tag[0:7]``
+     - 8
+     - M5
+     - 90.732 to 92.652
+     - 0.274
+   * - ``acc_req_valid``
+     - 1
+     - M5
+     - 92.892
+     -
+   * - ``acc_rsp_data[0:255]``
+     - 256
+     - M5
+     - 93.180 to 162.732
+     - 0.273
+   * - ``acc_rsp_last``
+     - 1
+     - M5
+     - 163.020
+     -
+   * - ``acc_rsp_opcode[0:1]``
+     - 2
+     - M5
+     - 163.260 to 163.548
+     - 0.288
+   * - ``acc_rsp_ready``
+     - 1
+     - M5
+     - 163.836
+     -
+   * - ``acc_rsp_tag[0:7]``
+     - 8
+     - M5
+     - 164.076 to 165.996
+     - 0.274
+   * - ``acc_rsp_valid``
+     - 1
+     - M5
+     - 166.284
+     -
+
+.. list-table:: East edge, south to north, y in um (run r32, commit b95234e)
+   :header-rows: 1
+   :widths: 44 8 10 24 14
+
+   * - Port
+     - Pins
+     - Layer
+     - Position (um)
+     - Pitch (um)
+   * - ``rr_out_data[0:271]``
+     - 272
+     - M4, M6
+     - 33.804 to 117.264
+     - 0.308
+   * - ``rr_out_valid``
+     - 1
+     - M4
+     - 117.564
+     -
+   * - ``mc_ard_addr[0:39]``
+     - 40
+     - M4, M6
+     - 140.220 to 147.344
+     - 0.183
+   * - ``mc_ard_ready``
+     - 1
+     - M4
+     - 147.516
+     -
+   * - ``mc_ard_tag[0:7]``
+     - 8
+     - M4, M6
+     - 147.728 to 149.004
+     - 0.182
+   * - ``mc_ard_valid``
+     - 1
+     - M6
+     - 149.200
+     -
+   * - ``mc_awr_addr[0:39]``
+     - 40
+     - M4, M6
+     - 149.340 to 156.496
+     - 0.183
+   * - ``mc_awr_data[0:255]``
+     - 256
+     - M4, M6
+     - 156.636 to 203.216
+     - 0.183
+   * - ``mc_awr_last``
+     - 1
+     - M4
+     - 203.388
+     -
+   * - ``mc_awr_ready``
+     - 1
+     - M6
+     - 203.600
+     -
+   * - ``mc_awr_valid``
+     - 1
+     - M4
+     - 203.772
+     -
+   * - ``mc_hrd_addr[0:39]``
+     - 40
+     - M4, M6
+     - 203.920 to 211.068
+     - 0.183
+   * - ``mc_hrd_ready``
+     - 1
+     - M6
+     - 211.280
+     -
+   * - ``mc_hrd_tag[0:15]``
+     - 16
+     - M4, M6
+     - 211.452 to 214.160
+     - 0.181
+   * - ``mc_hrd_valid``
+     - 1
+     - M4
+     - 214.380
+     -
+   * - ``mc_hwr_addr[0:39]``
+     - 40
+     - M4, M6
+     - 214.544 to 221.676
+     - 0.183
+   * - ``mc_hwr_data[0:255]``
+     - 256
+     - M4, M6
+     - 221.840 to 268.428
+     - 0.183
+   * - ``mc_hwr_last``
+     - 1
+     - M6
+     - 268.624
+     -
+   * - ``mc_hwr_ready``
+     - 1
+     - M4
+     - 268.764
+     -
+   * - ``mc_hwr_valid``
+     - 1
+     - M6
+     - 268.944
+     -
+
+.. list-table:: South edge, west to east, x in um (run r32, commit b95234e)
+   :header-rows: 1
+   :widths: 44 8 10 24 14
+
+   * - Port
+     - Pins
+     - Layer
+     - Position (um)
+     - Pitch (um)
+   * - ``ahb_haddr[0:31]``
+     - 32
+     - M5
+     - 9.084 to 29.052
+     - 0.644
+   * - ``ahb_hrdata[0:31]``
+     - 32
+     - M5
+     - 29.724 to 49.692
+     - 0.644
+   * - ``ahb_hready``
+     - 1
+     - M5
+     - 50.316
+     -
+   * - ``ahb_hreadyout``
+     - 1
+     - M5
+     - 50.988
+     -
+   * - ``ahb_hresp``
+     - 1
+     - M5
+     - 51.612
+     -
+   * - ``ahb_hsel``
+     - 1
+     - M5
+     - 52.284
+     -
+   * - ``ahb_hsize[0:2]``
+     - 3
+     - M5
+     - 52.908 to 54.204
+     - 0.648
+   * - ``ahb_htrans[0:1]``
+     - 2
+     - M5
+     - 54.828 to 55.500
+     - 0.672
+   * - ``ahb_hwdata[0:31]``
+     - 32
+     - M5
+     - 56.124 to 76.092
+     - 0.644
+   * - ``ahb_hwrite``
+     - 1
+     - M5
+     - 76.764
+     -
+   * - ``fclk``
+     - 1
+     - M5
+     - 85.836
+     -
+   * - ``mclk``
+     - 1
+     - M5
+     - 89.340
+     -
+   * - ``frst_n``
+     - 1
+     - M5
+     - 99.804
+     -
+   * - ``mrst_n``
+     - 1
+     - M5
+     - 103.212
+     -
+   * - ``scan_en``
+     - 1
+     - M5
+     - 106.620
+     -
+   * - ``scan_in[0:7]``
+     - 8
+     - M5
+     - 110.076 to 133.980
+     - 3.415
+   * - ``scan_out[0:7]``
+     - 8
+     - M5
+     - 137.388 to 161.292
+     - 3.415
+   * - ``test_mode``
+     - 1
+     - M5
+     - 164.700
+     -
+
+.. list-table:: West edge, south to north, y in um (run r32, commit b95234e)
+   :header-rows: 1
+   :widths: 44 8 10 24 14
+
+   * - Port
+     - Pins
+     - Layer
+     - Position (um)
+     - Pitch (um)
+   * - ``rr_in_data[0:271]``
+     - 272
+     - M4, M6
+     - 33.804 to 117.264
+     - 0.308
+   * - ``rr_in_valid``
+     - 1
+     - M4
+     - 117.564
+     -
+   * - ``cxl_m2s_birsp_bitag[0:11]``
+     - 12
+     - M4, M6
+     - 140.268 to 143.056
+     - 0.253
+   * - ``cxl_m2s_birsp_opcode[0:3]``
+     - 4
+     - M4, M6
+     - 143.340 to 144.080
+     - 0.247
+   * - ``cxl_m2s_birsp_ready``
+     - 1
+     - M4
+     - 144.348
+     -
+   * - ``cxl_m2s_birsp_valid``
+     - 1
+     - M6
+     - 144.592
+     -
+   * - ``cxl_m2s_req_addr[0:39]``
+     - 40
+     - M4, M6
+     - 144.876 to 154.832
+     - 0.255
+   * - ``cxl_m2s_req_opcode[0:3]``
+     - 4
+     - M4, M6
+     - 155.052 to 155.856
+     - 0.268
+   * - ``cxl_m2s_req_ready``
+     - 1
+     - M4
+     - 156.108
+     -
+   * - ``cxl_m2s_req_snptype[0:2]``
+     - 3
+     - M4, M6
+     - 156.368 to 156.880
+     - 0.256
+   * - ``cxl_m2s_req_tag[0:15]``
+     - 16
+     - M4, M6
+     - 157.116 to 160.912
+     - 0.253
+   * - ``cxl_m2s_req_valid``
+     - 1
+     - M4
+     - 161.196
+     -
+   * - ``cxl_m2s_rwd_addr[0:39]``
+     - 40
+     - M4, M6
+     - 161.424 to 171.420
+     - 0.256
+   * - ``cxl_m2s_rwd_data[0:255]``
+     - 256
+     - M4, M6
+     - 171.664 to 236.748
+     - 0.255
+   * - ``cxl_m2s_rwd_last``
+     - 1
+     - M6
+     - 237.008
+     -
+   * - ``cxl_m2s_rwd_metavalue[0:1]``
+     - 2
+     - M4, M6
+     - 237.276 to 237.520
+     - 0.244
+   * - ``cxl_m2s_rwd_opcode[0:3]``
+     - 4
+     - M4, M6
+     - 237.756 to 238.544
+     - 0.263
+   * - ``cxl_m2s_rwd_ready``
+     - 1
+     - M4
+     - 238.812
+     -
+   * - ``cxl_m2s_rwd_tag[0:15]``
+     - 16
+     - M4, M6
+     - 239.056 to 242.892
+     - 0.256
+   * - ``cxl_m2s_rwd_valid``
+     - 1
+     - M6
+     - 243.152
+     -
+   * - ``cxl_s2m_bisnp_addr[0:39]``
+     - 40
+     - M4, M6
+     - 243.372 to 253.328
+     - 0.255
+   * - ``cxl_s2m_bisnp_bitag[0:11]``
+     - 12
+     - M4, M6
+     - 253.596 to 256.400
+     - 0.255
+   * - ``cxl_s2m_bisnp_opcode[0:3]``
+     - 4
+     - M4, M6
+     - 256.668 to 257.424
+     - 0.252
+   * - ``cxl_s2m_bisnp_ready``
+     - 1
+     - M4
+     - 257.676
+     -
+   * - ``cxl_s2m_bisnp_valid``
+     - 1
+     - M6
+     - 257.936
+     -
+   * - ``cxl_s2m_ndr_opcode[0:7]``
+     - 8
+     - M4, M6
+     - 258.204 to 259.984
+     - 0.254
+   * - ``cxl_s2m_ndr_ready``
+     - 1
+     - M4
+     - 260.220
+     -
+   * - ``cxl_s2m_ndr_tag[0:31]``
+     - 32
+     - M4, M6
+     - 260.496 to 268.428
+     - 0.256
+   * - ``cxl_s2m_ndr_valid[0:1]``
+     - 2
+     - M4, M6
+     - 268.688 to 268.908
+     - 0.220
+
+.. integration tables end

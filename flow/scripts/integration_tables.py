@@ -729,8 +729,13 @@ def main():
         lines = [START, f".. Written by flow/scripts/integration_tables.py from the final database of run {args.run} "
                  f"(commit {args.commit}).", ".. Rerun make integration-tables instead of editing this section.", ""]
         lines += heading("Build figures", "=")
-        verdict = ("No sign-off report of it was read, so its IR drop is not given." if signoff is None else
-                   f"Its sign-off ended SIGNOFF {signoff['verdict']}.")
+        if signoff is None:
+            verdict = "No sign-off report of it was read, so its figures are not signed off and its IR drop is not given."
+        elif signoff["verdict"] == "PASS":
+            verdict = "Its sign-off ended SIGNOFF PASS."
+        else:
+            verdict = (f"Its sign-off ended SIGNOFF {signoff['verdict']}, failing the checks listed in the table Status, "
+                       "so its figures are not signed off.")
         lines += paragraph(f"The tables in this section are written by ``flow/scripts/integration_tables.py`` "
                            f"(``make integration-tables``) from the reports of the final database of run {args.run}, "
                            f"built at commit {args.commit}. {verdict}")
