@@ -162,6 +162,34 @@ def merge_view_checks(reports, paths):
     return merged
 
 
+def port_names(signals):
+    """Every signal port of the pin table, buses expanded"""
+    names = set()
+    for row in signals:
+        match = re.match(r"^(.*)\[(\d+):(\d+)\]$", row["name"])
+        if match:
+            first, last = int(match.group(2)), int(match.group(3))
+            step = 1 if last >= first else -1
+            names.update(f"{match.group(1)}[{bit}]" for bit in range(first, last + step, step))
+        else:
+            names.add(row["name"])
+    return names
+
+
+def check_coverage(model, signals):
+    """Every port of the checked interfaces must be in each corner's report"""
+    interfaces = {interface for interface, _ in INTERFACES}
+    expected = {name for name in port_names(signals) if group_of(name) in interfaces}
+    for corner in CORNERS:
+        found = set(model[corner]["ports"]) | set(model[corner]["no_arc"])
+        if found != expected:
+            missing = sorted(expected - found)
+            extra = sorted(found - expected)
+            raise InputError(f"view check at {corner}: {len(missing)} ports missing (such as "
+                             f"{missing[:3]}), {len(extra)} not in the pin table (such as {extra[:3]})")
+    log(f"view check covers all {len(expected)} ports of {', '.join(sorted(interfaces))} at both corners")
+
+
 def optional(value):
     return None if value == "-" else float(value)
 
@@ -710,6 +738,7 @@ def main():
         stage = read_stage_report(os.path.join(pnr, "6_final.rpt"))
         paths = args.view_check or sorted(glob.glob(os.path.join(views, "view_check_*.rpt")))
         model = merge_view_checks([read_view_check(path) for path in paths], paths)
+        check_coverage(model, signals)
         func = {corner: read_view_check(os.path.join(views, f"func_check_{corner}.rpt")) for corner in CORNERS}
         for corner in CORNERS:
             log(f"view check {corner}: {len(model[corner]['ports'])} ports with an arc, "
