@@ -292,6 +292,19 @@ proc advance_macro_clocks {setup_margin_ps hold_margin_ps slew_limit_ps} {
       continue
     }
 
+    # leave a macro that an earlier round stepped
+    # The new clock net has no extraction in the session that makes it, and
+    # in r34 the line buffer's came 31.5 ps later at FF once routed than
+    # that estimate (38.6 ps of wire behind macro_clock_buf_1_7). Stepped
+    # again, it would read as early again, so its inputs take hold cells
+    # from the repair instead, timed on the routed extraction.
+    set leaf_driver [[$clock_pin getNet] getFirstOutput]
+    if {$leaf_driver ne "NULL" && [string match macro_clock_buf_* [[$leaf_driver getInst] getName]]} {
+      puts [format "eco: clock of %s stays (input hold %.1f ps, behind %s of an earlier round)" $name $hold \
+        [[$leaf_driver getInst] getName]]
+      continue
+    }
+
     # climb the tree until the step covers the hold need
     set need [expr {$hold_margin_ps - $hold}]
     set arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins $name/$macro_clock_pin] vertices] 0] rise] mclk SS]
