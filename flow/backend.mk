@@ -196,7 +196,10 @@ $(PNR)/pin_table.rst: $(PNR)/pin_table.inputs $(PNR)/6_final.odb
 	  | tee $(PNR)/logs/pin_table.log || { rm -f $@; exit 1; }
 
 # the project's own checks of the finished block
+# Every check runs even when one before it fails, and the target fails if any did.
 backend-checks: $(PNR)/4_cts.odb $(PNR)/6_final.odb
-	python3 scripts/check_clocks.py --report $(PNR)/4_cts.rpt
-	python3 scripts/check_vt_share.py --odb $(PNR)/6_final.odb
-	python3 scripts/check_cell_count.py --odb $(PNR)/6_final.odb
+	status=0; \
+	python3 scripts/check_clocks.py --report $(PNR)/4_cts.rpt || status=1; \
+	python3 scripts/check_vt_share.py --odb $(PNR)/6_final.odb || status=1; \
+	python3 scripts/check_cell_count.py --odb $(PNR)/6_final.odb || status=1; \
+	exit $$status
