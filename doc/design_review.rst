@@ -465,6 +465,15 @@ rebuild showed that the thinned rail vias of r29 cost 0.24 points of static drop
 (3.03% against 3% in sign-off, 2.79% in r23): GR-1's margin is gone at that pitch, and the
 grid is back at the minimum cut pitch (698ca74), not yet measured on a layout.
 
+The ECO's step loaded the tree above the macros: hung straight on ``balance_net26077``, a bank
+macro's clock wire slowed ``clkbuf_3_3_0_mclk_regs`` by 17 ps at FF, and 130 register inputs
+below it missed hold once routed (r35). A stepped macro now takes its clock through a buffer
+of its own at the tap (6289350). That buffer's net is timed without wire when the step is
+chosen, so in r34 the stepped macros came 10 to 31 ps later at FF once routed than the ECO's
+estimate, the line buffer by 31.5 ps behind 38.6 ps of wire. The second round leaves such a
+macro alone and repairs its input hold on the routed extraction (a3ad85d). Covered by r34's
+routed rounds; the join at the tree stage stays open.
+
 Checked without a fault: the gate placement (the 121 gates were legalized by at most 2.3 um
 after the move, so none landed on a macro or its halo, and no enable other than CT-4's is
 among the reported worst paths), gates whose registers are spread (the ``u_host_port.u_rwd``

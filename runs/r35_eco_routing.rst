@@ -132,5 +132,27 @@ step, chose the same taps and read these estimates (the new nets not extracted):
 The register skew on that estimate stayed at 53.8 ps (SS) and 40.2 ps (FF). ECO rounds after
 the first keep the old wires (22 minutes in r35b), with the scan-enable nets
 opened and a retry with the named pin's net opened on DRT-1231, up to six attempts. The first
-round still routes every net from its guides. Neither change has been routed on a full run at
-the time of this record; r34 takes both from its ECO stage on.
+round still routes every net from its guides.
+
+Result in r34
+-------------
+
+r34 took both changes from its first ECO round on (``runs/r34_make_signoff.rst``). Its first
+round stepped seven macros behind buffers of their own and routed at -19.1 ps setup against
+its estimate of -13.2 ps (r32: -26.4 against -15.8), and at -14.9 ps hold at FF against
++5.0 ps. The hold loss now sat at the macros themselves: the new clock nets, timed without
+wire, came 10 to 31 ps later at FF once routed (the line buffer's 38.6 ps of wire behind
+``macro_clock_buf_1_7``, with an 87.9 ps slew at its clock pin):
+
+::
+
+   1  32.8   6.1  11.1 247.7 ^ macro_clock_buf_1_7/Y (BUFx12f_ASAP7_75t_L)
+            87.9  38.6 286.3 ^ u_line_buffer.u_sram.u_macro/clk (fakeram7_64x256)
+                  50.0 339.6   library hold time
+                       -14.9   slack (VIOLATED)
+
+A second step of such a macro would be judged on the same missing wire, so a macro that an
+earlier round stepped is now left alone and its inputs take hold cells from the repair,
+timed on the routed extraction (a3ad85d). r34's second round changed 637 cells and 106 late
+hold cells and routed among the old wires, 1,962 nets, clean in one attempt of 21 minutes:
+-1.1 ps setup (1 endpoint) and +1.2 ps hold at FF against its estimate of +4.6 and +5.1 ps.

@@ -343,6 +343,33 @@ record in this folder.
      - 0
      - 0 (router)
      - 106,008 instances (565 fanout buffers)
+   * - r35a
+     - r32's first ECO round (b95234e), routed again with the untouched nets' wires kept, by hand; trial
+     - ECO routing, three attempts (DRT-1231 on an SE pin, then on a D pin), 0 markers
+     - -15.8 on the ECO's estimate; -38.9 (6) routed
+     - -154.2 routed
+     - -12.9 (FF, 147) routed
+     - 0
+     - 0 (router)
+     - 109,061 instances
+   * - r35b
+     - r32b's second ECO round, routed again with the untouched nets' wires kept, by hand; trial
+     - ECO routing, one attempt, 0 markers, 22 minutes
+     - +6.1 on the ECO's estimate; -13.8 (3) routed
+     - -21.7 routed
+     - -10.3 (FF, 137) routed, 130 of them below one tree buffer slowed by a macro's clock wire
+     - 0
+     - 0 (router)
+     - 109,778 instances
+   * - r34
+     - make signoff THREADS=4 in a build folder begun empty in the previous session, make started again at 698ca74 (before the floorplan), ff5b3c4 (first ECO round), a3ad85d (second round, with the first round's stamps renewed by hand) and for the sign-off with THREADS=8
+     - two ECO rounds (the second among the old wires, 0 markers), threshold swap, GDS, views, full sign-off: sign-off running at the time of writing
+     - -4.4 (global-route estimate); -70.4 routed (64); round 1 -13.2 estimated, -19.1 routed (3); round 2 +4.6 estimated, -1.1 routed (1); +10.0 after the swap
+     - -1,917.2 routed; 0 final
+     - -26.1 (FF) routed, 1,016 endpoints; -14.9 (87) after round 1; +1.2 after round 2 and the swap
+     - 0
+     - 0 (router)
+     - 85,509 placed cells; 100,445 after the ECO
    * - bench_war
      - RTL of c3628b3 and a copy without the accelerator read hold, bench of c15a3cb (port check for a write behind an earlier read)
      - bench, all twelve runs
