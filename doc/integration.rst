@@ -380,18 +380,18 @@ are given under Build figures, and its own sign-off verdict, are named in the ta
 there. The README, under Closed and open, lists what is closed and what is open.
 
 .. integration tables start
-.. Written by flow/scripts/integration_tables.py from the final database of run r32 (commit b95234e).
+.. Written by flow/scripts/integration_tables.py from the final database of run r34 (commit a3ad85d).
 .. Rerun make integration-tables instead of editing this section.
 
 Build figures
 =============
 
 The tables in this section are written by ``flow/scripts/integration_tables.py`` (``make
-integration-tables``) from the reports of the final database of run r32, built at commit
-b95234e. Its sign-off ended SIGNOFF FAIL, failing the checks listed in the table Status, so
+integration-tables``) from the reports of the final database of run r34, built at commit
+a3ad85d. Its sign-off ended SIGNOFF FAIL, failing the checks listed in the table Status, so
 its figures are not signed off.
 
-.. list-table:: Status (run r32, commit b95234e)
+.. list-table:: Status (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 50 50
 
@@ -400,18 +400,18 @@ its figures are not signed off.
    * - Sign-off verdict
      - SIGNOFF FAIL
    * - Failing checks
-     - ir, record, slack
+     - record
    * - Sign-off worst setup slack, SS (ps)
-     - -3.5
+     - 10.0
    * - Sign-off worst hold slack, FF (ps)
-     - -6.0
+     - 1.2
    * - Check sessions with the functional constraints, worst setup at SS and hold at FF (ps)
-     - -3.5 and -6.0
+     - 10.0 and -5.8
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline (run r32, commit b95234e)
+.. list-table:: Outline (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 40 60
 
@@ -430,7 +430,7 @@ Outline and pins
    * - Supply pins, VDD and VSS
      - 168 and 168
 
-.. list-table:: Pin groups (run r32, commit b95234e)
+.. list-table:: Pin groups (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 34 8 8 18 16 16
 
@@ -489,7 +489,7 @@ Outline and pins
      - 0.57 to 0.94
      - 3.416
 
-.. list-table:: Supply feed points (run r32, commit b95234e)
+.. list-table:: Supply feed points (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 10 8 8 8 10 22 12 12
 
@@ -569,7 +569,7 @@ Outline and pins
 IR drop
 -------
 
-.. list-table:: Static IR drop at 63.6 mW (run r32, commit b95234e, sign-off report)
+.. list-table:: Static IR drop at 63.6 mW (run r34, commit a3ad85d, sign-off report)
    :header-rows: 1
    :widths: 10 24 30 14 22
 
@@ -579,20 +579,20 @@ IR drop
      - Limit
      - Left for the top level
    * - VDD
-     - 3.03% (21.2 mV)
-     - ``clkbuf_3_2_0_mclk_regs (90.504, 100.98)``
+     - 2.62% (18.3 mV)
+     - ``balance_buf26200 (90.072, 126.9)``
      - 3% (21 mV)
-     - none, the block is 0.03 points over
+     - 0.38 points (2.7 mV)
    * - VSS
-     - 2.58% (18.1 mV)
-     - ``balance_buf25657 (92.61, 224.91)``
+     - 2.53% (17.7 mV)
+     - ``u_bi_tracker.u_payload.u_macro (98.62, 231.696)``
      - 3% (21 mV)
-     - 0.42 points (3.0 mV)
+     - 0.47 points (3.3 mV)
 
 Clocks
 ------
 
-.. list-table:: Clock latency in ps, min / mean / max, and skew (run r32, commit b95234e)
+.. list-table:: Clock latency in ps, min / mean / max, and skew (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 24 8 10 22 9 22 9
 
@@ -606,54 +606,54 @@ Clocks
    * - All mclk registers
      - mclk
      - 13,801
-     - 418.4 / 450.1 / 498.5
-     - 80.1
-     - 258.2 / 274.8 / 306.2
-     - 48.1
+     - 413.5 / 448.4 / 495.6
+     - 82.2
+     - 255.3 / 274.5 / 301.8
+     - 46.5
    * - ``cxl_*`` port registers
      - mclk
      - 966
-     - 435.0 / 453.4 / 479.2
-     - 44.1
-     - 262.4 / 279.2 / 293.2
-     - 30.7
+     - 423.0 / 453.7 / 476.3
+     - 53.3
+     - 260.1 / 280.3 / 291.9
+     - 31.8
    * - ``mc_*`` port registers
      - mclk
      - 984
-     - 436.6 / 451.1 / 480.9
-     - 44.3
-     - 265.9 / 276.9 / 297.4
-     - 31.4
+     - 424.3 / 450.3 / 476.6
+     - 52.3
+     - 263.9 / 277.9 / 292.2
+     - 28.3
    * - ``acc_*`` port registers
      - mclk
      - 890
-     - 435.1 / 455.8 / 466.2
-     - 31.1
-     - 262.5 / 277.1 / 286.2
-     - 23.7
+     - 425.1 / 455.3 / 463.5
+     - 38.4
+     - 260.1 / 278.2 / 286.5
+     - 26.4
    * - All fclk registers
      - fclk
      - 412
-     - 172.8 / 180.4 / 208.0
-     - 35.2
-     - 104.0 / 114.1 / 121.3
-     - 17.2
+     - 172.7 / 180.2 / 207.3
+     - 34.6
+     - 104.6 / 113.4 / 121.4
+     - 16.8
    * - ``ahb_*`` port registers
      - fclk
      - 54
-     - 177.3 / 180.9 / 187.1
-     - 9.8
-     - 109.8 / 115.2 / 117.4
-     - 7.7
+     - 175.1 / 179.1 / 188.5
+     - 13.5
+     - 108.6 / 112.2 / 115.1
+     - 6.5
    * - ``rr_*`` port registers
      - fclk
      - 273
-     - 172.8 / 180.0 / 208.0
-     - 35.2
-     - 104.0 / 114.4 / 121.3
-     - 17.2
+     - 172.7 / 180.0 / 207.3
+     - 34.6
+     - 104.6 / 114.3 / 121.4
+     - 16.8
 
-.. list-table:: Every port register of a clock, ps (run r32, commit b95234e)
+.. list-table:: Every port register of a clock, ps (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 8 12 10 14 10 14 32
 
@@ -666,20 +666,20 @@ Clocks
      - Sign-off port skew, SS and FF
    * - mclk
      - 2,840
-     - 45.9
-     - 30.8
-     - 34.9
-     - 22.6
-     - 30.8 and 22.6 (at most 62.5, 2,842 registers)
+     - 53.6
+     - 28.2
+     - 32.1
+     - 17.7
+     - 28.3 and 17.7 (at most 62.5, 2,842 registers)
    * - fclk
      - 327
-     - 35.2
-     - 27.6
-     - 17.2
-     - 10.1
-     - 27.6 and 10.0 (at most 100, 327 registers)
+     - 34.6
+     - 27.1
+     - 16.8
+     - 8.8
+     - 27.2 and 8.8 (at most 100, 327 registers)
 
-.. list-table:: Mean register clock arrival, SS and FF, ps (run r32, commit b95234e)
+.. list-table:: Mean register clock arrival, SS and FF, ps (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 8 18 18 18 16 22
 
@@ -690,19 +690,19 @@ Clocks
      - Driver's share
      - Models' clock tree path arcs (rise)
    * - mclk
-     - 450.1 and 274.8
-     - 450.1 and 274.8
-     - 432.6 and 267.3
-     - 17.5 and 7.5
-     - 314.7 to 489.3, 203.0 to 303.1
+     - 448.4 and 274.5
+     - 448.4 and 274.5
+     - 430.1 and 266.8
+     - 18.3 and 7.7
+     - 337.5 to 487.2, 214.2 to 298.6
    * - fclk
-     - 180.4 and 114.1
-     - 180.4 and 114.1
-     - 166.3 and 107.7
-     - 14.1 and 6.4
-     - 154.2 to 196.4, 96.1 to 117.7
+     - 180.2 and 113.4
+     - 180.2 and 113.4
+     - 167.3 and 107.5
+     - 12.9 and 5.9
+     - 155.3 to 197.0, 97.2 to 118.2
 
-.. list-table:: Clock lines of the final stage report, ps (run r32, commit b95234e)
+.. list-table:: Clock lines of the final stage report, ps (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 10 10 12 17 17 17 17
 
@@ -716,36 +716,36 @@ Clocks
    * - mclk
      - SS
      - 13,801
-     - 418.4
-     - 450.1
-     - 498.5
-     - 80.1
+     - 413.5
+     - 448.4
+     - 495.6
+     - 82.2
    * - mclk
      - FF
      - 13,801
-     - 258.2
-     - 274.8
-     - 306.2
-     - 48.1
+     - 255.3
+     - 274.5
+     - 301.8
+     - 46.5
    * - fclk
      - SS
      - 412
-     - 172.8
-     - 180.4
-     - 208.0
-     - 35.2
+     - 172.7
+     - 180.2
+     - 207.3
+     - 34.6
    * - fclk
      - FF
      - 412
-     - 104.0
-     - 114.1
-     - 121.3
-     - 17.2
+     - 104.6
+     - 113.4
+     - 121.4
+     - 16.8
 
 Timing models
 -------------
 
-.. list-table:: Worst slack in the check sessions, ps (run r32, commit b95234e)
+.. list-table:: Worst slack in the check sessions, ps (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 44 12 22 22
 
@@ -755,22 +755,22 @@ Timing models
      - Hold
    * - Model constraints (ideal edges)
      - SS
-     - -3.5
-     - 2.7
+     - 10.0
+     - 9.8
    * - Model constraints (ideal edges)
      - FF
-     - 252.9
-     - -6.7
+     - 261.8
+     - -12.4
    * - Functional constraints
      - SS
-     - -3.5
-     - 5.1
+     - 10.0
+     - 9.8
    * - Functional constraints
      - FF
-     - 241.9
-     - -6.0
+     - 250.3
+     - -5.8
 
-.. list-table:: Models against the block, sample ports, ps (run r32, commit b95234e)
+.. list-table:: Models against the block, sample ports, ps (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 30 22 12 12 12 12
 
@@ -782,150 +782,150 @@ Timing models
      - FF block
    * - ``cxl_m2s_req_addr[20]``
      - Setup
-     - -249.4
-     - -220.1
-     - -178.0
-     - -161.2
+     - -247.6
+     - -218.4
+     - -177.1
+     - -160.2
    * -
      - Hold
-     - 333.4
+     - 333.3
      - 359.7
-     - 212.9
-     - 228.9
+     - 214.0
+     - 230.1
    * - ``cxl_s2m_ndr_ready``
      - Setup
-     - 91.5
-     - 126.7
-     - -12.7
-     - 8.6
+     - 90.1
+     - 125.6
+     - -12.5
+     - 10.9
    * -
      - Hold
-     - 265.8
-     - 296.9
-     - 193.6
-     - 212.0
+     - 262.8
+     - 293.9
+     - 189.0
+     - 207.3
    * - ``cxl_s2m_ndr_valid[0]``
      - Clock to output, latest
-     - 714.5
-     - 722.8
-     - 415.8
-     - 424.6
+     - 721.6
+     - 730.2
+     - 416.8
+     - 425.6
    * -
      - Clock to output, earliest
-     - 704.1
-     - 617.1
-     - 415.0
-     - 367.4
+     - 711.7
+     - 625.7
+     - 416.2
+     - 369.2
    * - ``mc_hwr_ready``
      - Setup
-     - 103.5
-     - 150.2
-     - 18.9
+     - 146.5
+     - 192.2
+     - 18.7
      - 45.0
    * -
      - Hold
-     - 311.7
-     - 340.2
+     - 310.1
+     - 338.9
      - 207.9
-     - 225.2
+     - 225.3
    * - ``mc_hwr_data[5]``
      - Clock to output, latest
-     - 587.9
-     - 590.9
-     - 340.2
-     - 345.0
+     - 589.5
+     - 592.7
+     - 343.3
+     - 348.3
    * -
      - Clock to output, earliest
-     - 578.4
-     - 505.3
-     - 339.5
-     - 300.9
+     - 580.0
+     - 506.7
+     - 342.5
+     - 303.7
    * - ``acc_req_data[61]``
      - Setup
-     - -203.1
-     - -172.6
-     - -152.8
-     - -135.1
+     - -204.2
+     - -173.7
+     - -154.6
+     - -136.9
    * -
      - Hold
-     - 333.4
-     - 362.5
-     - 219.2
-     - 236.4
+     - 331.9
+     - 360.9
+     - 221.5
+     - 238.8
    * - ``acc_rsp_ready``
      - Setup
-     - 53.2
-     - 79.8
-     - -7.5
-     - 8.1
+     - 37.6
+     - 63.4
+     - -16.3
+     - -0.9
    * -
      - Hold
-     - 267.0
-     - 297.5
-     - 188.0
-     - 205.8
+     - 273.8
+     - 304.2
+     - 192.2
+     - 210.1
    * - ``acc_req_ready``
      - Clock to output, latest
-     - 609.2
-     - 621.0
-     - 349.9
-     - 358.8
+     - 597.8
+     - 610.2
+     - 346.9
+     - 356.2
    * -
      - Clock to output, earliest
-     - 594.9
-     - 529.6
-     - 348.6
-     - 313.1
+     - 583.5
+     - 518.8
+     - 345.6
+     - 310.6
    * - ``ahb_haddr[4]``
      - Setup
-     - 344.6
-     - 376.3
-     - 139.7
-     - 156.7
+     - 340.5
+     - 372.0
+     - 139.5
+     - 156.3
    * -
      - Hold
-     - 1.8
-     - 19.0
-     - 33.7
-     - 43.6
+     - 10.2
+     - 26.8
+     - 34.5
+     - 43.9
    * - ``ahb_hreadyout``
      - Clock to output, latest
-     - 443.2
-     - 443.3
-     - 238.1
-     - 238.5
+     - 450.9
+     - 451.3
+     - 241.8
+     - 242.3
    * -
      - Clock to output, earliest
-     - 436.2
-     - 295.8
-     - 235.4
-     - 172.1
+     - 442.5
+     - 295.6
+     - 238.9
+     - 169.7
    * - ``rr_in_data[135]``
      - Setup
-     - -14.3
-     - -0.8
-     - -35.6
-     - -27.9
+     - -15.9
+     - -2.3
+     - -36.2
+     - -28.5
    * -
      - Hold
-     - 62.2
-     - 74.7
-     - 57.5
-     - 65.4
+     - 63.7
+     - 76.3
+     - 58.0
+     - 66.0
    * - ``rr_out_data[135]``
      - Clock to output, latest
-     - 477.3
-     - 474.2
-     - 266.3
-     - 267.2
+     - 472.6
+     - 469.3
+     - 261.3
+     - 261.9
    * -
      - Clock to output, earliest
-     - 461.6
-     - 405.2
-     - 258.7
-     - 228.6
+     - 456.9
+     - 400.9
+     - 254.4
+     - 224.6
 
-.. list-table:: Block less model over all ports, ps, SS and FF (run r32, commit b95234e)
+.. list-table:: Block less model over all ports, ps, SS and FF (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 12 16 18 18 18 18
 
@@ -937,36 +937,36 @@ Timing models
      - Clock to output, earliest
    * - ``cxl_*``
      - 403, 97
-     - 21.4 to 44.8, 12.7 to 27.8
-     - 26.2 to 31.6, 15.9 to 19.2
-     - 3.2 to 32.9, 5.5 to 19.5
-     - -87.0 to -54.7, -47.6 to -29.8
+     - 22.8 to 44.7, 13.5 to 28.0
+     - 26.1 to 31.8, 15.9 to 19.3
+     - 3.4 to 29.3, 5.6 to 17.7
+     - -86.0 to -54.6, -47.0 to -30.0
    * - ``mc_*``
      - 4, 702
-     - 40.1 to 46.7, 22.2 to 27.6
-     - 27.4 to 29.6, 16.4 to 18.0
-     - 2.4 to 40.2, 4.5 to 22.2
-     - -88.1 to -56.7, -48.0 to -30.1
+     - 38.3 to 45.7, 21.7 to 27.4
+     - 27.3 to 29.9, 16.4 to 18.3
+     - 2.5 to 40.6, 4.5 to 22.6
+     - -88.2 to -56.8, -48.3 to -30.3
    * - ``acc_*``
      - 308, 268
-     - 23.4 to 35.6, 13.7 to 20.5
-     - 26.3 to 34.0, 15.7 to 19.7
-     - 2.9 to 21.3, 4.7 to 12.0
-     - -84.8 to -65.3, -43.2 to -35.3
+     - 23.9 to 35.9, 13.9 to 20.9
+     - 26.3 to 33.9, 15.9 to 19.6
+     - 2.7 to 21.7, 4.8 to 12.3
+     - -84.8 to -64.7, -43.0 to -35.0
    * - ``ahb_*``
      - 37, 34
-     - 14.5 to 31.7, 8.5 to 17.0
-     - 12.0 to 17.3, 7.2 to 9.9
-     - -10.9 to 0.1, -3.2 to 0.4
-     - -140.4 to -47.8, -63.3 to -26.1
+     - 14.4 to 31.5, 8.3 to 16.8
+     - 11.6 to 16.7, 7.0 to 9.5
+     - -11.0 to 0.4, -3.4 to 0.5
+     - -146.9 to -46.9, -69.2 to -25.3
    * - ``rr_*``
      - 273, 273
-     - 12.6 to 16.0, 7.5 to 9.3
-     - 12.4 to 15.7, 7.6 to 9.3
-     - -9.6 to 3.5, -3.0 to 3.3
-     - -61.6 to -42.2, -33.9 to -22.2
+     - 12.7 to 15.2, 7.6 to 9.0
+     - 12.4 to 15.1, 7.7 to 9.2
+     - -9.5 to 3.6, -2.9 to 3.2
+     - -61.1 to -42.2, -33.8 to -22.1
 
-.. list-table:: Own wire on the outputs at SS, latest clock to output in ps (run r32, commit b95234e)
+.. list-table:: Own wire on the outputs at SS, latest clock to output in ps (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 45 55
 
@@ -975,15 +975,15 @@ Timing models
    * - Outputs with an arc
      - 1,374
    * - Outputs with more than 5 fF of their own wire
-     - 81
-   * - ``mc_hwr_addr[19]``, own wire 11.04 fF
-     - model 657.8 at 10 fF and 685.8 at 21.04 fF, block 693.5
-   * - ``mc_hwr_addr[36]``, own wire 11.03 fF
-     - model 679.1 at 10 fF and 707.1 at 21.03 fF, block 715.9
-   * - ``mc_hwr_addr[38]``, own wire 10.60 fF
-     - model 652.7 at 10 fF and 679.7 at 20.60 fF, block 687.0
+     - 79
+   * - ``mc_hwr_addr[19]``, own wire 11.20 fF
+     - model 661.0 at 10 fF and 689.4 at 21.20 fF, block 697.3
+   * - ``mc_hwr_addr[36]``, own wire 11.14 fF
+     - model 678.6 at 10 fF and 706.8 at 21.14 fF, block 715.6
+   * - ``mc_hwr_addr[38]``, own wire 10.96 fF
+     - model 654.7 at 10 fF and 682.6 at 20.96 fF, block 690.1
 
-.. list-table:: Block figures with ideal edges and with the constraints' drivers, ps (run r32, commit b95234e)
+.. list-table:: Block figures with ideal edges and with the constraints' drivers, ps (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 30 22 12 12 12 12
 
@@ -996,77 +996,77 @@ Timing models
    * - ``cxl_m2s_req_addr[20]``
      - Hold
      - 359.7
-     - 371.3
-     - 228.9
-     - 233.4
+     - 369.0
+     - 230.1
+     - 233.7
    * - ``cxl_s2m_ndr_ready``
      - Hold
-     - 296.9
-     - 301.6
-     - 212.0
-     - 213.9
+     - 293.9
+     - 298.7
+     - 207.3
+     - 209.4
    * - ``cxl_s2m_ndr_valid[0]``
      - Clock to output, latest
-     - 722.8
-     - 741.4
-     - 424.6
-     - 432.5
+     - 730.2
+     - 749.6
+     - 425.6
+     - 433.7
    * - ``mc_hwr_ready``
      - Hold
-     - 340.2
-     - 344.2
-     - 225.2
-     - 227.8
+     - 338.9
+     - 343.4
+     - 225.3
+     - 228.0
    * - ``mc_hwr_data[5]``
      - Clock to output, latest
-     - 590.9
-     - 609.5
-     - 345.0
-     - 352.9
+     - 592.7
+     - 612.1
+     - 348.3
+     - 356.4
    * - ``acc_req_data[61]``
      - Hold
-     - 362.5
-     - 362.5
-     - 236.4
-     - 236.2
+     - 360.9
+     - 362.7
+     - 238.8
+     - 239.1
    * - ``acc_rsp_ready``
      - Hold
-     - 297.5
-     - 298.3
-     - 205.8
-     - 205.4
+     - 304.2
+     - 302.6
+     - 210.1
+     - 209.4
    * - ``acc_req_ready``
      - Clock to output, latest
-     - 621.0
-     - 639.6
-     - 358.8
-     - 366.7
+     - 610.2
+     - 629.6
+     - 356.2
+     - 364.3
    * - ``ahb_haddr[4]``
      - Hold
-     - 19.0
-     - 29.4
-     - 43.6
-     - 48.2
+     - 26.8
+     - 36.0
+     - 43.9
+     - 48.0
    * - ``ahb_hreadyout``
      - Clock to output, latest
-     - 443.3
-     - 458.4
-     - 238.5
-     - 245.3
+     - 451.3
+     - 465.1
+     - 242.3
+     - 248.6
    * - ``rr_in_data[135]``
      - Hold
-     - 74.7
-     - 84.7
-     - 65.4
+     - 76.3
+     - 85.1
+     - 66.0
      - 69.7
    * - ``rr_out_data[135]``
      - Clock to output, latest
-     - 474.2
-     - 489.2
-     - 267.2
-     - 273.9
+     - 469.3
+     - 483.1
+     - 261.9
+     - 268.1
 
-.. list-table:: Ports without an arc in the models (run r32, commit b95234e)
+.. list-table:: Ports without an arc in the models (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 14 86
 
@@ -1084,7 +1084,7 @@ Positions are pin centres in um from the south-west corner of the die. A bus who
 next to each other in sequence is one row, and its range gives the bits in the order in
 which they are placed along the edge.
 
-.. list-table:: North edge, west to east, x in um (run r32, commit b95234e)
+.. list-table:: North edge, west to east, x in um (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 44 8 10 24 14
 
@@ -1159,7 +1159,7 @@ which they are placed along the edge.
      - 166.284
      -
 
-.. list-table:: East edge, south to north, y in um (run r32, commit b95234e)
+.. list-table:: East edge, south to north, y in um (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 44 8 10 24 14
 
@@ -1269,7 +1269,7 @@ which they are placed along the edge.
      - 268.944
      -
 
-.. list-table:: South edge, west to east, x in um (run r32, commit b95234e)
+.. list-table:: South edge, west to east, x in um (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 44 8 10 24 14
 
@@ -1369,7 +1369,7 @@ which they are placed along the edge.
      - 164.700
      -
 
-.. list-table:: West edge, south to north, y in um (run r32, commit b95234e)
+.. list-table:: West edge, south to north, y in um (run r34, commit a3ad85d)
    :header-rows: 1
    :widths: 44 8 10 24 14
 

@@ -74,6 +74,31 @@ Setup at SS and hold at FF on each stage's own estimate; skew over all 13,801 mc
      - 82.2 / 46.5
      - 22 min
 
-The GDS and views took 5 minutes. The full sign-off run was started at 05:41 with 8 jobs and had not ended when this record was written.
+The GDS and views took 5 minutes. The full sign-off run was started again with 8 jobs at 05:41 and took 77 minutes; its longest part was the timing audit of both modes at SS.
 
-The project's own checks on the final database, run by hand beside the sign-off with the same commands as ``make signoff``: the tree stage's clock check passes 34 of 35 items and fails the listed skew of 42.3 ps at FF; the SLVT share is 9.8% (27.7% LVT, 62.5% RVT) of 100,445 placed standard cells; the cell count check fails its listed miss (100,445 against 50,000). The scan shift simulation and the four-state reset check were running.
+::
+
+   PASS  slack        36 of 36 items passed, 948 s
+   PASS  ir           2 of 2 items passed, 1520 s
+   PASS  drc          3 of 3 items passed, 1366 s
+   PASS  lvs          7 of 7 items passed, 648 s
+   FAIL  record       30 of 31 items passed, 0 s
+   SIGNOFF FAIL laager_bie (not signed off): 27 passed; failed: record; not applicable: lock,
+   frozen, antenna, rebuilt, levels, faults
+
+The one failing record item is ``wire_length_um``: 1.037e+06 against 1.0635e+06 recorded from
+r23. Sign-off's figures: setup slack +10.0 ps (SS), hold +1.2 ps (FF, both modes), static drop
+2.6173% on VDD and 2.5277% on VSS at 63.6 mW, mclk skew 82.2 ps, port skew 47.3 ps, 100,445
+placed cells, 0 DRC violations.
+
+The project's own checks that ``make signoff`` runs after the sign-off: the tree stage's clock
+check passes 34 of 35 items and fails the listed skew of 42.3 ps at FF. Scan shift passes 8 of
+8 chains and the four-state reset check 23 of 23, in a run by hand with make's commands beside
+the sign-off; make's own runs of them were under way when this was written. Because the clock check failed first, make's recipe never ran the SLVT share and
+cell count checks (the same happened in r32); they were run by hand with the same commands:
+SLVT 9.8% (27.7% LVT, 62.5% RVT) of 100,445 placed standard cells passes, and the cell count
+fails its listed miss. ``backend-checks`` now runs all three and fails if any failed (ae0c68b).
+
+The run took about 7 hours 10 minutes of stages and sign-off, over the 6 hours aimed at. The
+first ECO round and its routing ran beside a CI run and trials, and the detailed route needed
+19.3 GB at the minimum-pitch rail vias (15.7 GB with the thinned vias of r32).

@@ -363,12 +363,12 @@ record in this folder.
      - 109,778 instances
    * - r34
      - make signoff THREADS=4 in a build folder begun empty in the previous session, make started again at 698ca74 (before the floorplan), ff5b3c4 (first ECO round), a3ad85d (second round, with the first round's stamps renewed by hand) and for the sign-off with THREADS=8
-     - two ECO rounds (the second among the old wires, 0 markers), threshold swap, GDS, views, full sign-off: sign-off running at the time of writing
-     - -4.4 (global-route estimate); -70.4 routed (64); round 1 -13.2 estimated, -19.1 routed (3); round 2 +4.6 estimated, -1.1 routed (1); +10.0 after the swap
+     - two ECO rounds (the second among the old wires, 0 markers), threshold swap, GDS, views, full sign-off: SIGNOFF FAIL on record only (wire length against r23's recorded figure), 27 checks pass
+     - -4.4 (global-route estimate); -70.4 routed (64); round 1 -13.2 estimated, -19.1 routed (3); round 2 +4.6 estimated, -1.1 routed (1); +10.0 after the swap; sign-off +10.0
      - -1,917.2 routed; 0 final
-     - -26.1 (FF) routed, 1,016 endpoints; -14.9 (87) after round 1; +1.2 after round 2 and the swap
+     - -26.1 (FF) routed, 1,016 endpoints; -14.9 (87) after round 1; +1.2 after round 2 and the swap; sign-off +1.2 (FF)
      - 0
-     - 0 (router)
+     - 0 (router); sign-off 0
      - 85,509 placed cells; 100,445 after the ECO
    * - bench_war
      - RTL of c3628b3 and a copy without the accelerator read hold, bench of c15a3cb (port check for a write behind an earlier read)

@@ -20,7 +20,7 @@ wiring after both ECO rounds. All three are drawn by `flow/scripts/layout_views.
 
 ## Status
 
-**Not signed off at the current design.** The layout r23 is signed off (`SIGNOFF PASS`, run `r23_pass` at ab1bfee), but it holds the RTL at `BI_DEPTH` 32 and the flow of that time. The current design (`BI_DEPTH` 31, the 1.6 die, the reworked flow) has been built end to end by `make signoff` in run r34, whose full sign-off run was still running when this was written; its verdict is not in this commit.
+**Not signed off yet: one recorded figure short.** r34's full sign-off run (in its clone, 8 jobs, 77 minutes) ends `SIGNOFF FAIL laager_bie (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults`. Every check of the layout passes, among them slack (setup +10.0 ps at SS, hold +1.2 ps at FF), static IR drop (2.62% on VDD, 2.53% on VSS at 63.6 mW), DRC, LVS, routing, clocks, electrical, power, gate-level simulation and mutants. `record` fails 1 of 31 items: the routed wire length, 1,037,046 um, against 1,063,520 um recorded from r23 in `runs/signoff.csv` (2.5% off, 2% allowed). The record is renewed by a sign-off run with `--record` on r34's database, which had not been run when this was written. The lock comparison reads N/A in the clone; `signoff lock` in this repository passes. The layout r23 (at `BI_DEPTH` 32) stays the last one with SIGNOFF PASS (run `r23_pass`, ab1bfee), so release 1.0 waits for that run.
 
 r34 is `make signoff THREADS=4` in a clean clone with an empty build folder. Make was started
 again at 698ca74 before the floorplan, at ff5b3c4 and a3ad85d ahead of the two ECO rounds,
@@ -44,21 +44,21 @@ typical view behind them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | r34: sign-off running; r23 at `BI_DEPTH` 32: SIGNOFF PASS | r34, a3ad85d; r23_pass, ab1bfee |
-| mclk setup | 800 MHz, 40 ps uncertainty | flow: -19.1 ps routed after round 1, -1.1 ps after round 2, +10.0 ps after the threshold swap; sign-off running | r34, a3ad85d |
-| mclk hold | 8 ps uncertainty | flow: +1.2 ps at FF, +1.2 ps in scan shift; sign-off running | r34, a3ad85d |
-| Static IR drop | at most 3% per rail at the workload's power | sign-off running (r32 with the thinned rail vias: 3.03% VDD, fails) | r34, a3ad85d |
+| Sign-off | SIGNOFF PASS | r34: SIGNOFF FAIL on `record` only (wire length 2.5% off r23's record); 27 checks pass. r23 at `BI_DEPTH` 32: SIGNOFF PASS | r34, a3ad85d; r23_pass, ab1bfee |
+| mclk setup | 800 MHz, 40 ps uncertainty | +10.0 ps at SS (sign-off); flow: -19.1 ps routed after round 1, -1.1 ps after round 2, +10.0 ps after the threshold swap | r34, a3ad85d |
+| mclk hold | 8 ps uncertainty | +1.2 ps at FF, +1.2 ps in scan shift (sign-off) | r34, a3ad85d |
+| Static IR drop | at most 3% per rail at the workload's power | 2.62% VDD, 2.53% VSS at 63.6 mW | r34, a3ad85d |
 | mclk skew over all registers | 40 ps (project) | 82.2 ps at SS, 46.5 ps at FF after the ECO (not met); 39.9 and 42.3 ps at the tree stage | r34, a3ad85d |
 | Outline | die 1.6 times taller than wide, 52% start | die 175.176 x 280.260 um (1.600) | r34, 698ca74 |
 | Die area | at most 49,300 um2 (goal) | 49,095 um2 | r34, 698ca74 |
-| Layers | M1 to M7 only | the GDS holds nothing on M8, M9, V7, V8 (r32's views, read with klayout); r34's DRC and LVS running | r34, a3ad85d |
+| Layers | M1 to M7 only | nothing on M8, M9, V7, V8 (DRC and LVS pass) | r34, a3ad85d |
 | Placed cells | about 50,000 | 85,509 placed, 100,445 after the ECO (not met; corrected plan in the specification's Size) | r34, a3ad85d |
 | SLVT share | at most 25% (project) | 9.8% | r34, a3ad85d |
 | Tracker depth | 24 to 32 | back-invalidate 31, host 24 | r26, 0f13bb1 |
 | Host, accelerator, dirty rates | 100% each | 100.0, 100.0, 100.0 at `BI_DEPTH` 31 | r26, 0f13bb1; bench in r34 |
 | Host miss to east pins | at most 7 mclk cycles | 6 | bench latency, 0f13bb1 |
 | Through bus | one register stage | 1 fclk cycle | bench latency, 0f13bb1 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | sign-off running (r32: pass) | r34, a3ad85d |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | pass (sign-off's `coverage` and `mutants`: 26 of 30, 18 of 20 in control) | r34, a3ad85d |
 
 ## Closed and open
 
@@ -70,8 +70,10 @@ SRAM clock step with a buffer of its own and its routing among the old wires (r3
 
 Open:
 
-- Sign-off of the current design: r34's full sign-off run had not ended when this was written.
-- A `make signoff` within 6 hours: r34's stages alone took about 5 hours 50 minutes.
+- SIGNOFF PASS of the current design: r34 fails only `record` (its wire length against r23's recorded figure); a sign-off run with `--record` on r34's database, then release 1.0 with its tag.
+- A `make signoff` within 6 hours: r34 took about 7 hours 10 minutes with its sign-off run.
+- The project's own checks on r34: the tree stage's skew at FF (42.3 ps against 40 ps) and the cell count (100,445 against 50,000) are listed misses; the SLVT share (9.8%), the scan shift (8 of 8 chains) and the four-state reset check (23 of 23) pass.
+- The view check's session with the functional constraints reads hold -5.8 ps at FF at the ports where sign-off reads +1.2 ps; not traced.
 - Pending rows in `signoff/pending`: `placed_cells`, `clock_skew`, `grid_tracks`.
 - The loss between the global-route estimate and the routed extraction: 66 ps in r34
   (-4.4 to -70.4 ps), most of it in a few wide nets whose routed trees have about twice the
@@ -92,8 +94,8 @@ floorplan to placement 17, the clock tree 8 and its repair 34, the global route 
 repair 41, detailed routing 45 (19.3 GB peak), finish 4, the first ECO round 59 and its
 routing from the guides 51, the second round 38 and its routing among the old wires 21,
 the threshold swap 22, the GDS and views 5, then the full sign-off run on 8 jobs
-(running at the time of writing). The stages took about 5 hours 50 minutes, and the whole run about
-6 hours 30 minutes (an estimate until its sign-off run ends), over the 6 hours aimed at; its first ECO round and routing ran beside other
+(77 minutes). The stages took about 5 hours 50 minutes, and the whole run about
+7 hours 10 minutes, over the 6 hours aimed at; its first ECO round and routing ran beside other
 jobs.
 
 ## Using the repository
