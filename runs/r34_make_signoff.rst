@@ -93,8 +93,8 @@ placed cells, 0 DRC violations.
 
 The project's own checks that ``make signoff`` runs after the sign-off: the tree stage's clock
 check passes 34 of 35 items and fails the listed skew of 42.3 ps at FF. Scan shift passes 8 of
-8 chains and the four-state reset check 23 of 23, in a run by hand with make's commands beside
-the sign-off; make's own runs of them were under way when this was written. Because the clock check failed first, make's recipe never ran the SLVT share and
+8 chains and the four-state reset check 23 of 23, both in make's own run after the sign-off
+and in a run by hand with the same commands beside it. Because the clock check failed first, make's recipe never ran the SLVT share and
 cell count checks (the same happened in r32); they were run by hand with the same commands:
 SLVT 9.8% (27.7% LVT, 62.5% RVT) of 100,445 placed standard cells passes, and the cell count
 fails its listed miss. ``backend-checks`` now runs all three and fails if any failed (ae0c68b).
@@ -102,3 +102,8 @@ fails its listed miss. ``backend-checks`` now runs all three and fails if any fa
 The run took about 7 hours 10 minutes of stages and sign-off, over the 6 hours aimed at. The
 first ECO round and its routing ran beside a CI run and trials, and the detailed route needed
 19.3 GB at the minimum-pitch rail vias (15.7 GB with the thinned vias of r32).
+
+The failing record item was renewed by ``signoff run --only routing --record`` on r34's
+database (routing 7 of 7 items pass, 650 s; ``wire_length_um`` 1.03705e+06 written to
+``runs/signoff.csv``). A full sign-off run that compares against the renewed record has not
+been run.

@@ -27,4 +27,4 @@ laager_bie,power_mw,63.4464
 laager_bie,setup_slack_ns,0.002009
 laager_bie,synth_cells,80597
 laager_bie,timed_endpoints,62916
-laager_bie,wire_length_um,1.06352e+06
+laager_bie,wire_length_um,1.03705e+06

@@ -20,7 +20,7 @@ wiring after both ECO rounds. All three are drawn by `flow/scripts/layout_views.
 
 ## Status
 
-**Not signed off yet: one recorded figure short.** r34's full sign-off run (in its clone, 8 jobs, 77 minutes) ends `SIGNOFF FAIL laager_bie (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults`. Every check of the layout passes, among them slack (setup +10.0 ps at SS, hold +1.2 ps at FF), static IR drop (2.62% on VDD, 2.53% on VSS at 63.6 mW), DRC, LVS, routing, clocks, electrical, power, gate-level simulation and mutants. `record` fails 1 of 31 items: the routed wire length, 1,037,046 um, against 1,063,520 um recorded from r23 in `runs/signoff.csv` (2.5% off, 2% allowed). The record is renewed by a sign-off run with `--record` on r34's database, which had not been run when this was written. The lock comparison reads N/A in the clone; `signoff lock` in this repository passes. The layout r23 (at `BI_DEPTH` 32) stays the last one with SIGNOFF PASS (run `r23_pass`, ab1bfee), so release 1.0 waits for that run.
+**Not signed off yet: one recorded figure short.** r34's full sign-off run (in its clone, 8 jobs, 77 minutes) ends `SIGNOFF FAIL laager_bie (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults`. Every check of the layout passes, among them slack (setup +10.0 ps at SS, hold +1.2 ps at FF), static IR drop (2.62% on VDD, 2.53% on VSS at 63.6 mW), DRC, LVS, routing, clocks, electrical, power, gate-level simulation and mutants. `record` fails 1 of 31 items: the routed wire length, 1,037,046 um, against 1,063,520 um recorded from r23 in `runs/signoff.csv` (2.5% off, 2% allowed). That figure was then renewed by `signoff run --only routing --record` on r34's database (routing 7 of 7 items pass, 11 minutes), so `runs/signoff.csv` now holds r34's wire length; a full sign-off run that compares against it has not been run yet. The lock comparison reads N/A in the clone; `signoff lock` in this repository passes. The layout r23 (at `BI_DEPTH` 32) stays the last one with SIGNOFF PASS (run `r23_pass`, ab1bfee), so release 1.0 waits for that run.
 
 r34 is `make signoff THREADS=4` in a clean clone with an empty build folder. Make was started
 again at 698ca74 before the floorplan, at ff5b3c4 and a3ad85d ahead of the two ECO rounds,
@@ -70,7 +70,7 @@ SRAM clock step with a buffer of its own and its routing among the old wires (r3
 
 Open:
 
-- SIGNOFF PASS of the current design: r34 fails only `record` (its wire length against r23's recorded figure); a sign-off run with `--record` on r34's database, then release 1.0 with its tag.
+- SIGNOFF PASS of the current design: r34 failed only `record` (its wire length against r23's recorded figure), and the record now holds r34's wire length; a full sign-off run of r34's database from this repository, then release 1.0 with its tag.
 - A `make signoff` within 6 hours: r34 took about 7 hours 10 minutes with its sign-off run.
 - The project's own checks on r34: the tree stage's skew at FF (42.3 ps against 40 ps) and the cell count (100,445 against 50,000) are listed misses; the SLVT share (9.8%), the scan shift (8 of 8 chains) and the four-state reset check (23 of 23) pass.
 - The view check's session with the functional constraints reads hold -5.8 ps at FF at the ports where sign-off reads +1.2 ps; not traced.
