@@ -18,7 +18,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {!([info exists ::test_pins_free] && $::test_pins_free)} {
   # Hold scan_en at the mode's value: 0 captures functional data, 1 shifts the chains.
   set_case_analysis $test_value [get_ports scan_en]
-  # Hold test_mode at the mode's value: 1 bypasses the reset synchronizers and opens the clock gates' test enable.
+  # Hold test_mode at the mode's value: 1 bypasses the reset synchronizers. The clock gates' test enable is scan_en.
   set_case_analysis $test_value [get_ports test_mode]
 }
 

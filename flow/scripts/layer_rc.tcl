@@ -16,5 +16,5 @@ set_layer_rc -layer M7 -resistance 1.24894E-02 -capacitance 1.98287E-01
 
 # The placement wire is the platform's times the extracted over
 # estimated totals of the same nets (C 1.135, R 1.102). The
-# clock tree stages take M5's values through set_wire_rc -clock -layer.
+# clock tree stages take the mean of M5 and M6 through set_wire_rc -clock -layers.
 set_wire_rc -signal -resistance 3.56112E-02 -capacitance 1.96722E-01
