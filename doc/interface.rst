@@ -250,7 +250,8 @@ returned unchanged. The engine does not check tags for uniqueness.
 
 Slot 0 is older than slot 1. Where this document orders two NDR messages, a message in
 slot 0 comes before one in slot 1 of the same transfer. The payload of a slot that is not
-valid is don't-care.
+valid is don't-care. While ``cxl_s2m_ndr_ready`` is low, both slots keep their messages, and
+slot 1 does not become valid.
 
 Accelerator interface
 =====================
@@ -517,8 +518,9 @@ Registers
 
 ``SETTINGS`` reads back the value that was written, before any limiting. The mclk side
 applies the limits above. Each settings word that reaches the mclk side with
-``parity_inject`` set arms one injection. The mclk side then clears its copy
-of the bit, while ``SETTINGS`` still reads 1. To avoid a second injection, write
+``parity_inject`` set arms the injection. The arm is a flag, so several such words before
+the next filter update give one injection. The mclk side then clears its copy of the bit,
+while ``SETTINGS`` still reads 1. To avoid a second injection, write
 ``parity_inject`` as 0 whenever you change another field, and clear it before you reset
 either domain, because the settings word is sent again after each reset.
 
