@@ -695,9 +695,12 @@ follows:
 #. The lowest-numbered free way is taken. A way is free when its state is I or its parity
    is bad (see `Parity`_).
 #. When the set is full, a victim is chosen among the ways in state S or E that have no
-   update pending. Each bank keeps a 2-bit victim pointer, cleared by the mclk reset. The
-   victim is the first such way at or after the pointer, counting cyclically, and the pointer
-   is then set to the way after the victim.
+   update pending (see `Two lanes on one bank set`_). Each bank keeps a 2-bit victim
+   pointer, cleared by the mclk reset. The victim is the first such way at or after the
+   pointer, counting cyclically, and the pointer is then set to the way after the victim. An
+   eviction sets the pointer when its set is written, so a miss of another set of the bank
+   that is looked up one cycle behind it takes its victim by the pointer from before that
+   eviction.
 #. The victim line is back-invalidated with ``BISnpInv`` (an eviction entry), and its way is
    given to the new line at once.
 
@@ -705,8 +708,8 @@ If no way can be chosen, or no back-invalidate entry may be taken (tracker full 
 ``bi_limit`` reached), the request waits in the engine and later host requests wait behind
 it. The host does not see a retry.
 
-A back-invalidate entry takes the lowest-numbered free entry index. When two lanes take an
-entry in the same cycle, which of them gets the lower index is free.
+The choice of free index for a back-invalidate entry is free, and no index is reused while
+its entry is live.
 
 The filter is written only when a way changes its tag or state. A lookup that leaves its set
 as it was writes nothing.
@@ -906,10 +909,14 @@ Two lanes on one bank set
 -------------------------
 
 The host, RwD and accelerator lanes share the eight filter banks. Requests to one set are
-looked up one at a time, and each lookup sees all updates that earlier lookups of that
-set made, even one not yet written to the macro. A way with an update pending is never
-chosen as a victim. The order of two lanes' lookups to one bank in the same cycle is free.
-This has no visible effect unless the requests are to one line (see above) or fill one set.
+looked up one at a time, and each lookup sees all updates that earlier lookups of that set
+made, even one not yet written to the macro. A request that does not wait is looked up 3
+cycles after its handshake, and an update that it makes is pending until its set is written,
+6 cycles after the handshake. For an accelerator write both count from beat 1, and the
+metavalue update of a ``MemWr`` is looked up 4 and written 7 cycles after beat 0. A way with
+an update pending is never chosen as a victim. The order of two lanes' lookups to one bank
+in the same cycle is free. This has no visible effect unless the requests are to one line
+(see above) or fill one set.
 
 A request waits while its bank is busy. The sustained rates of `Throughput and latency`_
 hold while no bank takes more than one filter miss in two cycles. Host misses that all go
