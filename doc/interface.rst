@@ -723,11 +723,13 @@ metavalue says. A line in state BI keeps it, and a line that is not in the filte
 out of it.
 
 The line is written on ``mc_hwr`` (both beats, same data). The ``MemWr`` is answered with
-NDR ``Cmp`` (its ``cxl_m2s_rwd_tag``) after ``mc_hwr`` has accepted beat 1. It takes a
-host-tracker entry from acceptance until then.
+NDR ``Cmp`` (its ``cxl_m2s_rwd_tag``) after ``mc_hwr`` has accepted beat 1. A ``MemWr`` is
+accepted, and takes its host-tracker entry, when its beat 0 is accepted. It holds the entry
+until its ``Cmp`` has been accepted.
 
-If the line matches a live back-invalidate entry, the writeback is attached to that entry.
-It is then the line that the back-invalidate waits for (see `Back-invalidate entries`_).
+A writeback can be attached to a back-invalidate entry of its line, and is then the line
+that the back-invalidate waits for (see `RwD against a back-invalidate entry`_ and
+`Back-invalidate entries`_).
 
 Accelerator requests
 --------------------
@@ -878,12 +880,13 @@ until they have ended.
 RwD against a back-invalidate entry
 -----------------------------------
 
-RwD messages are not blocked by the race check or by a back-invalidate. A ``MemWr`` that
-matches a live entry is attached to it as described in `Back-invalidate entries`_. A
-``MemWr`` that matches no entry is an ordinary writeback. A ``MemWr`` sent by the host before
-it received the BISnp (a voluntary writeback that crosses a new entry) is ordered by the
-host tracker. The accelerator request of that entry waits for the writeback to be accepted
-on ``mc_hwr`` before its memory-controller request is offered.
+RwD messages are not blocked by the race check or by a back-invalidate. A ``MemWr`` is
+attached only to an entry of its line that is live when its header is matched, which is at
+the earliest in the cycle after its beat 0 is accepted. An accelerator entry taken in that
+cycle counts as live. The attached ``MemWr`` is handled as described in `Back-invalidate
+entries`_. A ``MemWr`` matched before the entry was taken, such as a voluntary writeback
+that crosses a new entry, is ordered by its host-tracker entry alone, and the entry can end
+before it. A ``MemWr`` that matches no entry is an ordinary writeback.
 
 A BIConflict is a single beat that goes to the back-invalidate tracker by address. It takes
 no host-tracker entry and no line-buffer slot. It is answered with NDR ``BIConflictAck``
