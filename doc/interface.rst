@@ -776,6 +776,13 @@ A back-invalidate entry is taken by an accelerator request to a line in S or E a
 and by an eviction. The entry sends one BISnp with BITag ``{generation, entry}`` and
 waits for exactly one BIRsp with that BITag.
 
+An entry is allocated 5 cycles after the handshake of the request that takes it, if that
+request does not wait (beat 1 for an accelerator write). While ``cxl_s2m_bisnp_ready`` is
+high and no other BISnp waits, its BISnp is accepted 2 or 3 cycles after the allocation.
+Waiting BISnp go out one a cycle, lowest entry index first, so an entry also waits for each
+entry of lower index whose BISnp becomes due before its turn. This wait has no upper bound
+while such entries keep being allocated.
+
 The host must answer as follows. If the host holds the line modified, it first sends a
 ``MemWr`` for the line and has beat 1 accepted, and only then sends the BIRsp. If it writes
 back a line that it held clean, beat 0 of the ``MemWr`` must be accepted no later than the
