@@ -867,18 +867,24 @@ Accelerator request against a host request
 ------------------------------------------
 
 An accelerator request whose line matches a host-tracker entry (an M2S Req or a ``MemWr``
-that has not finished, blocked or not) waits until that entry ends. The match is made when
-the request enters the engine, again at its filter decision, and again when it is released
-from any wait. A host-tracker entry ends when its NDR message has been accepted and its
-memory-controller transfer, if any, has been accepted (``mc_hrd``, or beat 1 on ``mc_hwr``).
-An accelerator read therefore cannot overtake a host writeback that is still in the engine.
+that has not finished, blocked or not) waits until that entry ends. The match is made at the
+request's filter lookup, and again at each lookup after a wait. An M2S Req takes its
+host-tracker entry when it leaves the M2S Req input stage, so one that waits there behind a
+full host lane can be looked up after a later accelerator request of its line. The outcome
+is then the tables' outcome for the accelerator request first. A host-tracker entry ends
+when its NDR message has been accepted and its memory-controller transfer, if any, has been
+accepted (``mc_hrd``, or beat 1 on ``mc_hwr``). An accelerator read therefore cannot
+overtake a host writeback that is still in the engine.
 
 An accelerator request whose line matches a live back-invalidate entry, one allocated in the
 same cycle, or a victim that is being evicted, waits until that entry ends. One line
 never has two back-invalidate entries at once.
 
 A waiting accelerator request holds the accelerator lane. Later accelerator requests wait
-behind it in order, and ``acc_req_ready`` falls once the lane's input stage is full.
+behind it in order, and ``acc_req_ready`` falls once the lane's input stage is full. An
+accelerator write that finds the ``mc_awr`` queue full holds the lane in the same way, so
+later accelerator requests of any line wait for ``mc_awr``. A read that finds the ``mc_ard``
+queue full does the same.
 
 When an entry ends, the host requests blocked on it are replayed first. An accelerator
 request that waited on the same entry then matches their host-tracker entries, and waits
