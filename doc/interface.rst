@@ -956,7 +956,10 @@ contract usable as follows:
 * a back-invalidate entry ends only after its waiting accelerator write was accepted,
 * a host writeback attached to an entry is accepted on ``mc_hwr`` before the entry's
   accelerator write is offered on ``mc_awr``, and before a released accelerator read is
-  offered on ``mc_ard``.
+  offered on ``mc_ard``,
+* a host read that waits in the ``mc_hrd`` queue is accepted on ``mc_hrd`` before an
+  accelerator write of its line that is looked up later is offered on ``mc_awr``, because
+  the write waits for the read's host-tracker entry.
 
 The resulting order on one line is therefore fixed for all writes. The order between two
 reads of one line (``mc_hrd`` and ``mc_ard``) is free. The order between a host read and a

@@ -1244,8 +1244,7 @@ the document nor the RTL has been changed for them. An earlier build also let a 
 accelerator write to a line overtake an earlier accelerator read of it at the memory
 controller. The memory-controller port now holds beat 0 of such a write until every earlier
 accelerator read of its line has been accepted on ``mc_ard``, so the order on one line is
-kept. Whether a host read waiting in the ``mc_hrd`` queue can be overtaken in the same way by
-a later accelerator write has not been examined.
+kept.
 
 #. Host request against a back-invalidate entry. The interface replays requests blocked on
    one entry in acceptance order, and the build replays them by entry index. All such
