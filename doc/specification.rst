@@ -556,7 +556,7 @@ given from the south-west corner of the core and are first estimates.
 
 Each macro blocks M1 to M4 and is placed R0 or MY so that its pins face the logic that
 drives it. The bank macros have their pins on the left edge on M4, so a bank west of its
-channel is placed MY and a bank east of it R0. Macros keep a halo of 2 um.
+channel is placed MY and a bank east of it R0. Macros keep a halo of 1.5 um.
 
 Above the macros only M5 to M7 are open, and M6 is the only horizontal layer there. The
 through bus crosses the bank field on M6. Host data and the crossbar stay in the north band
@@ -565,25 +565,28 @@ and the channels, where M2 and M4 are free.
 Power grid
 ==========
 
-M1 and M2 follow the rows as rails, joined by V1 cuts every 1.08 um. At the minimum cut
-pitch the rails held about 3.1 million cuts, which took about 45% of the detailed router's
-memory (run r29). The flow's own IR estimate reads about 4% more drop with the sparser cuts
-(6.99% against 6.70% at 153 mW), which at the workload's load would be about 0.12 points. M5 straps run north to south across cells and macros and
-join the macros' M4 supply pins. M6 straps run east to west and M7 straps north to south. A
-tracker macro is only 6 um wide, so the core's M5 straps would cross it once or not at all.
-It is given its own M5 straps at a 1.44 um pitch, joined to its M4 pins and to M6. The
-core's M5 straps start 0.394 um from the core's west edge, or at the nearest offset (in steps
-of 0.072 um) at which no strap straddles the edge of a bank or of the line buffer, because a
-strap over a macro edge loses its vias to the macro's M4 pins. The bank field is centred in
-the core, so its edges move against the straps whenever the core's width changes. The grid
-stage counts those vias per macro and net for each offset it tries, and stops when none
-joins every macro. The rails join the M5 straps through M2-M5 via stacks two cuts wide. At the
-strap's full width a stack's M3 and M4 landings covered 11 M3 tracks and sat off the M3
-grid, and the router's last markers in the first layouts were all against them. A stack
-carries a few microamperes on average. Still, the routed layout of r14 read about 0.4 points
-more static drop than r13, and the narrower stacks are the likely cause. The supply pins are on M7 along all four edges. The north and south edges
-use the ends of the M7 straps. The west and east edges have an M7 ring pair that joins the
-M6 straps, and their pins are M7 landings at the die edge on the ends of the M6 straps.
+M1 and M2 follow the rows as rails, joined by V1 cuts at the minimum pitch, about 3.1
+million cuts. A cut every 1.08 um would leave about 104,000 cuts and lower the detailed
+router's peak from 19.3 GB to 15.7 GB (runs r34 and r32). It costs about 0.24 points of
+static drop on VDD under sign-off's load (3.03% in r32 against 2.79% in r23), which is over
+the 3% limit and twice the 0.12 points that the flow's own IR estimate gives. M5 straps run
+north to south across cells and macros and join the macros' M4 supply pins. M6 straps run
+east to west and M7 straps north to south. A tracker macro is only 6 um wide, so the core's
+M5 straps would cross it once or not at all. It is given its own M5 straps at a 1.44 um
+pitch, joined to its M4 pins and to M6. The core's M5 straps start 0.394 um from the core's
+west edge, or at the nearest offset (in steps of 0.072 um) at which no strap straddles the
+edge of a bank or of the line buffer, because a strap over a macro edge loses its vias to
+the macro's M4 pins. The bank field is centred in the core, so its edges move against the
+straps whenever the core's width changes. The grid stage counts those vias per macro and net
+for each offset it tries, and stops when none joins every macro. The rails join the M5
+straps through M2-M5 via stacks two cuts wide. At the strap's full width a stack's M3 and M4
+landings covered 11 M3 tracks and sat off the M3 grid, and the router's last markers in the
+first layouts were all against them. A stack carries a few microamperes on average. Still,
+the routed layout of r14 read about 0.4 points more static drop than r13, and the narrower
+stacks are the likely cause. The supply pins are on M7 along all four edges. The north and
+south edges use the ends of the M7 straps. The west and east edges have an M7 ring pair that
+joins the M6 straps, and their pins are M7 landings at the die edge on the ends of the M6
+straps.
 
 Track budgets
 -------------
