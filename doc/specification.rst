@@ -1230,7 +1230,12 @@ The following weaknesses of the build are known and are not fixed.
   sequence marks. If 32 or more writes finish while it waits, its mark wraps, which can
   cause a false hold or a stall. The bench does not reach this case.
 * The generation count has no reset, so ``cxl_s2m_bisnp_bitag[11:5]`` and
-  ``STATUS1.generation`` are unknown from power-up in a four-state simulation.
+  ``STATUS1.generation`` are unknown from power-up in a four-state chip simulation. The first
+  BIRsp to a live entry is then compared against the unknown count, and once later traffic
+  reaches the back-invalidate tracker every mclk valid and ready output except
+  ``cxl_m2s_birsp_ready`` is unknown. This is simulator pessimism, because the count holds
+  some value in silicon. To avoid it, deposit any value into ``u_bi_tracker.generation`` at
+  the start of the simulation.
 * A buffered line is read at about one beat every 1 to 3 cycles, so a forwarded line or a
   stalled writeback leaves the block more slowly than it arrived.
 * The build synthesizes to 80,597 cells against the plan's first estimate of 50,000 (see
