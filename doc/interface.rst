@@ -250,7 +250,8 @@ returned unchanged. The engine does not check tags for uniqueness.
 
 Slot 0 is older than slot 1. Where this document orders two NDR messages, a message in
 slot 0 comes before one in slot 1 of the same transfer. The payload of a slot that is not
-valid is don't-care.
+valid is don't-care. While ``cxl_s2m_ndr_ready`` is low, both slots keep their messages, and
+slot 1 does not become valid.
 
 Accelerator interface
 =====================
@@ -517,8 +518,9 @@ Registers
 
 ``SETTINGS`` reads back the value that was written, before any limiting. The mclk side
 applies the limits above. Each settings word that reaches the mclk side with
-``parity_inject`` set arms one injection. The mclk side then clears its copy
-of the bit, while ``SETTINGS`` still reads 1. To avoid a second injection, write
+``parity_inject`` set arms the injection. The arm is a flag, so several such words before
+the next filter update give one injection. The mclk side then clears its copy of the bit,
+while ``SETTINGS`` still reads 1. To avoid a second injection, write
 ``parity_inject`` as 0 whenever you change another field, and clear it before you reset
 either domain, because the settings word is sent again after each reset.
 
@@ -693,9 +695,12 @@ follows:
 #. The lowest-numbered free way is taken. A way is free when its state is I or its parity
    is bad (see `Parity`_).
 #. When the set is full, a victim is chosen among the ways in state S or E that have no
-   update pending. Each bank keeps a 2-bit victim pointer, cleared by the mclk reset. The
-   victim is the first such way at or after the pointer, counting cyclically, and the pointer
-   is then set to the way after the victim.
+   update pending (see `Two lanes on one bank set`_). Each bank keeps a 2-bit victim
+   pointer, cleared by the mclk reset. The victim is the first such way at or after the
+   pointer, counting cyclically, and the pointer is then set to the way after the victim. An
+   eviction sets the pointer when its set is written, so a miss of another set of the bank
+   that is looked up one cycle behind it takes its victim by the pointer from before that
+   eviction.
 #. The victim line is back-invalidated with ``BISnpInv`` (an eviction entry), and its way is
    given to the new line at once.
 
@@ -703,8 +708,8 @@ If no way can be chosen, or no back-invalidate entry may be taken (tracker full 
 ``bi_limit`` reached), the request waits in the engine and later host requests wait behind
 it. The host does not see a retry.
 
-A back-invalidate entry takes the lowest-numbered free entry index. When two lanes take an
-entry in the same cycle, which of them gets the lower index is free.
+The choice of free index for a back-invalidate entry is free, and no index is reused while
+its entry is live.
 
 The filter is written only when a way changes its tag or state. A lookup that leaves its set
 as it was writes nothing.
@@ -718,11 +723,13 @@ metavalue says. A line in state BI keeps it, and a line that is not in the filte
 out of it.
 
 The line is written on ``mc_hwr`` (both beats, same data). The ``MemWr`` is answered with
-NDR ``Cmp`` (its ``cxl_m2s_rwd_tag``) after ``mc_hwr`` has accepted beat 1. It takes a
-host-tracker entry from acceptance until then.
+NDR ``Cmp`` (its ``cxl_m2s_rwd_tag``) after ``mc_hwr`` has accepted beat 1. A ``MemWr`` is
+accepted, and takes its host-tracker entry, when its beat 0 is accepted. It holds the entry
+until its ``Cmp`` has been accepted.
 
-If the line matches a live back-invalidate entry, the writeback is attached to that entry.
-It is then the line that the back-invalidate waits for (see `Back-invalidate entries`_).
+A writeback can be attached to a back-invalidate entry of its line, and is then the line
+that the back-invalidate waits for (see `RwD against a back-invalidate entry`_ and
+`Back-invalidate entries`_).
 
 Accelerator requests
 --------------------
@@ -768,6 +775,13 @@ Back-invalidate entries
 A back-invalidate entry is taken by an accelerator request to a line in S or E as above,
 and by an eviction. The entry sends one BISnp with BITag ``{generation, entry}`` and
 waits for exactly one BIRsp with that BITag.
+
+An entry is allocated 5 cycles after the handshake of the request that takes it, if that
+request does not wait (beat 1 for an accelerator write). While ``cxl_s2m_bisnp_ready`` is
+high and no other BISnp waits, its BISnp is accepted 2 or 3 cycles after the allocation.
+Waiting BISnp go out one a cycle, lowest entry index first, so an entry also waits for each
+entry of lower index whose BISnp becomes due before its turn. This wait has no upper bound
+while such entries keep being allocated.
 
 The host must answer as follows. If the host holds the line modified, it first sends a
 ``MemWr`` for the line and has beat 1 accepted, and only then sends the BIRsp. If it writes
@@ -853,18 +867,24 @@ Accelerator request against a host request
 ------------------------------------------
 
 An accelerator request whose line matches a host-tracker entry (an M2S Req or a ``MemWr``
-that has not finished, blocked or not) waits until that entry ends. The match is made when
-the request enters the engine, again at its filter decision, and again when it is released
-from any wait. A host-tracker entry ends when its NDR message has been accepted and its
-memory-controller transfer, if any, has been accepted (``mc_hrd``, or beat 1 on ``mc_hwr``).
-An accelerator read therefore cannot overtake a host writeback that is still in the engine.
+that has not finished, blocked or not) waits until that entry ends. The match is made at the
+request's filter lookup, and again at each lookup after a wait. An M2S Req takes its
+host-tracker entry when it leaves the M2S Req input stage, so one that waits there behind a
+full host lane can be looked up after a later accelerator request of its line. The outcome
+is then the tables' outcome for the accelerator request first. A host-tracker entry ends
+when its NDR message has been accepted and its memory-controller transfer, if any, has been
+accepted (``mc_hrd``, or beat 1 on ``mc_hwr``). An accelerator read therefore cannot
+overtake a host writeback that is still in the engine.
 
 An accelerator request whose line matches a live back-invalidate entry, one allocated in the
 same cycle, or a victim that is being evicted, waits until that entry ends. One line
 never has two back-invalidate entries at once.
 
 A waiting accelerator request holds the accelerator lane. Later accelerator requests wait
-behind it in order, and ``acc_req_ready`` falls once the lane's input stage is full.
+behind it in order, and ``acc_req_ready`` falls once the lane's input stage is full. An
+accelerator write that finds the ``mc_awr`` queue full holds the lane in the same way, so
+later accelerator requests of any line wait for ``mc_awr``. A read that finds the ``mc_ard``
+queue full does the same.
 
 When an entry ends, the host requests blocked on it are replayed first. An accelerator
 request that waited on the same entry then matches their host-tracker entries, and waits
@@ -873,12 +893,13 @@ until they have ended.
 RwD against a back-invalidate entry
 -----------------------------------
 
-RwD messages are not blocked by the race check or by a back-invalidate. A ``MemWr`` that
-matches a live entry is attached to it as described in `Back-invalidate entries`_. A
-``MemWr`` that matches no entry is an ordinary writeback. A ``MemWr`` sent by the host before
-it received the BISnp (a voluntary writeback that crosses a new entry) is ordered by the
-host tracker. The accelerator request of that entry waits for the writeback to be accepted
-on ``mc_hwr`` before its memory-controller request is offered.
+RwD messages are not blocked by the race check or by a back-invalidate. A ``MemWr`` is
+attached only to an entry of its line that is live when its header is matched, which is at
+the earliest in the cycle after its beat 0 is accepted. An accelerator entry taken in that
+cycle counts as live. The attached ``MemWr`` is handled as described in `Back-invalidate
+entries`_. A ``MemWr`` matched before the entry was taken, such as a voluntary writeback
+that crosses a new entry, is ordered by its host-tracker entry alone, and the entry can end
+before it. A ``MemWr`` that matches no entry is an ordinary writeback.
 
 A BIConflict is a single beat that goes to the back-invalidate tracker by address. It takes
 no host-tracker entry and no line-buffer slot. It is answered with NDR ``BIConflictAck``
@@ -904,10 +925,14 @@ Two lanes on one bank set
 -------------------------
 
 The host, RwD and accelerator lanes share the eight filter banks. Requests to one set are
-looked up one at a time, and each lookup sees all updates that earlier lookups of that
-set made, even one not yet written to the macro. A way with an update pending is never
-chosen as a victim. The order of two lanes' lookups to one bank in the same cycle is free.
-This has no visible effect unless the requests are to one line (see above) or fill one set.
+looked up one at a time, and each lookup sees all updates that earlier lookups of that set
+made, even one not yet written to the macro. A request that does not wait is looked up 3
+cycles after its handshake, and an update that it makes is pending until its set is written,
+6 cycles after the handshake. For an accelerator write both count from beat 1, and the
+metavalue update of a ``MemWr`` is looked up 4 and written 7 cycles after beat 0. A way with
+an update pending is never chosen as a victim. The order of two lanes' lookups to one bank
+in the same cycle is free. This has no visible effect unless the requests are to one line
+(see above) or fill one set.
 
 A request waits while its bank is busy. The sustained rates of `Throughput and latency`_
 hold while no bank takes more than one filter miss in two cycles. Host misses that all go
@@ -931,7 +956,10 @@ contract usable as follows:
 * a back-invalidate entry ends only after its waiting accelerator write was accepted,
 * a host writeback attached to an entry is accepted on ``mc_hwr`` before the entry's
   accelerator write is offered on ``mc_awr``, and before a released accelerator read is
-  offered on ``mc_ard``.
+  offered on ``mc_ard``,
+* a host read that waits in the ``mc_hrd`` queue is accepted on ``mc_hrd`` before an
+  accelerator write of its line that is looked up later is offered on ``mc_awr``, because
+  the write waits for the read's host-tracker entry.
 
 The resulting order on one line is therefore fixed for all writes. The order between two
 reads of one line (``mc_hrd`` and ``mc_ard``) is free. The order between a host read and a

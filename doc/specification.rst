@@ -556,7 +556,7 @@ given from the south-west corner of the core and are first estimates.
 
 Each macro blocks M1 to M4 and is placed R0 or MY so that its pins face the logic that
 drives it. The bank macros have their pins on the left edge on M4, so a bank west of its
-channel is placed MY and a bank east of it R0. Macros keep a halo of 2 um.
+channel is placed MY and a bank east of it R0. Macros keep a halo of 1.5 um.
 
 Above the macros only M5 to M7 are open, and M6 is the only horizontal layer there. The
 through bus crosses the bank field on M6. Host data and the crossbar stay in the north band
@@ -565,25 +565,28 @@ and the channels, where M2 and M4 are free.
 Power grid
 ==========
 
-M1 and M2 follow the rows as rails, joined by V1 cuts every 1.08 um. At the minimum cut
-pitch the rails held about 3.1 million cuts, which took about 45% of the detailed router's
-memory (run r29). The flow's own IR estimate reads about 4% more drop with the sparser cuts
-(6.99% against 6.70% at 153 mW), which at the workload's load would be about 0.12 points. M5 straps run north to south across cells and macros and
-join the macros' M4 supply pins. M6 straps run east to west and M7 straps north to south. A
-tracker macro is only 6 um wide, so the core's M5 straps would cross it once or not at all.
-It is given its own M5 straps at a 1.44 um pitch, joined to its M4 pins and to M6. The
-core's M5 straps start 0.394 um from the core's west edge, or at the nearest offset (in steps
-of 0.072 um) at which no strap straddles the edge of a bank or of the line buffer, because a
-strap over a macro edge loses its vias to the macro's M4 pins. The bank field is centred in
-the core, so its edges move against the straps whenever the core's width changes. The grid
-stage counts those vias per macro and net for each offset it tries, and stops when none
-joins every macro. The rails join the M5 straps through M2-M5 via stacks two cuts wide. At the
-strap's full width a stack's M3 and M4 landings covered 11 M3 tracks and sat off the M3
-grid, and the router's last markers in the first layouts were all against them. A stack
-carries a few microamperes on average. Still, the routed layout of r14 read about 0.4 points
-more static drop than r13, and the narrower stacks are the likely cause. The supply pins are on M7 along all four edges. The north and south edges
-use the ends of the M7 straps. The west and east edges have an M7 ring pair that joins the
-M6 straps, and their pins are M7 landings at the die edge on the ends of the M6 straps.
+M1 and M2 follow the rows as rails, joined by V1 cuts at the minimum pitch, about 3.1
+million cuts. A cut every 1.08 um would leave about 104,000 cuts and lower the detailed
+router's peak from 19.3 GB to 15.7 GB (runs r34 and r32). It costs about 0.24 points of
+static drop on VDD under sign-off's load (3.03% in r32 against 2.79% in r23), which is over
+the 3% limit and twice the 0.12 points that the flow's own IR estimate gives. M5 straps run
+north to south across cells and macros and join the macros' M4 supply pins. M6 straps run
+east to west and M7 straps north to south. A tracker macro is only 6 um wide, so the core's
+M5 straps would cross it once or not at all. It is given its own M5 straps at a 1.44 um
+pitch, joined to its M4 pins and to M6. The core's M5 straps start 0.394 um from the core's
+west edge, or at the nearest offset (in steps of 0.072 um) at which no strap straddles the
+edge of a bank or of the line buffer, because a strap over a macro edge loses its vias to
+the macro's M4 pins. The bank field is centred in the core, so its edges move against the
+straps whenever the core's width changes. The grid stage counts those vias per macro and net
+for each offset it tries, and stops when none joins every macro. The rails join the M5
+straps through M2-M5 via stacks two cuts wide. At the strap's full width a stack's M3 and M4
+landings covered 11 M3 tracks and sat off the M3 grid, and the router's last markers in the
+first layouts were all against them. A stack carries a few microamperes on average. Still,
+the routed layout of r14 read about 0.4 points more static drop than r13, and the narrower
+stacks are the likely cause. The supply pins are on M7 along all four edges. The north and
+south edges use the ends of the M7 straps. The west and east edges have an M7 ring pair that
+joins the M6 straps, and their pins are M7 landings at the die edge on the ends of the M6
+straps.
 
 Track budgets
 -------------
@@ -1227,7 +1230,12 @@ The following weaknesses of the build are known and are not fixed.
   sequence marks. If 32 or more writes finish while it waits, its mark wraps, which can
   cause a false hold or a stall. The bench does not reach this case.
 * The generation count has no reset, so ``cxl_s2m_bisnp_bitag[11:5]`` and
-  ``STATUS1.generation`` are unknown from power-up in a four-state simulation.
+  ``STATUS1.generation`` are unknown from power-up in a four-state chip simulation. The first
+  BIRsp to a live entry is then compared against the unknown count, and once later traffic
+  reaches the back-invalidate tracker every mclk valid and ready output except
+  ``cxl_m2s_birsp_ready`` is unknown. This is simulator pessimism, because the count holds
+  some value in silicon. To avoid it, deposit any value into ``u_bi_tracker.generation`` at
+  the start of the simulation.
 * A buffered line is read at about one beat every 1 to 3 cycles, so a forwarded line or a
   stalled writeback leaves the block more slowly than it arrived.
 * The build synthesizes to 80,597 cells against the plan's first estimate of 50,000 (see
@@ -1244,8 +1252,7 @@ the document nor the RTL has been changed for them. An earlier build also let a 
 accelerator write to a line overtake an earlier accelerator read of it at the memory
 controller. The memory-controller port now holds beat 0 of such a write until every earlier
 accelerator read of its line has been accepted on ``mc_ard``, so the order on one line is
-kept. Whether a host read waiting in the ``mc_hrd`` queue can be overtaken in the same way by
-a later accelerator write has not been examined.
+kept.
 
 #. Host request against a back-invalidate entry. The interface replays requests blocked on
    one entry in acceptance order, and the build replays them by entry index. All such
