@@ -18,7 +18,10 @@ STATE_NAMES = {HS_I: "I", HS_S: "S", HS_E: "E", HS_BI: "BI"}
 
 REQ_MEMINV, REQ_MEMRD = 0x0, 0x1
 SNP_NOOP, SNP_DATA, SNP_CUR, SNP_INV = 0, 1, 2, 3
-META_I, META_S = 0b00, 0b10
+META_I, META_ANY, META_S = 0b00, 0b10, 0b11
+# Any and the reserved 01 leave E
+META_STATES = {META_I: HS_I, META_S: HS_S}
+META_NAMES = {"I": META_I, "S": META_S, "Any": META_ANY}
 BIRSP_I, BIRSP_S = 0x0, 0x1
 BISNP_DATA, BISNP_INV = 0x1, 0x2
 NDR_CMP, NDR_CMP_S, NDR_CMP_E, NDR_BICONFLICTACK = 0x0, 0x1, 0x2, 0x4
@@ -310,8 +313,7 @@ class Engine:
             return False
         number, state = self._lookup(addr)
         if number is not None and state in (HS_S, HS_E):
-            self._update(addr, number, split_line(addr)[2],
-                         HS_S if metavalue == META_S else HS_I)
+            self._update(addr, number, split_line(addr)[2], META_STATES.get(metavalue, HS_E))
         entry = self._entry_for(addr)
         if entry is not None and entry.kind == "acc_read":
             entry.writeback = (tag, data)
@@ -517,6 +519,23 @@ def case_opcode_table(check):
     check(engine.filter_state(addr) == "E", "SnpData on E keeps E")
     engine.host_req(REQ_MEMINV, SNP_NOOP, 8, addr)
     check(engine.filter_state(addr) == "I", "MemInv drops the line")
+
+
+def case_metavalue(check):
+    engine = Engine()
+    rows = [(META_I, "I"), (META_S, "S"), (META_ANY, "E"), (0b01, "E")]
+    for number, (meta, state) in enumerate(rows):
+        addr = line(3, 40 + number, 5)
+        engine.host_req(REQ_MEMRD, SNP_INV, number, addr)
+        engine.memwr(0x20 + number, addr, meta, (number, number))
+        check(engine.filter_state(addr) == state, f"metavalue {meta:02b} leaves {state}")
+    engine.take()
+    engine.acc_write(0x30, line(3, 41, 5), (1, 1))
+    snoop = engine.take()
+    check(snoop and snoop[0][:2] == ("bisnp", BISNP_INV), "write of a line left in S sends BISnpInv")
+    engine.acc_read(0x31, line(3, 42, 5))
+    snoop = engine.take()
+    check(snoop and snoop[0][:2] == ("bisnp", BISNP_DATA), "read of a line left in E sends BISnpData")
 
 
 def case_dr1_shared(check):
@@ -796,6 +815,7 @@ def case_registers(check):
 CASES = [
     ("read_miss", case_read_miss),
     ("opcode_table", case_opcode_table),
+    ("metavalue", case_metavalue),
     ("dr1_shared", case_dr1_shared),
     ("dr1_forwarding", case_dr1_forwarding),
     ("dr1_write_modified", case_dr1_write_modified),
@@ -860,7 +880,8 @@ def number(text):
 
 CASE_COMMANDS = """case file commands, one a line, numbers in C notation, # starts a comment:
   req OPCODE SNPTYPE TAG ADDR     OPCODE MemRd, MemInv or a number, SNPTYPE SnpNoOp ... SnpInv
-  memwr TAG ADDR I|S BEAT0 BEAT1  writeback with its metavalue
+  memwr TAG ADDR I|S|Any BEAT0 BEAT1
+                                  writeback with its metavalue
   biconflict TAG ADDR
   birsp I|S ADDR                  answers the latest BISnp to ADDR
   birsp I|S bitag=BITAG           answers with an explicit BITag
@@ -903,7 +924,7 @@ def run_command(engine, snoops, command, arguments):
         return engine.host_req(opcode, SNPTYPES[arguments[1]], number(arguments[2]),
                                number(arguments[3]))
     if command == "memwr":
-        meta = META_S if arguments[2] == "S" else META_I
+        meta = META_NAMES[arguments[2]]
         return engine.memwr(number(arguments[0]), number(arguments[1]), meta,
                             (number(arguments[3]), number(arguments[4])))
     if command == "biconflict":

@@ -52,9 +52,10 @@ package bie_pkg;
   localparam logic [3:0] RWD_MEMWR = 4'h1;
   localparam logic [3:0] RWD_BICONFLICT = 4'h4;
 
-  // M2S RwD meta value, host state after the write
+  // M2S RwD Meta0-State, host state after the write
   localparam logic [1:0] META_I = 2'b00;
-  localparam logic [1:0] META_S = 2'b10;
+  localparam logic [1:0] META_ANY = 2'b10;
+  localparam logic [1:0] META_S = 2'b11;
 
   // M2S BIRsp opcodes
   localparam logic [3:0] BIRSP_I = 4'h0;

@@ -278,10 +278,22 @@ module bie_rwd_lane
     end
   end
 
+  // The reserved value 01 is taken as Any, so that the filter keeps snooping a
+  // line that the host may still hold.
+  logic [1:0] meta_state;
+
+  always_comb begin
+    case (head_meta)
+      META_I: meta_state = HS_I;
+      META_S: meta_state = HS_S;
+      default: meta_state = HS_E;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (wr_alloc) begin
       update_addr <= line_addr;
-      update_state <= (head_meta == META_S) ? HS_S : HS_I;
+      update_state <= meta_state;
       wb_tag[take_id] <= head_tag;
     end
   end
