@@ -123,13 +123,24 @@ module bie_rwd_lane
   assign match_addr = head_matching ? head_addr : next_addr;
   assign conflict_addr = head_addr;
 
-  // headers still to be matched
-  assign pending_wb_valid[0] = is_write & ~head_last & (state == RWD_MATCH);
+  // A header that has been matched still waits in the head for its writeback
+  // entry. It stays pending, because until that entry is taken no accelerator
+  // request can see the writeback in the host tracker.
+  logic header_new;
+  logic header_waiting;
+
+  assign header_new = is_write & ~head_last & (state == RWD_MATCH);
+  assign header_waiting = is_write & ~head_last & (state == RWD_HEADER);
+
+  // headers without a writeback entry
+  assign pending_wb_valid[0] = header_new | header_waiting;
   assign pending_wb_addr[0] = head_addr;
   assign pending_wb_valid[1] = next_valid & (next_opcode == RWD_MEMWR) & ~next_last;
   assign pending_wb_addr[1] = next_addr;
-  assign hold_match = pending_wb_valid[0] | (~head_matching & pending_wb_valid[1]);
-  assign hold_all = head_matching & ~pending_wb_valid[0] & pending_wb_valid[1];
+
+  // entry ends wait only for headers that have not attached yet
+  assign hold_match = header_new | (~head_matching & pending_wb_valid[1]);
+  assign hold_all = head_matching & ~header_new & pending_wb_valid[1];
 
   // a new accelerator entry of this cycle also takes the writeback
   logic same_cycle;
