@@ -250,6 +250,8 @@ class Engine:
     def host_req(self, opcode, snptype, tag, addr):
         if self.blocked_count + len(self.host_lane) >= self.host_depth - 2:
             return False
+        if self.host_entries_used() >= self.host_depth:
+            return False
         self.host_lane.append(HostRequest(opcode, snptype, tag, addr))
         self._run()
         return True
@@ -621,6 +623,23 @@ def case_r5_4_reserved_entries(check):
     check([event[2] for event in messages[1:]] == list(range(1, 31)), "replays in order")
 
 
+def case_writeback_entries(check):
+    engine = Engine(host_depth=24)
+    addrs = [line(n % 8, 60 + n // 8, 3) for n in range(16)]
+    for number, addr in enumerate(addrs):
+        engine.host_req(REQ_MEMRD, SNP_INV, number, addr)
+    engine.take()
+    for number, addr in enumerate(addrs):
+        engine.acc_read(0x40 + number, addr)
+    check(len(engine.take("bisnp")) == 16, "one BISnpData a line")
+    blocked = sum(engine.host_req(REQ_MEMRD, SNP_DATA, 0x80 + n, addrs[0]) for n in range(10))
+    check(blocked == 10, "M2S Req blocked on the first line")
+    held = sum(engine.memwr(0x60 + n, addr, META_I, (n, n)) for n, addr in enumerate(addrs))
+    check(held == 14, "writebacks take every entry that M2S Req leave")
+    check(not engine.host_req(REQ_MEMRD, SNP_DATA, 0x90, addrs[0]),
+          "M2S Req waits while writebacks hold the other entries")
+
+
 def case_dr2_slot_limit(check):
     engine = Engine()
     addrs = [line(n % 8, n // 8, 1) for n in range(31)]
@@ -829,6 +848,7 @@ CASES = [
     ("r5_2_evict_bi_way", case_r5_2_evict_bi_way),
     ("r5_3_read_behind_writeback", case_r5_3_read_behind_writeback),
     ("r5_4_reserved_entries", case_r5_4_reserved_entries),
+    ("writeback_entries", case_writeback_entries),
     ("r5_5_generation_wrap", case_r5_5_generation_wrap),
     ("parity", case_parity),
     ("bi_limit", case_bi_limit),

@@ -62,7 +62,7 @@ module bie_bi_tracker
   input  logic [IDX_W-1:0]      attach_idx,
   input  logic                  attach_id_valid,
   input  logic [IDX_W-1:0]      attach_id_idx,
-  input  logic                  attach_wb_id,
+  input  logic [IDX_W-1:0]      attach_wb_id,
   input  logic                  buffered_valid,
   input  logic [IDX_W-1:0]      buffered_idx,
   input  logic [IDX_W-1:0]      buffered_slot,
@@ -84,7 +84,7 @@ module bie_bi_tracker
   output logic [ACC_TAG_W-1:0]  fwd_tag,
   output logic [ADDR_W-1:0]     fwd_addr,
   output logic [IDX_W-1:0]      fwd_idx,
-  output logic                  fwd_wb_id,
+  output logic [IDX_W-1:0]      fwd_wb_id,
   input  logic                  fwd_ready,
   output logic                  ard_valid,
   output logic [ADDR_W-1:0]     ard_addr,
@@ -121,7 +121,7 @@ module bie_bi_tracker
   logic [BI_DEPTH-1:0] responded;
   logic [BI_DEPTH-1:0] shared;
   logic [BI_DEPTH-1:0] wb;
-  logic [BI_DEPTH-1:0] wb_id;
+  logic [IDX_W-1:0] wb_id [BI_DEPTH];
   logic [BI_DEPTH-1:0] wb_buffered;
   logic [BI_DEPTH-1:0] wb_done;
   logic [BI_DEPTH-1:0] awr_done;
@@ -490,7 +490,6 @@ module bie_bi_tracker
       responded <= '0;
       shared <= '0;
       wb <= '0;
-      wb_id <= '0;
       wb_buffered <= '0;
       wb_done <= '0;
       awr_done <= '0;
@@ -498,6 +497,7 @@ module bie_bi_tracker
       for (int i = 0; i < BI_DEPTH; i++) begin
         kind[i] <= KIND_EVICT;
         wb_slot[i] <= '0;
+        wb_id[i] <= '0;
       end
     end else begin
       for (int i = 0; i < BI_DEPTH; i++) begin

@@ -44,6 +44,19 @@ package bie_core_pkg;
     logic [TAG_W-1:0] victim_tag;
   } bank_result_t;
 
+  // line details that ride with a beat read from the line buffer
+  typedef struct packed {
+    logic [IDX_W-1:0] host_entry;
+    logic bi_valid;
+    logic [IDX_W-1:0] bi_idx;
+  } line_info_t;
+
+  // buffered writeback waiting for the line buffer read engine
+  typedef struct packed {
+    line_info_t info;
+    logic [IDX_W-1:0] slot;
+  } wb_job_t;
+
   // lane request to the crossbar
   typedef struct packed {
     logic valid;

@@ -55,12 +55,15 @@ module bie_host_tracker
   input  logic [IDX_W-1:0]      hrd_accept_entry,
 
   // writeback entries
+  input  logic                  wr_want,
+  output logic                  wr_ok,
+  output logic [IDX_W-1:0]      wr_idx,
   input  logic                  wr_alloc,
-  input  logic                  wr_alloc_id,
   input  logic [ADDR_W-1:0]     wr_alloc_addr,
   input  logic                  wr_done,
-  input  logic                  wr_done_id,
-  output logic [1:0]            wr_free,
+  input  logic [IDX_W-1:0]      wr_done_id,
+  input  logic [IDX_W-1:0]      job_entry,
+  output logic [ADDR_W-1:0]     job_addr,
 
   // accelerator lane match at stage 4
   input  logic [ADDR_W-1:0]     acc_addr,
@@ -87,28 +90,33 @@ module bie_host_tracker
   logic [HOST_DEPTH-1:0] completed;
   logic [HOST_DEPTH-1:0] ndr_out;
   logic [HOST_DEPTH-1:0] mc_out;
+  logic [HOST_DEPTH-1:0] writeback;
   logic [IDX_W-1:0] wait_idx [HOST_DEPTH];
   logic [ADDR_W-1:0] line [HOST_DEPTH];
 
   always_comb begin
     for (int i = 0; i < HOST_DEPTH; i++) begin
       ending[i] = valid[i] & completed[i] & ~ndr_out[i] & ~mc_out[i];
-      active[i] = valid[i] & (i < REQ_DEPTH) & ~blocked[i] & (~completed[i] | ndr_out[i]);
+      active[i] = valid[i] & ~writeback[i] & ~blocked[i] & (~completed[i] | ndr_out[i]);
     end
   end
 
-  assign wr_free = ~valid[WR0 +: 2];
-
-  // pick a free request entry for the next cycle
+  // pick a free request entry and a writeback entry for the next cycle
   logic [REQ_DEPTH-1:0] free_next;
+  logic [1:0] pair_next;
   logic [31:0] free_wide;
   logic free_any;
   logic [IDX_W-1:0] free_pick;
+  logic [IDX_W-1:0] free_top;
   logic [5:0] free_sum;
 
   always_comb begin
     for (int i = 0; i < REQ_DEPTH; i++) begin
-      free_next[i] = (~valid[i] | ending[i]) & ~(alloc & (alloc_idx == IDX_W'(i)));
+      free_next[i] = (~valid[i] | ending[i]) & ~(alloc & (alloc_idx == IDX_W'(i)))
+                   & ~(wr_alloc & (wr_idx == IDX_W'(i)));
+    end
+    for (int j = 0; j < 2; j++) begin
+      pair_next[j] = (~valid[WR0 + j] | ending[WR0 + j]) & ~(wr_alloc & (wr_idx == IDX_W'(WR0 + j)));
     end
     free_wide = 32'(free_next);
     free_sum = '0;
@@ -119,15 +127,35 @@ module bie_host_tracker
 
   bie_encoder #(.WIDTH(32)) u_free_enc (.mask(free_wide), .any(free_any), .index(free_pick));
 
+  // the low encoder already tells whether any entry is free
+  /* verilator lint_off PINCONNECTEMPTY */
+  bie_encoder #(.WIDTH(32), .FROM_TOP(1'b1)) u_top_enc (.mask(free_wide), .any(), .index(free_top));
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // A writeback takes the reserved pair first, then the highest free request
+  // entry. It gets the last free request entry only while a MemWr waits for one,
+  // so that M2S Req are not held off by an idle RwD lane.
+  logic pair_any;
+  logic share_top;
+  logic req_ok_next;
+
+  assign pair_any = |pair_next;
+  assign share_top = ~pair_any & free_any & ((free_pick != free_top) | wr_want);
+  assign req_ok_next = free_any & ~(share_top & (free_pick == free_top));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_ok <= 1'b0;
       alloc_idx <= '0;
       free_count <= '0;
+      wr_ok <= 1'b0;
+      wr_idx <= '0;
     end else begin
-      alloc_ok <= free_any;
+      alloc_ok <= req_ok_next;
       alloc_idx <= free_pick;
-      free_count <= free_sum;
+      free_count <= free_sum - 6'(share_top);
+      wr_ok <= pair_any | share_top;
+      wr_idx <= pair_next[0] ? IDX_W'(WR0) : (pair_next[1] ? IDX_W'(WR0 + 1) : free_top);
     end
   end
 
@@ -230,6 +258,7 @@ module bie_host_tracker
       completed <= '0;
       ndr_out <= '0;
       mc_out <= '0;
+      writeback <= '0;
       for (int i = 0; i < HOST_DEPTH; i++) begin
         wait_idx[i] <= '0;
       end
@@ -266,7 +295,7 @@ module bie_host_tracker
           ndr_out[i] <= 1'b1;
           mc_out[i] <= done_mc;
         end
-        if (wr_done & (i == WR0 + 32'(wr_done_id))) begin
+        if (wr_done & (wr_done_id == IDX_W'(i))) begin
           completed[i] <= 1'b1;
           ndr_out[i] <= 1'b1;
         end
@@ -278,12 +307,14 @@ module bie_host_tracker
         end
         if (alloc & (alloc_idx == IDX_W'(i)) & (i < REQ_DEPTH)) begin
           valid[i] <= 1'b1;
+          writeback[i] <= 1'b0;
           completed[i] <= 1'b0;
           ndr_out[i] <= 1'b0;
           mc_out[i] <= 1'b0;
         end
-        if (wr_alloc & (i == WR0 + 32'(wr_alloc_id))) begin
+        if (wr_alloc & (wr_idx == IDX_W'(i))) begin
           valid[i] <= 1'b1;
+          writeback[i] <= 1'b1;
           blocked[i] <= 1'b0;
           parked[i] <= 1'b0;
           released[i] <= 1'b0;
@@ -300,12 +331,14 @@ module bie_host_tracker
   // offers it, because alloc comes late from the race check. Only valid
   // entries are ever matched.
   for (genvar i = 0; i < HOST_DEPTH; i++) begin : g_line
+    logic offered;
     logic write;
     logic line_clk;
+    assign offered = wr_ok & (wr_idx == IDX_W'(i));
     if (i < REQ_DEPTH) begin : g_req
-      assign write = alloc_ok & (alloc_idx == IDX_W'(i));
+      assign write = (alloc_ok & (alloc_idx == IDX_W'(i))) | (wr_alloc & offered);
     end else begin : g_wr
-      assign write = wr_alloc & (wr_alloc_id == 1'(i - WR0));
+      assign write = wr_alloc & offered;
     end
     logic [ADDR_W-1:0] value;
     bie_clock_gate u_gate (
@@ -315,10 +348,12 @@ module bie_host_tracker
       .gclk(line_clk)
     );
     always_ff @(posedge line_clk) begin
-      value <= (i < REQ_DEPTH) ? alloc_addr : wr_alloc_addr;
+      value <= offered ? wr_alloc_addr : alloc_addr;
     end
     assign line[i] = value;
   end
+
+  assign job_addr = line[job_entry];
 
   // accelerator and BIConflict matches
   logic [HOST_DEPTH-1:0] acc_mask;

@@ -6,7 +6,8 @@ module bie_mc_port
 #(
   parameter int HRD_DEPTH = 5,
   parameter int ARD_DEPTH = 5,
-  parameter int AWR_LINES = 8
+  parameter int AWR_LINES = 8,
+  parameter int JOB_DEPTH = 32
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -45,7 +46,7 @@ module bie_mc_port
   input  logic [ACC_TAG_W-1:0]  fwd_tag,
   input  logic [ADDR_W-1:0]     fwd_addr,
   input  logic [IDX_W-1:0]      fwd_idx,
-  input  logic                  fwd_wb_id,
+  input  logic [IDX_W-1:0]      fwd_wb_id,
   output logic                  fwd_ready,
 
   // host writebacks from the RwD lane
@@ -56,11 +57,13 @@ module bie_mc_port
   input  logic [ADDR_W-1:0]     direct_addr,
   input  logic [DATA_W-1:0]     direct_data,
   input  logic                  direct_last,
-  input  logic [7:0]            direct_info,
+  input  line_info_t            direct_info,
   input  logic                  job_push,
-  input  logic [ADDR_W+IDX_W+8-1:0] job_data,
+  input  wb_job_t               job_data,
+  output logic [IDX_W-1:0]      job_entry,
+  input  logic [ADDR_W-1:0]     job_addr,
   output logic                  hwr_done,
-  output logic                  hwr_done_id,
+  output logic [IDX_W-1:0]      hwr_done_id,
 
   // back-invalidate progress
   output logic                  wb_done_valid,
@@ -114,7 +117,8 @@ module bie_mc_port
   localparam int LP = $clog2(AWR_LINES);
   localparam int HRD_W = SEQ_W + IDX_W + HOST_TAG_W + ADDR_W;
   localparam int ARD_W = SEQ_W + ACC_TAG_W + ADDR_W;
-  localparam int HWR_W = 1 + 1 + 1 + IDX_W + IDX_W + 1 + DATA_W + ADDR_W;
+  localparam int INFO_W = $bits(line_info_t);
+  localparam int HWR_W = INFO_W + 1 + DATA_W + ADDR_W;
   localparam int AWR_W = 1 + IDX_W + ACC_TAG_W + 1 + DATA_W + ADDR_W;
 
   // accelerator write lines in lookup order
@@ -254,34 +258,36 @@ module bie_mc_port
   assign mc_ard_addr = ard_out[ADDR_W-1:0];
   assign mc_ard_tag = ard_out[ADDR_W +: ACC_TAG_W];
 
-  // buffered writeback jobs
-  logic [ADDR_W+IDX_W+8-1:0] job [2];
-  logic [1:0] job_count;
-  logic job_head;
-  logic job_tail;
+  // buffered writeback jobs in arrival order
+  // The queue holds a job for every host-tracker entry. A job carries no line
+  // address, which is read from its writeback's entry when the engine starts it.
+  wb_job_t job_head;
+  logic job_valid;
   logic job_pop;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic job_cand_valid;
+  wb_job_t job_cand;
+  wb_job_t job_next;
+  logic [$clog2(JOB_DEPTH+1)-1:0] job_count;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      job_count <= '0;
-      job_head <= 1'b0;
-      job_tail <= 1'b0;
-    end else begin
-      if (job_push) begin
-        job_tail <= ~job_tail;
-      end
-      if (job_pop) begin
-        job_head <= ~job_head;
-      end
-      job_count <= job_count + 2'(job_push) - 2'(job_pop);
-    end
-  end
+  bie_queue #(.WIDTH($bits(wb_job_t)), .DEPTH(JOB_DEPTH)) u_job (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .push_valid(job_push),
+    .push_data(job_data),
+    .load_enable(1'b1),
+    .cand_valid(job_cand_valid),
+    .cand_data(job_cand),
+    .next_data(job_next),
+    .out_valid(job_valid),
+    .out_data(job_head),
+    .out_ready(job_pop),
+    .count(job_count)
+  );
 
-  always_ff @(posedge clk) begin
-    if (job_push) begin
-      job[job_tail] <= job_data;
-    end
-  end
+  assign job_entry = job_head.info.host_entry;
 
   // line buffer read engine, one line at a time
   typedef enum logic [1:0] {
@@ -302,7 +308,7 @@ module bie_mc_port
   logic [IDX_W-1:0] engine_slot;
   logic engine_beat;
   logic [ADDR_W-1:0] engine_addr;
-  logic [12:0] engine_info;
+  line_info_t engine_info;
   logic [ACC_TAG_W-1:0] engine_tag;
   logic engine_done;
   logic start_fwd;
@@ -311,11 +317,9 @@ module bie_mc_port
   logic [1:0] hwr_qcount;
   logic [1:0] awr_qcount;
   logic inflight;
-  logic [ADDR_W+IDX_W+8-1:0] job_head_data;
 
-  assign job_head_data = job[job_head];
   assign start_fwd = ~engine_busy & fwd_valid & (owner == OWN_NONE) & ~direct_claim;
-  assign start_hwr = ~engine_busy & ~fwd_valid & (job_count != 2'd0) & (owner == OWN_NONE) & ~direct_claim;
+  assign start_hwr = ~engine_busy & ~fwd_valid & job_valid & (owner == OWN_NONE) & ~direct_claim;
   assign start_awr = ~engine_busy & ~start_fwd & ~start_hwr & (awr_read != awr_pushed) & cmp_room;
   assign fwd_ready = start_fwd;
   assign job_pop = start_hwr;
@@ -378,24 +382,28 @@ module bie_mc_port
       engine_slot <= fwd_slot;
       engine_addr <= fwd_addr;
       engine_tag <= fwd_tag;
-      engine_info <= {fwd_wb_id, 1'b1, 1'b0, fwd_idx, 5'd0};
+      engine_info.host_entry <= fwd_wb_id;
+      engine_info.bi_valid <= 1'b1;
+      engine_info.bi_idx <= fwd_idx;
     end else if (start_hwr) begin
-      engine_slot <= job_head_data[ADDR_W +: IDX_W];
-      engine_addr <= job_head_data[ADDR_W-1:0];
+      engine_slot <= job_head.slot;
+      engine_addr <= job_addr;
       engine_tag <= '0;
-      engine_info <= {job_head_data[ADDR_W + IDX_W +: 8], 5'd0};
+      engine_info <= job_head.info;
     end else if (start_awr) begin
       engine_slot <= awr_slot[awr_rp];
       engine_addr <= awr_line[awr_rp];
       engine_tag <= awr_tag[awr_rp];
-      engine_info <= {1'b0, awr_bi[awr_rp], 1'b0, awr_idx[awr_rp], 5'd0};
+      engine_info.host_entry <= '0;
+      engine_info.bi_valid <= awr_bi[awr_rp];
+      engine_info.bi_idx <= awr_idx[awr_rp];
     end
   end
 
   // landing beat carries the line details
   logic engine_land_last;
   logic [ADDR_W-1:0] land_addr;
-  logic [12:0] land_info;
+  line_info_t land_info;
   logic [ACC_TAG_W-1:0] land_tag;
 
   always_ff @(posedge clk) begin
@@ -444,7 +452,9 @@ module bie_mc_port
     end
   end
 
-  assign direct_ok = (owner == OWN_NONE);
+  // A line is sent straight to the channel only while its register is empty, so
+  // that both beats fit and a stalled mc_hwr never holds the RwD lane.
+  assign direct_ok = (owner == OWN_NONE) & (hwr_qcount == 2'd0);
   assign direct_room = (hwr_qcount < 2'd2);
 
   // host write data queue
@@ -459,7 +469,7 @@ module bie_mc_port
   logic hwr_load_ok;
 
   assign hwr_push = direct_push | (rdata_valid & (rdata_dest != DEST_AWR));
-  assign hwr_push_data = direct_push ? {direct_info, 5'd0, direct_last, direct_data, direct_addr}
+  assign hwr_push_data = direct_push ? {direct_info, direct_last, direct_data, direct_addr}
                                      : {land_info, engine_land_last, rdata, land_addr};
 
   bie_queue #(.WIDTH(HWR_W), .DEPTH(2), .HOLD(1'b1)) u_hwr (
@@ -479,15 +489,17 @@ module bie_mc_port
   );
 
   logic hwr_accept_last;
+  line_info_t hwr_info;
 
+  assign hwr_info = hwr_out[HWR_W-1 -: INFO_W];
   assign mc_hwr_addr = hwr_out[ADDR_W-1:0];
   assign mc_hwr_data = hwr_out[ADDR_W +: DATA_W];
   assign mc_hwr_last = hwr_out[ADDR_W + DATA_W];
   assign hwr_accept_last = mc_hwr_valid & mc_hwr_ready & mc_hwr_last;
   assign hwr_done = hwr_accept_last;
-  assign hwr_done_id = hwr_out[HWR_W-1];
-  assign wb_done_valid = hwr_accept_last & hwr_out[HWR_W-2];
-  assign wb_done_idx = hwr_out[ADDR_W + DATA_W + 1 + IDX_W +: IDX_W];
+  assign hwr_done_id = hwr_info.host_entry;
+  assign wb_done_valid = hwr_accept_last & hwr_info.bi_valid;
+  assign wb_done_idx = hwr_info.bi_idx;
 
   // forwarded beats also go to the accelerator
   assign rsp_push = rdata_valid & (rdata_dest == DEST_FWD);
@@ -506,7 +518,7 @@ module bie_mc_port
   logic awr_load_ok;
 
   assign awr_data_push = rdata_valid & (rdata_dest == DEST_AWR);
-  assign awr_push_data = {land_info[11], land_info[9:5], land_tag, engine_land_last, rdata, land_addr};
+  assign awr_push_data = {land_info.bi_valid, land_info.bi_idx, land_tag, engine_land_last, rdata, land_addr};
 
   bie_queue #(.WIDTH(AWR_W), .DEPTH(2), .HOLD(1'b1)) u_awr (
     .clk(clk),

@@ -8,6 +8,7 @@ module bie_rwd_lane
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   // RwD input, head and second beat
   input  logic                  head_valid,
@@ -42,19 +43,20 @@ module bie_rwd_lane
   output logic [IDX_W-1:0]      attach_idx,
   output logic                  attach_id_valid,
   output logic [IDX_W-1:0]      attach_id_idx,
-  output logic                  attach_wb_id,
+  output logic [IDX_W-1:0]      attach_wb_id,
   output logic                  buffered_valid,
   output logic [IDX_W-1:0]      buffered_idx,
   output logic [IDX_W-1:0]      buffered_slot,
   output logic                  stale,
 
   // host tracker
-  input  logic [1:0]            wr_free,
+  output logic                  wr_want,
+  input  logic                  wr_ok,
+  input  logic [IDX_W-1:0]      wr_idx,
   output logic                  wr_alloc,
-  output logic                  wr_alloc_id,
   output logic [ADDR_W-1:0]     wr_alloc_addr,
   output logic                  wr_done,
-  output logic                  wr_done_id,
+  output logic [IDX_W-1:0]      wr_done_id,
   output logic [ADDR_W-1:0]     conflict_addr,
   input  logic [HOST_DEPTH-1:0] conflict_mask,
   input  logic [HOST_DEPTH-1:0] active,
@@ -80,19 +82,17 @@ module bie_rwd_lane
   output logic [ADDR_W-1:0]     direct_addr,
   output logic [DATA_W-1:0]     direct_data,
   output logic                  direct_last,
-  output logic [7:0]            line_info,
+  output line_info_t            line_info,
   output logic                  job_push,
-  output logic [ADDR_W+IDX_W+8-1:0] job_data,
+  output wb_job_t               job_data,
   input  logic                  hwr_done,
-  input  logic                  hwr_done_id,
+  input  logic [IDX_W-1:0]      hwr_done_id,
 
   // NDR Cmp and BIConflictAck
   input  logic                  ndr_room,
   output logic                  ndr_push,
   output logic [5+HOST_TAG_W+IDX_W-1:0] ndr_data
 );
-
-  localparam int WR0 = HOST_DEPTH - 2;
 
   typedef enum logic [1:0] {
     RWD_MATCH,
@@ -108,10 +108,10 @@ module bie_rwd_lane
   logic hit_q;
   logic [IDX_W-1:0] hit_idx;
   logic [1:0] hit_kind;
-  logic wb_id;
+  logic [IDX_W-1:0] wb_id;
   logic direct;
   logic [IDX_W-1:0] slot;
-  logic [HOST_TAG_W-1:0] wb_tag [2];
+  logic [HOST_TAG_W-1:0] wb_tag [HOST_DEPTH];
 
   assign is_write = head_valid & (head_opcode == RWD_MEMWR);
   assign is_conflict = head_valid & (head_opcode == RWD_BICONFLICT);
@@ -171,12 +171,11 @@ module bie_rwd_lane
   assign conflict_push = is_conflict & (state == RWD_MATCH) & (conflict_count != 2'd2);
   assign stale = conflict_push & ~match_hit;
 
-  // pick the writeback entry
+  // take the writeback entry on offer
   logic header_go;
-  logic take_id;
 
-  assign take_id = ~wr_free[0];
-  assign header_go = (state == RWD_HEADER) & (|wr_free) & ~lane_req.valid;
+  assign wr_want = (state == RWD_HEADER);
+  assign header_go = (state == RWD_HEADER) & wr_ok & ~lane_req.valid;
 
   // route the beats straight to mc_hwr when it is free
   logic forward;
@@ -193,14 +192,17 @@ module bie_rwd_lane
   assign direct_addr = line_addr;
   assign direct_data = head_data;
   assign direct_last = (state == RWD_BEAT1);
-  assign line_info = {wb_id, hit_q & ~forward, 1'b0, hit_idx};
+  assign line_info.host_entry = wb_id;
+  assign line_info.bi_valid = hit_q & ~forward;
+  assign line_info.bi_idx = hit_idx;
 
   assign buffer_write = ((state == RWD_BEAT0) | (state == RWD_BEAT1)) & head_valid & ~direct;
   assign buffer_row = {slot, state == RWD_BEAT1};
   assign buffer_data = head_data;
 
   assign job_push = beat1_go & ~direct & ~forward;
-  assign job_data = {wb_id, hit_q, 1'b0, hit_idx, slot, line_addr};
+  assign job_data.info = line_info;
+  assign job_data.slot = slot;
   assign buffered_valid = beat1_go & ~direct & forward;
   assign buffered_idx = hit_idx;
   assign buffered_slot = slot;
@@ -223,7 +225,7 @@ module bie_rwd_lane
       state <= RWD_MATCH;
       hit_q <= 1'b0;
       direct <= 1'b0;
-      wb_id <= 1'b0;
+      wb_id <= '0;
     end else begin
       case (state)
         RWD_MATCH: begin
@@ -236,7 +238,7 @@ module bie_rwd_lane
           if (header_go & (choose_direct | slot_ok)) begin
             state <= RWD_BEAT0;
             direct <= choose_direct;
-            wb_id <= take_id;
+            wb_id <= wr_idx;
           end
         end
         RWD_BEAT0: begin
@@ -269,11 +271,10 @@ module bie_rwd_lane
 
   // take the writeback entry and queue the filter update
   assign wr_alloc = header_go & (choose_direct | slot_ok);
-  assign wr_alloc_id = take_id;
   assign wr_alloc_addr = line_addr;
   assign attach_id_valid = wr_alloc & hit_q;
   assign attach_id_idx = hit_idx;
-  assign attach_wb_id = take_id;
+  assign attach_wb_id = wr_idx;
 
   logic update_valid;
   logic [ADDR_W-1:0] update_addr;
@@ -305,8 +306,25 @@ module bie_rwd_lane
     if (wr_alloc) begin
       update_addr <= line_addr;
       update_state <= meta_state;
-      wb_tag[take_id] <= head_tag;
     end
+  end
+
+  // writeback tags behind clock gates
+  for (genvar i = 0; i < HOST_DEPTH; i++) begin : g_tag
+    logic write;
+    logic tag_clk;
+    logic [HOST_TAG_W-1:0] value;
+    assign write = wr_alloc & (wr_idx == IDX_W'(i));
+    bie_clock_gate u_gate (
+      .clk(clk),
+      .enable(write | ~rst_n),
+      .test_enable(test_enable),
+      .gclk(tag_clk)
+    );
+    always_ff @(posedge tag_clk) begin
+      value <= head_tag;
+    end
+    assign wb_tag[i] = value;
   end
 
   assign lane_req.valid = update_valid;
@@ -317,19 +335,44 @@ module bie_rwd_lane
   assign lane_req.op.arg = update_state;
 
   // completions of writebacks
-  logic [1:0] cmp_due;
+  // The next Cmp is chosen into a register one cycle ahead, so that neither the
+  // pick over all entries nor the tag read lies on the NDR push.
+  logic [HOST_DEPTH-1:0] cmp_due;
+  logic cmp_any;
+  logic [IDX_W-1:0] cmp_pick;
+  logic cmp_valid;
+  logic [IDX_W-1:0] cmp_entry;
+  logic [HOST_TAG_W-1:0] cmp_tag;
+  logic cmp_load;
+
+  bie_encoder #(.WIDTH(HOST_DEPTH)) u_cmp_enc (.mask(cmp_due), .any(cmp_any), .index(cmp_pick));
+
+  assign cmp_load = cmp_any & (~cmp_valid | wr_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmp_due <= '0;
+      cmp_valid <= 1'b0;
     end else begin
-      for (int i = 0; i < 2; i++) begin
-        if (hwr_done & (hwr_done_id == 1'(i))) begin
+      for (int i = 0; i < HOST_DEPTH; i++) begin
+        if (hwr_done & (hwr_done_id == IDX_W'(i))) begin
           cmp_due[i] <= 1'b1;
-        end else if (wr_done & (wr_done_id == 1'(i))) begin
+        end else if (cmp_load & (cmp_pick == IDX_W'(i))) begin
           cmp_due[i] <= 1'b0;
         end
       end
+      if (cmp_load) begin
+        cmp_valid <= 1'b1;
+      end else if (wr_done) begin
+        cmp_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmp_load) begin
+      cmp_entry <= cmp_pick;
+      cmp_tag <= wb_tag[cmp_pick];
     end
   end
 
@@ -365,15 +408,14 @@ module bie_rwd_lane
   always_comb begin
     ndr_push = 1'b0;
     wr_done = 1'b0;
-    wr_done_id = 1'b0;
+    wr_done_id = cmp_entry;
     conflict_pop = 1'b0;
     ndr_data = '0;
     if (ndr_room) begin
-      if (cmp_due[0] | cmp_due[1]) begin
+      if (cmp_valid) begin
         ndr_push = 1'b1;
         wr_done = 1'b1;
-        wr_done_id = ~cmp_due[0];
-        ndr_data = {1'b1, IDX_W'(WR0) + IDX_W'(wr_done_id), wb_tag[wr_done_id], NDR_CMP};
+        ndr_data = {1'b1, cmp_entry, cmp_tag, NDR_CMP};
       end else if (ack_ready) begin
         ndr_push = 1'b1;
         conflict_pop = 1'b1;

@@ -287,7 +287,7 @@ module laager_bie
   logic [IDX_W-1:0] attach_idx;
   logic attach_id_valid;
   logic [IDX_W-1:0] attach_id_idx;
-  logic attach_wb_id;
+  logic [IDX_W-1:0] attach_wb_id;
   logic buffered_valid;
   logic [IDX_W-1:0] buffered_idx;
   logic [IDX_W-1:0] buffered_slot;
@@ -305,7 +305,7 @@ module laager_bie
   logic [ACC_TAG_W-1:0] fwd_tag;
   logic [ADDR_W-1:0] fwd_addr;
   logic [IDX_W-1:0] fwd_idx;
-  logic fwd_wb_id;
+  logic [IDX_W-1:0] fwd_wb_id;
   logic fwd_ready;
   logic seq_ard_valid;
   logic [ADDR_W-1:0] seq_ard_addr;
@@ -433,12 +433,15 @@ module laager_bie
   logic [IDX_W-1:0] ndr_accept_entry [2];
   logic hrd_accept;
   logic [IDX_W-1:0] hrd_accept_entry;
+  logic wr_want;
+  logic wr_ok;
+  logic [IDX_W-1:0] wr_idx;
   logic wr_alloc;
-  logic wr_alloc_id;
   logic [ADDR_W-1:0] wr_alloc_addr;
   logic wr_done;
-  logic wr_done_id;
-  logic [1:0] wr_free;
+  logic [IDX_W-1:0] wr_done_id;
+  logic [IDX_W-1:0] job_entry;
+  logic [ADDR_W-1:0] job_addr;
   logic acc_host_hit;
   logic [IDX_W-1:0] acc_host_idx;
   logic [ADDR_W-1:0] conflict_addr;
@@ -482,12 +485,15 @@ module laager_bie
     .ndr_accept_entry(ndr_accept_entry),
     .hrd_accept(hrd_accept),
     .hrd_accept_entry(hrd_accept_entry),
+    .wr_want(wr_want),
+    .wr_ok(wr_ok),
+    .wr_idx(wr_idx),
     .wr_alloc(wr_alloc),
-    .wr_alloc_id(wr_alloc_id),
     .wr_alloc_addr(wr_alloc_addr),
     .wr_done(wr_done),
     .wr_done_id(wr_done_id),
-    .wr_free(wr_free),
+    .job_entry(job_entry),
+    .job_addr(job_addr),
     .acc_addr(acc_match_addr),
     .acc_hit(acc_host_hit),
     .acc_idx(acc_host_idx),
@@ -682,15 +688,16 @@ module laager_bie
   logic [ADDR_W-1:0] direct_addr;
   logic [DATA_W-1:0] direct_data;
   logic direct_last;
-  logic [7:0] direct_info;
+  line_info_t direct_info;
   logic job_push;
-  logic [ADDR_W+IDX_W+8-1:0] job_data;
+  wb_job_t job_data;
   logic hwr_done;
-  logic hwr_done_id;
+  logic [IDX_W-1:0] hwr_done_id;
 
   bie_rwd_lane #(.HOST_DEPTH(HOST_DEPTH)) u_rwd_lane (
     .clk(mclk),
     .rst_n(mrst_sync_n),
+    .test_enable(scan_en),
     .head_valid(rwd_valid),
     .head_opcode(rwd_opcode),
     .head_meta(rwd_meta),
@@ -724,9 +731,10 @@ module laager_bie
     .buffered_idx(buffered_idx),
     .buffered_slot(buffered_slot),
     .stale(rwd_stale),
-    .wr_free(wr_free),
+    .wr_want(wr_want),
+    .wr_ok(wr_ok),
+    .wr_idx(wr_idx),
     .wr_alloc(wr_alloc),
-    .wr_alloc_id(wr_alloc_id),
     .wr_alloc_addr(wr_alloc_addr),
     .wr_done(wr_done),
     .wr_done_id(wr_done_id),
@@ -859,7 +867,7 @@ module laager_bie
     .host_alloc_idx(host_entry_idx),
     .wr_alloc(wr_alloc),
     .wr_alloc_addr(wr_alloc_addr),
-    .wr_alloc_idx(IDX_W'(HOST_DEPTH - 2) + IDX_W'(wr_alloc_id)),
+    .wr_alloc_idx(wr_idx),
     .pending_wb_valid(pending_wb_valid),
     .pending_wb_addr(pending_wb_addr),
     .ard_count(ard_count),
@@ -918,7 +926,7 @@ module laager_bie
   );
 
   // memory-controller port
-  bie_mc_port u_mc_port (
+  bie_mc_port #(.JOB_DEPTH(HOST_DEPTH)) u_mc_port (
     .clk(mclk),
     .rst_n(mrst_sync_n),
     .test_enable(scan_en),
@@ -962,6 +970,8 @@ module laager_bie
     .direct_info(direct_info),
     .job_push(job_push),
     .job_data(job_data),
+    .job_entry(job_entry),
+    .job_addr(job_addr),
     .hwr_done(hwr_done),
     .hwr_done_id(hwr_done_id),
     .wb_done_valid(wb_done_valid),
