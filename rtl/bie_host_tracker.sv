@@ -132,32 +132,36 @@ module bie_host_tracker
   bie_encoder #(.WIDTH(32), .FROM_TOP(1'b1)) u_top_enc (.mask(free_wide), .any(), .index(free_top));
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // A writeback takes the reserved pair first, then the highest free request
-  // entry. It gets the last free request entry only while a MemWr waits for one,
-  // so that M2S Req are not held off by an idle RwD lane.
+  // offer the reserved pair first, then the highest free request entry
   logic pair_any;
-  logic share_top;
-  logic req_ok_next;
+  logic offer_ok;
 
   assign pair_any = |pair_next;
-  assign share_top = ~pair_any & free_any & ((free_pick != free_top) | wr_want);
-  assign req_ok_next = free_any & ~(share_top & (free_pick == free_top));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_ok <= 1'b0;
+      offer_ok <= 1'b0;
       alloc_idx <= '0;
       free_count <= '0;
       wr_ok <= 1'b0;
       wr_idx <= '0;
     end else begin
-      alloc_ok <= req_ok_next;
+      offer_ok <= free_any;
       alloc_idx <= free_pick;
-      free_count <= free_sum - 6'(share_top);
-      wr_ok <= pair_any | share_top;
+      free_count <= free_sum;
+      wr_ok <= pair_any | free_any;
       wr_idx <= pair_next[0] ? IDX_W'(WR0) : (pair_next[1] ? IDX_W'(WR0 + 1) : free_top);
     end
   end
+
+  // Both offers name the same entry when it is the last free request entry and
+  // the pair is taken. A MemWr waiting in the RwD lane then has it, and the M2S
+  // Req waits. The clash is found from the offer registers, so that it stays off
+  // the path from the race check into the next pick.
+  logic clash;
+
+  assign clash = wr_ok & offer_ok & (wr_idx == alloc_idx);
+  assign alloc_ok = offer_ok & ~(clash & wr_want);
 
   // payload macro holds parked requests
   typedef enum logic [1:0] {
