@@ -218,14 +218,17 @@ begin
   return n;
 end;
 
-function WriteEntries(): 0..HOST_DEPTH;
-var n: 0..HOST_DEPTH;
+function EntryFree(): boolean;
 begin
-  n := 0;
-  for e: HostIndex do
-    if hostTracker[e].phase = ENTRY_WRITE then n := n + 1; end;
-  end;
-  return n;
+  return exists e: HostIndex do hostTracker[e].phase = ENTRY_FREE end;
+end;
+
+-- A MemWr in stage 1, or in stage 2 before it has a host-tracker entry, is not
+-- yet seen by the host tracker, so an accelerator request to its line waits.
+function MemWrUntracked(l: Line): boolean;
+begin
+  return (rwd1.valid & rwd1.op = OP_MEMWR & rwd1.line = l) |
+         (rwd2.valid & rwd2.op = OP_MEMWR & rwd2.line = l & isundefined(rwd2.entry));
 end;
 
 -- Newest set image, with every pending whole-set write forwarded
@@ -393,7 +396,7 @@ begin
   case LANE_ACC:
     -- Repeat both tracker matches. A host request that was behind in stage 2 has
     -- an entry by now, and one ahead in the bank may have evicted this line.
-    if (!BUG_NO_STAGE5_MATCH & HostTracked(s.line)) |
+    if (!BUG_NO_STAGE5_MATCH & (HostTracked(s.line) | MemWrUntracked(s.line))) |
        (!BUG_NO_STAGE5_BI_MATCH & BiLive(s.line)) then
       acc2 := s;
       undefine acc2.image;
@@ -590,7 +593,7 @@ begin
   -- stage 2, accelerator lane
   if acc2.valid & !acc3.valid then
     if !(BUG_NO_SAME_CYCLE ? liveAtStart[acc2.line] : BiLive(acc2.line)) &
-       !HostTracked(acc2.line) then
+       !HostTracked(acc2.line) & !MemWrUntracked(acc2.line) then
       acc3 := acc2;
       ClearStage(acc2);
     end;
@@ -609,7 +612,7 @@ begin
       if !granted then error "BIConflict for no back-invalidate"; end;
       ClearStage(rwd2);
     elsif !(BUG_BLOCK_RWD & BiLive(rwd2.line)) &
-          (!isundefined(rwd2.entry) | WriteEntries() < HOST_WRITE_RESERVE) then
+          (!isundefined(rwd2.entry) | EntryFree()) then
       if isundefined(rwd2.entry) then
         granted := false;
         for e: HostIndex do
@@ -622,7 +625,7 @@ begin
             granted := true;
           end;
         end;
-        assert granted "reserved MemWr entry missing";
+        assert granted "free MemWr entry missing";
       end;
       if BiLive(rwd2.line) then
         -- attach the line to its back-invalidate
@@ -677,7 +680,7 @@ begin
         granted := true;
       end;
     end;
-    if !granted & host1.valid & ReadEntries() < HOST_DEPTH - HOST_WRITE_RESERVE then
+    if !granted & host1.valid & ReadEntries() < HOST_DEPTH - HOST_WRITE_RESERVE & EntryFree() then
       for e: HostIndex do
         if !granted & hostTracker[e].phase = ENTRY_FREE then
           hostTracker[e].phase := ENTRY_ACTIVE;
