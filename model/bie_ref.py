@@ -18,7 +18,10 @@ STATE_NAMES = {HS_I: "I", HS_S: "S", HS_E: "E", HS_BI: "BI"}
 
 REQ_MEMINV, REQ_MEMRD = 0x0, 0x1
 SNP_NOOP, SNP_DATA, SNP_CUR, SNP_INV = 0, 1, 2, 3
-META_I, META_S = 0b00, 0b10
+META_I, META_ANY, META_S = 0b00, 0b10, 0b11
+# Any and the reserved 01 leave E
+META_STATES = {META_I: HS_I, META_S: HS_S}
+META_NAMES = {"I": META_I, "S": META_S, "Any": META_ANY}
 BIRSP_I, BIRSP_S = 0x0, 0x1
 BISNP_DATA, BISNP_INV = 0x1, 0x2
 NDR_CMP, NDR_CMP_S, NDR_CMP_E, NDR_BICONFLICTACK = 0x0, 0x1, 0x2, 0x4
@@ -247,6 +250,8 @@ class Engine:
     def host_req(self, opcode, snptype, tag, addr):
         if self.blocked_count + len(self.host_lane) >= self.host_depth - 2:
             return False
+        if self.host_entries_used() >= self.host_depth:
+            return False
         self.host_lane.append(HostRequest(opcode, snptype, tag, addr))
         self._run()
         return True
@@ -310,8 +315,7 @@ class Engine:
             return False
         number, state = self._lookup(addr)
         if number is not None and state in (HS_S, HS_E):
-            self._update(addr, number, split_line(addr)[2],
-                         HS_S if metavalue == META_S else HS_I)
+            self._update(addr, number, split_line(addr)[2], META_STATES.get(metavalue, HS_E))
         entry = self._entry_for(addr)
         if entry is not None and entry.kind == "acc_read":
             entry.writeback = (tag, data)
@@ -519,6 +523,23 @@ def case_opcode_table(check):
     check(engine.filter_state(addr) == "I", "MemInv drops the line")
 
 
+def case_metavalue(check):
+    engine = Engine()
+    rows = [(META_I, "I"), (META_S, "S"), (META_ANY, "E"), (0b01, "E")]
+    for number, (meta, state) in enumerate(rows):
+        addr = line(3, 40 + number, 5)
+        engine.host_req(REQ_MEMRD, SNP_INV, number, addr)
+        engine.memwr(0x20 + number, addr, meta, (number, number))
+        check(engine.filter_state(addr) == state, f"metavalue {meta:02b} leaves {state}")
+    engine.take()
+    engine.acc_write(0x30, line(3, 41, 5), (1, 1))
+    snoop = engine.take()
+    check(snoop and snoop[0][:2] == ("bisnp", BISNP_INV), "write of a line left in S sends BISnpInv")
+    engine.acc_read(0x31, line(3, 42, 5))
+    snoop = engine.take()
+    check(snoop and snoop[0][:2] == ("bisnp", BISNP_DATA), "read of a line left in E sends BISnpData")
+
+
 def case_dr1_shared(check):
     engine = Engine()
     addr = line(2, 4, 3)
@@ -600,6 +621,23 @@ def case_r5_4_reserved_entries(check):
     messages = engine.take("ndr")
     check(messages[0] == ("ndr", NDR_CMP, 0x99), "writeback completes first")
     check([event[2] for event in messages[1:]] == list(range(1, 31)), "replays in order")
+
+
+def case_writeback_entries(check):
+    engine = Engine(host_depth=24)
+    addrs = [line(n % 8, 60 + n // 8, 3) for n in range(16)]
+    for number, addr in enumerate(addrs):
+        engine.host_req(REQ_MEMRD, SNP_INV, number, addr)
+    engine.take()
+    for number, addr in enumerate(addrs):
+        engine.acc_read(0x40 + number, addr)
+    check(len(engine.take("bisnp")) == 16, "one BISnpData a line")
+    blocked = sum(engine.host_req(REQ_MEMRD, SNP_DATA, 0x80 + n, addrs[0]) for n in range(10))
+    check(blocked == 10, "M2S Req blocked on the first line")
+    held = sum(engine.memwr(0x60 + n, addr, META_I, (n, n)) for n, addr in enumerate(addrs))
+    check(held == 14, "writebacks take every entry that M2S Req leave")
+    check(not engine.host_req(REQ_MEMRD, SNP_DATA, 0x90, addrs[0]),
+          "M2S Req waits while writebacks hold the other entries")
 
 
 def case_dr2_slot_limit(check):
@@ -796,6 +834,7 @@ def case_registers(check):
 CASES = [
     ("read_miss", case_read_miss),
     ("opcode_table", case_opcode_table),
+    ("metavalue", case_metavalue),
     ("dr1_shared", case_dr1_shared),
     ("dr1_forwarding", case_dr1_forwarding),
     ("dr1_write_modified", case_dr1_write_modified),
@@ -809,6 +848,7 @@ CASES = [
     ("r5_2_evict_bi_way", case_r5_2_evict_bi_way),
     ("r5_3_read_behind_writeback", case_r5_3_read_behind_writeback),
     ("r5_4_reserved_entries", case_r5_4_reserved_entries),
+    ("writeback_entries", case_writeback_entries),
     ("r5_5_generation_wrap", case_r5_5_generation_wrap),
     ("parity", case_parity),
     ("bi_limit", case_bi_limit),
@@ -860,7 +900,8 @@ def number(text):
 
 CASE_COMMANDS = """case file commands, one a line, numbers in C notation, # starts a comment:
   req OPCODE SNPTYPE TAG ADDR     OPCODE MemRd, MemInv or a number, SNPTYPE SnpNoOp ... SnpInv
-  memwr TAG ADDR I|S BEAT0 BEAT1  writeback with its metavalue
+  memwr TAG ADDR I|S|Any BEAT0 BEAT1
+                                  writeback with its metavalue
   biconflict TAG ADDR
   birsp I|S ADDR                  answers the latest BISnp to ADDR
   birsp I|S bitag=BITAG           answers with an explicit BITag
@@ -903,7 +944,7 @@ def run_command(engine, snoops, command, arguments):
         return engine.host_req(opcode, SNPTYPES[arguments[1]], number(arguments[2]),
                                number(arguments[3]))
     if command == "memwr":
-        meta = META_S if arguments[2] == "S" else META_I
+        meta = META_NAMES[arguments[2]]
         return engine.memwr(number(arguments[0]), number(arguments[1]), meta,
                             (number(arguments[3]), number(arguments[4])))
     if command == "biconflict":
