@@ -271,9 +271,13 @@ module bie_bi_tracker
                   & live[rsp_idx] & ~responded[rsp_idx];
   assign birsp_stale = birsp_valid & ~rsp_good;
 
-  // pick an entry to end
+  // pick an entry to end, round robin from the last one ended
   logic [BI_DEPTH-1:0] end_ready;
+  logic [BI_DEPTH-1:0] end_after;
   logic end_any;
+  logic end_after_any;
+  logic [IDX_W-1:0] end_first;
+  logic [IDX_W-1:0] end_next;
   logic [IDX_W-1:0] end_pick;
 
   // no entry ends while a MemWr header to its line waits in the RwD input
@@ -288,10 +292,14 @@ module bie_bi_tracker
       end else begin
         end_ready[i] = live[i] & ~held[i] & finished[i];
       end
+      end_after[i] = end_ready[i] & (IDX_W'(i) > end_idx);
     end
   end
 
-  bie_encoder #(.WIDTH(BI_DEPTH)) u_end_enc (.mask(end_ready), .any(end_any), .index(end_pick));
+  bie_encoder #(.WIDTH(BI_DEPTH)) u_end_enc (.mask(end_ready), .any(end_any), .index(end_first));
+  bie_encoder #(.WIDTH(BI_DEPTH)) u_end_after_enc (.mask(end_after), .any(end_after_any), .index(end_next));
+
+  assign end_pick = end_after_any ? end_next : end_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -299,19 +307,23 @@ module bie_bi_tracker
       end_idx <= '0;
     end else begin
       end_valid <= end_any;
-      end_idx <= end_pick;
+      if (end_any) begin
+        end_idx <= end_pick;
+      end
     end
   end
 
   // finish sequencer for accelerator entries
+  // A write entry and a forwarded read take two passes, so that the sequencer
+  // never waits for mc_awr or mc_hwr. The first hands the line to the
+  // memory-controller port, and the second makes the end-of-entry lookup once
+  // beat 1 has been accepted, because the way must stay BI until then.
   typedef enum logic [2:0] {
     SEQ_IDLE,
     SEQ_READ,
     SEQ_PAYLOAD,
     SEQ_ACT,
-    SEQ_FILTER,
-    SEQ_SETTLE,
-    SEQ_WAIT
+    SEQ_FILTER
   } seq_state_t;
 
   seq_state_t seq_state;
@@ -319,21 +331,52 @@ module bie_bi_tracker
   logic seq_write;
   logic [ACC_TAG_W-1:0] seq_tag;
   logic [IDX_W-1:0] seq_slot;
-  logic [1:0] seq_settle;
+  logic [BI_DEPTH-1:0] handed;
+  logic [BI_DEPTH-1:0] looked;
   logic [BI_DEPTH-1:0] seq_ready;
+  logic [BI_DEPTH-1:0] seq_after;
   logic [BI_DEPTH-1:0] seq_skip;
   logic seq_any;
+  logic seq_after_any;
+  logic [IDX_W-1:0] seq_first;
+  logic [IDX_W-1:0] seq_next;
+  logic seq_pick_valid;
   logic [IDX_W-1:0] seq_pick;
   logic seq_blocked;
 
+  // find entries with a pass to run
   always_comb begin
     for (int i = 0; i < BI_DEPTH; i++) begin
-      seq_ready[i] = valid[i] & ~seq_skip[i] & (kind[i] != KIND_EVICT) & responded[i] & ~finished[i]
-                   & (~wb[i] | wb_buffered[i] | wb_done[i]);
+      logic start;
+      logic close;
+      if (kind[i] == KIND_AWRITE) begin
+        start = ~wb[i] | wb_done[i];
+        close = awr_done[i];
+      end else begin
+        start = ~wb[i] | wb_buffered[i] | wb_done[i];
+        close = ~wb[i] | wb_done[i];
+      end
+      seq_ready[i] = valid[i] & (kind[i] != KIND_EVICT) & responded[i] & ~looked[i]
+                   & (handed[i] ? close : (start & ~seq_skip[i]))
+                   & ~((seq_state != SEQ_IDLE) & (seq_idx == IDX_W'(i)));
+      seq_after[i] = seq_ready[i] & (IDX_W'(i) > seq_idx);
     end
   end
 
-  bie_encoder #(.WIDTH(BI_DEPTH)) u_seq_enc (.mask(seq_ready), .any(seq_any), .index(seq_pick));
+  // Register the round-robin pick, because the snoop address mux that it
+  // borrows drives the S2M BISnp register at the west edge.
+  bie_encoder #(.WIDTH(BI_DEPTH)) u_seq_enc (.mask(seq_ready), .any(seq_any), .index(seq_first));
+  bie_encoder #(.WIDTH(BI_DEPTH)) u_seq_after_enc (.mask(seq_after), .any(seq_after_any), .index(seq_next));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_pick_valid <= 1'b0;
+      seq_pick <= '0;
+    end else begin
+      seq_pick_valid <= seq_any;
+      seq_pick <= seq_after_any ? seq_next : seq_first;
+    end
+  end
 
   // a writeback still ahead in the RwD input must attach first
   assign seq_blocked = (pending_wb_valid[0] & (pending_wb_addr[0] == seq_addr))
@@ -366,9 +409,11 @@ module bie_bi_tracker
   assign awr_idx = seq_idx;
 
   logic seq_act_done;
+  logic seq_close_now;
 
   assign seq_act_done = (fwd_valid & fwd_ready) | (ard_valid & ard_ready) | (awr_valid & awr_ready)
                       | ((seq_state == SEQ_ACT) & ~seq_write & seq_has_wb & wb_done[seq_idx]);
+  assign seq_close_now = ~seq_write & (~seq_has_wb | wb_done[seq_idx]);
 
   assign end_req.valid = (seq_state == SEQ_FILTER);
   assign end_req.bank = seq_addr[BANK_W-1:0];
@@ -377,22 +422,20 @@ module bie_bi_tracker
   assign end_req.op.intent = INT_END;
   assign end_req.op.arg = (~seq_write & shared[seq_idx]) ? HS_S : HS_I;
 
-  logic seq_complete;
+  logic seq_grab;
 
-  assign seq_complete = (seq_state == SEQ_WAIT)
-                      & (seq_write ? awr_done[seq_idx] : (~seq_has_wb | wb_done[seq_idx]));
+  assign seq_grab = (seq_state == SEQ_IDLE) & seq_pick_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_state <= SEQ_IDLE;
       seq_idx <= '0;
-      seq_settle <= '0;
     end else begin
       case (seq_state)
         SEQ_IDLE: begin
-          if (seq_any) begin
+          if (seq_grab) begin
             seq_idx <= seq_pick;
-            seq_state <= SEQ_READ;
+            seq_state <= handed[seq_pick] ? SEQ_FILTER : SEQ_READ;
           end
         end
         SEQ_READ: begin
@@ -407,23 +450,11 @@ module bie_bi_tracker
         end
         SEQ_ACT: begin
           if (seq_act_done) begin
-            seq_state <= SEQ_FILTER;
+            seq_state <= seq_close_now ? SEQ_FILTER : SEQ_IDLE;
           end
         end
         SEQ_FILTER: begin
           if (end_grant) begin
-            seq_settle <= 2'd2;
-            seq_state <= SEQ_SETTLE;
-          end
-        end
-        SEQ_SETTLE: begin
-          seq_settle <= seq_settle - 1'b1;
-          if (seq_settle == 2'd0) begin
-            seq_state <= SEQ_WAIT;
-          end
-        end
-        SEQ_WAIT: begin
-          if (seq_complete) begin
             seq_state <= SEQ_IDLE;
           end
         end
@@ -433,6 +464,29 @@ module bie_bi_tracker
       endcase
     end
   end
+
+  // Mark an entry finished four cycles after its end lookup is granted. Its set
+  // is written by then, so no request that passes the entry reads the line in BI.
+  logic [3:0] settle_valid;
+  logic [IDX_W-1:0] settle_idx [4];
+  logic seq_complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_valid <= '0;
+    end else begin
+      settle_valid <= {settle_valid[2:0], (seq_state == SEQ_FILTER) & end_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    settle_idx[0] <= seq_idx;
+    for (int k = 1; k < 4; k++) begin
+      settle_idx[k] <= settle_idx[k-1];
+    end
+  end
+
+  assign seq_complete = settle_valid[3];
 
   // Skip an entry whose writeback is still behind another line in the RwD input,
   // because that line may wait for a writeback entry that only a later finish frees.
@@ -445,10 +499,6 @@ module bie_bi_tracker
       seq_skip[seq_idx] <= 1'b1;
     end
   end
-
-  logic seq_grab;
-
-  assign seq_grab = (seq_state == SEQ_IDLE) & seq_any;
 
   // pick a snoop to send
   logic [BI_DEPTH-1:0] snoop_mask;
@@ -494,6 +544,8 @@ module bie_bi_tracker
       wb_buffered <= '0;
       wb_done <= '0;
       awr_done <= '0;
+      handed <= '0;
+      looked <= '0;
       finished <= '0;
       for (int i = 0; i < BI_DEPTH; i++) begin
         kind[i] <= KIND_EVICT;
@@ -520,6 +572,8 @@ module bie_bi_tracker
           wb_buffered[i] <= 1'b0;
           wb_done[i] <= 1'b0;
           awr_done[i] <= 1'b0;
+          handed[i] <= 1'b0;
+          looked[i] <= 1'b0;
           finished[i] <= 1'b0;
         end else begin
           if (bisnp_take & (snoop_idx == IDX_W'(i))) begin
@@ -545,7 +599,13 @@ module bie_bi_tracker
           if (awr_done_valid & (awr_done_idx == IDX_W'(i))) begin
             awr_done[i] <= 1'b1;
           end
-          if (seq_complete & (seq_idx == IDX_W'(i))) begin
+          if ((seq_state == SEQ_ACT) & seq_act_done & (seq_idx == IDX_W'(i))) begin
+            handed[i] <= 1'b1;
+          end
+          if ((seq_state == SEQ_FILTER) & end_grant & (seq_idx == IDX_W'(i))) begin
+            looked[i] <= 1'b1;
+          end
+          if (seq_complete & (settle_idx[3] == IDX_W'(i))) begin
             finished[i] <= 1'b1;
           end
         end
