@@ -292,6 +292,7 @@ package bie_tb_pkg;
 
     // host behaviour settings
     int snoop_latency;
+    int snoop_latency_spread;
     int snoop_keep_s_pct;
     bit snoop_hold;
     bit expect_generation_known;
@@ -485,6 +486,7 @@ package bie_tb_pkg;
       snoop.line = line;
       snoop.seen = cycle;
       snoop.due = cycle + snoop_latency;
+      if (snoop_latency_spread > 0) snoop.due += pick(snoop_latency_spread + 1);
       snoop.phase = 0;
       snoop.conf_tag = -1;
       snoop.wb_tag = -1;
@@ -945,6 +947,7 @@ package bie_tb_pkg;
       host_tag_next = 0;
       acc_tag_next = 0;
       snoop_latency = 20;
+      snoop_latency_spread = 0;
       snoop_keep_s_pct = 50;
       snoop_hold = 0;
       expect_generation_known = 0;

@@ -324,6 +324,119 @@ module laager_bie_tb #(
   endtask
 
   // ---------------------------------------------------------------------------
+  // Finish of accelerator entries
+
+  // An accelerator request that took a back-invalidate entry, or waits on one of its
+  // line, must be offered on mc_ard or mc_awr, or get its forwarded line on acc_rsp,
+  // within this many cycles of the entry's BIRsp. Cycles in which an output channel
+  // is held by its ready do not count, because a held channel holds every finish.
+  localparam int FINISH_BOUND_CYCLES = 16 * BI_DEPTH;
+
+  int finish_owner[int];
+  int finish_snoop[int];
+  int finish_age[int];
+  longint acc_offered_at[int];
+  int finish_worst;
+
+  function automatic bit acc_offered(int tag);
+    return acc_offered_at.exists(tag) && model.atxn.exists(tag) && acc_offered_at[tag] >= model.atxn[tag].accepted;
+  endfunction
+
+  function automatic int write_tag_of(line_t line, beat_t data);
+    int unsigned stamp;
+    if (!decode_beat(line, data, 0, stamp)) return -1;
+    foreach (model.atxn[tag])
+      if (model.atxn[tag].opcode == ACC_WRITE && model.atxn[tag].line == line && model.atxn[tag].stamp == stamp &&
+          model.atxn[tag].accepted >= 0 && model.atxn[tag].mc_done < 0)
+        return tag;
+    return -1;
+  endfunction
+
+  function automatic void acc_served(int tag);
+    if (tag < 0) return;
+    if (!acc_offered(tag)) acc_offered_at[tag] = model.cycle;
+    if (finish_age.exists(tag) && finish_age[tag] > finish_worst) finish_worst = finish_age[tag];
+    if (finish_snoop.exists(tag)) finish_owner.delete(finish_snoop[tag]);
+    finish_snoop.delete(tag);
+    finish_age.delete(tag);
+  endfunction
+
+  function automatic void clear_finish();
+    finish_owner.delete();
+    finish_snoop.delete();
+    finish_age.delete();
+    acc_offered_at.delete();
+  endfunction
+
+  // The oldest request of a line, accepted before its BISnp and not yet offered, is
+  // the one that the entry serves or releases.
+  task automatic check_finish();
+    int owner;
+    int bitag;
+    bit stalled;
+    hline_t entry;
+
+    // requests offered to the memory controller or answered with a forward
+    if (mc_ard_valid) acc_served(int'(mc_ard_tag));
+    if (acc_rsp_valid && acc_rsp_opcode == ACC_RSP_DATA) acc_served(int'(acc_rsp_tag));
+    if (mc_awr_valid && !mc_awr_last) acc_served(write_tag_of(mc_awr_addr, mc_awr_data));
+
+    // bind each BISnp to its request
+    if (cxl_s2m_bisnp_valid && cxl_s2m_bisnp_ready) begin
+      owner = -1;
+      foreach (model.atxn[tag])
+        if (model.atxn[tag].line == cxl_s2m_bisnp_addr && model.atxn[tag].accepted >= 0 && model.atxn[tag].mc_done < 0 &&
+            model.atxn[tag].rsp_beats == 0 && !acc_offered(tag) &&
+            (owner < 0 || model.atxn[tag].accepted < model.atxn[owner].accepted))
+          owner = tag;
+      if (owner >= 0) begin
+        if (finish_snoop.exists(owner)) finish_owner.delete(finish_snoop[owner]);
+        finish_age.delete(owner);
+        finish_owner[int'(cxl_s2m_bisnp_bitag)] = owner;
+        finish_snoop[owner] = int'(cxl_s2m_bisnp_bitag);
+      end
+    end
+
+    // start the count at the BIRsp
+    if (cxl_m2s_birsp_valid && cxl_m2s_birsp_ready) begin
+      bitag = int'(cxl_m2s_birsp_bitag);
+      if (finish_owner.exists(bitag)) begin
+        finish_age[finish_owner[bitag]] = 0;
+        finish_owner.delete(bitag);
+      end
+    end
+
+    stalled = (mc_hrd_valid && !mc_hrd_ready) || (mc_hwr_valid && !mc_hwr_ready) || (mc_ard_valid && !mc_ard_ready) ||
+              (mc_awr_valid && !mc_awr_ready) || (acc_rsp_valid && !acc_rsp_ready) ||
+              (cxl_s2m_ndr_valid[0] && !cxl_s2m_ndr_ready);
+
+    // count cycles from the BIRsp, except while the host still sends a writeback of the line
+    if (!stalled) begin
+      int late[$];
+      foreach (finish_age[tag]) begin
+        if (!model.atxn.exists(tag)) begin
+          late.push_back(tag);
+          continue;
+        end
+        entry = model.hline(model.atxn[tag].line);
+        if (entry.wr_tag >= 0 && model.htxn.exists(entry.wr_tag) && model.htxn[entry.wr_tag].accepted < 0) continue;
+        finish_age[tag]++;
+        if (finish_age[tag] > FINISH_BOUND_CYCLES) begin
+          model.fail($sformatf("accelerator %0s tag %h of line %h not offered to the memory controller %0d cycles after its BIRsp",
+                               (model.atxn[tag].opcode == ACC_WRITE) ? "write" : "read", tag, model.atxn[tag].line,
+                               FINISH_BOUND_CYCLES));
+          late.push_back(tag);
+        end
+      end
+      foreach (late[i]) begin
+        if (finish_snoop.exists(late[i])) finish_owner.delete(finish_snoop[late[i]]);
+        finish_snoop.delete(late[i]);
+        finish_age.delete(late[i]);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Transfers out of the engine
 
   task automatic observe_outputs();
@@ -558,6 +671,7 @@ module laager_bie_tb #(
     // transfers at the first edge after the pin fell still belong to the old traffic
     if (m_judge) begin
       check_mclk_outputs();
+      check_finish();
       observe_outputs();
       observe_inputs();
     end
@@ -576,6 +690,7 @@ module laager_bie_tb #(
         hrd_first_valid.delete();
         overtaken_at.delete();
         overtaken_by.delete();
+        clear_finish();
       end
       m_low_edges++;
       m_high_edges = 0;
@@ -2112,6 +2227,27 @@ module laager_bie_tb #(
     workload_on = 0;
     wait_idle(4000, "replay under load");
     workload_reset_pools();
+
+    // One read every 2 to 4 cycles to clean exclusive lines, one line a set, with the
+    // host answering within 1 to 4 cycles. Entries are taken faster than they finish,
+    // and each read must still reach the memory controller within the finish bound.
+    model.note("full: reads of 700 exclusive lines, snoops answered at once");
+    lines.delete();
+    for (int i = 0; i < 700; i++) lines.push_back(fresh_line(i % 8, 150 + i / 8));
+    foreach (lines[i]) void'(model.host_request(REQ_MEMRD, SNP_INV, lines[i]));
+    wait_idle(4000, "taking 700 lines");
+    model.snoop_latency = 1;
+    model.snoop_latency_spread = 3;
+    model.snoop_keep_s_pct = 50;
+    foreach (lines[i]) begin
+      while (model.acc_q.size() > 0) mwait(1);
+      void'(model.acc_request(ACC_READ, lines[i]));
+      mwait(2 + pick(3));
+    end
+    wait_idle(20000, "reads of 700 exclusive lines");
+    model.snoop_latency = 20;
+    model.snoop_latency_spread = 0;
+    model.snoop_keep_s_pct = 0;
     host_flush();
   endtask
   // ---------------------------------------------------------------------------
@@ -3055,6 +3191,7 @@ module laager_bie_tb #(
     rsp_open_tag = -1;
     order_watch = 0;
     order_awr_offered = -1;
+    finish_worst = 0;
     workload_on = 0;
     rr_edges = 0;
     rr_marker_in = -1;
@@ -3143,6 +3280,8 @@ module laager_bie_tb #(
                      model.reads_checked, model.written_reads_checked));
       model.note($sformatf("memory controller took %0d host reads, %0d host writes, %0d accelerator reads, %0d accelerator writes",
                      model.mc_count[CH_HRD], model.mc_count[CH_HWR], model.mc_count[CH_ARD], model.mc_count[CH_AWR]));
+      model.note($sformatf("longest wait from a BIRsp to its request's offer %0d cycles, bound %0d", finish_worst,
+                           FINISH_BOUND_CYCLES));
       $display("BENCH PASS");
     end else begin
       model.note($sformatf("%0d errors", model.error_count));
