@@ -324,7 +324,7 @@ module laager_bie_tb #(
   endtask
 
   // ---------------------------------------------------------------------------
-  // Finish of accelerator entries
+  // Finish of accelerator entries and requests waiting for one
 
   // An accelerator request that took a back-invalidate entry, or waits on one of its
   // line, must be offered on mc_ard or mc_awr, or get its forwarded line on acc_rsp,
@@ -332,11 +332,20 @@ module laager_bie_tb #(
   // is held by its ready do not count, because a held channel holds every finish.
   localparam int FINISH_BOUND_CYCLES = 16 * BI_DEPTH;
 
+  // A read at the head of the accelerator lane that needs an entry takes one within
+  // this many cycles once fewer than bi_limit entries are live.
+  localparam int WAKE_BOUND_CYCLES = 32;
+
   int finish_owner[int];
   int finish_snoop[int];
   int finish_age[int];
   longint acc_offered_at[int];
   int finish_worst;
+  longint last_birsp_at;
+  int wake_age;
+  int wake_tag;
+  logic [31:0] settings_seen;
+  real settings_seen_ns;
 
   function automatic bit acc_offered(int tag);
     return acc_offered_at.exists(tag) && model.atxn.exists(tag) && acc_offered_at[tag] >= model.atxn[tag].accepted;
@@ -366,6 +375,13 @@ module laager_bie_tb #(
     finish_snoop.delete();
     finish_age.delete();
     acc_offered_at.delete();
+    wake_age = 0;
+  endfunction
+
+  function automatic int bi_limit_now();
+    int limit;
+    limit = int'(settings_seen[7:0]);
+    return (limit == 0 || limit > BI_DEPTH) ? BI_DEPTH : limit;
   endfunction
 
   // The oldest request of a line, accepted before its BISnp and not yet offered, is
@@ -373,6 +389,7 @@ module laager_bie_tb #(
   task automatic check_finish();
     int owner;
     int bitag;
+    int head;
     bit stalled;
     hline_t entry;
 
@@ -399,6 +416,7 @@ module laager_bie_tb #(
 
     // start the count at the BIRsp
     if (cxl_m2s_birsp_valid && cxl_m2s_birsp_ready) begin
+      last_birsp_at = model.cycle;
       bitag = int'(cxl_m2s_birsp_bitag);
       if (finish_owner.exists(bitag)) begin
         finish_age[finish_owner[bitag]] = 0;
@@ -434,6 +452,29 @@ module laager_bie_tb #(
         finish_age.delete(late[i]);
       end
     end
+
+    // The oldest read not yet offered and bound to no entry heads the accelerator lane.
+    // Once no BIRsp has come for the finish bound, every live entry waits for its BIRsp,
+    // so the BISnps not yet answered are the live entries.
+    head = -1;
+    foreach (model.atxn[tag])
+      if (model.atxn[tag].accepted >= 0 && model.atxn[tag].mc_done < 0 && model.atxn[tag].rsp_beats == 0 &&
+          !acc_offered(tag) && !finish_snoop.exists(tag) &&
+          (head < 0 || model.atxn[tag].accepted < model.atxn[head].accepted))
+        head = tag;
+    if (head >= 0) entry = model.hline(model.atxn[head].line);
+    if (head >= 0 && head == wake_tag && model.atxn[head].opcode == ACC_READ && (entry.state == H_E || entry.state == H_M) &&
+        entry.req_tag < 0 && entry.wr_tag < 0 && entry.snoops == 0 && model.snoops.size() < bi_limit_now() &&
+        model.cycle - last_birsp_at > FINISH_BOUND_CYCLES && $realtime - settings_seen_ns > 40.0 &&
+        !cxl_s2m_bisnp_valid && !stalled) begin
+      wake_age++;
+      if (wake_age == WAKE_BOUND_CYCLES)
+        model.fail($sformatf("accelerator read tag %h of line %h waits for a back-invalidate entry with %0d of %0d live",
+                             head, model.atxn[head].line, model.snoops.size(), bi_limit_now()));
+    end else if (head != wake_tag || model.snoops.size() >= bi_limit_now()) begin
+      wake_age = 0;
+    end
+    wake_tag = head;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -692,6 +733,7 @@ module laager_bie_tb #(
         overtaken_by.delete();
         clear_finish();
       end
+      settings_seen_ns = $realtime;
       m_low_edges++;
       m_high_edges = 0;
       if (m_low_edges >= 5) m_judge = 1;
@@ -774,6 +816,8 @@ module laager_bie_tb #(
 
     // fclk reset tracking
     if (!frst_n) begin
+      settings_seen = SETTINGS_DEFAULT;
+      settings_seen_ns = $realtime;
       f_low_edges++;
       f_high_edges = 0;
       if (f_low_edges >= 5) f_judge = 1;
@@ -823,6 +867,10 @@ module laager_bie_tb #(
           result.done_at = fcycle;
           ahb_results[ahb_dp.id] = result;
           if (ahb_dp.write) ahb_last_write_end = fcycle;
+          if (ahb_dp.write && !ahb_hresp && ahb_dp.size == 3'b010 && ahb_dp.addr[11:0] == REG_SETTINGS) begin
+            settings_seen = ahb_dp.wdata;
+            settings_seen_ns = $realtime;
+          end
         end else if (ahb_hresp) begin
           model.fail("AHB hresp high with no transfer in its data phase");
         end
@@ -2190,6 +2238,32 @@ module laager_bie_tb #(
     model.snoop_hold = 0;
     wait_idle(4000, "full tracker");
 
+    // Reads of exclusive lines with the snoops held take every entry. The first ones
+    // take theirs ahead of a pause, and the last one to four follow back to back.
+    model.note("full: every entry taken by reads with the snoops held");
+    for (int tail = 1; tail <= 4; tail++) begin
+      lines.delete();
+      for (int i = 0; i < BI_DEPTH; i++) lines.push_back(fresh_line(i % 8, 236 + 4 * tail + i / 8));
+      foreach (lines[i]) void'(model.host_request(REQ_MEMRD, SNP_INV, lines[i]));
+      wait_idle(2000, "taking the lines");
+      mwait(FINISH_BOUND_CYCLES);
+      model.snoop_hold = 1;
+      foreach (lines[i]) begin
+        if (i == BI_DEPTH - tail) begin
+          while (model.acc_q.size() > 0 || acc_cur >= 0) mwait(1);
+          mwait(20);
+        end
+        void'(model.acc_request(ACC_READ, lines[i]));
+      end
+      mwait(100);
+      read_status(status0, status1);
+      if (model.snoops.size() != BI_DEPTH || status1[24:19] != BI_DEPTH)
+        model.fail($sformatf("last %0d reads back to back: %0d BISnp and bi_busy %0d for %0d reads of exclusive lines",
+                             tail, model.snoops.size(), status1[24:19], BI_DEPTH));
+      model.snoop_hold = 0;
+      wait_idle(3000, "reads that take every entry");
+    end
+
     // writes to held lines during dirty traffic, mc_hwr toggling
     model.note("full: accelerator writes during dirty traffic, mc_hwr toggling");
     model.mc_ready_mode[CH_HWR] = READY_TOGGLE;
@@ -2513,6 +2587,42 @@ module laager_bie_tb #(
       read_status(status0, status1);
       if (status1[24:19] != 0) model.fail($sformatf("bi_busy %0d with no entry live", status1[24:19]));
     end
+
+    // A request waits for an entry at bi_limit 1 until bi_limit is raised to 3. The
+    // entries must be taken within 40 ns of the write, and STATUS1 is at most 40 ns old.
+    model.note("ahb: a higher bi_limit wakes a request that waits for an entry");
+    for (int lane = 0; lane < 2; lane++) begin
+      line_t lines[3];
+      line_t ways[4];
+      int expect_busy;
+      set_settings(settings_word(1, 30, 1, 0));
+      for (int i = 0; i < (lane ? 1 : 3); i++) begin
+        lines[i] = fresh_line(i, 220);
+        host_hold(lines[i], H_E);
+      end
+      if (lane) fill_set(4, 221, H_S, ways);
+      mwait(FINISH_BOUND_CYCLES);
+      model.snoop_hold = 1;
+      for (int i = 0; i < (lane ? 1 : 3); i++) void'(model.acc_request(ACC_READ, lines[i]));
+      if (lane) begin
+        while (model.snoops.size() == 0) mwait(1);
+        void'(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(4, 221)));
+      end
+      mwait(60);
+      if (model.snoops.size() != 1) model.fail($sformatf("%0d BISnp at bi_limit 1", model.snoops.size()));
+      ahb_write({20'd0, REG_SETTINGS}, settings_word(3, 30, 1, 0));
+      #(80.0);
+      read_status(status0, status1);
+      expect_busy = lane ? 2 : 3;
+      if (status1[24:19] != expect_busy)
+        model.fail($sformatf("%0s lane: bi_busy %0d 80 ns after bi_limit went from 1 to 3, expected %0d",
+                             lane ? "host" : "accelerator", status1[24:19], expect_busy));
+      model.note($sformatf("ahb: %0s lane, %0d BISnp live after bi_limit was raised", lane ? "host" : "accelerator",
+                           model.snoops.size()));
+      model.snoop_hold = 0;
+      wait_idle(2000, "requests woken by a higher bi_limit");
+    end
+    set_settings(SETTINGS_DEFAULT);
 
     // each reset alone after an odd and an even number of writes
     model.note("ahb: settings after each reset alone");
@@ -3192,6 +3302,11 @@ module laager_bie_tb #(
     order_watch = 0;
     order_awr_offered = -1;
     finish_worst = 0;
+    last_birsp_at = 0;
+    wake_age = 0;
+    wake_tag = -1;
+    settings_seen = SETTINGS_DEFAULT;
+    settings_seen_ns = 0.0;
     workload_on = 0;
     rr_edges = 0;
     rr_marker_in = -1;
