@@ -1916,6 +1916,62 @@ module laager_bie_tb #(
     model.note("bi_flows: random mix on few lines");
     random_mix(10000, 12, 2);
     host_flush();
+
+    // With bi_limit 1, a miss evicts W and takes the only entry, a second miss waits
+    // for one, and the host's upgrade of W passes the race check behind it. The host
+    // answers W's BISnpInv only after the BIConflictAck.
+    model.note("bi_flows: BIConflict of an upgrade behind a miss that waits for an entry");
+    for (int gap = 1; gap <= 5; gap++) begin
+      line_t set_a[4];
+      line_t set_b[4];
+      line_t probe;
+      line_t victim;
+      int victim_way;
+      int upgrade;
+      set_settings(settings_word(1, 30, 1, 0));
+      fill_set(3, 224 + 2 * gap, H_S, set_a);
+      fill_set(3, 225 + 2 * gap, H_S, set_b);
+
+      // find the victim pointer with one eviction in the bank
+      probe = fresh_line(3, 224 + 2 * gap);
+      since = model.cycle;
+      host_get(probe, 0);
+      wait_idle(1000, "eviction that finds the victim pointer");
+      victim_way = -1;
+      foreach (set_a[way]) if (model.count_bisnp(set_a[way], BISNP_INV, since) == 1) victim_way = way;
+      if (victim_way < 0) begin
+        model.fail("no eviction in a full set of shared lines");
+        continue;
+      end
+      victim = set_a[(victim_way + 1) % 4];
+
+      // evicting miss, waiting miss, then the upgrade of the next victim
+      model.snoop_latency = 2;
+      since = model.cycle;
+      void'(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(3, 224 + 2 * gap)));
+      mwait(1);
+      void'(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(3, 225 + 2 * gap)));
+      mwait(gap);
+      upgrade = model.host_request(REQ_MEMRD, SNP_INV, victim);
+      wait_idle(3000, $sformatf("upgrade %0d cycles behind a miss that waits for an entry", gap));
+      model.note($sformatf("bi_flows: upgrade %0d cycles behind, %0d BISnpInv to its line, %0s", gap,
+                           model.count_bisnp(victim, BISNP_INV, since),
+                           model.acked_blocked.exists(upgrade) ? "acknowledged first" : "not acknowledged first"));
+      model.snoop_latency = 20;
+
+      // a hung engine is cleared by an mclk reset, after which the host holds nothing
+      if (!model.host_idle() || !model.acc_idle()) begin
+        reset_pins(1, 0, 40.0);
+        wait_engine_ready();
+        foreach (model.hcache[held]) begin
+          model.hcache[held].state = H_I;
+          model.hcache[held].snoops = 0;
+        end
+        settle();
+      end
+    end
+    set_settings(SETTINGS_DEFAULT);
+    host_flush();
   endtask
 
   // random host and accelerator traffic on a few lines, with backpressure
