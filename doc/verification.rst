@@ -94,6 +94,17 @@ window. The memory-controller check below covers that order at the ports.
    * - Through bus
      - ``rr_out_*`` equals ``rr_in_*`` of the previous fclk edge at every edge from the
        second one, through every reset.
+   * - Finish of entries
+     - The oldest accelerator request of a line that was accepted before a BISnp of the line
+       and has not been offered yet is offered on ``mc_ard`` or ``mc_awr`` (beat 0), or gets
+       ``acc_rsp`` ``Data``, within 16 times ``BI_DEPTH`` cycles (496 at 31 entries) of the
+       BIRsp of that BISnp. Cycles in which an output channel holds valid with ready low, and
+       cycles in which the host still sends a ``MemWr`` of the line, are not counted.
+   * - Waiting for an entry
+     - When no BIRsp has arrived for the bound above and ``SETTINGS`` has not been written for
+       40 ns, the oldest accelerator read not yet offered, to a line that the host holds in E
+       or modified with no request of the host to it in flight, gets its BISnp within 32
+       cycles while fewer than ``bi_limit`` BISnp are unanswered.
    * - Completion
      - Every request completes within a bound of a few thousand cycles, and a watchdog ends a
        run that hangs.
@@ -142,7 +153,9 @@ Each run is one plusargs entry. ``+seed=N`` sets the random choices of the model
        writeback held at ``mc_hwr`` against an accelerator read and write at every offset
        from 4 cycles before to 4 cycles after it. A host request blocked at its lookup in
        each cycle around two requests blocked at the race check. A random mix on a few
-       lines.
+       lines. With ``bi_limit`` 1, a host upgrade of line W accepted 1 to 5 cycles behind a
+       miss that waits for the only entry while a miss ahead of both evicts W. The host
+       answers the ``BISnpInv`` of W only after its ``BIConflictAck``.
      - DR-1, R5-1, R5-3
      -
    * - ``evictions``
@@ -159,8 +172,11 @@ Each run is one plusargs entry. ``+seed=N`` sets the random choices of the model
      - 32 accelerator writes to modified lines with ``mc_awr`` held low. The host tracker
        full of blocked reads while writebacks complete and a further M2S Req waits. All 32
        back-invalidate entries live, a miss that needs a victim waits and a writeback goes
-       on. Accelerator writes during dirty traffic with ``mc_hwr_ready`` toggling. Blocked
-       requests replayed during full-rate traffic.
+       on. Every entry taken by reads of exclusive lines with the snoops held, the last one
+       to four reads back to back after a pause. Accelerator writes during dirty traffic
+       with ``mc_hwr_ready`` toggling. Blocked requests replayed during full-rate traffic.
+       Reads of 700 exclusive lines, one every 2 to 4 cycles, with the host answering each
+       snoop within 1 to 4 cycles.
      - DR-1, DR-2, DR-8, DR-10, R5-4
      -
    * - ``parity``
@@ -171,7 +187,9 @@ Each run is one plusargs entry. ``+seed=N`` sets the random choices of the model
    * - ``ahb``
      - Register map, reserved bits, read-only writes, every ERROR case, IDLE and BUSY, a
        read straight after a write. ``bi_limit`` and ``acc_slot_limit`` seen as the number
-       of back-invalidates live together. ``bi_busy``. Each reset alone after an odd and an
+       of back-invalidates live together. ``bi_busy``. ``bi_limit`` raised from 1 to 3 under
+       a waiting accelerator read and under a host miss that needs an eviction, with
+       ``bi_busy`` read 80 ns after the write. Each reset alone after an odd and an
        even number of settings writes, and a write during an mclk reset. ``stale_count``
        and ``parity_count`` counted exactly to 32,000 and then saturating at 0xFFFF, with
        two stale messages and two lookups of a bad way in each cycle.
@@ -264,12 +282,45 @@ A ``MemWr`` of a clean line whose beat 0 is accepted after the BIRsp is outside 
 interface. A probe of that order, not kept in the bench, forwarded a stale line at four
 cycles after the BIRsp and stopped the RwD lane from five cycles on.
 
+Late finish and late wake
+-------------------------
+
+The interface ends an entry once its BIRsp and the listed conditions have arrived, and lets a
+request wait for an entry only while ``bi_limit`` or all ``BI_DEPTH`` entries are live. Two
+checks of `Checks`_ hold the engine to this in every run, and four cases provoke it.
+
+* In ``full``, the accelerator reads 700 exclusive lines faster than entries finish. Each
+  read must still be offered within the finish bound.
+* In ``full``, 31 reads with the snoops held must take 31 entries, also when the last two
+  come back to back after a pause.
+* In ``ahb``, raising ``bi_limit`` from 1 to 3 must give a waiting accelerator read, or a
+  host miss that needs an eviction, its entry within 40 ns.
+* In ``bi_flows``, a host upgrade of W that passed the race check waits behind a miss that
+  needs the only entry, while W's eviction waits for the BIRsp that the host holds until
+  its ``BIConflictAck``. Every request must still be answered.
+
+The interface states no bound for the finish, so the bench sets its own in
+``FINISH_BOUND_CYCLES``. The current RTL fails all four, with lines such as::
+
+  ERROR full cycle 4082: accelerator read tag 0000009e of line 0080054fbe waits for a back-invalidate entry with 30 of 31 live
+  ERROR full cycle 4151: last 2 reads back to back: 30 BISnp and bi_busy 30 for 31 reads of exclusive lines
+  ERROR full cycle 8701: accelerator read tag 0000003c of line 008007dcb1 not offered to the memory controller 496 cycles after its BIRsp
+  ERROR ahb cycle 2550: accelerator read tag 0000001d of line 008000eee1 waits for a back-invalidate entry with 1 of 3 live
+  ERROR ahb cycle 2561: accelerator lane: bi_busy 1 80 ns after bi_limit went from 1 to 3, expected 3
+  ERROR ahb cycle 3340: host lane: bi_busy 1 80 ns after bi_limit went from 1 to 3, expected 2
+  ERROR bi_flows cycle 23613: upgrade 1 cycles behind a miss that waits for an entry did not drain in 3000 cycles (host txns 3, snoops 1, acc txns 0)
+
+The upgrade completes at 4 and 5 cycles, where it is blocked at its race check. After a hang,
+the case resets the mclk domain so that the next offset runs. The other nine runs pass with
+both checks, and the longest wait from a BIRsp to its request's offer is 307 cycles, in
+``full``.
+
 Results
 =======
 
 The runs below were made with ``tb/run_bench.sh`` on the RTL with the finished core, with
-Verilator 5.046. The whole set takes about 3 s (158 us of simulated time), of which ``ahb``
-takes 0.9 s for the counter saturation, and the build about one minute. Run bench_war
+Verilator 5.046. The whole set takes about 6 s, of which ``ahb`` takes 1.7 s, and the
+build about two minutes with two threads. Run bench_war
 repeated all twelve runs with the memory-controller check for a write behind an earlier
 read. Every run passed with the same rates and latencies, and the notes of ``bi_flows``,
 ``full`` and ``rates`` below come from that run.
@@ -289,21 +340,24 @@ read. Every run passed with the same rates and latencies, and the notes of ``bi_
      - pass
      - ``miss_latency_cycles`` 6, ``rr_latency_cycles`` 1
    * - ``test=bi_flows,seed=1``
-     - pass
-     - 2,012 reads checked against the write history
+     - fail
+     - The upgrade behind a miss that waits for an entry hangs at 1, 2 and 3 cycles (see
+       `Late finish and late wake`_). Before that case, 2,012 reads checked against the
+       write history
    * - ``test=evictions,seed=1``
      - pass
      -
    * - ``test=full,seed=1``
-     - pass
-     - 22 of the 30 host reads were acknowledged as blocked, one for each host-tracker entry
-       that M2S Req may hold
+     - fail
+     - 30 of 31 entries taken with two reads after the pause, and reads of the 700 lines not
+       offered 496 cycles after their BIRsp. 22 of the 30 host reads were acknowledged as
+       blocked, one for each host-tracker entry that M2S Req may hold
    * - ``test=parity,seed=1``
      - pass
      -
    * - ``test=ahb,seed=1``
-     - pass
-     - 66,000 stale messages and 66,000 lookups of a bad way, ``STATUS0`` 0xFFFF_FFFF
+     - fail
+     - ``bi_busy`` stays 1 after ``bi_limit`` is raised to 3, in both lanes. 66,000 stale messages and 66,000 lookups of a bad way, ``STATUS0`` 0xFFFF_FFFF
    * - ``test=reset_mclk,seed=1``
      - pass
      - 6 late BIRsp and one late BIConflict counted as stale. Readies rise 259 edges after
