@@ -3444,6 +3444,8 @@ module laager_bie_tb #(
 
   function automatic void finish_run();
     if (model.stopping) return;
+    model.note($sformatf("longest wait from a BIRsp to its request's offer %0d cycles, bound %0d", finish_worst,
+                         FINISH_BOUND_CYCLES));
     if (model.error_count == 0) begin
       model.note($sformatf("done, %0d host requests, %0d accelerator requests, %0d NDR messages",
                      host_req_count, acc_req_count, ndr_messages));
@@ -3451,8 +3453,6 @@ module laager_bie_tb #(
                      model.reads_checked, model.written_reads_checked));
       model.note($sformatf("memory controller took %0d host reads, %0d host writes, %0d accelerator reads, %0d accelerator writes",
                      model.mc_count[CH_HRD], model.mc_count[CH_HWR], model.mc_count[CH_ARD], model.mc_count[CH_AWR]));
-      model.note($sformatf("longest wait from a BIRsp to its request's offer %0d cycles, bound %0d", finish_worst,
-                           FINISH_BOUND_CYCLES));
       $display("BENCH PASS");
     end else begin
       model.note($sformatf("%0d errors", model.error_count));
