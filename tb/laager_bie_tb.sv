@@ -324,6 +324,160 @@ module laager_bie_tb #(
   endtask
 
   // ---------------------------------------------------------------------------
+  // Finish of accelerator entries and requests waiting for one
+
+  // An accelerator request that took a back-invalidate entry, or waits on one of its
+  // line, must be offered on mc_ard or mc_awr, or get its forwarded line on acc_rsp,
+  // within this many cycles of the entry's BIRsp. Cycles in which an output channel
+  // is held by its ready do not count, because a held channel holds every finish.
+  localparam int FINISH_BOUND_CYCLES = 16 * BI_DEPTH;
+
+  // A read at the head of the accelerator lane that needs an entry takes one within
+  // this many cycles once fewer than bi_limit entries are live.
+  localparam int WAKE_BOUND_CYCLES = 32;
+
+  int finish_owner[int];
+  int finish_snoop[int];
+  int finish_age[int];
+  longint acc_offered_at[int];
+  int finish_worst;
+  longint last_birsp_at;
+  int wake_age;
+  int wake_tag;
+  logic [31:0] settings_seen;
+  real settings_seen_ns;
+
+  function automatic bit acc_offered(int tag);
+    return acc_offered_at.exists(tag) && model.atxn.exists(tag) && acc_offered_at[tag] >= model.atxn[tag].accepted;
+  endfunction
+
+  function automatic int write_tag_of(line_t line, beat_t data);
+    int unsigned stamp;
+    if (!decode_beat(line, data, 0, stamp)) return -1;
+    foreach (model.atxn[tag])
+      if (model.atxn[tag].opcode == ACC_WRITE && model.atxn[tag].line == line && model.atxn[tag].stamp == stamp &&
+          model.atxn[tag].accepted >= 0 && model.atxn[tag].mc_done < 0)
+        return tag;
+    return -1;
+  endfunction
+
+  function automatic void acc_served(int tag);
+    if (tag < 0) return;
+    if (!acc_offered(tag)) acc_offered_at[tag] = model.cycle;
+    if (finish_age.exists(tag) && finish_age[tag] > finish_worst) finish_worst = finish_age[tag];
+    if (finish_snoop.exists(tag)) finish_owner.delete(finish_snoop[tag]);
+    finish_snoop.delete(tag);
+    finish_age.delete(tag);
+  endfunction
+
+  function automatic void clear_finish();
+    finish_owner.delete();
+    finish_snoop.delete();
+    finish_age.delete();
+    acc_offered_at.delete();
+    wake_age = 0;
+  endfunction
+
+  function automatic int bi_limit_now();
+    int limit;
+    limit = int'(settings_seen[7:0]);
+    return (limit == 0 || limit > BI_DEPTH) ? BI_DEPTH : limit;
+  endfunction
+
+  // The oldest request of a line, accepted before its BISnp and not yet offered, is
+  // the one that the entry serves or releases.
+  task automatic check_finish();
+    int owner;
+    int bitag;
+    int head;
+    bit stalled;
+    hline_t entry;
+
+    // requests offered to the memory controller or answered with a forward
+    if (mc_ard_valid) acc_served(int'(mc_ard_tag));
+    if (acc_rsp_valid && acc_rsp_opcode == ACC_RSP_DATA) acc_served(int'(acc_rsp_tag));
+    if (mc_awr_valid && !mc_awr_last) acc_served(write_tag_of(mc_awr_addr, mc_awr_data));
+
+    // bind each BISnp to its request
+    if (cxl_s2m_bisnp_valid && cxl_s2m_bisnp_ready) begin
+      owner = -1;
+      foreach (model.atxn[tag])
+        if (model.atxn[tag].line == cxl_s2m_bisnp_addr && model.atxn[tag].accepted >= 0 && model.atxn[tag].mc_done < 0 &&
+            model.atxn[tag].rsp_beats == 0 && !acc_offered(tag) &&
+            (owner < 0 || model.atxn[tag].accepted < model.atxn[owner].accepted))
+          owner = tag;
+      if (owner >= 0) begin
+        if (finish_snoop.exists(owner)) finish_owner.delete(finish_snoop[owner]);
+        finish_age.delete(owner);
+        finish_owner[int'(cxl_s2m_bisnp_bitag)] = owner;
+        finish_snoop[owner] = int'(cxl_s2m_bisnp_bitag);
+      end
+    end
+
+    // start the count at the BIRsp
+    if (cxl_m2s_birsp_valid && cxl_m2s_birsp_ready) begin
+      last_birsp_at = model.cycle;
+      bitag = int'(cxl_m2s_birsp_bitag);
+      if (finish_owner.exists(bitag)) begin
+        finish_age[finish_owner[bitag]] = 0;
+        finish_owner.delete(bitag);
+      end
+    end
+
+    stalled = (mc_hrd_valid && !mc_hrd_ready) || (mc_hwr_valid && !mc_hwr_ready) || (mc_ard_valid && !mc_ard_ready) ||
+              (mc_awr_valid && !mc_awr_ready) || (acc_rsp_valid && !acc_rsp_ready) ||
+              (cxl_s2m_ndr_valid[0] && !cxl_s2m_ndr_ready);
+
+    // count cycles from the BIRsp, except while the host still sends a writeback of the line
+    if (!stalled) begin
+      int late[$];
+      foreach (finish_age[tag]) begin
+        if (!model.atxn.exists(tag)) begin
+          late.push_back(tag);
+          continue;
+        end
+        entry = model.hline(model.atxn[tag].line);
+        if (entry.wr_tag >= 0 && model.htxn.exists(entry.wr_tag) && model.htxn[entry.wr_tag].accepted < 0) continue;
+        finish_age[tag]++;
+        if (finish_age[tag] > FINISH_BOUND_CYCLES) begin
+          model.fail($sformatf("accelerator %0s tag %h of line %h not offered to the memory controller %0d cycles after its BIRsp",
+                               (model.atxn[tag].opcode == ACC_WRITE) ? "write" : "read", tag, model.atxn[tag].line,
+                               FINISH_BOUND_CYCLES));
+          late.push_back(tag);
+        end
+      end
+      foreach (late[i]) begin
+        if (finish_snoop.exists(late[i])) finish_owner.delete(finish_snoop[late[i]]);
+        finish_snoop.delete(late[i]);
+        finish_age.delete(late[i]);
+      end
+    end
+
+    // The oldest read not yet offered and bound to no entry heads the accelerator lane.
+    // Once no BIRsp has come for the finish bound, every live entry waits for its BIRsp,
+    // so the BISnps not yet answered are the live entries.
+    head = -1;
+    foreach (model.atxn[tag])
+      if (model.atxn[tag].accepted >= 0 && model.atxn[tag].mc_done < 0 && model.atxn[tag].rsp_beats == 0 &&
+          !acc_offered(tag) && !finish_snoop.exists(tag) &&
+          (head < 0 || model.atxn[tag].accepted < model.atxn[head].accepted))
+        head = tag;
+    if (head >= 0) entry = model.hline(model.atxn[head].line);
+    if (head >= 0 && head == wake_tag && model.atxn[head].opcode == ACC_READ && (entry.state == H_E || entry.state == H_M) &&
+        entry.req_tag < 0 && entry.wr_tag < 0 && entry.snoops == 0 && model.snoops.size() < bi_limit_now() &&
+        model.cycle - last_birsp_at > FINISH_BOUND_CYCLES && $realtime - settings_seen_ns > 40.0 &&
+        !cxl_s2m_bisnp_valid && !stalled) begin
+      wake_age++;
+      if (wake_age == WAKE_BOUND_CYCLES)
+        model.fail($sformatf("accelerator read tag %h of line %h waits for a back-invalidate entry with %0d of %0d live",
+                             head, model.atxn[head].line, model.snoops.size(), bi_limit_now()));
+    end else if (head != wake_tag || model.snoops.size() >= bi_limit_now()) begin
+      wake_age = 0;
+    end
+    wake_tag = head;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Transfers out of the engine
 
   task automatic observe_outputs();
@@ -558,6 +712,7 @@ module laager_bie_tb #(
     // transfers at the first edge after the pin fell still belong to the old traffic
     if (m_judge) begin
       check_mclk_outputs();
+      check_finish();
       observe_outputs();
       observe_inputs();
     end
@@ -576,7 +731,9 @@ module laager_bie_tb #(
         hrd_first_valid.delete();
         overtaken_at.delete();
         overtaken_by.delete();
+        clear_finish();
       end
+      settings_seen_ns = $realtime;
       m_low_edges++;
       m_high_edges = 0;
       if (m_low_edges >= 5) m_judge = 1;
@@ -659,6 +816,8 @@ module laager_bie_tb #(
 
     // fclk reset tracking
     if (!frst_n) begin
+      settings_seen = SETTINGS_DEFAULT;
+      settings_seen_ns = $realtime;
       f_low_edges++;
       f_high_edges = 0;
       if (f_low_edges >= 5) f_judge = 1;
@@ -708,6 +867,10 @@ module laager_bie_tb #(
           result.done_at = fcycle;
           ahb_results[ahb_dp.id] = result;
           if (ahb_dp.write) ahb_last_write_end = fcycle;
+          if (ahb_dp.write && !ahb_hresp && ahb_dp.size == 3'b010 && ahb_dp.addr[11:0] == REG_SETTINGS) begin
+            settings_seen = ahb_dp.wdata;
+            settings_seen_ns = $realtime;
+          end
         end else if (ahb_hresp) begin
           model.fail("AHB hresp high with no transfer in its data phase");
         end
@@ -1753,6 +1916,62 @@ module laager_bie_tb #(
     model.note("bi_flows: random mix on few lines");
     random_mix(10000, 12, 2);
     host_flush();
+
+    // With bi_limit 1, a miss evicts W and takes the only entry, a second miss waits
+    // for one, and the host's upgrade of W passes the race check behind it. The host
+    // answers W's BISnpInv only after the BIConflictAck.
+    model.note("bi_flows: BIConflict of an upgrade behind a miss that waits for an entry");
+    for (int gap = 1; gap <= 5; gap++) begin
+      line_t set_a[4];
+      line_t set_b[4];
+      line_t probe;
+      line_t victim;
+      int victim_way;
+      int upgrade;
+      set_settings(settings_word(1, 30, 1, 0));
+      fill_set(3, 224 + 2 * gap, H_S, set_a);
+      fill_set(3, 225 + 2 * gap, H_S, set_b);
+
+      // find the victim pointer with one eviction in the bank
+      probe = fresh_line(3, 224 + 2 * gap);
+      since = model.cycle;
+      host_get(probe, 0);
+      wait_idle(1000, "eviction that finds the victim pointer");
+      victim_way = -1;
+      foreach (set_a[way]) if (model.count_bisnp(set_a[way], BISNP_INV, since) == 1) victim_way = way;
+      if (victim_way < 0) begin
+        model.fail("no eviction in a full set of shared lines");
+        continue;
+      end
+      victim = set_a[(victim_way + 1) % 4];
+
+      // evicting miss, waiting miss, then the upgrade of the next victim
+      model.snoop_latency = 2;
+      since = model.cycle;
+      void'(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(3, 224 + 2 * gap)));
+      mwait(1);
+      void'(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(3, 225 + 2 * gap)));
+      mwait(gap);
+      upgrade = model.host_request(REQ_MEMRD, SNP_INV, victim);
+      wait_idle(3000, $sformatf("upgrade %0d cycles behind a miss that waits for an entry", gap));
+      model.note($sformatf("bi_flows: upgrade %0d cycles behind, %0d BISnpInv to its line, %0s", gap,
+                           model.count_bisnp(victim, BISNP_INV, since),
+                           model.acked_blocked.exists(upgrade) ? "acknowledged first" : "not acknowledged first"));
+      model.snoop_latency = 20;
+
+      // a hung engine is cleared by an mclk reset, after which the host holds nothing
+      if (!model.host_idle() || !model.acc_idle()) begin
+        reset_pins(1, 0, 40.0);
+        wait_engine_ready();
+        foreach (model.hcache[held]) begin
+          model.hcache[held].state = H_I;
+          model.hcache[held].snoops = 0;
+        end
+        settle();
+      end
+    end
+    set_settings(SETTINGS_DEFAULT);
+    host_flush();
   endtask
 
   // random host and accelerator traffic on a few lines, with backpressure
@@ -2075,6 +2294,32 @@ module laager_bie_tb #(
     model.snoop_hold = 0;
     wait_idle(4000, "full tracker");
 
+    // Reads of exclusive lines with the snoops held take every entry. The first ones
+    // take theirs ahead of a pause, and the last one to four follow back to back.
+    model.note("full: every entry taken by reads with the snoops held");
+    for (int tail = 1; tail <= 4; tail++) begin
+      lines.delete();
+      for (int i = 0; i < BI_DEPTH; i++) lines.push_back(fresh_line(i % 8, 236 + 4 * tail + i / 8));
+      foreach (lines[i]) void'(model.host_request(REQ_MEMRD, SNP_INV, lines[i]));
+      wait_idle(2000, "taking the lines");
+      mwait(FINISH_BOUND_CYCLES);
+      model.snoop_hold = 1;
+      foreach (lines[i]) begin
+        if (i == BI_DEPTH - tail) begin
+          while (model.acc_q.size() > 0 || acc_cur >= 0) mwait(1);
+          mwait(20);
+        end
+        void'(model.acc_request(ACC_READ, lines[i]));
+      end
+      mwait(100);
+      read_status(status0, status1);
+      if (model.snoops.size() != BI_DEPTH || status1[24:19] != BI_DEPTH)
+        model.fail($sformatf("last %0d reads back to back: %0d BISnp and bi_busy %0d for %0d reads of exclusive lines",
+                             tail, model.snoops.size(), status1[24:19], BI_DEPTH));
+      model.snoop_hold = 0;
+      wait_idle(3000, "reads that take every entry");
+    end
+
     // writes to held lines during dirty traffic, mc_hwr toggling
     model.note("full: accelerator writes during dirty traffic, mc_hwr toggling");
     model.mc_ready_mode[CH_HWR] = READY_TOGGLE;
@@ -2112,6 +2357,27 @@ module laager_bie_tb #(
     workload_on = 0;
     wait_idle(4000, "replay under load");
     workload_reset_pools();
+
+    // One read every 2 to 4 cycles to clean exclusive lines, one line a set, with the
+    // host answering within 1 to 4 cycles. Entries are taken faster than they finish,
+    // and each read must still reach the memory controller within the finish bound.
+    model.note("full: reads of 700 exclusive lines, snoops answered at once");
+    lines.delete();
+    for (int i = 0; i < 700; i++) lines.push_back(fresh_line(i % 8, 150 + i / 8));
+    foreach (lines[i]) void'(model.host_request(REQ_MEMRD, SNP_INV, lines[i]));
+    wait_idle(4000, "taking 700 lines");
+    model.snoop_latency = 1;
+    model.snoop_latency_spread = 3;
+    model.snoop_keep_s_pct = 50;
+    foreach (lines[i]) begin
+      while (model.acc_q.size() > 0) mwait(1);
+      void'(model.acc_request(ACC_READ, lines[i]));
+      mwait(2 + pick(3));
+    end
+    wait_idle(20000, "reads of 700 exclusive lines");
+    model.snoop_latency = 20;
+    model.snoop_latency_spread = 0;
+    model.snoop_keep_s_pct = 0;
     host_flush();
   endtask
   // ---------------------------------------------------------------------------
@@ -2377,6 +2643,42 @@ module laager_bie_tb #(
       read_status(status0, status1);
       if (status1[24:19] != 0) model.fail($sformatf("bi_busy %0d with no entry live", status1[24:19]));
     end
+
+    // A request waits for an entry at bi_limit 1 until bi_limit is raised to 3. The
+    // entries must be taken within 40 ns of the write, and STATUS1 is at most 40 ns old.
+    model.note("ahb: a higher bi_limit wakes a request that waits for an entry");
+    for (int lane = 0; lane < 2; lane++) begin
+      line_t lines[3];
+      line_t ways[4];
+      int expect_busy;
+      set_settings(settings_word(1, 30, 1, 0));
+      for (int i = 0; i < (lane ? 1 : 3); i++) begin
+        lines[i] = fresh_line(i, 220);
+        host_hold(lines[i], H_E);
+      end
+      if (lane) fill_set(4, 221, H_S, ways);
+      mwait(FINISH_BOUND_CYCLES);
+      model.snoop_hold = 1;
+      for (int i = 0; i < (lane ? 1 : 3); i++) void'(model.acc_request(ACC_READ, lines[i]));
+      if (lane) begin
+        while (model.snoops.size() == 0) mwait(1);
+        void'(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(4, 221)));
+      end
+      mwait(60);
+      if (model.snoops.size() != 1) model.fail($sformatf("%0d BISnp at bi_limit 1", model.snoops.size()));
+      ahb_write({20'd0, REG_SETTINGS}, settings_word(3, 30, 1, 0));
+      #(80.0);
+      read_status(status0, status1);
+      expect_busy = lane ? 2 : 3;
+      if (status1[24:19] != expect_busy)
+        model.fail($sformatf("%0s lane: bi_busy %0d 80 ns after bi_limit went from 1 to 3, expected %0d",
+                             lane ? "host" : "accelerator", status1[24:19], expect_busy));
+      model.note($sformatf("ahb: %0s lane, %0d BISnp live after bi_limit was raised", lane ? "host" : "accelerator",
+                           model.snoops.size()));
+      model.snoop_hold = 0;
+      wait_idle(2000, "requests woken by a higher bi_limit");
+    end
+    set_settings(SETTINGS_DEFAULT);
 
     // each reset alone after an odd and an even number of writes
     model.note("ahb: settings after each reset alone");
@@ -3055,6 +3357,12 @@ module laager_bie_tb #(
     rsp_open_tag = -1;
     order_watch = 0;
     order_awr_offered = -1;
+    finish_worst = 0;
+    last_birsp_at = 0;
+    wake_age = 0;
+    wake_tag = -1;
+    settings_seen = SETTINGS_DEFAULT;
+    settings_seen_ns = 0.0;
     workload_on = 0;
     rr_edges = 0;
     rr_marker_in = -1;
@@ -3136,6 +3444,8 @@ module laager_bie_tb #(
 
   function automatic void finish_run();
     if (model.stopping) return;
+    model.note($sformatf("longest wait from a BIRsp to its request's offer %0d cycles, bound %0d", finish_worst,
+                         FINISH_BOUND_CYCLES));
     if (model.error_count == 0) begin
       model.note($sformatf("done, %0d host requests, %0d accelerator requests, %0d NDR messages",
                      host_req_count, acc_req_count, ndr_messages));
