@@ -117,6 +117,7 @@ package bie_tb_pkg;
     logic [3:0] expect_ndr;
     bit expect_mc;
     longint accepted;
+    longint offer_at;
     longint beat0_at;
     longint mc_done;
     longint ndr_at;
@@ -139,6 +140,8 @@ package bie_tb_pkg;
   typedef struct {
     logic [3:0] opcode;
     logic [BITAG_W-1:0] bitag;
+    longint offer_at;
+    bit clean;
   } birsp_t;
 
   typedef struct {
@@ -292,6 +295,9 @@ package bie_tb_pkg;
 
     // host behaviour settings
     int snoop_latency;
+    int clean_birsp_latency;
+    int clean_rsp_latency[int];
+    int dirty_rsp_latency[int];
     int snoop_keep_s_pct;
     bit snoop_hold;
     bit expect_generation_known;
@@ -357,6 +363,7 @@ package bie_tb_pkg;
       txn.expect_ndr = NDR_CMP;
       txn.expect_mc = 0;
       txn.accepted = -1;
+      txn.offer_at = 0;
       txn.beat0_at = -1;
       txn.mc_done = -1;
       txn.ndr_at = -1;
@@ -485,6 +492,11 @@ package bie_tb_pkg;
       snoop.line = line;
       snoop.seen = cycle;
       snoop.due = cycle + snoop_latency;
+
+      // An exact host checks and decides in the two cycles before its stated cycle, so
+      // that its first message is on the pins in that cycle and not later.
+      if (clean_birsp_latency > 0) snoop.due = cycle + snoop_latency - 2;
+
       snoop.phase = 0;
       snoop.conf_tag = -1;
       snoop.wb_tag = -1;
@@ -543,9 +555,16 @@ package bie_tb_pkg;
             end else if (entry.state == H_M) begin
               snoops[i].wb_tag = host_writeback(snoops[i].line,
                   (snoops[i].opcode == BISNP_DATA && chance(snoop_keep_s_pct)) ? META_S : META_I, 1);
+              if (clean_birsp_latency > 0) htxn[snoops[i].wb_tag].offer_at = snoops[i].seen + snoop_latency;
               snoops[i].phase = 3;
             end else begin
               rsp.bitag = snoops[i].bitag;
+              rsp.offer_at = 0;
+              rsp.clean = 0;
+              if (clean_birsp_latency > 0) begin
+                rsp.offer_at = snoops[i].seen + clean_birsp_latency;
+                rsp.clean = 1;
+              end
               if (snoops[i].opcode == BISNP_DATA && entry.state != H_I && chance(snoop_keep_s_pct)) begin
                 rsp.opcode = BIRSP_S;
                 entry.state = H_S;
@@ -562,6 +581,11 @@ package bie_tb_pkg;
             if (!host_txn(snoops[i].wb_tag, txn) || txn.accepted >= 0) begin
               rsp.bitag = snoops[i].bitag;
               rsp.opcode = (entry.state == H_S) ? BIRSP_S : BIRSP_I;
+              rsp.offer_at = 0;
+              rsp.clean = 0;
+
+              // An exact host still gives a BIRsp behind a writeback no less than the clean latency.
+              if (clean_birsp_latency > 0) rsp.offer_at = snoops[i].seen + clean_birsp_latency;
               birsp_q.push_back(rsp);
               snoops[i].phase = 4;
             end
@@ -571,12 +595,43 @@ package bie_tb_pkg;
       end
     endfunction
 
+    // true when the first snoop writeback may be offered in cycle when
+    function bit urgent_rwd_due(longint when);
+      htxn_t txn;
+      if (rwd_urgent_q.size() == 0) return 0;
+      if (!host_txn(rwd_urgent_q[0], txn)) return 1;
+      return txn.offer_at <= when;
+    endfunction
+
+    // Pick the BIRsp to offer in cycle when. A clean answer takes its stated cycle ahead of
+    // an answer that waited for its writeback, so that every clean BIRsp keeps its latency.
+    function int next_birsp(longint when);
+      if (clean_birsp_latency == 0) return (birsp_q.size() > 0) ? 0 : -1;
+      foreach (birsp_q[i])
+        if (birsp_q[i].clean && birsp_q[i].offer_at <= when) return i;
+      foreach (birsp_q[i])
+        if (birsp_q[i].offer_at <= when) return i;
+      return -1;
+    endfunction
+
     // BIRsp accepted by the engine
     function void host_birsp_sent(birsp_t rsp);
       hline_t entry;
+      int latency;
       birsp_sent[int'(rsp.bitag)] = cycle;
       foreach (snoops[i]) begin
         if (snoops[i].bitag == rsp.bitag && snoops[i].phase == 4) begin
+
+          // count the exact host's answer latencies
+          latency = int'(cycle - snoops[i].seen);
+          if (clean_birsp_latency > 0 && snoops[i].wb_tag < 0) begin
+            if (!clean_rsp_latency.exists(latency)) clean_rsp_latency[latency] = 0;
+            clean_rsp_latency[latency]++;
+          end else if (clean_birsp_latency > 0) begin
+            if (!dirty_rsp_latency.exists(latency)) dirty_rsp_latency[latency] = 0;
+            dirty_rsp_latency[latency]++;
+          end
+
           entry = hline(snoops[i].line);
           entry.snoops--;
           hcache[snoops[i].line] = entry;
@@ -945,6 +1000,7 @@ package bie_tb_pkg;
       host_tag_next = 0;
       acc_tag_next = 0;
       snoop_latency = 20;
+      clean_birsp_latency = 0;
       snoop_keep_s_pct = 50;
       snoop_hold = 0;
       expect_generation_known = 0;

@@ -468,6 +468,7 @@ module laager_bie_tb #(
     htxn_t txn;
     atxn_t request;
     bit quiet;
+    int birsp_next;
     quiet = !mrst_n;
 
     // M2S Req
@@ -486,7 +487,7 @@ module laager_bie_tb #(
 
     // M2S RwD, snoop answers ahead of voluntary writebacks
     if (rwd_cur < 0 && !quiet && !chance(rwd_gap_pct)) begin
-      if (model.rwd_urgent_q.size() > 0) begin
+      if (model.urgent_rwd_due(model.cycle + 1)) begin
         rwd_cur = model.rwd_urgent_q.pop_front();
         rwd_cur_urgent = 1;
       end else if (model.rwd_q.size() > 0) begin
@@ -510,9 +511,13 @@ module laager_bie_tb #(
     end
 
     // M2S BIRsp
-    if (!birsp_busy && !birsp_hold && model.birsp_q.size() > 0) begin
-      birsp_cur = model.birsp_q.pop_front();
-      birsp_busy = 1;
+    if (!birsp_busy && !birsp_hold) begin
+      birsp_next = model.next_birsp(model.cycle + 1);
+      if (birsp_next >= 0) begin
+        birsp_cur = model.birsp_q[birsp_next];
+        model.birsp_q.delete(birsp_next);
+        birsp_busy = 1;
+      end
     end
     cxl_m2s_birsp_valid <= birsp_busy;
     cxl_m2s_birsp_opcode <= birsp_cur.opcode;
@@ -1166,6 +1171,37 @@ module laager_bie_tb #(
     ndr_per_cycle = real'(ndr_messages - ndr0) / real'(window);
   endtask
 
+  // The rates hold only for the stated host, so a window in which the engine held back a
+  // clean BIRsp past its cycle is not a measurement at that condition.
+  function automatic void check_host_latency();
+    int clean;
+    int late;
+    int dirty;
+    int dirty_min;
+    int dirty_max;
+    clean = 0;
+    late = 0;
+    foreach (model.clean_rsp_latency[latency]) begin
+      clean += model.clean_rsp_latency[latency];
+      if (latency != model.clean_birsp_latency) late += model.clean_rsp_latency[latency];
+    end
+    dirty = 0;
+    dirty_min = 0;
+    dirty_max = 0;
+    foreach (model.dirty_rsp_latency[latency]) begin
+      if (dirty == 0) dirty_min = latency;
+      dirty += model.dirty_rsp_latency[latency];
+      dirty_max = latency;
+    end
+    model.note($sformatf("workload: %0d clean BIRsps, %0d of them %0d cycles after the BISnp", clean,
+                         clean - late, model.clean_birsp_latency));
+    model.note($sformatf("workload: %0d BIRsps behind a MemWr, %0d to %0d cycles after the BISnp", dirty,
+                         dirty_min, dirty_max));
+    if (clean == 0 || late > 0)
+      model.fail($sformatf("%0d of %0d clean BIRsps missed the host's %0d cycles", late, clean,
+                           model.clean_birsp_latency));
+  endfunction
+
   task automatic test_workload();
     real host_pct;
     real acc_pct;
@@ -1182,7 +1218,10 @@ module laager_bie_tb #(
 
     // fill every way of every set
     model.note("workload: warming the filter with 8192 host lines");
+
+    // set the host of the Throughput section
     model.snoop_latency = 20;
+    model.clean_birsp_latency = 24;
     wl_host_limit = 8192;
     workload_on = 1;
     while (wl_slot < wl_host_limit) mwait(1);
@@ -1200,6 +1239,8 @@ module laager_bie_tb #(
     busy_max = 0;
     busy_reads = 0;
     sampling = 1;
+    model.clean_rsp_latency.delete();
+    model.dirty_rsp_latency.delete();
 
     // read bi_busy from STATUS1 all through the window
     fork
@@ -1226,6 +1267,7 @@ module laager_bie_tb #(
     $display("FIGURE bi_depth %0d", BI_DEPTH);
     $display("FIGURE bi_busy_max %0d", busy_max);
     model.note($sformatf("workload: STATUS1 read %0d times in the window", busy_reads));
+    check_host_latency();
     if (host_pct < 100.0 || acc_pct < 100.0 || dirty_pct < 100.0)
       model.fail($sformatf("sustained rates below the specification: host %0.1f%%, accelerator %0.1f%%, dirty %0.1f%%",
                      host_pct, acc_pct, dirty_pct));
