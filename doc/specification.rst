@@ -1000,17 +1000,26 @@ In the measured window, in cycle t, with bank b = t mod 8 and set s = (t div 8) 
   one victim by ``BISnpInv``,
 * the accelerator offers a read to a line that the host does not hold, in bank ((t + 4) mod
   8). Every accelerator read misses the filter and goes to ``mc_ard``,
-* the host of the testbench is set to answer each BISnp 20 mclk cycles after the BISnp
-  handshake, and its BIRsp handshake comes 24 cycles after it. For a victim in E it first
-  sends the ``MemWr`` (metavalue I), and then the BIRsp.
+* the host of the testbench answers each BISnp at a fixed distance from its handshake. For a
+  victim in S, the BIRsp handshake comes 24 mclk cycles after the BISnp handshake. For a
+  victim in E, the host offers the ``MemWr`` (metavalue I) 20 cycles after the BISnp
+  handshake, and offers the BIRsp once beat 1 has been accepted, but not earlier than 24
+  cycles after the BISnp handshake.
+
+BIRsp carries one message a cycle. A BIRsp for a victim in S keeps its cycle, and a BIRsp
+behind a ``MemWr`` takes the next cycle that no such BIRsp holds, oldest first.
 
 Each bank evicts once in eight cycles, so its victim pointer steps through the four ways and
 the victim in set s is way (s mod 4). That way holds an E line only when (s mod 4) equals (b
 mod 4), and the read that replaces it takes E again, so one eviction in four is dirty for as
 long as the run lasts. The dirty evictions of the banks are staggered, which gives one dirty
-line every four cycles on RwD on average, at most two in any five cycles. Each bank takes one
-host miss in eight cycles, well within the condition of one miss in two cycles. A bank is busy
-for about 3.3 of every 8 cycles (host lookup and update, accelerator lookup, and a quarter of a
+line every four cycles on RwD on average, at most two in any five cycles. The RwD lane
+accepts the beat 0 of a ``MemWr`` four cycles after the previous one at the earliest, so a
+``MemWr`` that follows another closely waits up to three cycles at the RwD input. At 31
+entries, the BIRsps behind a ``MemWr`` come 25 to 29 cycles after the BISnp handshake.
+
+Each bank takes one host miss in eight cycles, well within the condition of one miss in two
+cycles. A bank is busy for about 3.3 of every 8 cycles (host lookup and update, accelerator lookup, and a quarter of a
 ``MemWr`` lookup). NDR carries 1.25 messages a cycle (a ``Cmp-S`` or ``Cmp-E`` each cycle and a
 ``Cmp`` each four cycles) on its two slots.
 
@@ -1018,7 +1027,8 @@ Back-invalidate tracker depth
 -----------------------------
 
 An eviction entry lives from its allocation in stage 5 to its end. The planned figures are
-set against those measured in the workload run at 32 entries (run r26):
+set against those of the workload. The host's step is the stated one for a victim in S, and
+the engine's steps are means measured at 32 entries in run r26.
 
 .. list-table::
    :header-rows: 1
@@ -1026,7 +1036,7 @@ set against those measured in the workload run at 32 entries (run r26):
 
    * - Step
      - Planned cycles
-     - Measured cycles (mean)
+     - Workload cycles
    * - Allocation to BISnp handshake (BISnp output register)
      - 1
      - 2
@@ -1044,24 +1054,51 @@ set against those measured in the workload run at 32 entries (run r26):
      - 31
 
 At one eviction a cycle, the entries in flight equal the lifetime less the cycle in which a
-freed entry is not yet seen. The testbench's host answers 24 cycles after the BISnp handshake
-at the ports, because its own steps add four cycles to the 20 that it is set to. The
-workload therefore keeps 30 entries busy (``STATUS1.bi_busy`` reads 30 all through the
-window) and runs at full rate from 31 entries. At 24 to 30 entries the host rate falls to
-between 73.7% and 85.6%. The design's depth is the smallest at which all three rates stay at 100% on the workload,
-which is 31 (run r26). It carries one eviction a cycle as long as BIRsp returns within 24
-cycles of the BISnp handshake, so it leaves no entry for host jitter beyond the testbench's
-host. With a host that answers exactly 20 cycles after the handshake, the workload runs at
-full rate from 27 entries. A slower host lowers the rate to about the depth divided by the
-lifetime, which a run with a slower host reports as a measured figure. The payload macro
-keeps its 32 rows, and one is unused.
+freed entry is not yet seen. The workload therefore keeps 30 entries busy
+(``STATUS1.bi_busy`` reads at most 30 in the window) and runs at full rate from 31 entries.
+The table gives the rates of the workload run at each depth, built with ``BI_DEPTH`` set in
+the environment of ``tb/run_bench.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``BI_DEPTH``
+     - ``host_rate_pct``
+     - ``accel_rate_pct``
+     - ``dirty_rate_pct``
+   * - 24
+     - 72.7
+     - 96.9
+     - 73.0
+   * - 30
+     - 88.5
+     - 99.7
+     - 88.8
+   * - 31
+     - 100.0
+     - 100.0
+     - 100.0
+   * - 32
+     - 100.0
+     - 100.0
+     - 100.0
+
+The design's depth is the smallest at which all three rates stay at 100% on the workload,
+which is 31. It carries one eviction a cycle only while every BIRsp for a victim in S comes
+24 cycles after the BISnp handshake, so it leaves no entry for host jitter beyond the
+testbench's host. With a host that answers exactly 20 cycles after the handshake, the
+workload runs at full rate from 27 entries (run r26). A slower host lowers the rate to about
+the depth divided by the lifetime, which a run with a slower host reports as a measured
+figure. The payload macro keeps its 32 rows, and one is unused.
 
 The host tracker is built at the lowest acceptable depth of 24 (``HOST_DEPTH``), and the
-back-invalidate tracker at 31 (``BI_DEPTH``). The workload's ``bi_live_max`` figure (23
-to 24) counts only the snoops that the host has not yet answered, not the entries in use. The
+back-invalidate tracker at 31 (``BI_DEPTH``). The workload's ``bi_live_max`` figure (22 at
+31 entries) counts only the snoops that the host has not yet answered, not the entries in
+use. The
 first synthesis gave 88,280 cells at 32 and 32, against the plan's 50,000, and the two
 trackers held 33,400 of them. The back-invalidate tracker cannot be cut to 24 without losing
-the workload's rate (73.7% in run r26). The host tracker has no such limit, so it is the one
+the workload's rate (72.7% at 24 entries). The host tracker has no such limit, so it is the one
 that is cut.
 
 The host tracker is not on the critical path of the workload. An M2S Req holds an entry for

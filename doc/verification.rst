@@ -113,9 +113,10 @@ Each run is one plusargs entry. ``+seed=N`` sets the random choices of the model
      - Figures
    * - ``workload``
      - The workload of the specification's Throughput section. The warm-up fills all 8,192
-       ways, then every host read misses and evicts, the accelerator reads every cycle in
-       another bank, and the host answers each BISnp after 20 cycles (24 from handshake to
-       handshake at the ports). Rates are counted over
+       ways, then every host read misses and evicts, and the accelerator reads every cycle in
+       another bank. The host answers as that section states. The run fails if a BIRsp for
+       a victim in S comes at any other distance than 24 cycles from its BISnp handshake,
+       and it notes the range of the BIRsps behind a ``MemWr``. Rates are counted over
        2,000 cycles. ``STATUS1`` is read over AHB all through the window, and the largest
        ``bi_busy`` is reported. ``bi_live_max`` counts only snoops that the host has not
        answered. The run gives the activity for the power analysis.
@@ -284,7 +285,9 @@ read. Every run passed with the same rates and latencies, and the notes of ``bi_
    * - ``test=workload,seed=1``
      - pass
      - ``host_rate_pct`` 100.0, ``accel_rate_pct`` 100.0, ``dirty_rate_pct`` 100.0, 1.25 NDR
-       messages a cycle (62.5% of the slots), ``bi_live_max`` 24, ``bi_busy_max`` 30
+       messages a cycle (62.5% of the slots), ``bi_live_max`` 22, ``bi_busy_max`` 30. All
+       1,502 BIRsps for a victim in S come 24 cycles after the BISnp, and the 501 behind a
+       ``MemWr`` 25 to 29 cycles after it
    * - ``test=latency,seed=1``
      - pass
      - ``miss_latency_cycles`` 6, ``rr_latency_cycles`` 1
@@ -322,9 +325,8 @@ read. Every run passed with the same rates and latencies, and the notes of ``bi_
      - pass
      -
 
-The workload makes no random choice, so its seeds give the same figures. Run r26 built the
-bench at every depth from 24 to 32 and ran the workload at seeds 1 to 5. All three rates are
-100% from 31 entries on, and the host rate is 73.7% at 24 entries and 85.6% at 30.
+The workload makes no random choice, so its seeds give the same figures. Its rates at 24,
+30, 31 and 32 entries are given in the specification's Throughput section.
 
 Seeds 1 to 30 of ``bi_flows`` and seeds 1 to 5 of ``evictions``, ``full``, ``model`` and
 ``reset_mclk`` were also run with the earlier bench, and passed. With the current bench,
