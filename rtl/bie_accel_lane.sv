@@ -236,10 +236,11 @@ module bie_accel_lane
   assign awr_data = {head_tag, head_slot, head_addr};
 
   // wait for the entry that holds the line
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     WAIT_BI,
     WAIT_HOST,
     WAIT_ANY,
+    WAIT_ENTRY,
     WAIT_NONE
   } wait_kind_t;
 
@@ -263,25 +264,29 @@ module bie_accel_lane
     end else if (sh5_retry) begin
       next_kind = WAIT_NONE;
       next_idx = '0;
-    end else begin
+    end else if (bi_state) begin
       next_kind = WAIT_ANY;
+      next_idx = '0;
+    end else begin
+      next_kind = WAIT_ENTRY;
       next_idx = '0;
     end
   end
 
   function automatic logic woken(input wait_kind_t kind, input logic [IDX_W-1:0] idx,
                                  input logic end_valid, input logic [IDX_W-1:0] end_idx,
-                                 input logic [HOST_DEPTH-1:0] ending);
+                                 input logic [HOST_DEPTH-1:0] ending, input logic offer);
     case (kind)
       WAIT_BI: woken = end_valid & (end_idx == idx);
       WAIT_HOST: woken = ending[idx];
       WAIT_ANY: woken = end_valid;
+      WAIT_ENTRY: woken = offer;
       default: woken = 1'b1;
     endcase
   endfunction
 
-  assign wake_now = woken(next_kind, next_idx, bi_end_valid, bi_end_idx, host_ending);
-  assign wake = woken(wait_kind, wait_idx, bi_end_valid, bi_end_idx, host_ending);
+  assign wake_now = woken(next_kind, next_idx, bi_end_valid, bi_end_idx, host_ending, bi_alloc_ok);
+  assign wake = woken(wait_kind, wait_idx, bi_end_valid, bi_end_idx, host_ending, bi_alloc_ok);
 
   // step the queue pointers
   always_ff @(posedge clk) begin

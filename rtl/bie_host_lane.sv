@@ -151,6 +151,7 @@ module bie_host_lane
   logic pop;
   logic rewind;
   logic stalled;
+  logic stalled_for_entry;
 
   assign lane_space = (count < (PW+1)'(LANE_DEPTH));
   assign push = advance & ~race_hit;
@@ -352,6 +353,7 @@ module bie_host_lane
       count <= '0;
       issued <= '0;
       stalled <= 1'b0;
+      stalled_for_entry <= 1'b0;
     end else begin
       if (push) begin
         tail <= step(tail);
@@ -370,9 +372,11 @@ module bie_host_lane
       end else begin
         issued <= issued + (PW+1)'(granted) - (PW+1)'(pop);
       end
+      // sleep until an entry is offered, or until any end for a set without a way
       if (rewind) begin
         stalled <= ~retry;
-      end else if (bi_end_valid) begin
+        stalled_for_entry <= ~no_way;
+      end else if (bi_end_valid | (stalled_for_entry & bi_alloc_ok)) begin
         stalled <= 1'b0;
       end
     end
