@@ -6,7 +6,8 @@ module bie_host_lane
 #(
   parameter int LANE_DEPTH = 6,
   parameter int HRD_DEPTH = 5,
-  parameter int NDR_DEPTH = 6
+  parameter int NDR_DEPTH = 6,
+  parameter int HOST_DEPTH = 32
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -48,6 +49,7 @@ module bie_host_lane
   output logic                  done_valid,
   output logic [IDX_W-1:0]      done_entry,
   output logic                  done_mc,
+  output logic [HOST_DEPTH-1:0] late_blocked,
 
   // back-invalidate tracker
   output logic [ADDR_W-1:0]     race_addr,
@@ -207,6 +209,40 @@ module bie_host_lane
           late_hit[i] <= 1'b1;
           late_idx[i] <= (bi_alloc & (bi_alloc_addr == addr)) ? bi_alloc_idx : acc_alloc_idx;
         end
+      end
+    end
+  end
+
+  // mark the slots that hold a request
+  logic [LANE_DEPTH-1:0] queued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued <= '0;
+    end else begin
+      for (int i = 0; i < LANE_DEPTH; i++) begin
+        if (push & (tail == PW'(i))) begin
+          queued[i] <= 1'b1;
+        end else if (pop & (head == PW'(i))) begin
+          queued[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A marked request will park on its entry, so the BIConflictAck of that line must
+  // not wait for it. The mask is one cycle late, which only delays an ack.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_blocked <= '0;
+    end else begin
+      for (int e = 0; e < HOST_DEPTH; e++) begin
+        logic marked;
+        marked = 1'b0;
+        for (int i = 0; i < LANE_DEPTH; i++) begin
+          marked = marked | (queued[i] & late_hit[i] & (queue[i][ADDR_W + 23 +: IDX_W] == IDX_W'(e)));
+        end
+        late_blocked[e] <= marked;
       end
     end
   end

@@ -49,6 +49,7 @@ module bie_host_tracker
   input  logic                  done_valid,
   input  logic [IDX_W-1:0]      done_entry,
   input  logic                  done_mc,
+  input  logic [HOST_DEPTH-1:0] late_blocked,
   input  logic [1:0]            ndr_accept,
   input  logic [IDX_W-1:0]      ndr_accept_entry [2],
   input  logic                  hrd_accept,
@@ -93,7 +94,7 @@ module bie_host_tracker
   always_comb begin
     for (int i = 0; i < HOST_DEPTH; i++) begin
       ending[i] = valid[i] & completed[i] & ~ndr_out[i] & ~mc_out[i];
-      active[i] = valid[i] & (i < REQ_DEPTH) & ~blocked[i] & (~completed[i] | ndr_out[i]);
+      active[i] = valid[i] & (i < REQ_DEPTH) & ~blocked[i] & ~late_blocked[i] & (~completed[i] | ndr_out[i]);
     end
   end
 

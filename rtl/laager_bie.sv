@@ -445,6 +445,7 @@ module laager_bie
   logic [HOST_DEPTH-1:0] conflict_mask;
   logic [HOST_DEPTH-1:0] host_active;
   logic [HOST_DEPTH-1:0] host_ending;
+  logic [HOST_DEPTH-1:0] host_late_blocked;
 
   bie_host_tracker #(.HOST_DEPTH(HOST_DEPTH)) u_host_tracker (
     .clk(mclk),
@@ -478,6 +479,7 @@ module laager_bie
     .done_valid(host_done_valid),
     .done_entry(host_done_entry),
     .done_mc(host_done_mc),
+    .late_blocked(host_late_blocked),
     .ndr_accept(ndr_accept),
     .ndr_accept_entry(ndr_accept_entry),
     .hrd_accept(hrd_accept),
@@ -606,7 +608,7 @@ module laager_bie
   logic [3:0] awr_count;
 
   // host lane
-  bie_host_lane u_host_lane (
+  bie_host_lane #(.HOST_DEPTH(HOST_DEPTH)) u_host_lane (
     .clk(mclk),
     .rst_n(mrst_sync_n),
     .test_enable(scan_en),
@@ -641,6 +643,7 @@ module laager_bie
     .done_valid(host_done_valid),
     .done_entry(host_done_entry),
     .done_mc(host_done_mc),
+    .late_blocked(host_late_blocked),
     .race_addr(race_addr),
     .race_hit(race_hit),
     .race_idx(race_idx),
