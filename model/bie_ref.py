@@ -331,10 +331,13 @@ class Engine:
         self._run()
         return True
 
+    # A request of the line that waits in the host lane while an entry of the line is
+    # live will be blocked by that entry, so only a request without one holds the ack.
     def _release_acks(self):
         still_held = []
         for tag, addr in self.held_acks:
-            if any(request.addr == addr for request in self.host_lane):
+            waiting = any(request.addr == addr for request in self.host_lane)
+            if waiting and self._entry_for(addr) is None:
                 still_held.append((tag, addr))
             else:
                 self._emit("ndr", NDR_BICONFLICTACK, tag)
@@ -766,6 +769,43 @@ def case_bi_limit(check):
     check(len(engine.take("bisnp")) == 1 and not engine.host_lane, "lane goes on")
 
 
+def case_bi_limit_raise(check):
+    engine = Engine()
+    engine.ahb_write(REG_SETTINGS, 0x00011E01)
+    fill_set(engine, 0, 0, ["S", "S", "S", "S"])
+    held = line(1, 0, 30)
+    engine.host_req(REQ_MEMRD, SNP_INV, 1, held)
+    waiting = line(2, 0, 30)
+    engine.host_req(REQ_MEMRD, SNP_INV, 2, waiting)
+    engine.take()
+    engine.acc_read(0x10, held)
+    engine.acc_read(0x11, waiting)
+    engine.host_req(REQ_MEMRD, SNP_DATA, 3, line(0, 0, 20))
+    check(len(engine.take("bisnp")) == 1, "one entry at bi_limit 1")
+    engine.ahb_write(REG_SETTINGS, 0x00011E03)
+    check(len(engine.take("bisnp")) == 2, "both lanes take an entry when bi_limit rises")
+
+
+def case_conflict_behind_wait(check):
+    engine = Engine()
+    engine.ahb_write(REG_SETTINGS, 0x00011E01)
+    victim = fill_set(engine, 0, 0, ["S", "S", "S", "S"])[0]
+    fill_set(engine, 0, 1, ["S", "S", "S", "S"])
+    engine.host_req(REQ_MEMRD, SNP_DATA, 1, line(0, 0, 20))
+    engine.host_req(REQ_MEMRD, SNP_DATA, 2, line(0, 1, 21))
+    engine.host_req(REQ_MEMRD, SNP_INV, 3, victim)
+    snoops = [event for event in engine.take() if event[0] == "bisnp"]
+    check(len(snoops) == 1 and snoops[0][3] == victim, "victim snooped, second miss waits")
+    engine.biconflict(4, victim)
+    check(engine.take("ndr") == [("ndr", NDR_BICONFLICTACK, 4)],
+          "BIConflictAck not held by an upgrade behind a waiting miss")
+    engine.birsp(BIRSP_I, snoops[0][2])
+    snoops = engine.take("bisnp")
+    check(engine.take("ndr") == [("ndr", NDR_CMP_S, 2)], "waiting miss goes on after the BIRsp")
+    engine.birsp(BIRSP_I, snoops[0][2])
+    check(engine.take("ndr") == [("ndr", NDR_CMP_E, 3)], "upgrade misses and evicts in turn")
+
+
 def case_release_order(check):
     engine = Engine()
     addr = line(5, 5, 5)
@@ -812,6 +852,8 @@ CASES = [
     ("r5_5_generation_wrap", case_r5_5_generation_wrap),
     ("parity", case_parity),
     ("bi_limit", case_bi_limit),
+    ("bi_limit_raise", case_bi_limit_raise),
+    ("conflict_behind_wait", case_conflict_behind_wait),
     ("release_order", case_release_order),
     ("registers", case_registers),
 ]
