@@ -6,7 +6,8 @@ module bie_host_lane
 #(
   parameter int LANE_DEPTH = 6,
   parameter int HRD_DEPTH = 5,
-  parameter int NDR_DEPTH = 6
+  parameter int NDR_DEPTH = 6,
+  parameter int HOST_DEPTH = 32
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -48,6 +49,7 @@ module bie_host_lane
   output logic                  done_valid,
   output logic [IDX_W-1:0]      done_entry,
   output logic                  done_mc,
+  output logic [HOST_DEPTH-1:0] late_blocked,
 
   // back-invalidate tracker
   output logic [ADDR_W-1:0]     race_addr,
@@ -151,6 +153,7 @@ module bie_host_lane
   logic pop;
   logic rewind;
   logic stalled;
+  logic stalled_for_entry;
 
   assign lane_space = (count < (PW+1)'(LANE_DEPTH));
   assign push = advance & ~race_hit;
@@ -206,6 +209,40 @@ module bie_host_lane
           late_hit[i] <= 1'b1;
           late_idx[i] <= (bi_alloc & (bi_alloc_addr == addr)) ? bi_alloc_idx : acc_alloc_idx;
         end
+      end
+    end
+  end
+
+  // mark the slots that hold a request
+  logic [LANE_DEPTH-1:0] queued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued <= '0;
+    end else begin
+      for (int i = 0; i < LANE_DEPTH; i++) begin
+        if (push & (tail == PW'(i))) begin
+          queued[i] <= 1'b1;
+        end else if (pop & (head == PW'(i))) begin
+          queued[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A marked request will park on its entry, so the BIConflictAck of that line must
+  // not wait for it. The mask is one cycle late, which only delays an ack.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_blocked <= '0;
+    end else begin
+      for (int e = 0; e < HOST_DEPTH; e++) begin
+        logic marked;
+        marked = 1'b0;
+        for (int i = 0; i < LANE_DEPTH; i++) begin
+          marked = marked | (queued[i] & late_hit[i] & (queue[i][ADDR_W + 23 +: IDX_W] == IDX_W'(e)));
+        end
+        late_blocked[e] <= marked;
       end
     end
   end
@@ -352,6 +389,7 @@ module bie_host_lane
       count <= '0;
       issued <= '0;
       stalled <= 1'b0;
+      stalled_for_entry <= 1'b0;
     end else begin
       if (push) begin
         tail <= step(tail);
@@ -370,9 +408,11 @@ module bie_host_lane
       end else begin
         issued <= issued + (PW+1)'(granted) - (PW+1)'(pop);
       end
+      // sleep until an entry is offered, or until any end for a set without a way
       if (rewind) begin
         stalled <= ~retry;
-      end else if (bi_end_valid) begin
+        stalled_for_entry <= ~no_way;
+      end else if (bi_end_valid | (stalled_for_entry & bi_alloc_ok)) begin
         stalled <= 1'b0;
       end
     end
