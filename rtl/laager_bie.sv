@@ -4,7 +4,7 @@ module laager_bie
   import bie_pkg::*;
   import bie_core_pkg::*;
 #(
-  parameter int BI_DEPTH = 31,
+  parameter int BI_DEPTH = 32,
   parameter int HOST_DEPTH = 24
 ) (
   // clocks and resets

@@ -4,7 +4,7 @@
 
 module laager_bie_tb #(
   // back-invalidate entries of the design
-  parameter int BI_DEPTH = 31
+  parameter int BI_DEPTH = 32
 );
 
   import bie_tb_pkg::*;
