@@ -230,8 +230,21 @@ module bie_mc_port
   logic ard_load_ok;
   logic [$clog2(ARD_DEPTH+2)-1:0] ard_qcount;
 
-  assign ard_count = 3'(ard_qcount);
   assign seq_ard_ready = ~ard_push & ((4'(ard_qcount) + 4'(ard_inflight) + 4'd2) <= 4'(ARD_DEPTH));
+
+  // The lane pushes without a handshake and wins every cycle that it pushes.
+  // Show it a full queue while a finishing read waits, so that the read gets in.
+  logic seq_ard_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_ard_waiting <= 1'b0;
+    end else begin
+      seq_ard_waiting <= seq_ard_valid & ~seq_ard_ready;
+    end
+  end
+
+  assign ard_count = seq_ard_waiting ? 3'(ARD_DEPTH) : 3'(ard_qcount);
   assign ard_take = ard_push | (seq_ard_valid & seq_ard_ready);
   assign ard_take_data = ard_push ? {awr_pushed, ard_data} : {awr_pushed, seq_ard_tag, seq_ard_addr};
 
