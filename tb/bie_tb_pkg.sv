@@ -22,7 +22,8 @@ package bie_tb_pkg;
   localparam logic [3:0] RWD_MEMWR = 4'h1;
   localparam logic [3:0] RWD_BICONFLICT = 4'h4;
   localparam logic [1:0] META_I = 2'b00;
-  localparam logic [1:0] META_S = 2'b10;
+  localparam logic [1:0] META_ANY = 2'b10;
+  localparam logic [1:0] META_S = 2'b11;
   localparam logic [3:0] BIRSP_I = 4'h0;
   localparam logic [3:0] BIRSP_S = 4'h1;
   localparam logic [3:0] BISNP_DATA = 4'h1;
@@ -428,7 +429,11 @@ package bie_tb_pkg;
       txn.expect_mc = 1;
       htxn[tag] = txn;
       host_wb_lines[{line, entry.stamp}] = 1;
-      entry.state = (meta == META_S) ? H_S : H_I;
+
+      // Any keeps the line exclusive and clean, S keeps a shared copy
+      if (meta == META_ANY) entry.state = H_E;
+      else if (meta == META_S) entry.state = H_S;
+      else entry.state = H_I;
       entry.wr_tag = tag;
       hcache[line] = entry;
       if (urgent) rwd_urgent_q.push_back(tag);

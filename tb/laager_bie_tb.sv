@@ -324,6 +324,73 @@ module laager_bie_tb #(
   endtask
 
   // ---------------------------------------------------------------------------
+  // Host writebacks and back-invalidate entries at the ports
+
+  // last host activity on each line since the last mclk reset
+  longint host_touch[line_t];
+
+  // accelerator reads accepted while the host held their line exclusive
+  longint exclusive_read_at[int];
+
+  function automatic void touch_line(line_t line);
+    host_touch[line] = model.cycle;
+  endfunction
+
+  function automatic bit touched_before(line_t line, longint when);
+    return host_touch.exists(line) && host_touch[line] < when;
+  endfunction
+
+  // The filter holds every line that the host holds. A read accepted while the host
+  // held its line exclusive, with nothing else on the line since, must snoop it.
+  function automatic void check_exclusive_read();
+    int tag;
+    hline_t entry;
+    tag = int'(mc_ard_tag);
+    if (!(mc_ard_valid && exclusive_read_at.exists(tag))) return;
+    entry = model.hline(mc_ard_addr);
+    if (touched_before(mc_ard_addr, exclusive_read_at[tag]) && (entry.state == H_E || entry.state == H_M))
+      model.fail($sformatf("accelerator read tag %h of line %h offered on mc_ard without a BISnp while the host holds the line exclusive since cycle %0d",
+                           tag, mc_ard_addr, host_touch[mc_ard_addr]));
+    exclusive_read_at.delete(tag);
+  endfunction
+
+  // Judge this edge's transfers against the state before it, then record them.
+  task automatic check_writeback_rules();
+    htxn_t txn;
+    hline_t entry;
+    line_t line;
+    int tag;
+    check_exclusive_read();
+    if (cxl_s2m_bisnp_valid && cxl_s2m_bisnp_ready) touch_line(cxl_s2m_bisnp_addr);
+
+    // touch the lines of NDR messages
+    for (int slot = 0; slot < 2; slot++)
+      if (cxl_s2m_ndr_ready && cxl_s2m_ndr_valid[slot] && model.host_txn(int'(cxl_s2m_ndr_tag[16*slot +: 16]), txn))
+        touch_line(txn.line);
+
+    // record host requests and writebacks
+    if (cxl_m2s_req_valid && cxl_m2s_req_ready) touch_line(cxl_m2s_req_addr);
+    if (cxl_m2s_rwd_valid && cxl_m2s_rwd_ready) touch_line(cxl_m2s_rwd_addr);
+
+    // record accelerator requests at beat 0
+    if (acc_req_valid && acc_req_ready && acc_beat == 0) begin
+      tag = int'(acc_req_tag);
+      line = acc_req_addr;
+      exclusive_read_at.delete(tag);
+      entry = model.hline(line);
+      if (acc_req_opcode == ACC_READ && (entry.state == H_E || entry.state == H_M) && entry.req_tag < 0 &&
+          entry.wr_tag < 0 && entry.snoops == 0 && touched_before(line, model.cycle))
+        exclusive_read_at[tag] = model.cycle;
+    end
+
+    // forget everything in an mclk reset
+    if (!mrst_n) begin
+      host_touch.delete();
+      exclusive_read_at.delete();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Transfers out of the engine
 
   task automatic observe_outputs();
@@ -558,6 +625,7 @@ module laager_bie_tb #(
     // transfers at the first edge after the pin fell still belong to the old traffic
     if (m_judge) begin
       check_mclk_outputs();
+      check_writeback_rules();
       observe_outputs();
       observe_inputs();
     end
@@ -1322,6 +1390,34 @@ module laager_bie_tb #(
     acc_do(ACC_WRITE, line);
     expect_bisnp(line, BISNP_INV, 1, since, "write to a line written back as S");
 
+    // MemWr S (11) of a clean line, with the shared copy kept
+    line = fresh_line(3, 46);
+    host_hold(line, H_E);
+    void'(model.host_writeback(line, META_S, 0));
+    wait_idle(500, "MemWr S of a clean line");
+    since = model.cycle;
+    acc_do(ACC_WRITE, line);
+    expect_bisnp(line, BISNP_INV, 1, since, "write after MemWr S with the shared copy kept");
+
+    // MemWr Any (10) leaves the line exclusive to the host
+    line = fresh_line(3, 47);
+    host_hold(line, H_E);
+    void'(model.host_writeback(line, META_ANY, 0));
+    wait_idle(500, "MemWr Any of a clean line");
+    since = model.cycle;
+    acc_do(ACC_READ, line, 0);
+    expect_bisnp(line, BISNP_DATA, 1, since, "read after MemWr Any with the exclusive copy kept");
+
+    // the host changes the line that it kept after MemWr Any
+    line = fresh_line(3, 48);
+    host_hold(line, H_M);
+    void'(model.host_writeback(line, META_ANY, 0));
+    wait_idle(500, "MemWr Any of a modified line");
+    model.host_modify(line);
+    since = model.cycle;
+    acc_do(ACC_READ, line, 1);
+    expect_bisnp(line, BISNP_DATA, 1, since, "read of a line changed after MemWr Any");
+
     // MemWr with metavalue I takes it out
     line = fresh_line(3, 44);
     host_hold(line, H_M);
@@ -1788,8 +1884,11 @@ module laager_bie_tb #(
           else if (entry.state == H_S && chance(30)) void'(model.host_request(REQ_MEMINV, SNP_NOOP, line));
         end
         2: if (model.host_line_free(line) && entry.state == H_E && entry.data_ok) model.host_modify(line);
-        3: if (model.host_line_free(line) && (entry.state == H_M || entry.state == H_E) && entry.data_ok)
-          void'(model.host_writeback(line, chance(50) ? META_S : META_I, 0));
+        3: if (model.host_line_free(line) && (entry.state == H_M || entry.state == H_E) && entry.data_ok) begin
+          int unsigned meta;
+          meta = pick(3);
+          void'(model.host_writeback(line, (meta == 0) ? META_I : (meta == 1) ? META_S : META_ANY, 0));
+        end
         4: if (model.host_line_free(line) && entry.state == H_S) model.host_drop(line);
         5, 6: if (model.acc_q.size() < 3 && model.atxn.num() < 20)
           void'(model.acc_request(chance(50) ? ACC_WRITE : ACC_READ, line));
