@@ -329,6 +329,9 @@ module laager_bie_tb #(
   // last host activity on each line since the last mclk reset
   longint host_touch[line_t];
 
+  // accelerator requests accepted behind a host writeback of their line
+  int behind_writeback[int];
+
   // accelerator reads accepted while the host held their line exclusive
   longint exclusive_read_at[int];
 
@@ -338,6 +341,60 @@ module laager_bie_tb #(
 
   function automatic bit touched_before(line_t line, longint when);
     return host_touch.exists(line) && host_touch[line] < when;
+  endfunction
+
+  function automatic bit writeback_open(int tag);
+    htxn_t txn;
+    return model.host_txn(tag, txn) && txn.kind == T_MEMWR && txn.mc_done < 0;
+  endfunction
+
+  // An accelerator request accepted after beat 0 of a host writeback of its line
+  // waits for that writeback's host-tracker entry, so it reaches the memory controller
+  // only after mc_hwr took beat 1 of the writeback.
+  function automatic void check_behind_writeback();
+    int unsigned stamp;
+    int tag;
+    int write_tag;
+    if (mc_ard_valid && behind_writeback.exists(int'(mc_ard_tag))) begin
+      tag = int'(mc_ard_tag);
+      if (writeback_open(behind_writeback[tag]))
+        model.fail($sformatf("accelerator read tag %h of line %h offered on mc_ard before mc_hwr took beat 1 of the earlier host writeback tag %h",
+                             tag, mc_ard_addr, behind_writeback[tag]));
+      behind_writeback.delete(tag);
+    end
+    if (mc_awr_valid && !mc_awr_last && decode_beat(mc_awr_addr, mc_awr_data, 0, stamp)) begin
+      write_tag = -1;
+      foreach (model.atxn[t])
+        if (model.atxn[t].opcode == ACC_WRITE && model.atxn[t].line == mc_awr_addr && model.atxn[t].stamp == stamp &&
+            model.atxn[t].mc_done < 0)
+          write_tag = t;
+      if (write_tag >= 0 && behind_writeback.exists(write_tag)) begin
+        if (writeback_open(behind_writeback[write_tag]))
+          model.fail($sformatf("accelerator write tag %h of line %h offered on mc_awr before mc_hwr took beat 1 of the earlier host writeback tag %h",
+                               write_tag, mc_awr_addr, behind_writeback[write_tag]));
+        behind_writeback.delete(write_tag);
+      end
+    end
+  endfunction
+
+  // Such a read also finds the line in I or S once the writeback has ended, so a
+  // BISnpData of its line while it is the oldest accelerator request there and the
+  // writeback is still open means that it was looked up too early.
+  function automatic void check_snoop_behind_writeback(line_t line, logic [3:0] opcode);
+    longint oldest;
+    int tag;
+    if (opcode != BISNP_DATA) return;
+    oldest = NEVER;
+    tag = -1;
+    foreach (model.atxn[t])
+      if (model.atxn[t].line == line && model.atxn[t].accepted >= 0 && model.atxn[t].accepted < oldest) begin
+        oldest = model.atxn[t].accepted;
+        tag = t;
+      end
+    if (tag >= 0 && model.atxn[tag].opcode == ACC_READ && behind_writeback.exists(tag) &&
+        writeback_open(behind_writeback[tag]))
+      model.fail($sformatf("BISnpData to line %h for the accelerator read tag %h, which came after beat 0 of the open host writeback tag %h",
+                           line, tag, behind_writeback[tag]));
   endfunction
 
   // The filter holds every line that the host holds. A read accepted while the host
@@ -360,8 +417,12 @@ module laager_bie_tb #(
     hline_t entry;
     line_t line;
     int tag;
+    check_behind_writeback();
     check_exclusive_read();
-    if (cxl_s2m_bisnp_valid && cxl_s2m_bisnp_ready) touch_line(cxl_s2m_bisnp_addr);
+    if (cxl_s2m_bisnp_valid && cxl_s2m_bisnp_ready) begin
+      check_snoop_behind_writeback(cxl_s2m_bisnp_addr, cxl_s2m_bisnp_opcode);
+      touch_line(cxl_s2m_bisnp_addr);
+    end
 
     // touch the lines of NDR messages
     for (int slot = 0; slot < 2; slot++)
@@ -376,7 +437,12 @@ module laager_bie_tb #(
     if (acc_req_valid && acc_req_ready && acc_beat == 0) begin
       tag = int'(acc_req_tag);
       line = acc_req_addr;
+      behind_writeback.delete(tag);
       exclusive_read_at.delete(tag);
+      foreach (model.htxn[t])
+        if (model.htxn[t].kind == T_MEMWR && model.htxn[t].line == line && model.htxn[t].beat0_at >= 0 &&
+            model.htxn[t].mc_done < 0)
+          behind_writeback[tag] = t;
       entry = model.hline(line);
       if (acc_req_opcode == ACC_READ && (entry.state == H_E || entry.state == H_M) && entry.req_tag < 0 &&
           entry.wr_tag < 0 && entry.snoops == 0 && touched_before(line, model.cycle))
@@ -386,6 +452,7 @@ module laager_bie_tb #(
     // forget everything in an mclk reset
     if (!mrst_n) begin
       host_touch.delete();
+      behind_writeback.delete();
       exclusive_read_at.delete();
     end
   endtask
@@ -1843,6 +1910,55 @@ module laager_bie_tb #(
         wait_host(third_tag, 1000);
         wait_idle(1000, "blocked at the lookup and at the race check");
       end
+    end
+
+    // Writebacks A and B hold mc_hwr, A between its beats, and beat 0 of the MemWr of
+    // the read line waits behind them in the RwD input. The read follows 0 to 20 cycles
+    // later and must not reach memory before that writeback.
+    model.note("bi_flows: accelerator read behind a MemWr waiting in the RwD input");
+    for (int offset = 0; offset <= 20; offset++) begin
+      line_t first;
+      line_t second;
+      int wb_tag;
+      int guard;
+      first = fresh_line(1, 150 + offset);
+      second = fresh_line(2, 150 + offset);
+      line = fresh_line(3, 150 + offset);
+      host_hold(first, H_M);
+      host_hold(second, H_M);
+      host_hold(line, H_M);
+
+      // let beat 0 of A go, then hold mc_hwr
+      model.mc_beats_allowed[CH_HWR] = 1;
+      void'(model.host_writeback(first, META_I, 0));
+      guard = 0;
+      while (model.mc_beats_allowed[CH_HWR] != 0 && guard < 100) begin
+        mwait(1);
+        guard++;
+      end
+      tag = model.host_writeback(second, META_I, 0);
+      wait_until_accepted(tag);
+      wb_tag = model.host_writeback(line, (offset % 2) ? META_S : META_I, 0);
+      guard = 0;
+      while (model.host_txn(wb_tag, txn) && txn.beat0_at < 0 && guard < 100) begin
+        mwait(1);
+        guard++;
+      end
+      mwait(offset);
+      since = model.cycle;
+      void'(model.acc_request(ACC_READ, line));
+
+      // resume mc_hwr after 50 to 53 cycles, one beat in 20
+      mwait(50 + offset % 4);
+      guard = 0;
+      while (model.hline(line).wr_tag >= 0 && guard < 20) begin
+        model.mc_beats_allowed[CH_HWR] = 1;
+        mwait(20);
+        guard++;
+      end
+      model.mc_beats_allowed[CH_HWR] = -1;
+      wait_idle(1000, "read behind a waiting MemWr");
+      expect_bisnp(line, BISNP_DATA, 0, since, $sformatf("read %0d cycles after beat 0 of its line's MemWr", offset));
     end
 
     // random mix on a few lines
