@@ -326,6 +326,15 @@ module laager_bie_tb #(
   // ---------------------------------------------------------------------------
   // Host writebacks and back-invalidate entries at the ports
 
+  typedef struct {
+    logic [BITAG_W-1:0] bitag;
+    longint birsp_at;
+    int wb_tag;
+    int write_tag;
+    int unsigned write_stamp;
+    bit host_request;
+  } entry_watch_t;
+
   // last host activity on each line since the last mclk reset
   longint host_touch[line_t];
 
@@ -334,6 +343,10 @@ module laager_bie_tb #(
 
   // accelerator reads accepted while the host held their line exclusive
   longint exclusive_read_at[int];
+
+  // latest back-invalidate of each line, as the host sees it
+  entry_watch_t entry_watch[line_t];
+  line_t watch_line[int];
 
   function automatic void touch_line(line_t line);
     host_touch[line] = model.cycle;
@@ -411,6 +424,51 @@ module laager_bie_tb #(
     exclusive_read_at.delete(tag);
   endfunction
 
+  // One line never has two back-invalidate entries. An entry is known to be live
+  // until its BIRsp, until mc_hwr takes beat 1 of a MemWr that the host sent between
+  // the BISnp and the BIRsp, and, for the entry of an accelerator write, until
+  // mc_awr takes beat 1 of that write. The write is the oldest accelerator request to
+  // the line at the BISnp. A host request to the line lets the write take a second
+  // entry after the first has ended, so it ends the last rule.
+  function automatic void check_second_entry(line_t line, logic [BITAG_W-1:0] bitag, logic [3:0] opcode);
+    entry_watch_t watch;
+    entry_watch_t fresh;
+    atxn_t write;
+    htxn_t writeback;
+    longint oldest;
+    if (entry_watch.exists(line)) begin
+      watch = entry_watch[line];
+      if (watch.birsp_at != NEVER && watch.wb_tag >= 0 && model.host_txn(watch.wb_tag, writeback) &&
+          writeback.mc_done < 0)
+        model.fail($sformatf("BISnp BITag %h to line %h while the entry of BITag %h waits for mc_hwr to take its writeback tag %h",
+                             bitag, line, watch.bitag, watch.wb_tag));
+      if (watch.birsp_at != NEVER && watch.write_tag >= 0 && !watch.host_request &&
+          model.acc_txn(watch.write_tag, write) && write.stamp == watch.write_stamp && write.mc_done < 0)
+        model.fail($sformatf("BISnp BITag %h to line %h while the entry of BITag %h waits for mc_awr to take the write tag %h",
+                             bitag, line, watch.bitag, watch.write_tag));
+    end
+
+    // start the watch of this entry
+    fresh.bitag = bitag;
+    fresh.birsp_at = NEVER;
+    fresh.wb_tag = -1;
+    fresh.write_tag = -1;
+    fresh.write_stamp = 0;
+    fresh.host_request = 0;
+    foreach (model.htxn[tag])
+      if (model.htxn[tag].kind == T_REQ && model.htxn[tag].line == line && model.htxn[tag].accepted >= 0)
+        fresh.host_request = 1;
+    oldest = NEVER;
+    foreach (model.atxn[tag])
+      if (model.atxn[tag].line == line && model.atxn[tag].accepted >= 0 && model.atxn[tag].accepted < oldest) begin
+        oldest = model.atxn[tag].accepted;
+        fresh.write_tag = (model.atxn[tag].opcode == ACC_WRITE && opcode == BISNP_INV) ? tag : -1;
+        fresh.write_stamp = model.atxn[tag].stamp;
+      end
+    entry_watch[line] = fresh;
+    watch_line[int'(bitag)] = line;
+  endfunction
+
   // Judge this edge's transfers against the state before it, then record them.
   task automatic check_writeback_rules();
     htxn_t txn;
@@ -421,6 +479,7 @@ module laager_bie_tb #(
     check_exclusive_read();
     if (cxl_s2m_bisnp_valid && cxl_s2m_bisnp_ready) begin
       check_snoop_behind_writeback(cxl_s2m_bisnp_addr, cxl_s2m_bisnp_opcode);
+      check_second_entry(cxl_s2m_bisnp_addr, cxl_s2m_bisnp_bitag, cxl_s2m_bisnp_opcode);
       touch_line(cxl_s2m_bisnp_addr);
     end
 
@@ -429,9 +488,23 @@ module laager_bie_tb #(
       if (cxl_s2m_ndr_ready && cxl_s2m_ndr_valid[slot] && model.host_txn(int'(cxl_s2m_ndr_tag[16*slot +: 16]), txn))
         touch_line(txn.line);
 
-    // record host requests and writebacks
-    if (cxl_m2s_req_valid && cxl_m2s_req_ready) touch_line(cxl_m2s_req_addr);
-    if (cxl_m2s_rwd_valid && cxl_m2s_rwd_ready) touch_line(cxl_m2s_rwd_addr);
+    // record host requests, writebacks and snoop answers
+    if (cxl_m2s_req_valid && cxl_m2s_req_ready) begin
+      touch_line(cxl_m2s_req_addr);
+      if (entry_watch.exists(cxl_m2s_req_addr)) entry_watch[cxl_m2s_req_addr].host_request = 1;
+    end
+    if (cxl_m2s_rwd_valid && cxl_m2s_rwd_ready) begin
+      line = cxl_m2s_rwd_addr;
+      touch_line(line);
+      if (cxl_m2s_rwd_opcode == RWD_MEMWR && !cxl_m2s_rwd_last && entry_watch.exists(line) &&
+          entry_watch[line].birsp_at == NEVER && entry_watch[line].wb_tag < 0)
+        entry_watch[line].wb_tag = int'(cxl_m2s_rwd_tag);
+    end
+    if (cxl_m2s_birsp_valid && cxl_m2s_birsp_ready && watch_line.exists(int'(cxl_m2s_birsp_bitag))) begin
+      line = watch_line[int'(cxl_m2s_birsp_bitag)];
+      if (entry_watch.exists(line) && entry_watch[line].bitag == cxl_m2s_birsp_bitag && entry_watch[line].birsp_at == NEVER)
+        entry_watch[line].birsp_at = model.cycle;
+    end
 
     // record accelerator requests at beat 0
     if (acc_req_valid && acc_req_ready && acc_beat == 0) begin
@@ -454,6 +527,8 @@ module laager_bie_tb #(
       host_touch.delete();
       behind_writeback.delete();
       exclusive_read_at.delete();
+      entry_watch.delete();
+      watch_line.delete();
     end
   endtask
 
@@ -2126,6 +2201,58 @@ module laager_bie_tb #(
     void'(model.host_request(REQ_MEMRD, SNP_DATA, extra));
     wait_idle(2000, "set of BI ways");
     model.snoop_latency = 20;
+
+    // An accelerator entry keeps its way in state BI until it ends. A miss to the full
+    // set while the entry waits for mc_awr, or for its writeback on mc_hwr, must evict
+    // another way. The entry's way moves by two each pass and the victim pointer by one
+    // per eviction, so that the pointer meets the entry's way in one of the passes.
+    for (int write = 1; write >= 0; write--) begin
+      for (int pass = 0; pass < 4; pass++) begin
+        line_t held[4];
+        int way;
+        int evicted;
+        int guard;
+        way = (2 * pass) % 4;
+        model.note($sformatf("evictions: miss to a full set while the %0s entry of way %0d waits for %0s",
+                             write ? "write" : "read", way, write ? "mc_awr" : "mc_hwr"));
+        set++;
+        for (int i = 0; i < 4; i++) begin
+          held[i] = fresh_line(7, set);
+          host_hold(held[i], (i == way && !write) ? H_M : H_S);
+        end
+        model.snoop_latency = 2;
+        model.snoop_keep_s_pct = 100;
+        since = model.cycle;
+        if (write) begin
+          model.mc_ready_mode[CH_AWR] = READY_LOW;
+          void'(model.acc_request(ACC_WRITE, held[way]));
+          mwait(20);
+        end else begin
+          model.mc_ready_mode[CH_HWR] = READY_LOW;
+          void'(model.acc_request(ACC_READ, held[way]));
+          guard = 0;
+          while ((model.count_bisnp(held[way], BISNP_DATA, since) == 0 || model.snoops.size() > 0) && guard < 200) begin
+            mwait(1);
+            guard++;
+          end
+          mwait(20);
+        end
+        extra = fresh_line(7, set);
+        void'(model.host_request(REQ_MEMRD, SNP_DATA, extra));
+        mwait(60);
+        model.mc_ready_mode[CH_AWR] = READY_ALWAYS;
+        model.mc_ready_mode[CH_HWR] = READY_ALWAYS;
+        wait_idle(2000, "miss beside a live accelerator entry");
+        model.snoop_latency = 20;
+        model.snoop_keep_s_pct = 0;
+        evicted = 0;
+        for (int i = 0; i < 4; i++) if (i != way) evicted += model.count_bisnp(held[i], BISNP_INV, since);
+        if (evicted != 1)
+          model.fail($sformatf("miss to a full set of bank 7 evicted %0d lines beside the live entry of way %0d, expected 1",
+                               evicted, way));
+        expect_bisnp(held[way], BISNP_INV, write, since, "line of the live entry");
+      end
+    end
 
     // two lanes on one set in the same cycle and one cycle apart
     for (int pair = 0; pair < 6; pair++) begin
