@@ -3,8 +3,9 @@
 `timescale 1ns/1ps
 
 module laager_bie_tb #(
-  // back-invalidate entries of the design
-  parameter int BI_DEPTH = 31
+  // back-invalidate and host-tracker entries of the design
+  parameter int BI_DEPTH = 31,
+  parameter int HOST_DEPTH = 24
 );
 
   import bie_tb_pkg::*;
@@ -335,6 +336,10 @@ module laager_bie_tb #(
     bit host_request;
   } entry_watch_t;
 
+  localparam int RWD_WAIT_LIMIT = 32;
+  localparam int LINE_SLOTS = 32;
+  localparam int ACC_SLOTS = 30;
+
   // last host activity on each line since the last mclk reset
   longint host_touch[line_t];
 
@@ -348,6 +353,8 @@ module laager_bie_tb #(
   entry_watch_t entry_watch[line_t];
   line_t watch_line[int];
 
+  int rwd_free_wait;
+
   function automatic void touch_line(line_t line);
     host_touch[line] = model.cycle;
   endfunction
@@ -359,6 +366,48 @@ module laager_bie_tb #(
   function automatic bit writeback_open(int tag);
     htxn_t txn;
     return model.host_txn(tag, txn) && txn.kind == T_MEMWR && txn.mc_done < 0;
+  endfunction
+
+  // A MemWr offered on RwD must be taken while a host-tracker entry and a line-buffer
+  // slot are free. Slot use is counted high: every open writeback, every accelerator
+  // write up to the accelerator limit, and every accelerator read that could still
+  // take a forwarded line.
+  function automatic void check_rwd_wait();
+    int host_used;
+    int slots_used;
+    int writes;
+    bit conflict_open;
+    if (!(cxl_m2s_rwd_valid && !cxl_m2s_rwd_ready && mrst_n && m_high_edges > 300)) begin
+      rwd_free_wait = 0;
+      return;
+    end
+    host_used = 0;
+    slots_used = 0;
+    writes = 0;
+    conflict_open = 0;
+    foreach (model.htxn[tag]) begin
+      if (model.htxn[tag].kind == T_REQ && model.htxn[tag].accepted >= 0) host_used++;
+      if (model.htxn[tag].kind == T_MEMWR && model.htxn[tag].beat0_at >= 0) begin
+        host_used++;
+        slots_used++;
+      end
+      if (model.htxn[tag].kind == T_BICONF && model.htxn[tag].accepted >= 0) conflict_open = 1;
+    end
+    foreach (model.atxn[tag]) begin
+      if (model.atxn[tag].accepted < 0) continue;
+      if (model.atxn[tag].opcode == ACC_WRITE && model.atxn[tag].mc_done < 0) writes++;
+      if (model.atxn[tag].opcode == ACC_READ) slots_used++;
+    end
+    slots_used += (writes < ACC_SLOTS) ? writes : ACC_SLOTS;
+    if (conflict_open || host_used >= HOST_DEPTH || slots_used >= LINE_SLOTS) begin
+      rwd_free_wait = 0;
+      return;
+    end
+    rwd_free_wait++;
+    if (rwd_free_wait == RWD_WAIT_LIMIT)
+      model.fail($sformatf("RwD held %0s of line %h for %0d cycles with %0d of %0d host-tracker entries and at most %0d of %0d line-buffer slots in use",
+                           (cxl_m2s_rwd_opcode == RWD_MEMWR) ? "a MemWr" : "a BIConflict", cxl_m2s_rwd_addr,
+                           RWD_WAIT_LIMIT, host_used, HOST_DEPTH, slots_used, LINE_SLOTS));
   endfunction
 
   // An accelerator request accepted after beat 0 of a host writeback of its line
@@ -475,6 +524,7 @@ module laager_bie_tb #(
     hline_t entry;
     line_t line;
     int tag;
+    check_rwd_wait();
     check_behind_writeback();
     check_exclusive_read();
     if (cxl_s2m_bisnp_valid && cxl_s2m_bisnp_ready) begin
@@ -529,6 +579,7 @@ module laager_bie_tb #(
       exclusive_read_at.delete();
       entry_watch.delete();
       watch_line.delete();
+      rwd_free_wait = 0;
     end
   endtask
 
@@ -2354,6 +2405,30 @@ module laager_bie_tb #(
     if (late > 0) model.fail($sformatf("%0d host writebacks still open while accelerator lines fill the buffer", late));
     model.mc_ready_mode[CH_AWR] = READY_ALWAYS;
     wait_idle(3000, "32 accelerator writes");
+
+    // 40 writebacks with mc_hwr held, idle and between the beats of a line. Each MemWr
+    // takes a host-tracker entry, so RwD takes HOST_DEPTH of them before it waits.
+    for (int between = 0; between < 2; between++) begin
+      int taken;
+      model.note($sformatf("full: 40 writebacks with mc_hwr held %0s", between ? "between the beats of a line" : "idle"));
+      lines.delete();
+      tags.delete();
+      for (int i = 0; i < 40; i++) lines.push_back(fresh_line(i % 8, 150 + 5 * between + i / 8));
+      foreach (lines[i]) void'(model.host_request(REQ_MEMRD, SNP_INV, lines[i]));
+      wait_idle(2000, "taking 40 lines");
+      foreach (lines[i]) model.host_modify(lines[i]);
+      model.mc_beats_allowed[CH_HWR] = between;
+      foreach (lines[i]) tags.push_back(model.host_writeback(lines[i], META_I, 0));
+      mwait(200);
+      taken = 0;
+      foreach (tags[i]) if (model.host_txn(tags[i], txn) && txn.accepted >= 0) taken++;
+      model.note($sformatf("full: RwD took %0d of the 40 writebacks", taken));
+      if (taken < HOST_DEPTH)
+        model.fail($sformatf("RwD took %0d writebacks with mc_hwr held %0s, expected %0d, one for each host-tracker entry",
+                             taken, between ? "between the beats of a line" : "idle", HOST_DEPTH));
+      model.mc_beats_allowed[CH_HWR] = -1;
+      wait_idle(3000, "40 writebacks");
+    end
 
     // blocked host reads fill the host tracker, writebacks still pass
     model.note("full: host tracker full of blocked reads");
