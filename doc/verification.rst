@@ -8,7 +8,9 @@ instance of the design (``dut``) and models of everything around it:
 
 * a CXL host cache agent that keeps its own copy of every line, obeys the host obligations,
   answers each BISnp after a set latency (20 mclk cycles unless a run changes it) and sends
-  BIConflict when a snoop meets one of its own requests,
+  BIConflict when a snoop meets one of its own requests. Its ``MemWr`` metavalue follows the
+  Meta0-State field of CXL.mem (00 Invalid, 10 Any, 11 Shared). After Any it keeps the line
+  exclusive and clean, and after Shared it keeps a shared copy,
 * an accelerator that issues reads and writes and accepts every completion,
 * a memory controller with ready patterns on each of its four channels, which holds the
   memory content and applies writes in the order that it accepts them,
@@ -23,7 +25,8 @@ exits with an error if any run fails. A run passes when its last line is ``BENCH
 To repeat one run, call the binary ``build/tb/obj/Vlaager_bie_tb`` with its plusargs and
 ``+period_ns=1.25``. Add ``+trace`` to print every transfer at the ports.
 
-The bench's parameter ``BI_DEPTH`` (default 32) is the depth that its checks expect. The
+The bench's parameters ``BI_DEPTH`` (default 31) and ``HOST_DEPTH`` (default 24) are the
+depths that its checks expect. The
 design instance keeps the design's own parameters, because sign-off fails a bench that
 overrides them. To run at another depth with ``rtl/`` unchanged, set ``BI_DEPTH`` in the
 environment of ``tb/run_bench.sh``. It then writes a copy of the bench under
@@ -66,7 +69,23 @@ window. The memory-controller check below covers that order at the ports.
        accelerator request whose stage 5 comes after the stage 2 of a ``MemWr`` to its line
        waits for the writeback and must not snoop the line. Without contention this holds
        for a read accepted at most two cycles before beat 0 of the ``MemWr``, and for a write
-       (beat 0) at most three cycles before it.
+       (beat 0) at most three cycles before it. A line gets no second BISnp while its first
+       entry is known to be live. That is until ``mc_hwr`` has taken beat 1 of a ``MemWr``
+       whose beat 0 was accepted between the first BISnp and its BIRsp, and, when that BISnp
+       is a ``BISnpInv`` and the oldest accelerator request to the line at the time was a
+       write, until ``mc_awr`` has taken that write. A host request to the line in between
+       lifts the second rule, because the write may then take an entry of its own.
+   * - Filter inclusion
+     - An accelerator read accepted while the host held its line in E or modified, with no
+       host request, writeback, snoop or NDR on the line since the host took it, is not offered
+       on ``mc_ard`` without a BISnp.
+   * - RwD
+     - A ``MemWr`` or BIConflict offered on RwD is taken within 32 cycles while fewer than
+       ``HOST_DEPTH`` host-tracker entries and fewer than 32 line-buffer slots are in use and
+       no BIConflict waits for its ack. Entries are counted from the acceptance of an M2S Req
+       to its end, and from beat 0 of a ``MemWr`` to its ``Cmp``. Slots are counted high, one
+       for each open writeback and each accelerator read in flight, and one for each
+       accelerator write in flight up to 30.
    * - Memory controller
      - Every ``mc_hrd`` and ``mc_ard`` names a request in flight with its tag and line. Every
        write line carries the data of one host writeback or accelerator write in flight,
@@ -76,7 +95,10 @@ window. The memory-controller check below covers that order at the ports.
        was accepted on ``acc_req`` ahead of the write has been accepted on ``mc_ard``.
        Accelerator requests are looked up in the order of ``acc_req``. A read is judged
        when it reaches ``mc_ard``, because a read that is answered with a forwarded line
-       never goes there.
+       never goes there. An accelerator request accepted after beat 0 of a host writeback
+       of its line is not offered on ``mc_ard`` or ``mc_awr`` before ``mc_hwr`` has taken
+       beat 1 of that writeback. Such a read is not snooped with ``BISnpData`` while it is
+       the oldest accelerator request to its line and the writeback is open.
    * - ``acc_rsp``
      - ``Cmp`` only for a write after ``mc_awr`` accepted its beat 1. ``Data`` in two beats
        of one host writeback of the line, never for a read that went to ``mc_ard``.
@@ -125,7 +147,9 @@ Each run is one plusargs entry. ``+seed=N`` sets the random choices of the model
    * - ``latency``
      - One filter miss per bank with nothing else in flight. The through-bus latency. Every
        row of the host request table, and the filter state that each row leaves, seen by a
-       following accelerator request.
+       following accelerator request. ``MemWr`` with metavalue 11 of a modified and of a
+       clean line, each followed by an accelerator write. ``MemWr`` with metavalue 10 of a
+       clean line followed by a read, and of a line that the host changes afterwards.
      -
      - ``miss_latency_cycles``, ``rr_latency_cycles``
    * - ``bi_flows``
@@ -141,8 +165,9 @@ Each run is one plusargs entry. ``+seed=N`` sets the random choices of the model
        with the forward's entry taken behind 29 live read entries. A
        writeback held at ``mc_hwr`` against an accelerator read and write at every offset
        from 4 cycles before to 4 cycles after it. A host request blocked at its lookup in
-       each cycle around two requests blocked at the race check. A random mix on a few
-       lines.
+       each cycle around two requests blocked at the race check. An accelerator read 0 to
+       20 cycles after beat 0 of a ``MemWr`` that waits in the RwD input behind two
+       writebacks held at ``mc_hwr``. A random mix on a few lines.
      - DR-1, R5-1, R5-3
      -
    * - ``evictions``
@@ -152,7 +177,9 @@ Each run is one plusargs entry. ``+seed=N`` sets the random choices of the model
        every pair of lanes, in one cycle and one cycle apart, followed by writes that must
        snoop every line that the host still holds. In each bank, a miss that looks up its
        set while the way taken by the miss two cycles ahead is being written, which must
-       evict the next way and not the new line.
+       evict the next way and not the new line. A miss to a full set while an accelerator
+       write entry waits for ``mc_awr``, and while a read entry waits for its writeback on
+       ``mc_hwr``.
      - DR-4, DR-5, R5-2
      -
    * - ``full``
@@ -160,7 +187,8 @@ Each run is one plusargs entry. ``+seed=N`` sets the random choices of the model
        full of blocked reads while writebacks complete and a further M2S Req waits. All 32
        back-invalidate entries live, a miss that needs a victim waits and a writeback goes
        on. Accelerator writes during dirty traffic with ``mc_hwr_ready`` toggling. Blocked
-       requests replayed during full-rate traffic.
+       requests replayed during full-rate traffic. 40 writebacks with ``mc_hwr_ready`` low,
+       from idle and between the beats of a line.
      - DR-1, DR-2, DR-8, DR-10, R5-4
      -
    * - ``parity``
@@ -264,12 +292,61 @@ A ``MemWr`` of a clean line whose beat 0 is accepted after the BIRsp is outside 
 interface. A probe of that order, not kept in the bench, forwarded a stale line at four
 cycles after the BIRsp and stopped the RwD lane from five cycles on.
 
+Writebacks at the ports
+-----------------------
+
+Four cases check host writebacks and the entries that wait on them.
+
+* ``full`` has the host write back 40 modified lines with ``mc_hwr_ready`` low, once from
+  idle and once after one beat. RwD must take ``HOST_DEPTH`` of them before it waits.
+* ``bi_flows`` holds two writebacks at ``mc_hwr``, the first between its beats, so that beat
+  0 of a third ``MemWr`` waits in the RwD input. An accelerator read of the third line
+  follows 0 to 20 cycles after that beat. From 50 to 53 cycles after the read, ``mc_hwr``
+  takes one beat every 20 cycles. The read must not be snooped and must return the line
+  that was written back.
+* ``latency`` writes a line back with metavalue 11 and keeps it shared, and the accelerator
+  then writes it, which must take a ``BISnpInv``. It writes a line back with 10 and keeps it
+  exclusive, and the accelerator then reads it, which must take a ``BISnpData``, once with
+  the copy clean and once after the host has changed it.
+* ``evictions`` fills a set of bank 7 with lines that the host holds. While an accelerator
+  write entry of one of them waits with ``mc_awr_ready`` low, and while a read entry waits
+  for its writeback with ``mc_hwr_ready`` low, the host reads a new line of the set. Exactly
+  one other line must be evicted, and the line of the entry must not be snooped again. The
+  entry's way moves by two in each of four passes, and the victim pointer by one with each
+  eviction, so that the pointer meets the entry's way in one pass.
+
+The committed RTL fails all four, with lines such as::
+
+  ERROR full cycle 1093: RwD held a MemWr of line 0080011cb2 for 32 cycles with 2 of 24 host-tracker entries and at most 2 of 32 line-buffer slots in use
+  ERROR full cycle 1254: RwD took 2 writebacks with mc_hwr held idle, expected 24, one for each host-tracker entry
+  ERROR bi_flows cycle 10897: BISnpData to line 00800774c3 for the accelerator read tag 0000000f, which came after beat 0 of the open host writeback tag 000001d4
+  ERROR bi_flows cycle 10925: accelerator read tag 0000000f of line 00800774c3 offered on mc_ard before mc_hwr took beat 1 of the earlier host writeback tag 000001d4
+  ERROR bi_flows cycle 10925: accelerator read tag 0000000f of line 00800774c3 (cycles 10838 to 10925) returned stale value 0, overwritten by value 170 in cycles 10822 to 10822
+  ERROR latency cycle 748: write to a line written back as S: 0  BISnpInv to line 008000b15b, expected 1
+  ERROR latency cycle 809: accelerator read tag 00000007 of line 008000c17b offered on mc_ard without a BISnp while the host holds the line exclusive since cycle 801
+  ERROR evictions cycle 3879: miss to a full set of bank 7 evicted 0 lines beside the live entry of way 0, expected 1
+  ERROR evictions cycle 4733: BISnp BITag 020 to line 008006b907 while the entry of BITag 03e waits for mc_hwr to take its writeback tag 00000148
+
+The stale read in ``bi_flows`` shows only when ``mc_hwr`` resumes in some cycles after the
+read, which is why the delay steps from 50 to 53 cycles. The committed RTL cannot fail the
+BISnp rule for a write entry, because it gives the way up before a second BISnp could come.
+A copy whose write entries leave their line in S at the end-of-entry lookup fails it::
+
+  ERROR evictions cycle 4186: BISnp BITag 020 to line 00800618e7 while the entry of BITag 03e waits for mc_awr to take the write tag 00000063
+
+A copy of the RTL in which a ``MemWr`` header that waits for its writeback entry stays
+visible to accelerator reads, writebacks take any free host-tracker entry, the metavalue
+follows Meta0-State and accelerator entries keep their way in BI until they end passes all
+twelve runs at ``BI_DEPTH`` 31.
+
 Results
 =======
 
 The runs below were made with ``tb/run_bench.sh`` on the RTL with the finished core, with
 Verilator 5.046. The whole set takes about 3 s (158 us of simulated time), of which ``ahb``
-takes 0.9 s for the counter saturation, and the build about one minute. Run bench_war
+takes 0.9 s for the counter saturation, and the build about one minute. The cases of
+`Writebacks at the ports`_ add 6 us of simulated time, and the committed RTL fails the four
+runs that hold them, as the table shows. Run bench_war
 repeated all twelve runs with the memory-controller check for a write behind an earlier
 read. Every run passed with the same rates and latencies, and the notes of ``bi_flows``,
 ``full`` and ``rates`` below come from that run.
@@ -286,18 +363,20 @@ read. Every run passed with the same rates and latencies, and the notes of ``bi_
      - ``host_rate_pct`` 100.0, ``accel_rate_pct`` 100.0, ``dirty_rate_pct`` 100.0, 1.25 NDR
        messages a cycle (62.5% of the slots), ``bi_live_max`` 24, ``bi_busy_max`` 30
    * - ``test=latency,seed=1``
-     - pass
-     - ``miss_latency_cycles`` 6, ``rr_latency_cycles`` 1
+     - fail
+     - ``miss_latency_cycles`` 6, ``rr_latency_cycles`` 1. The metavalue cases fail.
    * - ``test=bi_flows,seed=1``
-     - pass
-     - 2,012 reads checked against the write history
+     - fail
+     - The read behind a waiting ``MemWr`` is snooped, and at offsets 2, 3, 6 and 7 it
+       reads stale memory. RwD waits with free entries. The run stops after 25 errors.
    * - ``test=evictions,seed=1``
-     - pass
-     -
+     - fail
+     - No eviction beside a live write entry in all four passes, and a second entry for
+       the line of a read entry in one pass
    * - ``test=full,seed=1``
-     - pass
-     - 22 of the 30 host reads were acknowledged as blocked, one for each host-tracker entry
-       that M2S Req may hold
+     - fail
+     - RwD takes 2 of the 40 writebacks with ``mc_hwr`` held. 22 of the 30 host reads were
+       acknowledged as blocked, one for each host-tracker entry that M2S Req may hold
    * - ``test=parity,seed=1``
      - pass
      -
@@ -445,3 +524,9 @@ The bench checks the exact victim only in the case above and does not check the 
 way that it cannot see at the ports. A missed back-invalidate is found through the data, so
 it shows only when a later read, or a later write that the host would have to see, touches
 the line. Scan shift is not run here.
+
+A way that an accelerator entry gives up before it ends is seen only in the directed case
+of ``evictions``, where a miss to the full set must evict another line. The RwD check counts
+line-buffer slots high, so it does not judge RwD while accelerator traffic could hold most
+of the slots, and it allows 32 cycles for the bank grant of a filter update. The BISnp rule
+for a write entry knows the entry only by the oldest accelerator request to its line.
