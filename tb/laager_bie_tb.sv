@@ -3,8 +3,9 @@
 `timescale 1ns/1ps
 
 module laager_bie_tb #(
-  // back-invalidate entries of the design
-  parameter int BI_DEPTH = 32
+  // back-invalidate and host-tracker entries of the design
+  parameter int BI_DEPTH = 32,
+  parameter int HOST_DEPTH = 24
 );
 
   import bie_tb_pkg::*;
@@ -478,6 +479,265 @@ module laager_bie_tb #(
   endtask
 
   // ---------------------------------------------------------------------------
+  // Host writebacks and back-invalidate entries at the ports
+
+  typedef struct {
+    logic [BITAG_W-1:0] bitag;
+    longint birsp_at;
+    int wb_tag;
+    int write_tag;
+    int unsigned write_stamp;
+    bit host_request;
+  } entry_watch_t;
+
+  localparam int RWD_WAIT_LIMIT = 32;
+  localparam int LINE_SLOTS = 32;
+  localparam int ACC_SLOTS = 30;
+
+  // last host activity on each line since the last mclk reset
+  longint host_touch[line_t];
+
+  // accelerator requests accepted behind a host writeback of their line
+  int behind_writeback[int];
+
+  // accelerator reads accepted while the host held their line exclusive
+  longint exclusive_read_at[int];
+
+  // latest back-invalidate of each line, as the host sees it
+  entry_watch_t entry_watch[line_t];
+  line_t watch_line[int];
+
+  int rwd_free_wait;
+
+  function automatic void touch_line(line_t line);
+    host_touch[line] = model.cycle;
+  endfunction
+
+  function automatic bit touched_before(line_t line, longint when);
+    return host_touch.exists(line) && host_touch[line] < when;
+  endfunction
+
+  function automatic bit writeback_open(int tag);
+    htxn_t txn;
+    return model.host_txn(tag, txn) && txn.kind == T_MEMWR && txn.mc_done < 0;
+  endfunction
+
+  // A MemWr offered on RwD must be taken while a host-tracker entry and a line-buffer
+  // slot are free. Slot use is counted high: every open writeback, every accelerator
+  // write up to the accelerator limit, and every accelerator read that could still
+  // take a forwarded line.
+  function automatic void check_rwd_wait();
+    int host_used;
+    int slots_used;
+    int writes;
+    bit conflict_open;
+    if (!(cxl_m2s_rwd_valid && !cxl_m2s_rwd_ready && mrst_n && m_high_edges > 300)) begin
+      rwd_free_wait = 0;
+      return;
+    end
+    host_used = 0;
+    slots_used = 0;
+    writes = 0;
+    conflict_open = 0;
+    foreach (model.htxn[tag]) begin
+      if (model.htxn[tag].kind == T_REQ && model.htxn[tag].accepted >= 0) host_used++;
+      if (model.htxn[tag].kind == T_MEMWR && model.htxn[tag].beat0_at >= 0) begin
+        host_used++;
+        slots_used++;
+      end
+      if (model.htxn[tag].kind == T_BICONF && model.htxn[tag].accepted >= 0) conflict_open = 1;
+    end
+    foreach (model.atxn[tag]) begin
+      if (model.atxn[tag].accepted < 0) continue;
+      if (model.atxn[tag].opcode == ACC_WRITE && model.atxn[tag].mc_done < 0) writes++;
+      if (model.atxn[tag].opcode == ACC_READ) slots_used++;
+    end
+    slots_used += (writes < ACC_SLOTS) ? writes : ACC_SLOTS;
+    if (conflict_open || host_used >= HOST_DEPTH || slots_used >= LINE_SLOTS) begin
+      rwd_free_wait = 0;
+      return;
+    end
+    rwd_free_wait++;
+    if (rwd_free_wait == RWD_WAIT_LIMIT)
+      model.fail($sformatf("RwD held %0s of line %h for %0d cycles with %0d of %0d host-tracker entries and at most %0d of %0d line-buffer slots in use",
+                           (cxl_m2s_rwd_opcode == RWD_MEMWR) ? "a MemWr" : "a BIConflict", cxl_m2s_rwd_addr,
+                           RWD_WAIT_LIMIT, host_used, HOST_DEPTH, slots_used, LINE_SLOTS));
+  endfunction
+
+  // An accelerator request accepted after beat 0 of a host writeback of its line
+  // waits for that writeback's host-tracker entry, so it reaches the memory controller
+  // only after mc_hwr took beat 1 of the writeback.
+  function automatic void check_behind_writeback();
+    int unsigned stamp;
+    int tag;
+    int write_tag;
+    if (mc_ard_valid && behind_writeback.exists(int'(mc_ard_tag))) begin
+      tag = int'(mc_ard_tag);
+      if (writeback_open(behind_writeback[tag]))
+        model.fail($sformatf("accelerator read tag %h of line %h offered on mc_ard before mc_hwr took beat 1 of the earlier host writeback tag %h",
+                             tag, mc_ard_addr, behind_writeback[tag]));
+      behind_writeback.delete(tag);
+    end
+    if (mc_awr_valid && !mc_awr_last && decode_beat(mc_awr_addr, mc_awr_data, 0, stamp)) begin
+      write_tag = -1;
+      foreach (model.atxn[t])
+        if (model.atxn[t].opcode == ACC_WRITE && model.atxn[t].line == mc_awr_addr && model.atxn[t].stamp == stamp &&
+            model.atxn[t].mc_done < 0)
+          write_tag = t;
+      if (write_tag >= 0 && behind_writeback.exists(write_tag)) begin
+        if (writeback_open(behind_writeback[write_tag]))
+          model.fail($sformatf("accelerator write tag %h of line %h offered on mc_awr before mc_hwr took beat 1 of the earlier host writeback tag %h",
+                               write_tag, mc_awr_addr, behind_writeback[write_tag]));
+        behind_writeback.delete(write_tag);
+      end
+    end
+  endfunction
+
+  // Such a read also finds the line in I or S once the writeback has ended, so a
+  // BISnpData of its line while it is the oldest accelerator request there and the
+  // writeback is still open means that it was looked up too early.
+  function automatic void check_snoop_behind_writeback(line_t line, logic [3:0] opcode);
+    longint oldest;
+    int tag;
+    if (opcode != BISNP_DATA) return;
+    oldest = NEVER;
+    tag = -1;
+    foreach (model.atxn[t])
+      if (model.atxn[t].line == line && model.atxn[t].accepted >= 0 && model.atxn[t].accepted < oldest) begin
+        oldest = model.atxn[t].accepted;
+        tag = t;
+      end
+    if (tag >= 0 && model.atxn[tag].opcode == ACC_READ && behind_writeback.exists(tag) &&
+        writeback_open(behind_writeback[tag]))
+      model.fail($sformatf("BISnpData to line %h for the accelerator read tag %h, which came after beat 0 of the open host writeback tag %h",
+                           line, tag, behind_writeback[tag]));
+  endfunction
+
+  // The filter holds every line that the host holds. A read accepted while the host
+  // held its line exclusive, with nothing else on the line since, must snoop it.
+  function automatic void check_exclusive_read();
+    int tag;
+    hline_t entry;
+    tag = int'(mc_ard_tag);
+    if (!(mc_ard_valid && exclusive_read_at.exists(tag))) return;
+    entry = model.hline(mc_ard_addr);
+    if (touched_before(mc_ard_addr, exclusive_read_at[tag]) && (entry.state == H_E || entry.state == H_M))
+      model.fail($sformatf("accelerator read tag %h of line %h offered on mc_ard without a BISnp while the host holds the line exclusive since cycle %0d",
+                           tag, mc_ard_addr, host_touch[mc_ard_addr]));
+    exclusive_read_at.delete(tag);
+  endfunction
+
+  // One line never has two back-invalidate entries. An entry is known to be live
+  // until its BIRsp, until mc_hwr takes beat 1 of a MemWr that the host sent between
+  // the BISnp and the BIRsp, and, for the entry of an accelerator write, until
+  // mc_awr takes beat 1 of that write. The write is the oldest accelerator request to
+  // the line at the BISnp. A host request to the line lets the write take a second
+  // entry after the first has ended, so it ends the last rule.
+  function automatic void check_second_entry(line_t line, logic [BITAG_W-1:0] bitag, logic [3:0] opcode);
+    entry_watch_t watch;
+    entry_watch_t fresh;
+    atxn_t write;
+    htxn_t writeback;
+    longint oldest;
+    if (entry_watch.exists(line)) begin
+      watch = entry_watch[line];
+      if (watch.birsp_at != NEVER && watch.wb_tag >= 0 && model.host_txn(watch.wb_tag, writeback) &&
+          writeback.mc_done < 0)
+        model.fail($sformatf("BISnp BITag %h to line %h while the entry of BITag %h waits for mc_hwr to take its writeback tag %h",
+                             bitag, line, watch.bitag, watch.wb_tag));
+      if (watch.birsp_at != NEVER && watch.write_tag >= 0 && !watch.host_request &&
+          model.acc_txn(watch.write_tag, write) && write.stamp == watch.write_stamp && write.mc_done < 0)
+        model.fail($sformatf("BISnp BITag %h to line %h while the entry of BITag %h waits for mc_awr to take the write tag %h",
+                             bitag, line, watch.bitag, watch.write_tag));
+    end
+
+    // start the watch of this entry
+    fresh.bitag = bitag;
+    fresh.birsp_at = NEVER;
+    fresh.wb_tag = -1;
+    fresh.write_tag = -1;
+    fresh.write_stamp = 0;
+    fresh.host_request = 0;
+    foreach (model.htxn[tag])
+      if (model.htxn[tag].kind == T_REQ && model.htxn[tag].line == line && model.htxn[tag].accepted >= 0)
+        fresh.host_request = 1;
+    oldest = NEVER;
+    foreach (model.atxn[tag])
+      if (model.atxn[tag].line == line && model.atxn[tag].accepted >= 0 && model.atxn[tag].accepted < oldest) begin
+        oldest = model.atxn[tag].accepted;
+        fresh.write_tag = (model.atxn[tag].opcode == ACC_WRITE && opcode == BISNP_INV) ? tag : -1;
+        fresh.write_stamp = model.atxn[tag].stamp;
+      end
+    entry_watch[line] = fresh;
+    watch_line[int'(bitag)] = line;
+  endfunction
+
+  // Judge this edge's transfers against the state before it, then record them.
+  task automatic check_writeback_rules();
+    htxn_t txn;
+    hline_t entry;
+    line_t line;
+    int tag;
+    check_rwd_wait();
+    check_behind_writeback();
+    check_exclusive_read();
+    if (cxl_s2m_bisnp_valid && cxl_s2m_bisnp_ready) begin
+      check_snoop_behind_writeback(cxl_s2m_bisnp_addr, cxl_s2m_bisnp_opcode);
+      check_second_entry(cxl_s2m_bisnp_addr, cxl_s2m_bisnp_bitag, cxl_s2m_bisnp_opcode);
+      touch_line(cxl_s2m_bisnp_addr);
+    end
+
+    // touch the lines of NDR messages
+    for (int slot = 0; slot < 2; slot++)
+      if (cxl_s2m_ndr_ready && cxl_s2m_ndr_valid[slot] && model.host_txn(int'(cxl_s2m_ndr_tag[16*slot +: 16]), txn))
+        touch_line(txn.line);
+
+    // record host requests, writebacks and snoop answers
+    if (cxl_m2s_req_valid && cxl_m2s_req_ready) begin
+      touch_line(cxl_m2s_req_addr);
+      if (entry_watch.exists(cxl_m2s_req_addr)) entry_watch[cxl_m2s_req_addr].host_request = 1;
+    end
+    if (cxl_m2s_rwd_valid && cxl_m2s_rwd_ready) begin
+      line = cxl_m2s_rwd_addr;
+      touch_line(line);
+      if (cxl_m2s_rwd_opcode == RWD_MEMWR && !cxl_m2s_rwd_last && entry_watch.exists(line) &&
+          entry_watch[line].birsp_at == NEVER && entry_watch[line].wb_tag < 0)
+        entry_watch[line].wb_tag = int'(cxl_m2s_rwd_tag);
+    end
+    if (cxl_m2s_birsp_valid && cxl_m2s_birsp_ready && watch_line.exists(int'(cxl_m2s_birsp_bitag))) begin
+      line = watch_line[int'(cxl_m2s_birsp_bitag)];
+      if (entry_watch.exists(line) && entry_watch[line].bitag == cxl_m2s_birsp_bitag && entry_watch[line].birsp_at == NEVER)
+        entry_watch[line].birsp_at = model.cycle;
+    end
+
+    // record accelerator requests at beat 0
+    if (acc_req_valid && acc_req_ready && acc_beat == 0) begin
+      tag = int'(acc_req_tag);
+      line = acc_req_addr;
+      behind_writeback.delete(tag);
+      exclusive_read_at.delete(tag);
+      foreach (model.htxn[t])
+        if (model.htxn[t].kind == T_MEMWR && model.htxn[t].line == line && model.htxn[t].beat0_at >= 0 &&
+            model.htxn[t].mc_done < 0)
+          behind_writeback[tag] = t;
+      entry = model.hline(line);
+      if (acc_req_opcode == ACC_READ && (entry.state == H_E || entry.state == H_M) && entry.req_tag < 0 &&
+          entry.wr_tag < 0 && entry.snoops == 0 && touched_before(line, model.cycle))
+        exclusive_read_at[tag] = model.cycle;
+    end
+
+    // forget everything in an mclk reset
+    if (!mrst_n) begin
+      host_touch.delete();
+      behind_writeback.delete();
+      exclusive_read_at.delete();
+      entry_watch.delete();
+      watch_line.delete();
+      rwd_free_wait = 0;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Transfers out of the engine
 
   task automatic observe_outputs();
@@ -718,6 +978,7 @@ module laager_bie_tb #(
     if (m_judge) begin
       check_mclk_outputs();
       check_finish();
+      check_writeback_rules();
       observe_outputs();
       observe_inputs();
     end
@@ -1527,6 +1788,34 @@ module laager_bie_tb #(
     acc_do(ACC_WRITE, line);
     expect_bisnp(line, BISNP_INV, 1, since, "write to a line written back as S");
 
+    // MemWr S (11) of a clean line, with the shared copy kept
+    line = fresh_line(3, 46);
+    host_hold(line, H_E);
+    void'(model.host_writeback(line, META_S, 0));
+    wait_idle(500, "MemWr S of a clean line");
+    since = model.cycle;
+    acc_do(ACC_WRITE, line);
+    expect_bisnp(line, BISNP_INV, 1, since, "write after MemWr S with the shared copy kept");
+
+    // MemWr Any (10) leaves the line exclusive to the host
+    line = fresh_line(3, 47);
+    host_hold(line, H_E);
+    void'(model.host_writeback(line, META_ANY, 0));
+    wait_idle(500, "MemWr Any of a clean line");
+    since = model.cycle;
+    acc_do(ACC_READ, line, 0);
+    expect_bisnp(line, BISNP_DATA, 1, since, "read after MemWr Any with the exclusive copy kept");
+
+    // the host changes the line that it kept after MemWr Any
+    line = fresh_line(3, 48);
+    host_hold(line, H_M);
+    void'(model.host_writeback(line, META_ANY, 0));
+    wait_idle(500, "MemWr Any of a modified line");
+    model.host_modify(line);
+    since = model.cycle;
+    acc_do(ACC_READ, line, 1);
+    expect_bisnp(line, BISNP_DATA, 1, since, "read of a line changed after MemWr Any");
+
     // MemWr with metavalue I takes it out
     line = fresh_line(3, 44);
     host_hold(line, H_M);
@@ -1954,6 +2243,55 @@ module laager_bie_tb #(
       end
     end
 
+    // Writebacks A and B hold mc_hwr, A between its beats, and beat 0 of the MemWr of
+    // the read line waits behind them in the RwD input. The read follows 0 to 20 cycles
+    // later and must not reach memory before that writeback.
+    model.note("bi_flows: accelerator read behind a MemWr waiting in the RwD input");
+    for (int offset = 0; offset <= 20; offset++) begin
+      line_t first;
+      line_t second;
+      int wb_tag;
+      int guard;
+      first = fresh_line(1, 150 + offset);
+      second = fresh_line(2, 150 + offset);
+      line = fresh_line(3, 150 + offset);
+      host_hold(first, H_M);
+      host_hold(second, H_M);
+      host_hold(line, H_M);
+
+      // let beat 0 of A go, then hold mc_hwr
+      model.mc_beats_allowed[CH_HWR] = 1;
+      void'(model.host_writeback(first, META_I, 0));
+      guard = 0;
+      while (model.mc_beats_allowed[CH_HWR] != 0 && guard < 100) begin
+        mwait(1);
+        guard++;
+      end
+      tag = model.host_writeback(second, META_I, 0);
+      wait_until_accepted(tag);
+      wb_tag = model.host_writeback(line, (offset % 2) ? META_S : META_I, 0);
+      guard = 0;
+      while (model.host_txn(wb_tag, txn) && txn.beat0_at < 0 && guard < 100) begin
+        mwait(1);
+        guard++;
+      end
+      mwait(offset);
+      since = model.cycle;
+      void'(model.acc_request(ACC_READ, line));
+
+      // resume mc_hwr after 50 to 53 cycles, one beat in 20
+      mwait(50 + offset % 4);
+      guard = 0;
+      while (model.hline(line).wr_tag >= 0 && guard < 20) begin
+        model.mc_beats_allowed[CH_HWR] = 1;
+        mwait(20);
+        guard++;
+      end
+      model.mc_beats_allowed[CH_HWR] = -1;
+      wait_idle(1000, "read behind a waiting MemWr");
+      expect_bisnp(line, BISNP_DATA, 0, since, $sformatf("read %0d cycles after beat 0 of its line's MemWr", offset));
+    end
+
     // random mix on a few lines
     model.note("bi_flows: random mix on few lines");
     random_mix(10000, 12, 2);
@@ -2049,8 +2387,11 @@ module laager_bie_tb #(
           else if (entry.state == H_S && chance(30)) void'(model.host_request(REQ_MEMINV, SNP_NOOP, line));
         end
         2: if (model.host_line_free(line) && entry.state == H_E && entry.data_ok) model.host_modify(line);
-        3: if (model.host_line_free(line) && (entry.state == H_M || entry.state == H_E) && entry.data_ok)
-          void'(model.host_writeback(line, chance(50) ? META_S : META_I, 0));
+        3: if (model.host_line_free(line) && (entry.state == H_M || entry.state == H_E) && entry.data_ok) begin
+          int unsigned meta;
+          meta = pick(3);
+          void'(model.host_writeback(line, (meta == 0) ? META_I : (meta == 1) ? META_S : META_ANY, 0));
+        end
         4: if (model.host_line_free(line) && entry.state == H_S) model.host_drop(line);
         5, 6: if (model.acc_q.size() < 3 && model.atxn.num() < 20)
           void'(model.acc_request(chance(50) ? ACC_WRITE : ACC_READ, line));
@@ -2173,6 +2514,58 @@ module laager_bie_tb #(
     wait_idle(2000, "set of BI ways");
     model.snoop_latency = 20;
 
+    // An accelerator entry keeps its way in state BI until it ends. A miss to the full
+    // set while the entry waits for mc_awr, or for its writeback on mc_hwr, must evict
+    // another way. The entry's way moves by two each pass and the victim pointer by one
+    // per eviction, so that the pointer meets the entry's way in one of the passes.
+    for (int write = 1; write >= 0; write--) begin
+      for (int pass = 0; pass < 4; pass++) begin
+        line_t held[4];
+        int way;
+        int evicted;
+        int guard;
+        way = (2 * pass) % 4;
+        model.note($sformatf("evictions: miss to a full set while the %0s entry of way %0d waits for %0s",
+                             write ? "write" : "read", way, write ? "mc_awr" : "mc_hwr"));
+        set++;
+        for (int i = 0; i < 4; i++) begin
+          held[i] = fresh_line(7, set);
+          host_hold(held[i], (i == way && !write) ? H_M : H_S);
+        end
+        model.snoop_latency = 2;
+        model.snoop_keep_s_pct = 100;
+        since = model.cycle;
+        if (write) begin
+          model.mc_ready_mode[CH_AWR] = READY_LOW;
+          void'(model.acc_request(ACC_WRITE, held[way]));
+          mwait(20);
+        end else begin
+          model.mc_ready_mode[CH_HWR] = READY_LOW;
+          void'(model.acc_request(ACC_READ, held[way]));
+          guard = 0;
+          while ((model.count_bisnp(held[way], BISNP_DATA, since) == 0 || model.snoops.size() > 0) && guard < 200) begin
+            mwait(1);
+            guard++;
+          end
+          mwait(20);
+        end
+        extra = fresh_line(7, set);
+        void'(model.host_request(REQ_MEMRD, SNP_DATA, extra));
+        mwait(60);
+        model.mc_ready_mode[CH_AWR] = READY_ALWAYS;
+        model.mc_ready_mode[CH_HWR] = READY_ALWAYS;
+        wait_idle(2000, "miss beside a live accelerator entry");
+        model.snoop_latency = 20;
+        model.snoop_keep_s_pct = 0;
+        evicted = 0;
+        for (int i = 0; i < 4; i++) if (i != way) evicted += model.count_bisnp(held[i], BISNP_INV, since);
+        if (evicted != 1)
+          model.fail($sformatf("miss to a full set of bank 7 evicted %0d lines beside the live entry of way %0d, expected 1",
+                               evicted, way));
+        expect_bisnp(held[way], BISNP_INV, write, since, "line of the live entry");
+      end
+    end
+
     // two lanes on one set in the same cycle and one cycle apart
     for (int pair = 0; pair < 6; pair++) begin
       for (int offset = 0; offset < 2; offset++) begin
@@ -2273,6 +2666,30 @@ module laager_bie_tb #(
     if (late > 0) model.fail($sformatf("%0d host writebacks still open while accelerator lines fill the buffer", late));
     model.mc_ready_mode[CH_AWR] = READY_ALWAYS;
     wait_idle(3000, "32 accelerator writes");
+
+    // 40 writebacks with mc_hwr held, idle and between the beats of a line. Each MemWr
+    // takes a host-tracker entry, so RwD takes HOST_DEPTH of them before it waits.
+    for (int between = 0; between < 2; between++) begin
+      int taken;
+      model.note($sformatf("full: 40 writebacks with mc_hwr held %0s", between ? "between the beats of a line" : "idle"));
+      lines.delete();
+      tags.delete();
+      for (int i = 0; i < 40; i++) lines.push_back(fresh_line(i % 8, 150 + 5 * between + i / 8));
+      foreach (lines[i]) void'(model.host_request(REQ_MEMRD, SNP_INV, lines[i]));
+      wait_idle(2000, "taking 40 lines");
+      foreach (lines[i]) model.host_modify(lines[i]);
+      model.mc_beats_allowed[CH_HWR] = between;
+      foreach (lines[i]) tags.push_back(model.host_writeback(lines[i], META_I, 0));
+      mwait(200);
+      taken = 0;
+      foreach (tags[i]) if (model.host_txn(tags[i], txn) && txn.accepted >= 0) taken++;
+      model.note($sformatf("full: RwD took %0d of the 40 writebacks", taken));
+      if (taken < HOST_DEPTH)
+        model.fail($sformatf("RwD took %0d writebacks with mc_hwr held %0s, expected %0d, one for each host-tracker entry",
+                             taken, between ? "between the beats of a line" : "idle", HOST_DEPTH));
+      model.mc_beats_allowed[CH_HWR] = -1;
+      wait_idle(3000, "40 writebacks");
+    end
 
     // blocked host reads fill the host tracker, writebacks still pass
     model.note("full: host tracker full of blocked reads");
