@@ -214,7 +214,7 @@ def check_grid_tracks(check, facts, settings, rules, def_path):
 def check_outline(check, facts, sizing):
     start = sizing.get("starting_utilization") if sizing else None
     check.item(start is not None and abs(start - 0.52) <= 0.005,
-               f"floorplan: starting utilization {start} (0.52 within 0.005)")
+               f"floorplan: starting utilization {start} (0.52 within 0.005)", row="starting_utilization")
     die = facts["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = height / width
