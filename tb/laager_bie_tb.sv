@@ -331,7 +331,7 @@ module laager_bie_tb #(
   // line, must be offered on mc_ard or mc_awr, or get its forwarded line on acc_rsp,
   // within this many cycles of the entry's BIRsp. Cycles in which an output channel
   // is held by its ready do not count, because a held channel holds every finish.
-  localparam int FINISH_BOUND_CYCLES = 16 * BI_DEPTH;
+  localparam int FINISH_BOUND_CYCLES = 14 + 15 * (BI_DEPTH - 1);
 
   // A read at the head of the accelerator lane that needs an entry takes one within
   // this many cycles once fewer than bi_limit entries are live.
