@@ -1,8 +1,8 @@
 name,figure,value
 laager_bie,bench_accel_rate_pct,100
 laager_bie,bench_bi_busy_max,30
-laager_bie,bench_bi_depth,31
-laager_bie,bench_bi_live_max,24
+laager_bie,bench_bi_depth,32
+laager_bie,bench_bi_live_max,22
 laager_bie,bench_dirty_rate_pct,100
 laager_bie,bench_host_rate_pct,100
 laager_bie,bench_miss_latency_cycles,6
@@ -10,8 +10,8 @@ laager_bie,bench_ndr_messages_per_cycle,1.25
 laager_bie,bench_ndr_occupancy_pct,62.5
 laager_bie,bench_rr_latency_cycles,1
 laager_bie,bench_single_bank_host_rate_pct,50
-laager_bie,bench_slow_host_bi_live_max,31
-laager_bie,bench_slow_host_rate_pct,46
+laager_bie,bench_slow_host_bi_live_max,32
+laager_bie,bench_slow_host_rate_pct,47.9
 laager_bie,bench_waiting_bank_host_rate_pct,100
 laager_bie,bench_workload_window_end_ns,13314.4
 laager_bie,bench_workload_window_start_ns,10814.4
