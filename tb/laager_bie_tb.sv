@@ -1938,6 +1938,24 @@ module laager_bie_tb #(
       model.fail("BIConflictAck came before the Cmp-E of a host read that had passed");
     model.snoop_latency = 20;
 
+    // BIConflict after the host read passed, its Cmp-E behind a backlog of NDRs
+    model.note("bi_flows: BIConflict with the passed host read behind other NDRs");
+    line = fresh_line(2, 13);
+    host_hold(line, H_S);
+    model.snoop_latency = 2;
+    force_ndr_low = 1;
+    for (int k = 0; k < 6; k++) void'(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(3 + k % 4, 40 + k)));
+    mwait(4);
+    tag = model.host_request(REQ_MEMRD, SNP_INV, line);
+    mwait(12);
+    acc_tag = model.acc_request(ACC_READ, line);
+    mwait(30);
+    force_ndr_low = 0;
+    wait_idle(1000, "passed BIConflict case behind other NDRs");
+    if (model.acked_blocked.exists(tag))
+      model.fail("BIConflictAck came before the Cmp-E of a host read that had passed, behind other NDRs");
+    model.snoop_latency = 20;
+
     // several requests wait on one entry
     model.note("bi_flows: waiters on one back-invalidate");
     line = fresh_line(4, 11);
@@ -2351,6 +2369,48 @@ module laager_bie_tb #(
       end
     end
     set_settings(SETTINGS_DEFAULT);
+    host_flush();
+
+    // An upgrade of W looked up before a miss evicts W: its Cmp-E, held with its
+    // read at mc_hrd, must go out before the BIConflictAck of W.
+    model.note("bi_flows: BIConflict of an upgrade looked up before the eviction of its line");
+    for (int gap = 6; gap <= 8; gap++) begin
+      line_t set_a[4];
+      line_t probe;
+      line_t victim;
+      int victim_way;
+      int upgrade;
+      fill_set(4, 200 + gap, H_S, set_a);
+
+      // find the victim pointer with one eviction in the bank
+      probe = fresh_line(4, 200 + gap);
+      since = model.cycle;
+      host_get(probe, 0);
+      wait_idle(1000, "eviction that finds the victim pointer");
+      victim_way = -1;
+      foreach (set_a[way]) if (model.count_bisnp(set_a[way], BISNP_INV, since) == 1) victim_way = way;
+      if (victim_way < 0) begin
+        model.fail("no eviction in a full set of shared lines");
+        continue;
+      end
+      victim = set_a[(victim_way + 1) % 4];
+
+      // upgrade, then the miss that evicts its line, with mc_hrd held
+      model.snoop_latency = 2;
+      model.mc_beats_allowed[CH_HRD] = 0;
+      since = model.cycle;
+      upgrade = model.host_request(REQ_MEMRD, SNP_INV, victim);
+      mwait(gap);
+      void'(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(4, 200 + gap)));
+      mwait(40);
+      model.mc_beats_allowed[CH_HRD] = -1;
+      wait_idle(2000, $sformatf("upgrade %0d cycles ahead of the eviction of its line", gap));
+      model.note($sformatf("bi_flows: upgrade %0d cycles ahead, %0d BISnpInv to its line", gap,
+                           model.count_bisnp(victim, BISNP_INV, since)));
+      if (model.acked_blocked.exists(upgrade))
+        model.fail($sformatf("BIConflictAck came before the Cmp-E of an upgrade looked up %0d cycles before the eviction of its line", gap));
+      model.snoop_latency = 20;
+    end
     host_flush();
   endtask
 
