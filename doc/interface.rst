@@ -116,7 +116,8 @@ returned unchanged. The engine does not check tags for uniqueness.
    * - ``cxl_m2s_req_snptype``
      - in
      - 3
-     - ``SnpNoOp`` (0), ``SnpData`` (1), ``SnpCur`` (2), ``SnpInv`` (3)
+     - ``SnpNoOp`` (0), ``SnpData`` (1), ``SnpCur`` (2), ``SnpInv`` (3). Values 4 to 7 must
+       not be sent.
    * - ``cxl_m2s_req_tag``
      - in
      - 16
@@ -149,7 +150,8 @@ returned unchanged. The engine does not check tags for uniqueness.
    * - ``cxl_m2s_rwd_metavalue``
      - in
      - 2
-     - Host state after a ``MemWr``: I (00) or S (10). Ignored for BIConflict.
+     - Host state after a ``MemWr``, as CXL's Meta0-State: Invalid (00), Any (10, the line
+       becomes E) or Shared (11). 01 must not be sent. Ignored for BIConflict.
    * - ``cxl_m2s_rwd_tag``
      - in
      - 16
@@ -564,7 +566,11 @@ fclk side continuously as one 64-bit word (STATUS0 in bits [31:0], STATUS1 in bi
 reset.
 
 Settings written on AHB are in effect on the mclk side at most 40 ns after the data phase
-of the write. An AHB write does not wait for the mclk side.
+of the write. An AHB write does not wait for the mclk side. After a write that raises
+``bi_limit`` above the number of live entries, a request that waits for an entry (see
+`Tracker limits`_) takes one within 40 ns of the data phase, and its BISnp follows about 2
+cycles later. This assumes that its bank is free and that its lane has room in its
+memory-controller and NDR queues.
 
 Through bus
 ===========
@@ -686,6 +692,14 @@ produces the following.
 
 The NDR message of a host request carries its ``cxl_m2s_req_tag``.
 
+The block is built with ``BI_DEPTH`` = 32 and ``HOST_DEPTH`` = 24 (the top's parameter
+defaults). M2S Req hold at most ``HOST_DEPTH - 2`` host-tracker entries (22), and
+``cxl_m2s_req_ready`` stays low while no entry is free for one. A ``MemWr`` can take any
+free entry (see `Host writebacks`_), so writebacks always get through while blocked reads
+fill the tracker. When a waiting ``MemWr`` and an M2S Req are offered the last free entry in
+the same cycle, the ``MemWr`` takes it. The M2S Req, which may already have been accepted,
+then waits in the M2S Req input stage.
+
 Way choice
 ----------
 
@@ -718,14 +732,20 @@ Host writebacks
 ---------------
 
 A ``MemWr`` is a writeback of a line that the host held in E. The metavalue is the host
-state afterwards. If the line is in the filter in S or E, its state becomes I or S as the
+state afterwards. If the line is in the filter in S or E, its state becomes I, S or E as the
 metavalue says. A line in state BI keeps it, and a line that is not in the filter stays
 out of it.
 
 The line is written on ``mc_hwr`` (both beats, same data). The ``MemWr`` is answered with
-NDR ``Cmp`` (its ``cxl_m2s_rwd_tag``) after ``mc_hwr`` has accepted beat 1. A ``MemWr`` is
-accepted, and takes its host-tracker entry, when its beat 0 is accepted. It holds the entry
-until its ``Cmp`` has been accepted.
+NDR ``Cmp`` (its ``cxl_m2s_rwd_tag``) after ``mc_hwr`` has accepted beat 1. With nothing
+ahead of it on NDR and ``cxl_s2m_ndr_ready`` high, the ``Cmp`` is valid 4 cycles after that
+handshake. The order between the ``Cmp`` messages of different ``MemWr`` is free.
+
+A ``MemWr`` is accepted when its beat 0 is accepted. It takes a host-tracker entry when its
+header leaves the RwD input stage, and holds the entry until its ``Cmp`` has been accepted.
+It can take any free entry, the two that M2S Req cannot hold first, so up to ``HOST_DEPTH``
+writebacks, less the entries that M2S Req hold, have entries at once. One more ``MemWr`` can
+wait in the RwD input stage without an entry (see `Line buffer and slot limits`_).
 
 A writeback can be attached to a back-invalidate entry of its line, and is then the line
 that the back-invalidate waits for (see `RwD against a back-invalidate entry`_ and
@@ -793,6 +813,8 @@ with ``BIRspI``. The engine takes a ``BIRspS`` to a ``BISnpInv`` as ``BIRspI``.
 An entry ends when its BIRsp has arrived and each of the following has happened:
 
 * its attached writeback, if any, has been accepted on ``mc_hwr`` (beat 1),
+* for an accelerator read entry, its read has been handed on toward ``mc_ard``, or its line
+  has been forwarded,
 * for an accelerator write entry, the waiting write line has been accepted on ``mc_awr``
   (beat 1),
 * no ``MemWr`` to its line is still between the RwD input and the point where it attaches
@@ -813,6 +835,31 @@ When an entry ends, the filter state of an accelerator entry's line becomes S or
 described above. The filter is not changed when an eviction entry ends, because the way
 already belongs to the new line. Requests that wait on the entry are released only when it
 ends.
+
+Accelerator entries are finished one at a time. Take an accelerator read entry whose BIRsp
+handshake is in cycle R, with nothing else of its line in flight. Without contention its
+read is valid on ``mc_ard`` in cycle R + 7, and the entry ends in cycle R + 13. The longest
+times below hold while ``mc_ard``, ``mc_awr``, ``mc_hwr`` and ``acc_rsp`` are ready in every
+cycle, no ``MemWr`` is on RwD, and the other accelerator entries are reads without a
+writeback.
+
+.. list-table:: Longest time from an accelerator read entry's BIRsp
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - Cycles after the BIRsp
+     - At ``BI_DEPTH`` 32
+   * - Read valid on ``mc_ard``
+     - 14 + 15 (``BI_DEPTH`` - 1)
+     - 479
+   * - Entry ends
+     - 21 + 16 (``BI_DEPTH`` - 1)
+     - 517
+
+Accelerator write entries and forwarded reads ahead of it add their waits for room in the
+``mc_awr`` queue or for the line buffer, and ``MemWr`` traffic on RwD can delay the end of
+an entry further.
 
 ``STATUS1.bi_busy`` counts entries from their allocation to their end.
 
@@ -843,14 +890,10 @@ its line that started after the first one ended.
 Blocked requests do not stop the host lane. Later requests to other lines go on and can
 complete before the blocked ones.
 
-The block is built with ``BI_DEPTH`` = 31 and ``HOST_DEPTH`` = 24 (the top's parameter
-defaults). At most ``HOST_DEPTH - 2`` host-tracker entries (22) are held by M2S Req. The other two are kept
-for ``MemWr``, so that writebacks always get through while blocked reads fill the tracker.
-``cxl_m2s_req_ready`` stays low while no entry is free for an M2S Req.
-
 The host must not have two M2S Req to one line in flight together (from acceptance to its
-NDR), and must not send an M2S Req to a line while its ``MemWr`` to that line waits for
-``Cmp``. If it does, the order between them and the final filter state are free.
+NDR), and must not send an M2S Req or a ``MemWr`` to a line while its earlier ``MemWr`` to
+that line waits for ``Cmp``. If it does, the order between them, the value left in memory
+and the final filter state are free.
 
 Host request against an accelerator request
 -------------------------------------------
@@ -867,7 +910,9 @@ Accelerator request against a host request
 ------------------------------------------
 
 An accelerator request whose line matches a host-tracker entry (an M2S Req or a ``MemWr``
-that has not finished, blocked or not) waits until that entry ends. The match is made at the
+that has not finished, blocked or not) waits until that entry ends. A ``MemWr`` counts from
+the acceptance of its beat 0, so an accelerator request to its line waits until the
+``MemWr`` has its entry, and then until that entry ends. The match is made at the
 request's filter lookup, and again at each lookup after a wait. An M2S Req takes its
 host-tracker entry when it leaves the M2S Req input stage, so one that waits there behind a
 full host lane can be looked up after a later accelerator request of its line. The outcome
@@ -912,10 +957,16 @@ NDR order of ``Cmp`` against ``BIConflictAck``
 For a BIConflict on line X, consider each M2S Req to line X that was accepted in the same
 cycle as the BIConflict or earlier, and whose NDR has not yet been sent:
 
-* if the request passed the race check (it is not blocked by the entry of line X), its
-  ``Cmp``, ``Cmp-S`` or ``Cmp-E`` comes before the ``BIConflictAck``,
-* if the request is blocked by the entry of line X, the ``BIConflictAck`` comes before its
-  NDR message.
+* if its filter lookup came before the entry of line X was taken, its ``Cmp``, ``Cmp-S`` or
+  ``Cmp-E`` comes before the ``BIConflictAck``,
+* if the entry of line X was taken before its lookup, the ``BIConflictAck`` comes before its
+  NDR message. Such a request is blocked by that entry, either at its race check or, when
+  the entry was started after its race check, at its lookup (see `Host request against a
+  back-invalidate entry`_). A request that is still in the M2S Req input stage has not been
+  looked up and falls under this rule too.
+
+This holds while the host sends the BIRsp of line X only after the ``BIConflictAck``. If the
+BIRsp comes first, the order for a request that passed its race check is free.
 
 The order of a ``BIConflictAck`` against NDR messages for other lines is free. The order of
 a ``MemWr`` ``Cmp`` against a ``BIConflictAck`` is free. Both messages may go out in one
@@ -976,11 +1027,19 @@ register, until the line has been accepted on all channels that it goes to.
 * At most ``acc_slot_limit`` slots (30 at most) are held by accelerator lines. An
   accelerator write that needs a slot when the limit is reached waits, and holds the
   accelerator lane.
-* A ``MemWr`` that needs a slot when none is free waits with ``cxl_m2s_rwd_ready`` low. At
-  least two slots are always left to writebacks, and a writeback slot frees itself
-  through ``mc_hwr`` alone, so RwD does not wait on a back-invalidate.
+* A writeback goes to ``mc_hwr`` without a slot when that channel is empty as its header is
+  taken and the line is not forwarded to the accelerator. Otherwise it takes a slot. At
+  least two slots are always left to writebacks, and a writeback slot frees itself through
+  ``mc_hwr`` alone, so RwD does not wait on a back-invalidate.
+* A ``MemWr`` whose header finds no host-tracker entry free to it (see `Host writebacks`_),
+  or no slot when it needs one, waits in the RwD input stage, which holds both of its
+  beats. ``cxl_m2s_rwd_ready`` then stays low, also for a BIConflict, until the header is
+  taken.
+  For example, with ``mc_hwr`` stalled, no M2S Req in flight and no accelerator line in the
+  buffer, the RwD handshakes of 25 ``MemWr`` complete at ``HOST_DEPTH`` 24. 24 of them hold
+  host-tracker entries and the 25th waits in the input stage.
 * A BIConflict needs no slot and is accepted while the RwD lane is not inside a
-  ``MemWr``.
+  ``MemWr`` and no ``MemWr`` waits in the RwD input stage.
 
 Tracker limits
 --------------
@@ -989,6 +1048,10 @@ A request that needs a back-invalidate entry when all ``BI_DEPTH`` entries are l
 ``bi_limit`` entries are live, waits in its lane. The host lane and the accelerator lane stop
 behind it, while RwD and BIRsp go on and end entries. ``cxl_m2s_birsp_ready`` does not wait on
 any other channel of this block.
+
+The waiting request takes an entry once an entry ends or once ``bi_limit`` is raised above
+the live count (see `Registers`_). When the host lane and the accelerator lane both wait and
+one entry becomes free, the host lane takes it.
 
 Stale messages
 --------------
