@@ -52,8 +52,8 @@ wrapper.
    * - Unit
      - Function
    * - ``bie_bi_tracker``
-     - 31 back-invalidate entries (``BI_DEPTH``, 24 to 32), line addresses in flops, payload
-       in a 32x46 macro (one row unused). Issues BISnp, takes BIRsp, resolves BIConflict. Holds the one-cycle
+     - 32 back-invalidate entries (``BI_DEPTH``, 24 to 32), line addresses in flops, payload
+       in a 32x46 macro. Issues BISnp, takes BIRsp, resolves BIConflict. Holds the one-cycle
        race check for M2S Req and the match ports of the RwD and accelerator lanes.
    * - ``bie_host_tracker``
      - 24 host-request entries (``HOST_DEPTH``, 24 to 32), addresses in flops, payload in a
@@ -112,8 +112,9 @@ rewinds its lane to that request, so that the lane issues again from it in order
    * - 2
      - Lane queue issue, bank arbitration
      - Match against the back-invalidate tracker (attach or BIConflict). Host-tracker
-       allocation from the reserved pair. Beat straight into the ``mc_hwr`` register when
-       it is free, else into the line buffer. Bank arbitration for the metavalue update.
+       allocation, any free entry with the reserved pair first. The line straight into the
+       ``mc_hwr`` register when that is empty as the header is taken, else both beats into
+       the line buffer. Bank arbitration for the metavalue update.
      - Lane queue issue, bank arbitration
    * - 3
      - SRAM read issued
@@ -245,6 +246,15 @@ The end of an accelerator entry changes its way from BI to S or I. It reads its 
 fourth crossbar input of its own, and commits like any other update. The entry changes nothing
 if the way no longer holds its line in state BI (for example after a parity error).
 
+The tracker finishes accelerator entries one at a time, picked round robin from the last
+entry served. The end-of-entry lookup runs only once the entry's transfer is done, so that
+its way stays BI until then. For a read without a writeback that is when the read has been
+taken for ``mc_ard``, for a forwarded read when ``mc_hwr`` has accepted beat 1, and for a
+write when ``mc_awr`` has accepted beat 1. The entry ends four cycles after its lookup is
+granted, once its set has been written. A finishing read that the ``mc_ard`` queue refuses
+makes that queue look full to the accelerator lane until it gets in, so the lane stops
+issuing reads for about 4 cycles while the read is handed off.
+
 Stage 4 uses the set being written in the same cycle in place of the macro data when the sets
 are equal, and a way written in that cycle is never chosen as a victim. A lookup whose set is
 written while it is in stage 5 (it read the set before that write) returns a stale result. Its
@@ -269,10 +279,11 @@ back-invalidate run at most at one in two cycles.
 Line buffer
 -----------
 
-The line buffer holds one 256-bit beat per word, two words per line. A beat that arrives on
-RwD while the ``mc_hwr`` channel register is free, or is being emptied in that cycle, is
-written straight into that register and costs no port cycle. Otherwise it is written to the
-buffer and read later. The port cost per line is as follows.
+The line buffer holds one 256-bit beat per word, two words per line. A writeback whose header
+is taken while the ``mc_hwr`` channel register is empty, and whose line is not forwarded,
+goes straight into that register with both beats and costs no port cycle. Otherwise both
+beats are written to the buffer and read later, and buffered writebacks leave in the order
+in which they arrived. The port cost per line is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +292,9 @@ buffer and read later. The port cost per line is as follows.
    * - Line
      - Port cycles
      - Note
-   * - Writeback, ``mc_hwr`` free
-     - 0 to 2
-     - Normally beat 1 meets beat 0 still in the register
+   * - Writeback, ``mc_hwr`` register empty
+     - 0
+     - Both beats go straight to ``mc_hwr``
    * - Writeback, ``mc_hwr`` stalled
      - 4
      - Two writes, two reads
@@ -471,10 +482,10 @@ Floorplan
 =========
 
 The outline is the die, a rectangle 1.6 times taller than wide, because the die is the
-boundary that the abstract gives the top level. The core sits 4 um inside it on every side
-and starts at a utilization of 52% (cells and macros over the core). The figures below rest
-on a first estimate of the cell area. The first synthesis replaces that estimate, and the
-outline is sized again from it.
+boundary that the abstract gives the top level. The core sits 4 um inside it on every side,
+and the outline is sized for a starting utilization of 52% (cells and macros over the core).
+The figures below rest on a first estimate of the cell area, which the frozen netlist
+replaced (see below).
 
 .. list-table::
    :header-rows: 1
@@ -505,13 +516,16 @@ outline is sized again from it.
 With height = 1.6 x width, the width is sqrt(39,290 / 1.6) = 156.7 um and the height is
 250.7 um. You will get about 157 x 251 um (929 rows of 0.27 um).
 
-The floorplan stage sizes the outline from the synthesized netlist. It solves
-(W - 2m)(1.6 W - 2m) = (cells + macros) / 0.52 for the die width W with the margin m of 4 um,
-then puts the core on the site and row grid. The frozen netlist (run r10, 10,808 um2 of
-cells and 12,928 um2 of macros) gives a die of 175.446 x 280.800 um (aspect 1.6005, 49,265
-um2) around a core of 167.454 x 272.700 um, at 52.0% in the floorplan and 56.4% after
-placement (run r28). Up to r23 the core, not the die, was 1.6 times taller than wide (core
-168.912 x 270.270 um in a die of 176.904 x 278.370 um, aspect 1.574). The regions below keep
+The floorplan stage solves (W - 2m)(1.6 W - 2m) = (cells + macros) / 0.52 for the die
+width W with the margin m of 4 um, then puts the core on the site and row grid. The cell
+area in this sum is that of the frozen netlist (run r10, 10,808 um2 of cells and 12,928 um2
+of macros), held in the flow's settings, so that an RTL change leaves the block's outline at
+the top level as it is. It gives a die of 175.446 x 280.800 um (aspect 1.6005, 49,265 um2)
+around a core of 167.454 x 272.700 um, at 52.0% in the floorplan and 56.4% after placement
+(run r28). The RTL with its repairs has 11,839 um2 of cells (run r36), so the same outline
+starts at 54.2%. This misses the requirements' 52% and stands in ``signoff/pending`` under
+``starting_utilization``. Up to r23 the core, not the die, was 1.6 times taller than wide
+(core 168.912 x 270.270 um in a die of 176.904 x 278.370 um, aspect 1.574). The regions below keep
 their order and scale with the core.
 
 Regions
@@ -1018,8 +1032,8 @@ mod 4), and the read that replaces it takes E again, so one eviction in four is 
 long as the run lasts. The dirty evictions of the banks are staggered, which gives one dirty
 line every four cycles on RwD on average, at most two in any five cycles. The RwD lane
 accepts the beat 0 of a ``MemWr`` four cycles after the previous one at the earliest, so a
-``MemWr`` that follows another closely waits up to three cycles at the RwD input. At 31
-entries, the BIRsps behind a ``MemWr`` come 25 to 29 cycles after the BISnp handshake.
+``MemWr`` that follows another closely waits up to three cycles at the RwD input. The
+BIRsps behind a ``MemWr`` therefore come 25 to 29 cycles after the BISnp handshake.
 
 Each bank takes one host miss in eight cycles, well within the condition of one miss in two
 cycles. A bank is busy for about 3.3 of every 8 cycles (host lookup and update, accelerator lookup, and a quarter of a
@@ -1058,9 +1072,9 @@ the engine's steps are means measured at 32 entries in run r26.
 
 At one eviction a cycle, the entries in flight equal the lifetime less the cycle in which a
 freed entry is not yet seen. The workload therefore keeps 30 entries busy
-(``STATUS1.bi_busy`` reads at most 30 in the window) and runs at full rate from 31 entries.
-The table gives the rates of the workload run at each depth, built with ``BI_DEPTH`` set in
-the environment of ``tb/run_bench.sh``.
+(``STATUS1.bi_busy`` reads at most 30 in the window). The table gives the rates of the
+workload run on the RTL with its repairs at each depth, built with ``BI_DEPTH`` set in the
+environment of ``tb/run_bench.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -1087,22 +1101,24 @@ the environment of ``tb/run_bench.sh``.
      - 100.0
      - 100.0
 
-The design's depth is the smallest at which all three rates stay at 100% on the workload,
-which is 31. It carries one eviction a cycle only while every BIRsp for a victim in S comes
-24 cycles after the BISnp handshake, so it leaves no entry for host jitter beyond the
-testbench's host. With a host that answers exactly 20 cycles after the handshake, the
-workload runs at full rate from 27 entries (run r26). A slower host lowers the rate to about
-the depth divided by the lifetime, which a run with a slower host reports as a measured
-figure. The payload macro keeps its 32 rows, and one is unused.
+The design's depth is 32, the planned depth. At 31 entries the workload keeps 30 busy in
+every cycle of the window and has no entry to spare, because the BIRsps behind a ``MemWr``
+come up to 5 cycles later than the others (see `Workload`_). It runs at full rate only with
+the testbench's order of BIRsps, in which a BIRsp for a victim in S keeps its cycle. A copy of
+the testbench whose host gives the BIRsps behind a ``MemWr`` their cycles first measured
+88.5%, 99.3% and 88.4% at 31 entries, and 100% at 32 entries under every order that was
+tried. With a host that answers exactly 20 cycles after the handshake, the workload runs at
+full rate from 27 entries (run r26). A slower host lowers the rate to about the depth
+divided by the lifetime, which the ``rates`` run reports as a measured figure (47.9% with a
+host that answers after 60 cycles). The payload macro has 32 rows, one for each entry.
 
 The host tracker is built at the lowest acceptable depth of 24 (``HOST_DEPTH``), and the
-back-invalidate tracker at 31 (``BI_DEPTH``). The workload's ``bi_live_max`` figure (22 at
-31 entries) counts only the snoops that the host has not yet answered, not the entries in
-use. The
-first synthesis gave 88,280 cells at 32 and 32, against the plan's 50,000, and the two
-trackers held 33,400 of them. The back-invalidate tracker cannot be cut to 24 without losing
-the workload's rate (72.7% at 24 entries). The host tracker has no such limit, so it is the one
-that is cut.
+back-invalidate tracker at 32 (``BI_DEPTH``). The workload's ``bi_live_max`` figure (22 at
+32 entries) counts only the snoops that the host has not yet answered, not the entries in
+use. The first synthesis gave 88,280 cells at 32 and 32, against the plan's 50,000, and the
+two trackers held 33,400 of them. The back-invalidate tracker cannot be cut to 24 without
+losing the workload's rate (72.7% at 24 entries). The host tracker has no such limit, so it
+is the one that is cut.
 
 The host tracker is not on the critical path of the workload. An M2S Req holds an entry for
 about six cycles and a ``MemWr`` for about six, which gives about eight entries in use. The rest
@@ -1114,56 +1130,67 @@ all fall in one bank run at about 50%, because each needs a lookup and a whole-s
 Size
 ====
 
-The plan's 50,000 cells was an estimate made before the RTL. The RTL frozen at ``BI_DEPTH``
-32 synthesized to 80,597 cells (run r10), with 14,271 flip-flops and 121 clock gates. At the
-design's depth of 31 it synthesizes to 80,110 cells, with 14,213 flip-flops and 120 clock
-gates (10,733 um2 of cells). The split below is that of the depth of 32. Nothing is padded and no function is cut to meet a count, so the planned
-size is corrected to the measured one below. The block is sized by what it must hold. The
-trackers' match ports compare every live entry's line address with three requests a cycle,
-and the memory-controller port keeps 256-bit data queues with an order check per line.
+The plan's 50,000 cells was an estimate made before the RTL. The RTL with its repairs, at
+the design's depth of 32, synthesizes to 89,583 cells (run r36), with 15,308 flip-flops and
+169 clock gates, in 11,839 um2 of cells and 12,928 um2 of macros. The frozen RTL of run r10
+gave 80,597 cells at the same depth, with 14,271 flip-flops and 121 clock gates. Nothing is
+padded and no function is cut to meet a count, so the planned size is corrected to the
+measured one below. The block is sized by what it must hold. The trackers' match ports
+compare every live entry's line address with three requests a cycle, and the
+memory-controller port keeps 256-bit data queues with an order check per line.
 
 The cells of each unit come from the names that flat synthesis keeps. Registers keep their
 unit's name, and every other cell is given the unit of most of the cells that it drives
 (``flow/scripts/unit_census.py``). The split between units that share logic is therefore
-approximate, to about a thousand cells.
+approximate, to about a thousand cells. The census of r36 places 89,582 of its 89,583
+cells. The frozen RTL's columns are rounded to hundreds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 30 14 14 14 28
 
    * - Unit
-     - Synthesized
-     - Placed
+     - Synthesized, r36
+     - Synthesized, frozen RTL (r10)
+     - Placed, frozen RTL (r22)
      - Main cost
    * - ``bie_mc_port``
+     - 20,857
      - 17,800
      - 18,000
      - 256-bit data queues and the per-line order checks
    * - ``bie_bi_tracker``
+     - 14,258
      - 13,400
      - 14,500
      - Three 32-entry match ports of 40 bits (race check, accelerator, RwD)
    * - ``bie_host_tracker``
+     - 11,812
      - 9,200
      - 6,200
      - 24 line addresses and their match port
    * - ``bie_filter_bank``, 8 together
+     - 19,710
      - 20,000
      - 20,500
      - Stage registers of the 128-bit set, compare, parity
    * - Host port and lane, RwD lane
+     - 12,096
      - 9,400
      - 14,000
      - Request and RwD registers, late-match marking
    * - Accelerator port and lane
+     - 7,219
      - 7,200
      - 8,000
      - Request registers and their match against the trackers
    * - Rest (crossbar, line buffer control, read return, configuration, status)
+     - 3,630
      - 3,600
      - 4,400
      -
    * - Total
+     - 89,582
      - 80,597
      - 85,549
      -
@@ -1208,10 +1235,11 @@ Hold cells are the largest addition after placement, about 15,000 in r23. They c
 clock skew between gated and free branches (up to 85 ps at FF) and from the hold margins. A
 tree with less skew is the way to fewer of them.
 
-The corrected plan is therefore about 80,600 cells synthesized and 85,600 placed, with about
-2,000 clock buffers and the hold cells on top. The project's count of the final database
-(``scripts/check_cell_count.py``) stays held to the requirements' 50,000 within 20%, and its
-miss stands in ``signoff/pending`` under ``placed_cells`` with this corrected plan.
+The corrected plan is therefore about 89,600 cells synthesized with the repairs. The frozen
+RTL placed at about 85,600 cells, and the placed count of the repaired RTL comes from r36's
+layout. About 2,000 clock buffers and the hold cells come on top. The project's count of the
+final database (``scripts/check_cell_count.py``) stays held to the requirements' 50,000
+within 20%, and its miss stands in ``signoff/pending`` under ``placed_cells``.
 
 Verification
 ============
@@ -1257,12 +1285,31 @@ The following weaknesses of the build are known and are not fixed.
 * Blocked host requests are replayed lowest host-tracker entry first, not in acceptance
   order. This matters only for a host that breaks the rule of one request per line in
   flight.
-* A ``BIConflictAck`` waits for the NDR of the host's own request to that line when that
-  request passed the race check. If that request is stuck behind a full back-invalidate
-  tracker, and the host holds back the BIRsp of the tracker's entries until its acks arrive,
-  the engine can deadlock. The interface rule for this order has the same exposure.
-* A host lane that stalls because no back-invalidate entry may be taken wakes only when an
-  entry ends. Raising ``bi_limit`` does not wake it.
+* BISnps are sent lowest entry index first, so the BISnp of a high-numbered entry waits
+  while entries of lower index keep becoming due. No wait without a bound has been seen at
+  the ports.
+* A host request that stalls because no way of its set can be chosen wakes only when an
+  entry ends. If the ways were unusable only because of pending updates, with no entry
+  live, the request could wait without a bound. This has not been seen to arise.
+* A finishing accelerator write has no place reserved in the ``mc_awr`` queue, so a steady
+  stream of writes from the accelerator lane could hold it back. No directed run has shown
+  this.
+* A forwarded read loses the line-buffer read engine to any writeback that claims the
+  ``mc_hwr`` register directly, so steady direct writebacks delay the forward.
+* Two ``MemWr`` to one line in flight together, which a host that keeps a line with Any can
+  send, can reach ``mc_hwr`` in the wrong order. A line sent straight to ``mc_hwr`` can
+  overtake a buffered one that waits while the read engine serves an accelerator line. The
+  interface forbids the host a second ``MemWr`` to a line while the first waits for its
+  ``Cmp``.
+* A BIConflict in the RwD input waits behind a ``MemWr`` that waits for a host-tracker entry
+  or a slot. The tracker's BIConflict queue checks only its oldest BIConflict, so a stale one
+  (no live entry of its line, for example after an mclk reset) still waits for the NDRs of
+  requests to its line that passed the race check, and the queue behind it waits too. If
+  such a request waits for a back-invalidate entry while the host holds back its BIRsps
+  until its acks arrive, the engine can deadlock.
+* A request that is marked by an entry started after its race check counts for the
+  ``BIConflictAck`` order one cycle late. If the host sends the BIRsp before the ack, the ack
+  can then wait for such a request, an order that the interface leaves free.
 * An accelerator read waiting at ``mc_ard`` is checked against older writes by 6-bit
   sequence marks. If 32 or more writes finish while it waits, its mark wraps, which can
   cause a false hold or a stall. The bench does not reach this case.
@@ -1275,7 +1322,7 @@ The following weaknesses of the build are known and are not fixed.
   the start of the simulation.
 * A buffered line is read at about one beat every 1 to 3 cycles, so a forwarded line or a
   stalled writeback leaves the block more slowly than it arrived.
-* The build synthesizes to 80,597 cells against the plan's first estimate of 50,000 (see
+* The build synthesizes to 89,583 cells against the plan's first estimate of 50,000 (see
   `Size`_), and hold repair adds about 15,000 more after placement.
 * The free entries of both trackers and a bank's stage-6 word are written on every offer,
   committed or not, so that their clock gates open on registered enables. Their values are
@@ -1285,11 +1332,7 @@ Known deviations
 ----------------
 
 The build differs from the Laager-BIE interface document at the ports as follows. Neither
-the document nor the RTL has been changed for them. An earlier build also let a later
-accelerator write to a line overtake an earlier accelerator read of it at the memory
-controller. The memory-controller port now holds beat 0 of such a write until every earlier
-accelerator read of its line has been accepted on ``mc_ard``, so the order on one line is
-kept.
+the document nor the RTL has been changed for them.
 
 #. Host request against a back-invalidate entry. The interface replays requests blocked on
    one entry in acceptance order, and the build replays them by entry index. All such
@@ -1299,5 +1342,7 @@ kept.
    waits for a back-invalidate. In the build every accelerator write holds a slot from
    arrival until ``mc_awr`` accepts it, so ``acc_slot_limit`` also holds back writes to lines
    that the host does not hold. Only ``acc_req_ready`` shows it.
-#. Tracker limits. After ``bi_limit`` is raised, a host lane that waits for an entry takes
-   one only after some entry ends, not as soon as the count is below the new limit.
+#. Way choice. The interface writes the filter only when a way changes its tag or state. In
+   the build a ``MemWr`` whose metavalue leaves its line's state as it was (Shared for a line
+   in S, Any for a line in E) still rewrites its set. The rewrite takes a bank cycle, and an
+   armed ``parity_inject`` goes into it.
