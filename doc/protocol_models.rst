@@ -122,9 +122,10 @@ through a stage 1 register, so every arrival time relative to the pipeline is co
    * - 2
      - race check against live entries, including any allocated or ended in this cycle,
        host-tracker allocation, replay of released requests first
-     - back-invalidate match, attach of a matching ``MemWr`` or ``BIConflict``, reserved
-       host-tracker entry for every ``MemWr``
-     - host-tracker and back-invalidate match, wait on a match
+     - back-invalidate match, attach of a matching ``MemWr`` or ``BIConflict``, any free
+       host-tracker entry for every ``MemWr``, which waits here while none is free
+     - host-tracker and back-invalidate match, wait on a match or on a ``MemWr`` of the
+       line that has no host-tracker entry yet
    * - 3
      - bank arbitration (a pending write first, then RwD, host, accelerator)
      - same
@@ -160,7 +161,7 @@ and its NDR slot.
    * - Back-invalidate entries
      - 2
    * - Host tracker
-     - 3 entries, 2 of them reserved for ``MemWr``
+     - 3 entries, of which M2S Req hold at most one
    * - Requests
      - up to 2 host reads in flight and one accelerator request, offered in episodes of 3
        host reads and 2 accelerator requests that start again whenever the engine is idle
@@ -170,7 +171,9 @@ and its NDR slot.
 Results
 -------
 
-The results below were taken with ``model/run_models.sh`` on four threads.
+The results below were taken with ``model/run_models.sh`` on two threads, with
+``MODEL_TIMEOUT=900``, because on two threads the pipeline model runs past the default limit.
+On four threads it finishes within the limit (192 s at 70d214e).
 
 .. list-table::
    :header-rows: 1
@@ -181,11 +184,11 @@ The results below were taken with ``model/run_models.sh`` on four threads.
      - Result
    * - ``bie_messages``
      - 1,561,548
-     - 37 s
+     - 59 s
      - no error, liveness proved
    * - ``bie_pipeline``
-     - 15,861,269
-     - 178 s
+     - 15,377,702
+     - 431 s
      - no error
 
 Each seeded fault makes its model fail. The run is ``model/run_models.sh --seed NAME MODEL``.
@@ -274,9 +277,11 @@ Decisions in the models
 
 The following points were not fixed by the plan, and the models take them as stated.
 
-* Every ``MemWr`` takes one of the two reserved host-tracker entries, also when it attaches
-  to a back-invalidate. The entry ends when ``mc_hwr`` has accepted the line, and the NDR
-  ``Cmp`` is sent then.
+* Every ``MemWr`` takes a host-tracker entry, any free one, also when it attaches to a
+  back-invalidate, and M2S Req hold at most ``HOST_DEPTH - 2`` entries. The entry ends when
+  ``mc_hwr`` has accepted the line, and the NDR ``Cmp`` is sent then.
+* An accelerator request waits while a ``MemWr`` to its line is in RwD stage 1, or in stage 2
+  without a host-tracker entry.
 * A read back-invalidate without a writeback ends when its read is issued to ``mc_ard``.
   With a writeback, it ends when ``mc_hwr`` has accepted the line, and the line is then
   forwarded. A write back-invalidate ends only when ``mc_awr`` has accepted its write.
@@ -305,6 +310,10 @@ The models leave out the following.
 * In the pipeline model, silent drops by the host and writebacks with metavalue S, which
   were removed to keep the run within five minutes. Without silent drops a host request
   always misses the filter, so the host lane's own stage 5 late match is never exercised.
+* In the pipeline model, a host request whose line gets an entry after its race check is
+  never parked, so the model cannot show the order of a ``BIConflictAck`` against such a
+  request, although its rule for the ack still counts such requests.
+* In the message model, a host that keeps a line in E after its ``MemWr`` (metavalue Any).
 * In the pipeline model, livelock. The deadlock check finds a stuck engine, but not an
   engine that cycles without progress, because Rumur's liveness proof did not finish within
   five minutes at this size (12 million states left after 300 s).
