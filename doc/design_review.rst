@@ -106,9 +106,10 @@ Findings
        rate measures the testbench host's latency.
      - The workload's mix, bank pattern and the 20-cycle BIRsp latency are specified, and
        ``BI_DEPTH`` is derived from them.
-     - ``workload``, ``rates`` (host answering after 60 cycles, 46.0% at 31 entries in run
-       bench_war), run r26 (workload at 24 to 32 entries, full rate from 31 with the bench
-       host's 24-cycle answer)
+     - ``workload``, ``rates`` (host answering after 60 cycles, 47.9% at 32 entries in run
+       bench_rtl_repairs), run r26 (workload at 24 to 32 entries), the specification's
+       Throughput section (workload at 24 to 32 entries on the repaired RTL, full rate at 32
+       under every order of the host's BIRsps that was tried)
    * - DR-10
      - medium
      - The line-buffer port is booked at exactly 100% (two writes and two reads a line). A
@@ -148,15 +149,17 @@ Findings
        accelerator, and starts a second one.
      - The host state BI marks a way owned by an entry. It is never a victim, and it is
        cleared when the entry ends.
-     - ``evictions`` (ways in state BI are not chosen)
+     - ``evictions`` (ways in state BI are not chosen, and a miss to a full set beside a
+       live accelerator write entry and read entry evicts another line)
    * - R5-3
      - high
      - An accelerator read passes the host-tracker check before the host's writeback of the
        line arrives, and reads memory while the line is still in the buffer.
      - The host-tracker match is repeated at stage 5 and on release. A ``MemWr`` keeps its
        host-tracker entry until ``mc_hwr`` accepted the line.
-     - ``bi_flows`` (accelerator read behind a held writeback, and a held writeback against
-       an accelerator read and write at every offset from -4 to 4), ``model`` (an
+     - ``bi_flows`` (accelerator read behind a held writeback, a held writeback against an
+       accelerator read and write at every offset from -4 to 4, and an accelerator read 0
+       to 20 cycles after beat 0 of a ``MemWr`` that waits in the RwD input), ``model`` (an
        accelerator read from 1 cycle before to 3 cycles after a held writeback), pipeline
        model (``BUG_NO_STAGE5_MATCH``)
    * - R5-4
@@ -166,7 +169,8 @@ Findings
      - Two host-tracker entries are reserved for ``MemWr``.
      - ``full`` (host reads to 30 lines under back-invalidate, of which 22 hold every
        host-tracker entry that M2S Req may take, a further M2S Req is not accepted, four
-       writebacks complete)
+       writebacks complete, and 40 writebacks with ``mc_hwr_ready`` low, of which RwD must
+       take ``HOST_DEPTH`` before it waits)
    * - R5-5
      - medium
      - With a one-bit generation, a BIRsp that arrives late across two mclk resets matches a

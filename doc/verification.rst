@@ -25,14 +25,14 @@ exits with an error if any run fails. A run passes when its last line is ``BENCH
 To repeat one run, call the binary ``build/tb/obj/Vlaager_bie_tb`` with its plusargs and
 ``+period_ns=1.25``. Add ``+trace`` to print every transfer at the ports.
 
-The bench's parameters ``BI_DEPTH`` (default 31) and ``HOST_DEPTH`` (default 24) are the
-depths that its checks expect. The
-design instance keeps the design's own parameters, because sign-off fails a bench that
-overrides them. To run at another depth with ``rtl/`` unchanged, set ``BI_DEPTH`` in the
-environment of ``tb/run_bench.sh``. It then writes a copy of the bench under
-``build/tb_bi<depth>`` whose design instance takes that depth, and builds it there. Runs given
-on its command line replace the list, for example
-``BI_DEPTH=31 bash tb/run_bench.sh '+test=workload +seed=1'``.
+The bench's parameters ``BI_DEPTH`` (default 32) and ``HOST_DEPTH`` (default 24) are the
+depths that its checks expect. The design instance keeps the design's own parameters,
+because sign-off fails a bench that overrides them. To run at another depth with ``rtl/``
+unchanged, set ``BI_DEPTH`` in the environment of ``tb/run_bench.sh``. It then writes a copy
+of the bench under ``build/tb_bi<depth>`` whose design instance takes that depth, and builds
+it there. Runs given on its command line replace the list, for example
+``BI_DEPTH=24 bash tb/run_bench.sh '+test=workload +seed=1'``. ``HOST_DEPTH`` has no such
+setting, so the bench runs at the design's 24 host-tracker entries.
 
 Checks
 ======
@@ -119,9 +119,11 @@ window. The memory-controller check below covers that order at the ports.
    * - Finish of entries
      - The oldest accelerator request of a line that was accepted before a BISnp of the line
        and has not been offered yet is offered on ``mc_ard`` or ``mc_awr`` (beat 0), or gets
-       ``acc_rsp`` ``Data``, within 16 times ``BI_DEPTH`` cycles (496 at 31 entries) of the
-       BIRsp of that BISnp. Cycles in which an output channel holds valid with ready low, and
-       cycles in which the host still sends a ``MemWr`` of the line, are not counted.
+       ``acc_rsp`` ``Data``, within the interface's longest time from a BIRsp to a read's
+       ``mc_ard`` offer (``FINISH_BOUND_CYCLES``, taken at the bench's ``BI_DEPTH``). The
+       bound is applied to writes and forwarded reads as well. Cycles in which an output
+       channel holds valid with ready low, and cycles in which the host still sends a
+       ``MemWr`` of the line, are not counted. Every run prints its longest wait.
    * - Waiting for an entry
      - When no BIRsp has arrived for the bound above and ``SETTINGS`` has not been written for
        40 ns, the oldest accelerator read not yet offered, to a line that the host holds in E
@@ -172,18 +174,17 @@ Each run is one plusargs entry. ``+seed=N`` sets the random choices of the model
        `Write behind a held read`_). An accelerator read behind a writeback held at
        ``mc_hwr``. Voluntary writebacks that cross a snoop. A clean line written back
        behind another writeback that waits at ``mc_hwr``, with the BIRsp sent before the
-       ``MemWr`` has left the RwD input. Two writeback ``Cmp`` messages and a forward held behind NDR, with
-       four stale BIConflictAck messages queued ahead and ``stale_count`` checked, once
-       with the forward's entry taken behind 29 live read entries. A
+       ``MemWr`` has left the RwD input. Two writeback ``Cmp`` messages and a forward held
+       behind NDR, with four stale BIConflictAck messages queued ahead and ``stale_count``
+       checked, once with the forward's entry taken behind 29 live read entries. A
        writeback held at ``mc_hwr`` against an accelerator read and write at every offset
        from 4 cycles before to 4 cycles after it. A host request blocked at its lookup in
-       each cycle around two requests blocked at the race check. A random mix on a few
-       lines. With ``bi_limit`` 1, a host upgrade of line W accepted 1 to 5 cycles behind a
-       miss that waits for the only entry while a miss ahead of both evicts W. The host
-       answers the ``BISnpInv`` of W only after its ``BIConflictAck``.
        each cycle around two requests blocked at the race check. An accelerator read 0 to
        20 cycles after beat 0 of a ``MemWr`` that waits in the RwD input behind two
-       writebacks held at ``mc_hwr``. A random mix on a few lines.
+       writebacks held at ``mc_hwr``. A random mix on a few lines. With ``bi_limit`` 1, a
+       host upgrade of line W accepted 1 to 5 cycles behind a miss that waits for the only
+       entry while a miss ahead of both evicts W. The host answers the ``BISnpInv`` of W
+       only after its ``BIConflictAck``.
      - DR-1, R5-1, R5-3
      -
    * - ``evictions``
@@ -199,17 +200,15 @@ Each run is one plusargs entry. ``+seed=N`` sets the random choices of the model
      - DR-4, DR-5, R5-2
      -
    * - ``full``
-     - 32 accelerator writes to modified lines with ``mc_awr`` held low. The host tracker
-       full of blocked reads while writebacks complete and a further M2S Req waits. All 32
-       back-invalidate entries live, a miss that needs a victim waits and a writeback goes
-       on. Every entry taken by reads of exclusive lines with the snoops held, the last one
-       to four reads back to back after a pause. Accelerator writes during dirty traffic
-       with ``mc_hwr_ready`` toggling. Blocked requests replayed during full-rate traffic.
-       Reads of 700 exclusive lines, one every 2 to 4 cycles, with the host answering each
-       snoop within 1 to 4 cycles.
-       on. Accelerator writes during dirty traffic with ``mc_hwr_ready`` toggling. Blocked
-       requests replayed during full-rate traffic. 40 writebacks with ``mc_hwr_ready`` low,
-       from idle and between the beats of a line.
+     - 32 accelerator writes to modified lines with ``mc_awr`` held low. 40 writebacks with
+       ``mc_hwr_ready`` low, from idle and between the beats of a line. The host tracker
+       full of blocked reads while writebacks complete and a further M2S Req waits. All
+       ``BI_DEPTH`` back-invalidate entries live, a miss that needs a victim waits and a
+       writeback goes on. Every entry taken by reads of exclusive lines with the snoops
+       held, the last one to four reads back to back after a pause. Accelerator writes
+       during dirty traffic with ``mc_hwr_ready`` toggling. Blocked requests replayed
+       during full-rate traffic. Reads of 700 exclusive lines, one every 2 to 4 cycles,
+       with the host answering each snoop within 1 to 4 cycles.
      - DR-1, DR-2, DR-8, DR-10, R5-4
      -
    * - ``parity``
@@ -280,22 +279,8 @@ After 50 cycles ``mc_ard_ready`` rises. The case fails when:
 * the second read does not return the written value.
 
 The memory-controller check (see `Checks`_) flags the same overtake in every run, whatever
-the data.
-
-To see the case fail, the term that holds ``mc_awr`` for an earlier read was removed from a
-copy of ``bie_mc_port`` under the build folder. ``tb/run_bench.sh``, pointed at a copy of
-``design.json`` that names that file, then fails ``bi_flows`` with lines such as::
-
-  ERROR bi_flows cycle 1409: mc_awr offered line 00800090ad at cycle 1373 while an earlier read of it waits at mc_ard
-  ERROR bi_flows cycle 1412: mc_awr offered line 00800090ad (write tag 00000027) at cycle 1373, before the earlier read tag 00000026 was accepted on mc_ard
-  ERROR bi_flows cycle 1413: read ahead of a write to line 00800090ad returned value 22, expected the old value 21
-
-Run r26b made this check before the port check existed, on a copy with the whole hold
-reversed. ``bi_flows`` failed at seeds 1 to 5, and the other eleven runs passed. Run
-bench_war repeated it with the port check. The port check fired on all eight failing
-combinations of the case and once in the random mix of ``bi_flows``, and it also failed
-``evictions`` at seeds 1, 3 and 5 through that run's random mix, where the data checks
-pass.
+the data. Runs r26b and bench_war show the case and the check failing on a copy of the RTL
+without the hold.
 
 Clean writeback behind its snoop answer
 ---------------------------------------
@@ -305,48 +290,29 @@ is accepted, because the rule to wait for beat 1 applies only to a line that it 
 modified. ``bi_flows`` has the host write such a line back after the ``BISnp``, behind beat
 1 of another writeback that waits at ``mc_hwr``, so that the ``MemWr`` is still in the RwD
 input when the ``BIRspI`` arrives. The case runs with an accelerator read entry and with a
-write entry. Before the tracker fix of the same name in the specification, the read entry
-forwarded beat 0 of another line::
+write entry. The memory-controller and ``acc_rsp`` checks require the line on ``mc_hwr``,
+and the read entry's forwarded line, to carry the data of that ``MemWr``.
 
-  ERROR bi_flows cycle 2540: mc_hwr beat 0 of line 0080019234 carries data of no line write
-  ERROR bi_flows cycle 2540: acc_rsp Data beat 0 of tag 0000005a is not a line of 0080019234
+Finish of entries and waiting for an entry
+------------------------------------------
 
-A ``MemWr`` of a clean line whose beat 0 is accepted after the BIRsp is outside the
-interface. A probe of that order, not kept in the bench, forwarded a stale line at four
-cycles after the BIRsp and stopped the RwD lane from five cycles on.
-
-Late finish and late wake
--------------------------
-
-The interface ends an entry once its BIRsp and the listed conditions have arrived, and lets a
-request wait for an entry only while ``bi_limit`` or all ``BI_DEPTH`` entries are live. Two
-checks of `Checks`_ hold the engine to this in every run, and four cases provoke it.
+The interface ends an entry once its BIRsp and the listed conditions have arrived, bounds the
+time from the BIRsp to the read's offer on ``mc_ard``, and lets a request wait for an entry
+only while ``bi_limit`` or all ``BI_DEPTH`` entries are live. Two checks of `Checks`_ hold
+the engine to this in every run, and four cases provoke it.
 
 * In ``full``, the accelerator reads 700 exclusive lines faster than entries finish. Each
   read must still be offered within the finish bound.
-* In ``full``, 31 reads with the snoops held must take 31 entries, also when the last two
-  come back to back after a pause.
-* In ``ahb``, raising ``bi_limit`` from 1 to 3 must give a waiting accelerator read, or a
-  host miss that needs an eviction, its entry within 40 ns.
+* In ``full``, ``BI_DEPTH`` reads with the snoops held must take ``BI_DEPTH`` entries, also
+  when the last two come back to back after a pause.
+* In ``ahb``, ``bi_limit`` is raised from 1 to 3 under a waiting accelerator read, and under
+  a host miss that needs an eviction. ``bi_busy`` is read 80 ns after the write and must
+  show the new entry.
 * In ``bi_flows``, a host upgrade of W that passed the race check waits behind a miss that
   needs the only entry, while W's eviction waits for the BIRsp that the host holds until
-  its ``BIConflictAck``. Every request must still be answered.
+  its ``BIConflictAck``. Every request must be answered within 3,000 cycles. After a hang
+  the case resets the mclk domain, so that the next offset still runs.
 
-The interface states no bound for the finish, so the bench sets its own in
-``FINISH_BOUND_CYCLES``. The current RTL fails all four, with lines such as::
-
-  ERROR full cycle 4082: accelerator read tag 0000009e of line 0080054fbe waits for a back-invalidate entry with 30 of 31 live
-  ERROR full cycle 4151: last 2 reads back to back: 30 BISnp and bi_busy 30 for 31 reads of exclusive lines
-  ERROR full cycle 8701: accelerator read tag 0000003c of line 008007dcb1 not offered to the memory controller 496 cycles after its BIRsp
-  ERROR ahb cycle 2550: accelerator read tag 0000001d of line 008000eee1 waits for a back-invalidate entry with 1 of 3 live
-  ERROR ahb cycle 2561: accelerator lane: bi_busy 1 80 ns after bi_limit went from 1 to 3, expected 3
-  ERROR ahb cycle 3340: host lane: bi_busy 1 80 ns after bi_limit went from 1 to 3, expected 2
-  ERROR bi_flows cycle 23613: upgrade 1 cycles behind a miss that waits for an entry did not drain in 3000 cycles (host txns 3, snoops 1, acc txns 0)
-
-The upgrade completes at 4 and 5 cycles, where it is blocked at its race check. After a hang,
-the case resets the mclk domain so that the next offset runs. The other nine runs pass with
-both checks, and the longest wait from a BIRsp to its request's offer is 307 cycles, in
-``full``.
 Writebacks at the ports
 -----------------------
 
@@ -357,7 +323,8 @@ Four cases check host writebacks and the entries that wait on them.
 * ``bi_flows`` holds two writebacks at ``mc_hwr``, the first between its beats, so that beat
   0 of a third ``MemWr`` waits in the RwD input. An accelerator read of the third line
   follows 0 to 20 cycles after that beat. From 50 to 53 cycles after the read, ``mc_hwr``
-  takes one beat every 20 cycles. The read must not be snooped and must return the line
+  takes one beat every 20 cycles, because a stale read shows only when ``mc_hwr`` resumes
+  in some cycles after the read. The read must not be snooped and must return the line
   that was written back.
 * ``latency`` writes a line back with metavalue 11 and keeps it shared, and the accelerator
   then writes it, which must take a ``BISnpInv``. It writes a line back with 10 and keeps it
@@ -370,134 +337,98 @@ Four cases check host writebacks and the entries that wait on them.
   entry's way moves by two in each of four passes, and the victim pointer by one with each
   eviction, so that the pointer meets the entry's way in one pass.
 
-The committed RTL fails all four, with lines such as::
-
-  ERROR full cycle 1093: RwD held a MemWr of line 0080011cb2 for 32 cycles with 2 of 24 host-tracker entries and at most 2 of 32 line-buffer slots in use
-  ERROR full cycle 1254: RwD took 2 writebacks with mc_hwr held idle, expected 24, one for each host-tracker entry
-  ERROR bi_flows cycle 10897: BISnpData to line 00800774c3 for the accelerator read tag 0000000f, which came after beat 0 of the open host writeback tag 000001d4
-  ERROR bi_flows cycle 10925: accelerator read tag 0000000f of line 00800774c3 offered on mc_ard before mc_hwr took beat 1 of the earlier host writeback tag 000001d4
-  ERROR bi_flows cycle 10925: accelerator read tag 0000000f of line 00800774c3 (cycles 10838 to 10925) returned stale value 0, overwritten by value 170 in cycles 10822 to 10822
-  ERROR latency cycle 748: write to a line written back as S: 0  BISnpInv to line 008000b15b, expected 1
-  ERROR latency cycle 809: accelerator read tag 00000007 of line 008000c17b offered on mc_ard without a BISnp while the host holds the line exclusive since cycle 801
-  ERROR evictions cycle 3879: miss to a full set of bank 7 evicted 0 lines beside the live entry of way 0, expected 1
-  ERROR evictions cycle 4733: BISnp BITag 020 to line 008006b907 while the entry of BITag 03e waits for mc_hwr to take its writeback tag 00000148
-
-The stale read in ``bi_flows`` shows only when ``mc_hwr`` resumes in some cycles after the
-read, which is why the delay steps from 50 to 53 cycles. The committed RTL cannot fail the
-BISnp rule for a write entry, because it gives the way up before a second BISnp could come.
-A copy whose write entries leave their line in S at the end-of-entry lookup fails it::
-
-  ERROR evictions cycle 4186: BISnp BITag 020 to line 00800618e7 while the entry of BITag 03e waits for mc_awr to take the write tag 00000063
-
-A copy of the RTL in which a ``MemWr`` header that waits for its writeback entry stays
-visible to accelerator reads, writebacks take any free host-tracker entry, the metavalue
-follows Meta0-State and accelerator entries keep their way in BI until they end passes all
-twelve runs at ``BI_DEPTH`` 31.
+The cases of the last two sections failed on the RTL before its repairs. The run record
+bench_rtl_repairs gives their lines.
 
 Results
 =======
 
-The runs below were made with ``tb/run_bench.sh`` on the RTL with the finished core, with
-Verilator 5.046. The whole set takes about 6 s, of which ``ahb`` takes 1.7 s, and the
-build about two minutes with two threads. Run bench_war
-Verilator 5.046. The whole set takes about 3 s (158 us of simulated time), of which ``ahb``
-takes 0.9 s for the counter saturation, and the build about one minute. The cases of
-`Writebacks at the ports`_ add 6 us of simulated time, and the committed RTL fails the four
-runs that hold them, as the table shows. Run bench_war
-repeated all twelve runs with the memory-controller check for a write behind an earlier
-read. Every run passed with the same rates and latencies, and the notes of ``bi_flows``,
-``full`` and ``rates`` below come from that run.
+The runs below were made with ``tb/run_bench.sh`` on the RTL with its repairs (0ad21b9), at
+the design's ``BI_DEPTH`` of 32, with Verilator 5.046. Every run passes. The whole set takes
+about 8 s for 177 us of simulated time, of which ``ahb`` takes 2.4 s for the counter
+saturation, and the build about three minutes with two threads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 66
+   :widths: 22 10 10 58
 
    * - Run
      - Result
+     - Time (s)
      - Figures and notes
    * - ``test=workload,seed=1``
      - pass
+     - 0.7
      - ``host_rate_pct`` 100.0, ``accel_rate_pct`` 100.0, ``dirty_rate_pct`` 100.0, 1.25 NDR
        messages a cycle (62.5% of the slots), ``bi_live_max`` 22, ``bi_busy_max`` 30. All
        1,502 BIRsps for a victim in S come 24 cycles after the BISnp, and the 501 behind a
        ``MemWr`` 25 to 29 cycles after it
    * - ``test=latency,seed=1``
-     - fail
-     - ``miss_latency_cycles`` 6, ``rr_latency_cycles`` 1. The metavalue cases fail.
+     - pass
+     - 0.1
+     - ``miss_latency_cycles`` 6, ``rr_latency_cycles`` 1
    * - ``test=bi_flows,seed=1``
-     - fail
-     - The upgrade behind a miss that waits for an entry hangs at 1, 2 and 3 cycles (see
-       `Late finish and late wake`_). Before that case, 2,012 reads checked against the
-       write history
-     - The read behind a waiting ``MemWr`` is snooped, and at offsets 2, 3, 6 and 7 it
-       reads stale memory. RwD waits with free entries. The run stops after 25 errors.
+     - pass
+     - 1.3
+     - 2,126 reads checked against the write history. The upgrade is acknowledged before
+       its NDR at every offset. Longest finish wait 141 cycles
    * - ``test=evictions,seed=1``
-     - fail
-     - No eviction beside a live write entry in all four passes, and a second entry for
-       the line of a read entry in one pass
+     - pass
+     - 0.6
+     - 838 reads checked, 536 of them of written lines
    * - ``test=full,seed=1``
-     - fail
-     - 30 of 31 entries taken with two reads after the pause, and reads of the 700 lines not
-       offered 496 cycles after their BIRsp. 22 of the 30 host reads were acknowledged as
-       blocked, one for each host-tracker entry that M2S Req may hold
-     - RwD takes 2 of the 40 writebacks with ``mc_hwr`` held. 22 of the 30 host reads were
-       acknowledged as blocked, one for each host-tracker entry that M2S Req may hold
+     - pass
+     - 1.0
+     - RwD takes 25 of the 40 writebacks with ``mc_hwr`` held, from idle and between beats.
+       22 host reads acknowledged as blocked, one for each host-tracker entry that M2S Req
+       may hold. Longest finish wait 172 cycles, against the bound of 479
    * - ``test=parity,seed=1``
      - pass
+     - 0.1
      -
    * - ``test=ahb,seed=1``
-     - fail
-     - ``bi_busy`` stays 1 after ``bi_limit`` is raised to 3, in both lanes. 66,000 stale messages and 66,000 lookups of a bad way, ``STATUS0`` 0xFFFF_FFFF
+     - pass
+     - 2.4
+     - 66,000 stale messages and 66,000 lookups of a bad way, ``STATUS0`` 0xFFFF_FFFF
    * - ``test=reset_mclk,seed=1``
      - pass
-     - 6 late BIRsp and one late BIConflict counted as stale. Readies rise 259 edges after
-       ``mrst_n``, 257 in test mode
+     - 0.1
+     - Readies rise 259 edges after ``mrst_n``, 257 in test mode
    * - ``test=reset_fclk,seed=1``
      - pass
+     - 0.1
      - ``ahb_hreadyout`` rises 3 edges after ``frst_n``, 1 in test mode
    * - ``test=reset_min,seed=1``
      - pass
+     - 0.7
      - 52 resets at 20 ns
    * - ``test=rates,seed=1``
      - pass
+     - 0.6
      - ``waiting_bank_host_rate_pct`` 100.0, ``single_bank_host_rate_pct`` 50.0,
-       ``slow_host_rate_pct`` 46.0 (31 entries live)
+       ``slow_host_rate_pct`` 47.9 (32 entries live)
    * - ``test=model,seed=1``
      - pass
+     - 0.1
      -
 
-The workload makes no random choice, so its seeds give the same figures. Its rates at 24,
-30, 31 and 32 entries are given in the specification's Throughput section.
+The workload makes no random choice, so its seeds give the same figures. Its rates at other
+depths are given in the specification's Throughput section.
 
-Seeds 1 to 30 of ``bi_flows`` and seeds 1 to 5 of ``evictions``, ``full``, ``model`` and
-``reset_mclk`` were also run with the earlier bench, and passed. With the current bench,
-seeds 1 to 12 of ``bi_flows`` were run, and passed, and seeds 2 to 5 of the runs that gained
-cases here (``bi_flows``, ``evictions``, ``ahb``, ``reset_mclk``, ``reset_fclk`` and
-``rates``). With the port check, seeds 2 to 10 of ``workload``, ``bi_flows``, ``evictions``,
-``full``, ``reset_mclk``, ``rates`` and ``model`` passed as well. Earlier RTL versions showed
-four faults that the
-bench caught and that no longer show with the current RTL:
-
-* a forwarded line lost when several read entries of one set held writebacks (a stale read on
-  ``mc_ard``, and a hang), seen in ``evictions``,
-* a write ``Cmp`` between the two beats of a forwarded line on ``acc_rsp``,
-* two waiting writes to one line that lost a beat 0 on ``mc_awr`` and a ``Cmp``,
-* a host read sent on ``mc_hrd`` before an earlier accelerator write to its line was
-  accepted on ``mc_awr``, which left the host with a stale copy.
-
-The last three were found by the random mix of ``bi_flows``. Every run was also repeated from
-two sets of random initial values in every register and memory (Verilator ``--x-initial
-unique``), with the same results.
+Seeds 2 to 5 of every run except ``workload`` were also run on the same RTL, and all 44
+passed. ``slow_host_rate_pct`` reads 47.9 or 48.1 at these seeds, and the longest finish wait
+is 180 cycles, in ``full``.
 
 Coverage
 --------
 
 You can repeat the coverage check with ``signoff run signoff/laager_bie.toml --only
-coverage``. All runs together reach every line and branch of the RTL except the two below.
-Four branches were reached only after directed cases were added: the reset path in test mode
-(``bie_reset_sync``), the saturation of both ``STATUS0`` counters (``bie_status``), and the
-end sequencer of ``bie_bi_tracker`` finding a ``MemWr`` of its line still in the RwD input
-(the clean writeback case of ``bi_flows``, in two places).
+coverage``. It has not been run on the RTL with its repairs. On the RTL before them, all runs
+together reached every line and branch except the two below. Four branches were reached only
+after directed cases were added: the reset path in test mode (``bie_reset_sync``), the
+saturation of both ``STATUS0`` counters (``bie_status``), and the end sequencer of
+``bie_bi_tracker`` finding a ``MemWr`` of its line still in the RwD input (the clean
+writeback case of ``bi_flows``, in two places).
 
 .. list-table::
    :header-rows: 1
@@ -532,9 +463,10 @@ Mutants
 -------
 
 You can repeat the mutant check with ``signoff run signoff/laager_bie.toml --only mutants``.
-It needs 26 of the 30 mutants drawn over all modules and 14 of the 20 in control logic. The
-draw over all modules catches 27, and the control draw 18. Two control survivors were caught
-by cases added for them:
+It needs 26 of the 30 mutants drawn over all modules and 14 of the 20 in control logic. It
+has not been run on the RTL with its repairs. On the RTL before them, the draw over all
+modules caught 27, and the control draw 18. Two control survivors were caught by cases added
+for them:
 
 .. list-table::
    :header-rows: 1
@@ -578,8 +510,8 @@ The other survivors change nothing at the ports:
    * - Reset of ``seq_settle`` held in the end sequencer (102)
      - An accelerator entry ends two cycles sooner after its end-of-entry lookup. The
        lookup is ahead of every later lookup of its set in the bank pipeline, so the
-       released requests still see its update. The interface gives no latency from
-       ``BIRsp`` to the release of a waiting request, so no test can tell.
+       released requests still see its update. The interface then gave no latency from
+       ``BIRsp`` to the release of a waiting request, so no test could tell.
 
 What is not checked
 -------------------
@@ -587,10 +519,25 @@ What is not checked
 The bench checks the exact victim only in the case above and does not check the state of a
 way that it cannot see at the ports. A missed back-invalidate is found through the data, so
 it shows only when a later read, or a later write that the host would have to see, touches
-the line. Scan shift is not run here.
+the line. Scan shift is not run here, and the runs have not been repeated on the RTL with
+its repairs from random initial values (Verilator ``--x-initial unique``).
 
-A way that an accelerator entry gives up before it ends is seen only in the directed case
-of ``evictions``, where a miss to the full set must evict another line. The RwD check counts
-line-buffer slots high, so it does not judge RwD while accelerator traffic could hold most
-of the slots, and it allows 32 cycles for the bank grant of a filter update. The BISnp rule
-for a write entry knows the entry only by the oldest accelerator request to its line.
+The checks of the ports have the following gaps.
+
+* A way that an accelerator entry gives up before it ends is seen only in the directed case
+  of ``evictions``, where a miss to the full set must evict another line.
+* The RwD check counts line-buffer slots high, so it does not judge RwD while accelerator
+  traffic could hold most of the slots, and it allows 32 cycles for the bank grant of a
+  filter update.
+* The BISnp rule for a write entry knows the entry only by the oldest accelerator request
+  to its line.
+* The finish check ties each BISnp only to the oldest request of its line that has not been
+  offered, and it does not count any cycle in which an output channel is held, so a finish
+  that waits for another channel's ready is not judged.
+* The check of the wait for an entry covers accelerator reads only, and it judges only after
+  no BIRsp has come for the finish bound.
+* The ``bi_flows`` case of an upgrade behind a miss that waits for an entry checks that every
+  request completes. It prints whether the ``BIConflictAck`` came before the upgrade's NDR,
+  but it does not fail on the other order.
+* The bench runs at ``HOST_DEPTH`` 24 only, so the host-tracker rules are not run at 32
+  entries.
