@@ -88,7 +88,7 @@ set async_ports {mrst_n frst_n}
 
 # placement
 set tie_separation 0
-set place_density 0.60
+set place_density 0.68
 set place_setup_margin 0
 # Only the synthesized clock gate, ICGx1 in RVT, is used: a repair that
 # swapped a gate to SLVT or resized it moved its whole branch against the

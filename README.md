@@ -20,72 +20,89 @@ wiring after both ECO rounds. All three are drawn by `flow/scripts/layout_views.
 
 ## Status
 
-**Not signed off yet: one recorded figure short.** r34's full sign-off run (in its clone, 8 jobs, 77 minutes) ends `SIGNOFF FAIL laager_bie (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults`. Every check of the layout passes, among them slack (setup +10.0 ps at SS, hold +1.2 ps at FF), static IR drop (2.62% on VDD, 2.53% on VSS at 63.6 mW), DRC, LVS, routing, clocks, electrical, power, gate-level simulation and mutants. `record` fails 1 of 31 items: the routed wire length, 1,037,046 um, against 1,063,520 um recorded from r23 in `runs/signoff.csv` (2.5% off, 2% allowed). That figure was then renewed by `signoff run --only routing --record` on r34's database (routing 7 of 7 items pass, 11 minutes), so `runs/signoff.csv` now holds r34's wire length; a full sign-off run that compares against it has not been run yet. The lock comparison reads N/A in the clone; `signoff lock` in this repository passes. The layout r23 (at `BI_DEPTH` 32) stays the last one with SIGNOFF PASS (run `r23_pass`, ab1bfee), so release 1.0 waits for that run.
+**Not signed off.** The RTL now carries repairs of seven faults at the ports (below), each
+with a testbench check that fails on the RTL before the repair, and the back-invalidate
+tracker is built at its planned depth of 32, which carries the sustained rates at the
+specification's host. The testbench passes 12 of 12 runs on it, and sign-off's `design`,
+`bench` and `coverage` checks pass (@MUTANTS@). No layout of this RTL has finished yet: run
+r36, `make signoff THREADS=8` in a clean clone of 87179ec, @R36@.
 
-r34 is `make signoff THREADS=4` in a clean clone with an empty build folder. Make was started
-again at 698ca74 before the floorplan, at ff5b3c4 and a3ad85d ahead of the two ECO rounds,
-and with `THREADS=8` for the sign-off run; each time only the stages whose inputs changed by
-content hash ran again, except that the first ECO round's stamps were renewed by hand at
-a3ad85d, whose change that round never reaches (`runs/r34_make_signoff.rst`). The run's
-flow figures on its final database: setup +10.0 ps at SS, hold +1.2 ps at FF and +1.2 ps in
-scan shift, 0 router markers, 100,445 placed standard cells.
+The last finished layout, r34 (`make signoff` of a3ad85d, the RTL before the repairs at
+`BI_DEPTH` 31), ended `SIGNOFF FAIL` on `record` only, with every layout check passing
+(setup +10.0 ps at SS, hold +1.2 ps at FF, static IR drop 2.62% on VDD); its database is not
+kept, and its figures below describe that RTL, not the current one. The pictures above are
+r34's.
 
-The ECO's two rounds now route close to their estimates. The first round gives each SRAM
-macro that misses input hold a clock buffer of its own higher up the tree, and the second
-round routes its 1,465 changed nets among the old wires in 21 minutes, landing 5.7 ps of
-setup and 3.9 ps of hold under its estimate, where the full reroute of r32b lost 18 and
-13 ps (runs r35 and r34).
+RTL repairs in this design, with the interface rule that each restores:
+
+| Fault | Repair |
+|---|---|
+| An accelerator read could overtake a host writeback whose header waited in the RwD input | the waiting header counts as a pending writeback for the accelerator lane's match |
+| The MemWr metavalue did not follow CXL's Meta0-State | 00 leaves I, 11 leaves S, 10 (Any) leaves E |
+| An accelerator entry could wait without bound for the finish sequencer | finishing picks are round robin; a read reaches `mc_ard` within 14 + 15 (`BI_DEPTH` - 1) cycles of its BIRsp when nothing else of its line is in flight |
+| A BIConflictAck could wait for an upgrade held behind a request that needed an entry | a request marked by an entry started after its race check counts as blocked for the ack order |
+| An accelerator entry gave its way up before it ended | the end-of-entry filter write follows the transfer to the memory controller |
+| Only two writebacks were taken while `mc_hwr` stalled | a MemWr takes any free host-tracker entry, the reserved pair as a floor, and a line goes straight to `mc_hwr` only when its register is empty |
+| A lane that waited for a back-invalidate entry woke only at an entry's end | a lane waiting for an entry wakes when the tracker offers one, also after a `bi_limit` raise |
+
+The repairs and the depth of 32 add 9.5% of cell area (89,583 cells at synthesis, run r36).
+The outline stays the one that the frozen netlist sized, so the die stays within the
+specification's 49,300 um2 and the starting utilization rises to 54.2%, a listed miss.
 
 ## Targets and results
 
-Run r34 (`make signoff` of a3ad85d, see below) unless marked. Slacks at SS with 5% derates
-and the SDC's uncertainties, hold at FF. Figures that rest on the SRAM macros have only their
-typical view behind them.
+Figures of the current design name run r36 or the bench of integ's head; figures marked r34
+are of the RTL before the repairs. Slacks at SS with 5% derates and the SDC's uncertainties,
+hold at FF. Figures that rest on the SRAM macros have only their typical view behind them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | r34: SIGNOFF FAIL on `record` only (wire length 2.5% off r23's record); 27 checks pass. r23 at `BI_DEPTH` 32: SIGNOFF PASS | r34, a3ad85d; r23_pass, ab1bfee |
-| mclk setup | 800 MHz, 40 ps uncertainty | +10.0 ps at SS (sign-off); flow: -19.1 ps routed after round 1, -1.1 ps after round 2, +10.0 ps after the threshold swap | r34, a3ad85d |
-| mclk hold | 8 ps uncertainty | +1.2 ps at FF, +1.2 ps in scan shift (sign-off) | r34, a3ad85d |
-| Static IR drop | at most 3% per rail at the workload's power | 2.62% VDD, 2.53% VSS at 63.6 mW | r34, a3ad85d |
-| mclk skew over all registers | 40 ps (project) | 82.2 ps at SS, 46.5 ps at FF after the ECO (not met); 39.9 and 42.3 ps at the tree stage | r34, a3ad85d |
-| Outline | die 1.6 times taller than wide, 52% start | die 175.176 x 280.260 um (1.600) | r34, 698ca74 |
-| Die area | at most 49,300 um2 (goal) | 49,095 um2 | r34, 698ca74 |
-| Layers | M1 to M7 only | nothing on M8, M9, V7, V8 (DRC and LVS pass) | r34, a3ad85d |
-| Placed cells | about 50,000 | 85,509 placed, 100,445 after the ECO (not met; corrected plan in the specification's Size) | r34, a3ad85d |
-| SLVT share | at most 25% (project) | 9.8% | r34, a3ad85d |
-| Tracker depth | 24 to 32 | back-invalidate 31, host 24 | r26, 0f13bb1 |
-| Host, accelerator, dirty rates | 100% each | 100.0, 100.0, 100.0 at `BI_DEPTH` 31 | r26, 0f13bb1; bench in r34 |
-| Host miss to east pins | at most 7 mclk cycles | 6 | bench latency, 0f13bb1 |
-| Through bus | one register stage | 1 fclk cycle | bench latency, 0f13bb1 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | pass (sign-off's `coverage` and `mutants`: 26 of 30, 18 of 20 in control) | r34, a3ad85d |
+| Sign-off | SIGNOFF PASS | not run on the current design; r34 (RTL before the repairs): SIGNOFF FAIL on `record` only | r34, a3ad85d |
+| mclk setup | 800 MHz, 40 ps uncertainty | @SETUP@ | r36, 87179ec |
+| mclk hold | 8 ps uncertainty | r34: +1.2 ps at FF (sign-off) | r34, a3ad85d |
+| Static IR drop | at most 3% per rail at the workload's power | r34: 2.62% VDD, 2.53% VSS at 63.6 mW | r34, a3ad85d |
+| mclk skew over all registers | 40 ps (project) | r36 tree: 46.5 ps at SS, 55.2 ps at FF before its repair; r34: 82.2 and 46.5 ps after the ECO (not met) | r36, 87179ec; r34 |
+| Outline | die 1.6 times taller than wide, 52% start | die 175.446 x 280.800 um (1.6005), starting utilization 54.2% (not met, listed) | r36, 87179ec |
+| Die area | at most 49,300 um2 (goal) | 49,265 um2 | r36, 87179ec |
+| Layers | M1 to M7 only | r34: nothing on M8, M9, V7, V8 (DRC and LVS pass) | r34, a3ad85d |
+| Placed cells | about 50,000 | 89,583 synthesized; r36 placement @PLACED@ (not met; see the specification's Size) | r36, 87179ec |
+| SLVT share | at most 25% (project) | r34: 9.8% | r34, a3ad85d |
+| Tracker depth | 24 to 32 | back-invalidate 32, host 24 | bench, integ head |
+| Host, accelerator, dirty rates | 100% each, at the specification's host (BIRsp 24 cycles after the BISnp) | 100.0, 100.0, 100.0 at `BI_DEPTH` 32; 31 entries leave no spare entry | bench `workload`, integ head |
+| Host miss to east pins | at most 7 mclk cycles | 6 | bench `latency`, integ head |
+| Through bus | one register stage | 1 fclk cycle | bench `latency`, integ head |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | coverage passes; mutants @MUTROW@ | sign-off's `coverage` and `mutants`, integ head |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the two Murphi models (`make model`);
-the full-size RTL with every macro; the self-checking testbench (12 of 12 runs, with the port
-check for an accelerator write behind an earlier read of its line); the seven-metal platform;
-the SDC of both modes; scan chains per clock domain; the four-state reset check; the ECO's
-SRAM clock step with a buffer of its own and its routing among the old wires (r35, r34).
+the full-size RTL with every macro and the seven repairs above; the self-checking testbench
+(12 of 12 runs, with port checks for each repaired rule, `runs/bench_rtl_repairs.rst`); the
+seven-metal platform; the SDC of both modes; scan chains per clock domain; the four-state
+reset check; the ECO's SRAM clock step (r35, r34).
 
 Open:
 
-- SIGNOFF PASS of the current design: r34 failed only `record` (its wire length against r23's recorded figure), and the record now holds r34's wire length; a full sign-off run of r34's database from this repository, then release 1.0 with its tag.
+- A layout of the current RTL and its SIGNOFF PASS: r36 is running (@R36SHORT@). Release 1.0
+  waits for it.
+- Timing of the current RTL in the frozen outline: r36's placement reads @PLACEWNS@ against
+  about -20 ps for the RTL before the repairs (r32), with the cells spread at the placer's
+  lowest density that fits (63%); @DENSITY@
 - A `make signoff` within 6 hours: r34 took about 7 hours 10 minutes with its sign-off run.
-- The project's own checks on r34: the tree stage's skew at FF (42.3 ps against 40 ps) and the cell count (100,445 against 50,000) are listed misses; the SLVT share (9.8%), the scan shift (8 of 8 chains) and the four-state reset check (23 of 23) pass.
-- The view check's session with the functional constraints reads hold -5.8 ps at FF at the ports where sign-off reads +1.2 ps; not traced.
-- Pending rows in `signoff/pending`: `placed_cells`, `clock_skew`, `grid_tracks`.
-- The loss between the global-route estimate and the routed extraction: 66 ps in r34
-  (-4.4 to -70.4 ps), most of it in a few wide nets whose routed trees have about twice the
-  estimate's delay (r32); the ECO rounds recover it. The aim of 20 ps is not met.
-- The ECO times a new SRAM clock net without extraction, so the first round's step came
-  10 to 31 ps later at FF once routed than its estimate (r34); the second round repairs
-  what that leaves. The SRAM clocks are not joined early at the tree stage (design review
-  CT-3).
-- Synthesis writes the source file's path into the netlist (`src` attributes), so a build
-  in another folder hashes a different netlist and runs every stage again.
-- Known deviations and weaknesses of the RTL are listed in the specification. Three mutants
-  survive that change nothing at the ports, and two in control logic (see the test plan).
+- Pending rows in `signoff/pending`: `placed_cells`, `clock_skew`, `grid_tracks`,
+  `starting_utilization`.
+- The loss between the global-route estimate and the routed extraction: 66 ps in r34; the ECO
+  rounds recover it. The aim of 20 ps is not met.
+- The ECO times a new SRAM clock net without extraction (r34: 10 to 31 ps later at FF once
+  routed). The SRAM clocks are not joined early at the tree stage (design review CT-3).
+- The view check's session with the functional constraints read hold -5.8 ps at FF at the
+  ports where sign-off read +1.2 ps (r34); not traced.
+- Synthesis writes the source file's path into the netlist (`src` attributes), so a build in
+  another folder runs every stage again.
+- Known deviations and weaknesses of the RTL are listed in the specification, among them the
+  lowest-index BISnp order and an `mc_awr` hand-off without a reserved place, which share the
+  fixed-priority cause of the repaired finish order but have not been shown to hold a request
+  without bound.
 
 ## Run time
 
@@ -94,9 +111,8 @@ floorplan to placement 17, the clock tree 8 and its repair 34, the global route 
 repair 41, detailed routing 45 (19.3 GB peak), finish 4, the first ECO round 59 and its
 routing from the guides 51, the second round 38 and its routing among the old wires 21,
 the threshold swap 22, the GDS and views 5, then the full sign-off run on 8 jobs
-(77 minutes). The stages took about 5 hours 50 minutes, and the whole run about
-7 hours 10 minutes, over the 6 hours aimed at; its first ECO round and routing ran beside other
-jobs.
+(77 minutes), about 7 hours 10 minutes in all. r36 runs on 8 threads: synthesis of the
+repaired RTL took 11 minutes, floorplan to placement 33 and the clock tree 16.
 
 ## Using the repository
 
