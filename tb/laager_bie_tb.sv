@@ -2728,7 +2728,8 @@ module laager_bie_tb #(
     wait_idle(3000, "32 accelerator writes");
 
     // 40 writebacks with mc_hwr held, idle and between the beats of a line. Each MemWr
-    // takes a host-tracker entry, so RwD takes HOST_DEPTH of them before it waits.
+    // takes a host-tracker entry and one more waits in the RwD input stage, so RwD
+    // takes exactly HOST_DEPTH + 1 of them.
     for (int between = 0; between < 2; between++) begin
       int taken;
       model.note($sformatf("full: 40 writebacks with mc_hwr held %0s", between ? "between the beats of a line" : "idle"));
@@ -2744,9 +2745,9 @@ module laager_bie_tb #(
       taken = 0;
       foreach (tags[i]) if (model.host_txn(tags[i], txn) && txn.accepted >= 0) taken++;
       model.note($sformatf("full: RwD took %0d of the 40 writebacks", taken));
-      if (taken < HOST_DEPTH)
-        model.fail($sformatf("RwD took %0d writebacks with mc_hwr held %0s, expected %0d, one for each host-tracker entry",
-                             taken, between ? "between the beats of a line" : "idle", HOST_DEPTH));
+      if (taken != HOST_DEPTH + 1)
+        model.fail($sformatf("RwD took %0d writebacks with mc_hwr held %0s, expected %0d, one for each host-tracker entry and one in the input stage",
+                             taken, between ? "between the beats of a line" : "idle", HOST_DEPTH + 1));
       model.mc_beats_allowed[CH_HWR] = -1;
       wait_idle(3000, "40 writebacks");
     end
