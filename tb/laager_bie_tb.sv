@@ -1309,6 +1309,20 @@ module laager_bie_tb #(
     end
   endtask
 
+  task automatic wait_beat0(int tag, int limit = 200);
+    htxn_t txn;
+    int guard;
+    guard = 0;
+    while (!(model.host_txn(tag, txn) && txn.beat0_at >= 0)) begin
+      @(posedge mclk);
+      guard++;
+      if (guard > limit) begin
+        model.fail($sformatf("beat 0 of host writeback tag %h never accepted", tag));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_acc(int tag, int limit = 2000);
     int guard;
     guard = 0;
@@ -2309,6 +2323,70 @@ module laager_bie_tb #(
       wait_idle(1000, "read behind a waiting MemWr");
       expect_bisnp(line, BISNP_DATA, 0, since, $sformatf("read %0d cycles after beat 0 of its line's MemWr", offset));
     end
+
+    // A host that writes back a clean line may send the BIRsp after beat 0 of the MemWr.
+    // Reads of 32 exclusive lines take every entry, and the host answers them one at a
+    // time with beat 1 held for 16 cycles after the BIRsp, so that each entry forwards a
+    // line that reaches the buffer only after its BIRsp.
+    model.note("bi_flows: BIRsp between the beats of a clean writeback, in every entry");
+    begin
+      line_t clean_lines[$];
+      int read_tags[$];
+      bit answered[int];
+      birsp_t answer;
+      snoop_t snoop;
+      int wb_tag;
+      int guard;
+
+      // take the lines exclusive and clean
+      for (int i = 0; i < BI_DEPTH; i++) clean_lines.push_back(fresh_line(i % 8, 180 + i / 8));
+      foreach (clean_lines[i]) void'(model.host_request(REQ_MEMRD, SNP_INV, clean_lines[i]));
+      wait_idle(2000, "taking the clean lines");
+
+      // read each line with the snoops held
+      model.snoop_hold = 1;
+      foreach (clean_lines[i]) begin
+        read_tags.push_back(model.acc_request(ACC_READ, clean_lines[i]));
+        model.atxn[read_tags[i]].expect_forward = 1;
+      end
+      guard = 0;
+      while (model.snoops.size() < BI_DEPTH && guard < 400) begin
+        mwait(1);
+        guard++;
+      end
+      if (model.snoops.size() != BI_DEPTH)
+        model.fail($sformatf("%0d BISnp for the reads of %0d clean lines", model.snoops.size(), BI_DEPTH));
+
+      // answer each snoop between the beats of its writeback
+      guard = 0;
+      while (model.snoops.size() > 0 && guard < 4 * BI_DEPTH) begin
+        snoop = model.snoops[0];
+        guard++;
+        rwd_hold_beat1 = 1;
+        wb_tag = model.host_writeback(snoop.line, META_I, 1);
+        wait_beat0(wb_tag);
+        since = model.cycle;
+        answer.bitag = snoop.bitag;
+        answer.opcode = BIRSP_I;
+        answer.offer_at = 0;
+        answer.clean = 0;
+        model.snoops[0].phase = 4;
+        model.birsp_q.push_back(answer);
+        while (model.birsp_time(int'(snoop.bitag)) < since && model.cycle - since < 100) mwait(1);
+        mwait(16);
+        rwd_hold_beat1 = 0;
+        wait_until_accepted(wb_tag);
+        answered[int'(snoop.bitag[IDX_W-1:0])] = 1;
+      end
+      model.snoop_hold = 0;
+      wait_idle(2000, "reads answered between the beats of clean writebacks");
+      model.note($sformatf("bi_flows: %0d of %0d entries forwarded a line whose beat 1 followed the BIRsp",
+                           answered.num(), BI_DEPTH));
+      if (answered.num() != BI_DEPTH)
+        model.fail($sformatf("only %0d of %0d entries were answered between the beats of a clean writeback",
+                             answered.num(), BI_DEPTH));
+    end
+    host_flush();
 
     // random mix on a few lines
     model.note("bi_flows: random mix on few lines");
