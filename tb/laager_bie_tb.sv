@@ -1854,6 +1854,7 @@ module laager_bie_tb #(
 
   task automatic test_bi_flows();
     htxn_t txn;
+    int filler_count;
     line_t line;
     line_t other;
     int tag;
@@ -2489,6 +2490,78 @@ module laager_bie_tb #(
         model.fail($sformatf("BIConflictAck came before the Cmp-E of an upgrade looked up %0d cycles before the eviction of its line", gap));
       model.snoop_latency = 20;
     end
+    host_flush();
+
+    // Blocked reads hold the lowest host-tracker entries, and with NDR held low two reads
+    // and then an upgrade of W complete. The first Cmp-S waits in the NDR register and the
+    // second one ahead of the Cmp-E of the upgrade. A miss 6 cycles behind the upgrade
+    // evicts W. The BIConflictAck of W must follow the Cmp-E, and the sweep over the
+    // number of blocked reads moves the upgrade through the host-tracker entries.
+    model.note("bi_flows: BIConflict of an upgrade whose Cmp-E waits behind other NDRs");
+    filler_count = 0;
+    for (int blocked = 0; blocked <= HOST_DEPTH - 5; blocked++) begin
+      line_t set_a[4];
+      line_t held[$];
+      int held_tags[$];
+      line_t probe;
+      line_t victim;
+      int victim_way;
+      int upgrade;
+      fill_set(6, 120 + blocked, H_S, set_a);
+
+      // find the victim pointer with one eviction in the bank
+      probe = fresh_line(6, 120 + blocked);
+      since = model.cycle;
+      host_get(probe, 0);
+      wait_idle(1000, "eviction that finds the victim pointer");
+      victim_way = -1;
+      foreach (set_a[way]) if (model.count_bisnp(set_a[way], BISNP_INV, since) == 1) victim_way = way;
+      if (victim_way < 0) begin
+        model.fail("no eviction in a full set of shared lines");
+        continue;
+      end
+      victim = set_a[(victim_way + 1) % 4];
+
+      // block reads behind unanswered snoops of accelerator writes
+      for (int i = 0; i < blocked; i++) begin
+        held.push_back(fresh_line(filler_count % 4, 60 + filler_count / 4));
+        filler_count++;
+      end
+      foreach (held[i]) held_tags.push_back(model.host_request(REQ_MEMRD, SNP_DATA, held[i]));
+      foreach (held_tags[i]) wait_host(held_tags[i]);
+      foreach (held[i]) model.host_drop(held[i]);
+      model.snoop_latency = 100000;
+      foreach (held[i]) void'(model.acc_request(ACC_WRITE, held[i]));
+      while (model.snoops.size() < blocked && model.cycle - since < 2000) mwait(1);
+      held_tags.delete();
+      foreach (held[i]) held_tags.push_back(model.host_request(REQ_MEMRD, SNP_DATA, held[i]));
+      foreach (held_tags[i]) wait_until_accepted(held_tags[i]);
+
+      // send two reads, the upgrade and the miss that evicts W
+      model.snoop_latency = 2;
+      force_ndr_low = 1;
+      since = model.cycle;
+      void'(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(5, 120 + blocked)));
+      void'(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(5, 160 + blocked)));
+      mwait(2);
+      upgrade = model.host_request(REQ_MEMRD, SNP_INV, victim);
+      model.note($sformatf("bi_flows: upgrade tag %h of line %h behind %0d blocked reads and two NDRs", upgrade, victim, blocked));
+      mwait(6);
+      void'(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(6, 120 + blocked)));
+      mwait(40);
+      force_ndr_low = 0;
+      mwait(20);
+      if (model.count_bisnp(victim, BISNP_INV, since) != 1)
+        model.fail($sformatf("miss behind the upgrade with %0d blocked reads did not evict the upgraded line", blocked));
+      if (model.acked_blocked.exists(upgrade))
+        model.fail($sformatf("BIConflictAck came before the Cmp-E of an upgrade behind other NDRs, with %0d blocked reads", blocked));
+
+      // answer the held snoops
+      foreach (model.snoops[i]) model.snoops[i].due = model.cycle;
+      model.snoop_latency = 20;
+      wait_idle(2000, $sformatf("upgrade behind other NDRs with %0d blocked reads", blocked));
+    end
+    model.note($sformatf("bi_flows: upgrade behind other NDRs with 0 to %0d blocked reads", HOST_DEPTH - 5));
     host_flush();
   endtask
 
