@@ -181,10 +181,13 @@ Each run is one plusargs entry. ``+seed=N`` sets the random choices of the model
        from 4 cycles before to 4 cycles after it. A host request blocked at its lookup in
        each cycle around two requests blocked at the race check. An accelerator read 0 to
        20 cycles after beat 0 of a ``MemWr`` that waits in the RwD input behind two
-       writebacks held at ``mc_hwr``. A random mix on a few lines. With ``bi_limit`` 1, a
-       host upgrade of line W accepted 1 to 5 cycles behind a miss that waits for the only
-       entry while a miss ahead of both evicts W. The host answers the ``BISnpInv`` of W
-       only after its ``BIConflictAck``.
+       writebacks held at ``mc_hwr``. Reads of 32 exclusive lines, one in each entry, each
+       answered with the BIRsp between the beats of a clean writeback. A random mix on a
+       few lines. With ``bi_limit`` 1, a host upgrade of line W accepted 1 to 5 cycles
+       behind a miss that waits for the only entry while a miss ahead of both evicts W. The
+       host answers the ``BISnpInv`` of W only after its ``BIConflictAck``. An upgrade of W
+       whose ``Cmp-E`` waits on NDR behind two other host NDRs while a miss evicts W, with 0
+       to 19 blocked reads holding host-tracker entries.
      - DR-1, R5-1, R5-3
      -
    * - ``evictions``
@@ -293,6 +296,13 @@ input when the ``BIRspI`` arrives. The case runs with an accelerator read entry 
 write entry. The memory-controller and ``acc_rsp`` checks require the line on ``mc_hwr``,
 and the read entry's forwarded line, to carry the data of that ``MemWr``.
 
+A second case in ``bi_flows`` puts the answer between the beats of the ``MemWr`` itself. The
+accelerator reads 32 lines that the host holds exclusive and clean, so that every
+back-invalidate entry is live. The host then answers one snoop at a time. It sends beat 0 of
+the ``MemWr``, then the ``BIRspI``, and beat 1 only 16 cycles after the BIRsp handshake. Each
+entry must forward the line of its own ``MemWr``, so a read that goes ahead before beat 1 has
+reached the line buffer shows a beat from another line on ``acc_rsp`` and ``mc_hwr``.
+
 Finish of entries and waiting for an entry
 ------------------------------------------
 
@@ -313,13 +323,29 @@ the engine to this in every run, and four cases provoke it.
   its ``BIConflictAck``. Every request must be answered within 3,000 cycles. After a hang
   the case resets the mclk domain, so that the next offset still runs.
 
+Acknowledgement behind a waiting Cmp
+------------------------------------
+
+The interface orders a ``BIConflictAck`` after the NDR of a request to its line that was
+looked up before the entry was taken. ``bi_flows`` holds such an NDR on the port while other
+host NDRs wait ahead of it, so that the acknowledgement could otherwise share a transfer with
+an earlier message. Blocked reads first hold the lowest host-tracker entries. With
+``cxl_s2m_ndr_ready`` low, the host sends two reads of other lines, an upgrade of a shared
+line W, and 6 cycles later a miss to W's full set that evicts W. The first ``Cmp-S`` waits
+in the NDR output register and the second one ahead of the upgrade's ``Cmp-E``. The host
+answers the ``BISnpInv`` of W with a BIConflict, and NDR is released 40 cycles after the
+miss. The case fails when the ``BIConflictAck`` comes before the ``Cmp-E``, or when the miss
+does not evict W. It runs with 0 to 19 blocked reads, which places the upgrade in
+host-tracker entries 2 to 21 while the engine gives each request the lowest free entry.
+
 Writebacks at the ports
 -----------------------
 
 Four cases check host writebacks and the entries that wait on them.
 
 * ``full`` has the host write back 40 modified lines with ``mc_hwr_ready`` low, once from
-  idle and once after one beat. RwD must take ``HOST_DEPTH`` of them before it waits.
+  idle and once after one beat. RwD must take exactly ``HOST_DEPTH`` + 1 of them, one for
+  each host-tracker entry and one in the RwD input stage.
 * ``bi_flows`` holds two writebacks at ``mc_hwr``, the first between its beats, so that beat
   0 of a third ``MemWr`` waits in the RwD input. An accelerator read of the third line
   follows 0 to 20 cycles after that beat. From 50 to 53 cycles after the read, ``mc_hwr``
@@ -345,7 +371,7 @@ Results
 
 The runs below were made with ``tb/run_bench.sh`` on the RTL with its repairs (0ad21b9), at
 the design's ``BI_DEPTH`` of 32, with Verilator 5.046. Every run passes. The whole set takes
-about 8 s for 177 us of simulated time, of which ``ahb`` takes 2.4 s for the counter
+about 8 s for 185 us of simulated time, of which ``ahb`` takes 2.4 s for the counter
 saturation, and the build about three minutes with two threads.
 
 .. list-table::
@@ -369,9 +395,10 @@ saturation, and the build about three minutes with two threads.
      - ``miss_latency_cycles`` 6, ``rr_latency_cycles`` 1
    * - ``test=bi_flows,seed=1``
      - pass
-     - 1.3
-     - 2,126 reads checked against the write history. The upgrade is acknowledged before
-       its NDR at every offset. Longest finish wait 141 cycles
+     - 1.8
+     - 2,760 reads checked against the write history. The upgrade is acknowledged before
+       its NDR at every offset. All 32 entries forward a line whose beat 1 follows the
+       BIRsp. Longest finish wait 141 cycles
    * - ``test=evictions,seed=1``
      - pass
      - 0.6
@@ -463,9 +490,9 @@ Mutants
 -------
 
 You can repeat the mutant check with ``signoff run signoff/laager_bie.toml --only mutants``.
-It needs 26 of the 30 mutants drawn over all modules and 14 of the 20 in control logic. It
-has not been run on the RTL with its repairs. On the RTL before them, the draw over all
-modules caught 27, and the control draw 18. Two control survivors were caught by cases added
+It needs 26 of the 30 mutants drawn over all modules and 14 of the 20 in control logic. On
+the RTL with its repairs, the draw over all modules catches 28 and the control draw 18, and
+the check passes in about 9 minutes with four jobs. Five mutants are caught by cases added
 for them:
 
 .. list-table::
@@ -475,16 +502,28 @@ for them:
    * - Mutant
      - Changes at the ports
      - Caught by
+   * - ``wb_buffered`` of back-invalidate entry 2 stuck at 1 (0)
+     - A read entry whose writeback has attached forwards from a stale slot before the
+       line is in the buffer
+     - BIRsp between the beats of a clean writeback, in ``bi_flows``
+   * - ``active`` of host-tracker entry 9 held at 0 (3)
+     - A ``BIConflictAck`` no longer waits for the NDR of a request in that entry, so it
+       can pass the ``Cmp-E`` of an upgrade that was looked up first
+     - Upgrade behind other NDRs with 7 blocked reads, in ``bi_flows``
+   * - ``valid`` of host-tracker entry 1 set in every cycle (28)
+     - The entry is never free again, so RwD takes one ``MemWr`` fewer with ``mc_hwr``
+       held
+     - 40 writebacks with ``mc_hwr`` held, in ``full``
    * - ``waiting`` of the accelerator lane held at 0 (95)
      - A waiting request issues a lookup every few cycles, and host hits to its bank drop
        to 75%
      - Host hits beside a waiting accelerator request, in ``rates``
-   * - Enable of ``s6_way`` inverted in filter bank 6 (98)
+   * - Enable of ``s6_way`` inverted in filter bank 6 (99)
      - The way being written can be chosen as the victim, so a new line is evicted at
        once
      - The way being written is not the victim, in ``evictions``
 
-The other survivors change nothing at the ports:
+The survivors change nothing at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -492,26 +531,19 @@ The other survivors change nothing at the ports:
 
    * - Mutant
      - Reason
-   * - Line buffer write enable stuck at 1 (12)
+   * - Line buffer write enable stuck at 1 (13)
      - It also writes during each read. The macro model returns the old word, and every row
        is read exactly once before its slot is written again.
    * - Chip enable of filter bank 3 stuck at 1 (21)
      - It adds reads in cycles in which stage 4 holds no lookup, and no register takes
        that data.
-   * - ``accel`` of slot 17 stuck at 1 (25)
-     - The bit matters only when a writeback frees slot 17. A writeback takes the lowest
-       free slot and an accelerator line the highest. At most two writebacks are in the
-       buffer, so a writeback above slot 1 needs an accelerator line in slot 0 or 1. That
-       line needs slots 2 to 31 taken with fewer than 30 accelerator lines, so a writeback
-       above slot 1. Neither can happen first, and writebacks stay in slots 0 and 1.
    * - Hold value of ``direct`` in the RwD lane stuck at 1 (90)
      - It changes ``direct`` only while the lane waits in its header state. The register is
        read only in the beat states and is written on the way out of the header state.
-   * - Reset of ``seq_settle`` held in the end sequencer (102)
-     - An accelerator entry ends two cycles sooner after its end-of-entry lookup. The
-       lookup is ahead of every later lookup of its set in the bank pipeline, so the
-       released requests still see its update. The interface then gave no latency from
-       ``BIRsp`` to the release of a waiting request, so no test could tell.
+   * - Reset term of the clock gate of entry 10 of the memory-controller job queue held
+       at 0 (98)
+     - The entry holds data without a reset, and a push always writes it before the queue
+       reads it, so the value that it would take in reset is never seen.
 
 What is not checked
 -------------------
@@ -539,5 +571,8 @@ The checks of the ports have the following gaps.
 * The ``bi_flows`` case of an upgrade behind a miss that waits for an entry checks that every
   request completes. It prints whether the ``BIConflictAck`` came before the upgrade's NDR,
   but it does not fail on the other order.
+* The case of an upgrade behind other NDRs reaches host-tracker entries 2 to 21 only while
+  the engine gives each M2S Req the lowest free entry, which the ports do not show. It never
+  places the upgrade in entry 0 or 1.
 * The bench runs at ``HOST_DEPTH`` 24 only, so the host-tracker rules are not run at 32
   entries.
