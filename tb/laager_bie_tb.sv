@@ -1309,6 +1309,20 @@ module laager_bie_tb #(
     end
   endtask
 
+  task automatic wait_beat0(int tag, int limit = 200);
+    htxn_t txn;
+    int guard;
+    guard = 0;
+    while (!(model.host_txn(tag, txn) && txn.beat0_at >= 0)) begin
+      @(posedge mclk);
+      guard++;
+      if (guard > limit) begin
+        model.fail($sformatf("beat 0 of host writeback tag %h never accepted", tag));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_acc(int tag, int limit = 2000);
     int guard;
     guard = 0;
@@ -1840,6 +1854,7 @@ module laager_bie_tb #(
 
   task automatic test_bi_flows();
     htxn_t txn;
+    int filler_count;
     line_t line;
     line_t other;
     int tag;
@@ -2310,6 +2325,70 @@ module laager_bie_tb #(
       expect_bisnp(line, BISNP_DATA, 0, since, $sformatf("read %0d cycles after beat 0 of its line's MemWr", offset));
     end
 
+    // A host that writes back a clean line may send the BIRsp after beat 0 of the MemWr.
+    // Reads of 32 exclusive lines take every entry, and the host answers them one at a
+    // time with beat 1 held for 16 cycles after the BIRsp, so that each entry forwards a
+    // line that reaches the buffer only after its BIRsp.
+    model.note("bi_flows: BIRsp between the beats of a clean writeback, in every entry");
+    begin
+      line_t clean_lines[$];
+      int read_tags[$];
+      bit answered[int];
+      birsp_t answer;
+      snoop_t snoop;
+      int wb_tag;
+      int guard;
+
+      // take the lines exclusive and clean
+      for (int i = 0; i < BI_DEPTH; i++) clean_lines.push_back(fresh_line(i % 8, 180 + i / 8));
+      foreach (clean_lines[i]) void'(model.host_request(REQ_MEMRD, SNP_INV, clean_lines[i]));
+      wait_idle(2000, "taking the clean lines");
+
+      // read each line with the snoops held
+      model.snoop_hold = 1;
+      foreach (clean_lines[i]) begin
+        read_tags.push_back(model.acc_request(ACC_READ, clean_lines[i]));
+        model.atxn[read_tags[i]].expect_forward = 1;
+      end
+      guard = 0;
+      while (model.snoops.size() < BI_DEPTH && guard < 400) begin
+        mwait(1);
+        guard++;
+      end
+      if (model.snoops.size() != BI_DEPTH)
+        model.fail($sformatf("%0d BISnp for the reads of %0d clean lines", model.snoops.size(), BI_DEPTH));
+
+      // answer each snoop between the beats of its writeback
+      guard = 0;
+      while (model.snoops.size() > 0 && guard < 4 * BI_DEPTH) begin
+        snoop = model.snoops[0];
+        guard++;
+        rwd_hold_beat1 = 1;
+        wb_tag = model.host_writeback(snoop.line, META_I, 1);
+        wait_beat0(wb_tag);
+        since = model.cycle;
+        answer.bitag = snoop.bitag;
+        answer.opcode = BIRSP_I;
+        answer.offer_at = 0;
+        answer.clean = 0;
+        model.snoops[0].phase = 4;
+        model.birsp_q.push_back(answer);
+        while (model.birsp_time(int'(snoop.bitag)) < since && model.cycle - since < 100) mwait(1);
+        mwait(16);
+        rwd_hold_beat1 = 0;
+        wait_until_accepted(wb_tag);
+        answered[int'(snoop.bitag[IDX_W-1:0])] = 1;
+      end
+      model.snoop_hold = 0;
+      wait_idle(2000, "reads answered between the beats of clean writebacks");
+      model.note($sformatf("bi_flows: %0d of %0d entries forwarded a line whose beat 1 followed the BIRsp",
+                           answered.num(), BI_DEPTH));
+      if (answered.num() != BI_DEPTH)
+        model.fail($sformatf("only %0d of %0d entries were answered between the beats of a clean writeback",
+                             answered.num(), BI_DEPTH));
+    end
+    host_flush();
+
     // random mix on a few lines
     model.note("bi_flows: random mix on few lines");
     random_mix(10000, 12, 2);
@@ -2411,6 +2490,78 @@ module laager_bie_tb #(
         model.fail($sformatf("BIConflictAck came before the Cmp-E of an upgrade looked up %0d cycles before the eviction of its line", gap));
       model.snoop_latency = 20;
     end
+    host_flush();
+
+    // Blocked reads hold the lowest host-tracker entries, and with NDR held low two reads
+    // and then an upgrade of W complete. The first Cmp-S waits in the NDR register and the
+    // second one ahead of the Cmp-E of the upgrade. A miss 6 cycles behind the upgrade
+    // evicts W. The BIConflictAck of W must follow the Cmp-E, and the sweep over the
+    // number of blocked reads moves the upgrade through the host-tracker entries.
+    model.note("bi_flows: BIConflict of an upgrade whose Cmp-E waits behind other NDRs");
+    filler_count = 0;
+    for (int blocked = 0; blocked <= HOST_DEPTH - 5; blocked++) begin
+      line_t set_a[4];
+      line_t held[$];
+      int held_tags[$];
+      line_t probe;
+      line_t victim;
+      int victim_way;
+      int upgrade;
+      fill_set(6, 120 + blocked, H_S, set_a);
+
+      // find the victim pointer with one eviction in the bank
+      probe = fresh_line(6, 120 + blocked);
+      since = model.cycle;
+      host_get(probe, 0);
+      wait_idle(1000, "eviction that finds the victim pointer");
+      victim_way = -1;
+      foreach (set_a[way]) if (model.count_bisnp(set_a[way], BISNP_INV, since) == 1) victim_way = way;
+      if (victim_way < 0) begin
+        model.fail("no eviction in a full set of shared lines");
+        continue;
+      end
+      victim = set_a[(victim_way + 1) % 4];
+
+      // block reads behind unanswered snoops of accelerator writes
+      for (int i = 0; i < blocked; i++) begin
+        held.push_back(fresh_line(filler_count % 4, 60 + filler_count / 4));
+        filler_count++;
+      end
+      foreach (held[i]) held_tags.push_back(model.host_request(REQ_MEMRD, SNP_DATA, held[i]));
+      foreach (held_tags[i]) wait_host(held_tags[i]);
+      foreach (held[i]) model.host_drop(held[i]);
+      model.snoop_latency = 100000;
+      foreach (held[i]) void'(model.acc_request(ACC_WRITE, held[i]));
+      while (model.snoops.size() < blocked && model.cycle - since < 2000) mwait(1);
+      held_tags.delete();
+      foreach (held[i]) held_tags.push_back(model.host_request(REQ_MEMRD, SNP_DATA, held[i]));
+      foreach (held_tags[i]) wait_until_accepted(held_tags[i]);
+
+      // send two reads, the upgrade and the miss that evicts W
+      model.snoop_latency = 2;
+      force_ndr_low = 1;
+      since = model.cycle;
+      void'(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(5, 120 + blocked)));
+      void'(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(5, 160 + blocked)));
+      mwait(2);
+      upgrade = model.host_request(REQ_MEMRD, SNP_INV, victim);
+      model.note($sformatf("bi_flows: upgrade tag %h of line %h behind %0d blocked reads and two NDRs", upgrade, victim, blocked));
+      mwait(6);
+      void'(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(6, 120 + blocked)));
+      mwait(40);
+      force_ndr_low = 0;
+      mwait(20);
+      if (model.count_bisnp(victim, BISNP_INV, since) != 1)
+        model.fail($sformatf("miss behind the upgrade with %0d blocked reads did not evict the upgraded line", blocked));
+      if (model.acked_blocked.exists(upgrade))
+        model.fail($sformatf("BIConflictAck came before the Cmp-E of an upgrade behind other NDRs, with %0d blocked reads", blocked));
+
+      // answer the held snoops
+      foreach (model.snoops[i]) model.snoops[i].due = model.cycle;
+      model.snoop_latency = 20;
+      wait_idle(2000, $sformatf("upgrade behind other NDRs with %0d blocked reads", blocked));
+    end
+    model.note($sformatf("bi_flows: upgrade behind other NDRs with 0 to %0d blocked reads", HOST_DEPTH - 5));
     host_flush();
   endtask
 
@@ -2728,7 +2879,8 @@ module laager_bie_tb #(
     wait_idle(3000, "32 accelerator writes");
 
     // 40 writebacks with mc_hwr held, idle and between the beats of a line. Each MemWr
-    // takes a host-tracker entry, so RwD takes HOST_DEPTH of them before it waits.
+    // takes a host-tracker entry and one more waits in the RwD input stage, so RwD
+    // takes exactly HOST_DEPTH + 1 of them.
     for (int between = 0; between < 2; between++) begin
       int taken;
       model.note($sformatf("full: 40 writebacks with mc_hwr held %0s", between ? "between the beats of a line" : "idle"));
@@ -2744,9 +2896,9 @@ module laager_bie_tb #(
       taken = 0;
       foreach (tags[i]) if (model.host_txn(tags[i], txn) && txn.accepted >= 0) taken++;
       model.note($sformatf("full: RwD took %0d of the 40 writebacks", taken));
-      if (taken < HOST_DEPTH)
-        model.fail($sformatf("RwD took %0d writebacks with mc_hwr held %0s, expected %0d, one for each host-tracker entry",
-                             taken, between ? "between the beats of a line" : "idle", HOST_DEPTH));
+      if (taken != HOST_DEPTH + 1)
+        model.fail($sformatf("RwD took %0d writebacks with mc_hwr held %0s, expected %0d, one for each host-tracker entry and one in the input stage",
+                             taken, between ? "between the beats of a line" : "idle", HOST_DEPTH + 1));
       model.mc_beats_allowed[CH_HWR] = -1;
       wait_idle(3000, "40 writebacks");
     end
