@@ -1,0 +1,70 @@
+r36: the repaired RTL in the frozen outline, and the placement density
+=======================================================================
+
+r36 is ``make signoff THREADS=8`` in a clean clone of 87179ec, the first layout of the RTL
+with the seven port repairs and ``BI_DEPTH`` 32. Synthesis gives 89,583 cells with 11,839.4
+um2 of cells, 9.5% more cell area than the frozen netlist of run r10 (10,808 um2). Sized at
+the specification's 52% from this netlist, the die would be 179.064 x 286.470 um (51,297 um2),
+over the specification's 49,300 um2. The floorplan stage now sizes the outline from the
+frozen netlist's cell area instead, so the die stays 175.446 x 280.800 um (49,265 um2) and the
+starting utilization is 54.2% (pending row ``starting_utilization``).
+
+Cause
+-----
+
+At placement r36 read -185.2 ps of setup on 946 endpoints, against about -20 ps for the RTL
+before the repairs (r32), and the tree's repair left -213.7 ps on 2,157 endpoints::
+
+   [INFO GPL-0059] Movable instances area:      18685.200 um^2 (+0.00%)
+   [INFO GPL-0058] White space area:            29526.016 um^2 (+0.00%)
+   [INFO GPL-0063] New Target Density:             0.6328
+   mclk setup WNS -185.2 ps, TNS -60321.5 ps, 946 failing endpoints
+   report: setup mclk SS wns   -213.7 tns  -124752.3 violators   2157
+
+The failing paths were spread over the whole design, not over the repaired logic: 67 groups
+of start and end registers, the worst being the race check into ``u_host_lane.late_idx``,
+the ``mc_ard`` queue from the accelerator lane and the replay of the host tracker. The
+movable cells need 63.3% of the free area, above the flow's target density of 0.60, so the
+placer raised the target to that floor and spread the cells evenly, which left the timing
+drive no room to pull critical cells together. r34's netlist needed less than 0.60 of its
+free area, so the same setting served there.
+
+Two trials from r36's netlist, each to placement:
+
+- r36e, the outline sized at 52% from the repaired netlist, density 0.60: the floor is again
+  about 0.63 and placement reads -97.4 ps on 407 endpoints.
+- r36d, the frozen outline with a target density of 0.68: the placer ends at 0.71 with its
+  routability inflation, and placement reads -8.2 ps on 19 endpoints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Run
+     - Die (um)
+     - Target density
+     - Placement, mclk setup (endpoints)
+   * - r36
+     - 175.446 x 280.800
+     - 0.60 (raised to 0.633)
+     - -185.2 ps (946), HPWL 1.017e6 um
+   * - r36e
+     - 179.064 x 286.470
+     - 0.60 (raised to 0.631)
+     - -97.4 ps (407), HPWL 0.963e6 um
+   * - r36d
+     - 175.446 x 280.800
+     - 0.68 (0.712 with inflation)
+     - -8.2 ps (19), HPWL 0.943e6 um
+
+Fix
+---
+
+The placement density is 0.68 (d9656e0). r36 was stopped in its global route. r36d's build
+folder, whose floorplan and placement equal what d9656e0 builds, was then taken on by
+``make signoff THREADS=8`` at d9656e0, which kept its finished stages by their input hashes
+and started at the clock tree (20:40 UTC). Its later stages are recorded in the runs table
+as they finish. Routability at the higher density is judged at its global route.
+
+Not checked: r36e was not taken past placement, and no density other than 0.60 and 0.68 was
+tried.
