@@ -450,12 +450,12 @@ Coverage
 --------
 
 You can repeat the coverage check with ``signoff run signoff/laager_bie.toml --only
-coverage``. It has not been run on the RTL with its repairs. On the RTL before them, all runs
-together reached every line and branch except the two below. Four branches were reached only
-after directed cases were added: the reset path in test mode (``bie_reset_sync``), the
-saturation of both ``STATUS0`` counters (``bie_status``), and the end sequencer of
-``bie_bi_tracker`` finding a ``MemWr`` of its line still in the RwD input (the clean
-writeback case of ``bi_flows``, in two places).
+coverage``. On the RTL with its repairs all runs together reach 1,282 of 1,290 lines (99.4%)
+and 606 of 612 branches (99.0%), against 90% required. The branches not reached are listed
+below. Four branches were reached only after directed cases were added: the reset path in
+test mode (``bie_reset_sync``), the saturation of both ``STATUS0`` counters (``bie_status``),
+and the end sequencer of ``bie_bi_tracker`` finding a ``MemWr`` of its line still in the RwD
+input (the clean writeback case of ``bi_flows``).
 
 .. list-table::
    :header-rows: 1
@@ -466,15 +466,26 @@ writeback case of ``bi_flows``, in two places).
      - Kind
      - Reason
    * - ``bie_bi_tracker``
-     - 424, ``default``
+     - 461, ``default``
      - case
-     - The end sequencer has seven named states in a 3-bit register. Reset and every
-       transition give a named state, so the eighth code never occurs.
+     - The finish sequencer has five named states in a 3-bit register. Reset and every
+       transition give a named state, so the other codes never occur.
    * - ``bie_mc_port``
-     - 440, ``default``
+     - 461, ``default``
      - case
      - The buffer owner has three named states in a 2-bit register, and the fourth code
        never occurs for the same reason.
+   * - ``bie_bi_tracker``
+     - 286, 444, 498
+     - cond_then, if, if
+     - The hold of every entry end while a RwD header is undecided, and the finish
+       sequencer's return and skip when a writeback of its line is still ahead in the RwD
+       input at the read step. No run reaches them, and no case was written for them.
+   * - ``bie_host_tracker``
+     - 235
+     - else
+     - A replay that is not taken in the cycle it is offered. No run reaches it, and no
+       case was written for it.
 
 Each of the new cases was seen to fail on a copy of the RTL with the branch taken out: the
 reset synchronizer without its test-mode path, both counters without saturation, and the

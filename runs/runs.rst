@@ -379,6 +379,42 @@ record in this folder.
      -
      -
      - copy 10 of 12 (``bi_flows``, and ``evictions`` by the port check alone), committed RTL 12 of 12 with unchanged figures
+   * - bench_rtl_repairs
+     - bench with the port checks of the seven repairs, on the RTL of 4943f63 (``BI_DEPTH`` 31) and on the repaired RTL (``BI_DEPTH`` 32)
+     - bench, all twelve runs
+     -
+     -
+     -
+     -
+     -
+     - before 7 of 12 (``latency``, ``bi_flows``, ``evictions``, ``full``, ``ahb`` fail on the new checks), after 12 of 12
+   * - r36
+     - make signoff THREADS=8 in a clean clone of 87179ec (repaired RTL, ``BI_DEPTH`` 32, frozen outline), placement density 0.60; stopped
+     - global route (stopped)
+     - -185.2 (946) at placement; -213.7 (2,157) after the tree's repair
+     - -60,321.5 at placement
+     - -46.9 (FF, 1,836) after the tree's repair
+     -
+     -
+     - 89,583 synthesized, 11,839 um2; placement at the density floor of 0.633
+   * - r36e
+     - r36's netlist in an outline sized at 52% (179.064 x 286.470 um), density 0.60; trial
+     - placement
+     - -97.4 (407)
+     - -11,137.8
+     -
+     -
+     -
+     - 56.9% placed utilization
+   * - r36d
+     - r36's netlist in the frozen outline, density 0.68; taken on by make signoff THREADS=8 at d9656e0
+     - placement; then @R36D_STAGE@
+     - -8.2 (19) at placement@R36D_WNS@
+     - -41.8 at placement
+     - @R36D_HOLD@
+     - @R36D_OVF@
+     -
+     - 59.3% placed utilization
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS
