@@ -12,10 +12,10 @@ register stage.
 
 ![placed layout, cells coloured by unit](runs/layout_placed.png)
 
-The picture is the placed database of run r34 (`3_3_place`), the current design's layout,
-with the standard cells coloured by top-level unit and the SRAM macros named.
-`runs/layout_clock.png` shows its clock tree and `runs/layout_routed.png` its routed M5 to M7
-wiring after both ECO rounds. All three are drawn by `flow/scripts/layout_views.py`
+The picture is the placed database of run r36d (`3_3_place`), the current RTL in the frozen
+outline, with the standard cells coloured by top-level unit and the SRAM macros named.
+`runs/layout_clock.png` and `runs/layout_routed.png` are still r34's clock tree and routed M5
+to M7 wiring, of the RTL before the repairs. All three are drawn by `flow/scripts/layout_views.py`
 (`make pictures`).
 
 ## Status
@@ -24,13 +24,14 @@ wiring after both ECO rounds. All three are drawn by `flow/scripts/layout_views.
 with a testbench check that fails on the RTL before the repair, and the back-invalidate
 tracker is built at its planned depth of 32, which carries the sustained rates at the
 specification's host. The testbench passes 12 of 12 runs on it, and sign-off's `design`,
-`bench` and `coverage` checks pass (@MUTANTS@). No layout of this RTL has finished yet: run
-r36, `make signoff THREADS=8` in a clean clone of 87179ec, @R36@.
+`bench`, `coverage` and `mutants` checks pass (mutants 28 of 30 and 18 of 20 in control logic).
+No layout of this RTL has finished yet. Run r36d, `make signoff THREADS=8` at d9656e0 on the
+placement of a density trial, @R36D@ (`runs/r36_placement_density.rst`).
 
 The last finished layout, r34 (`make signoff` of a3ad85d, the RTL before the repairs at
 `BI_DEPTH` 31), ended `SIGNOFF FAIL` on `record` only, with every layout check passing
 (setup +10.0 ps at SS, hold +1.2 ps at FF, static IR drop 2.62% on VDD); its database is not
-kept, and its figures below describe that RTL, not the current one. The pictures above are
+kept, and its figures below describe that RTL, not the current one. The clock and routed pictures are
 r34's.
 
 RTL repairs in this design, with the interface rule that each restores:
@@ -58,20 +59,20 @@ hold at FF. Figures that rest on the SRAM macros have only their typical view be
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | not run on the current design; r34 (RTL before the repairs): SIGNOFF FAIL on `record` only | r34, a3ad85d |
-| mclk setup | 800 MHz, 40 ps uncertainty | @SETUP@ | r36, 87179ec |
+| mclk setup | 800 MHz, 40 ps uncertainty | r36d: -8.2 ps at placement, -100.7 ps after the tree before its repair@SETUPMORE@; r34 (RTL before the repairs): +10.0 ps at SS (sign-off) | r36d, d9656e0; r34, a3ad85d |
 | mclk hold | 8 ps uncertainty | r34: +1.2 ps at FF (sign-off) | r34, a3ad85d |
 | Static IR drop | at most 3% per rail at the workload's power | r34: 2.62% VDD, 2.53% VSS at 63.6 mW | r34, a3ad85d |
-| mclk skew over all registers | 40 ps (project) | r36 tree: 46.5 ps at SS, 55.2 ps at FF before its repair; r34: 82.2 and 46.5 ps after the ECO (not met) | r36, 87179ec; r34 |
-| Outline | die 1.6 times taller than wide, 52% start | die 175.446 x 280.800 um (1.6005), starting utilization 54.2% (not met, listed) | r36, 87179ec |
-| Die area | at most 49,300 um2 (goal) | 49,265 um2 | r36, 87179ec |
+| mclk skew over all registers | 40 ps (project) | r36d tree: 40.0 ps at SS, 32.6 ps at FF before its repair; r34: 82.2 and 46.5 ps after the ECO (not met) | r36d, d9656e0; r34 |
+| Outline | die 1.6 times taller than wide, 52% start | die 175.446 x 280.800 um (1.6005), starting utilization 54.2% (not met, listed) | r36d, d9656e0 |
+| Die area | at most 49,300 um2 (goal) | 49,265 um2 | r36d, d9656e0 |
 | Layers | M1 to M7 only | r34: nothing on M8, M9, V7, V8 (DRC and LVS pass) | r34, a3ad85d |
-| Placed cells | about 50,000 | 89,583 synthesized; r36 placement @PLACED@ (not met; see the specification's Size) | r36, 87179ec |
+| Placed cells | about 50,000 | 89,583 synthesized, 59.3% placed utilization (not met; see the specification's Size) | r36d, d9656e0 |
 | SLVT share | at most 25% (project) | r34: 9.8% | r34, a3ad85d |
-| Tracker depth | 24 to 32 | back-invalidate 32, host 24 | bench, integ head |
-| Host, accelerator, dirty rates | 100% each, at the specification's host (BIRsp 24 cycles after the BISnp) | 100.0, 100.0, 100.0 at `BI_DEPTH` 32; 31 entries leave no spare entry | bench `workload`, integ head |
-| Host miss to east pins | at most 7 mclk cycles | 6 | bench `latency`, integ head |
-| Through bus | one register stage | 1 fclk cycle | bench `latency`, integ head |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | coverage passes; mutants @MUTROW@ | sign-off's `coverage` and `mutants`, integ head |
+| Tracker depth | 24 to 32 | back-invalidate 32, host 24 | bench, 7f9106a |
+| Host, accelerator, dirty rates | 100% each, at the specification's host (BIRsp 24 cycles after the BISnp) | 100.0, 100.0, 100.0 at `BI_DEPTH` 32; 31 entries leave no spare entry | bench `workload`, 7f9106a |
+| Host miss to east pins | at most 7 mclk cycles | 6 | bench `latency`, 7f9106a |
+| Through bus | one register stage | 1 fclk cycle | bench `latency`, 7f9106a |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | lines 99.4%, branches 99.0%; mutants 28 of 30, 18 of 20 in control | sign-off's `coverage` and `mutants`, 7f9106a |
 
 ## Closed and open
 
@@ -83,11 +84,11 @@ reset check; the ECO's SRAM clock step (r35, r34).
 
 Open:
 
-- A layout of the current RTL and its SIGNOFF PASS: r36 is running (@R36SHORT@). Release 1.0
+- A layout of the current RTL and its SIGNOFF PASS: r36d is running (@R36SHORT@). Release 1.0
   waits for it.
-- Timing of the current RTL in the frozen outline: r36's placement reads @PLACEWNS@ against
-  about -20 ps for the RTL before the repairs (r32), with the cells spread at the placer's
-  lowest density that fits (63%); @DENSITY@
+- Timing of the current RTL in the frozen outline: at the stock placement density of 0.60
+  the cells were spread at the placer's floor of 63% and r36 read -185.2 ps at placement; at
+  0.68 r36d reads -8.2 ps. Its routability at that density is judged at its global route.
 - A `make signoff` within 6 hours: r34 took about 7 hours 10 minutes with its sign-off run.
 - Pending rows in `signoff/pending`: `placed_cells`, `clock_skew`, `grid_tracks`,
   `starting_utilization`.
