@@ -104,8 +104,8 @@ Findings
      - high
      - At one eviction a cycle, 32 entries hold only a 28-cycle BIRsp round trip, so the host
        rate measures the testbench host's latency.
-     - The workload's mix, bank pattern and the 20-cycle BIRsp latency are specified, and
-       ``BI_DEPTH`` is derived from them.
+     - The workload's mix, bank pattern and host are specified (BIRsp handshake 24 cycles
+       after the BISnp handshake), and ``BI_DEPTH`` is derived from them.
      - ``workload``, ``rates`` (host answering after 60 cycles, 47.9% at 32 entries in run
        bench_rtl_repairs), run r26 (workload at 24 to 32 entries), the specification's
        Throughput section (workload at 24 to 32 entries on the repaired RTL, full rate at 32
@@ -170,7 +170,7 @@ Findings
      - ``full`` (host reads to 30 lines under back-invalidate, of which 22 hold every
        host-tracker entry that M2S Req may take, a further M2S Req is not accepted, four
        writebacks complete, and 40 writebacks with ``mc_hwr_ready`` low, of which RwD must
-       take ``HOST_DEPTH`` before it waits)
+       take exactly ``HOST_DEPTH`` + 1 before it waits)
    * - R5-5
      - medium
      - With a one-bit generation, a BIRsp that arrives late across two mclk resets matches a
@@ -189,7 +189,7 @@ Findings
 Changes in the RTL
 ==================
 
-The RTL meets three findings in a different way from the fixed plan. These changes have had
+The RTL meets four findings in a different way from the fixed plan. These changes have had
 no review of their own. The protocol models follow the plan, not these changes, so only the
 bench covers them.
 
@@ -222,6 +222,14 @@ bench covers them.
        writes, and ``full`` runs them during dirty traffic.
      - ``full`` (accelerator writes during dirty traffic with ``mc_hwr_ready`` toggling).
        No run measures the dirty rate with accelerator writes
+   * - R5-4
+     - A ``MemWr`` takes any free host-tracker entry, the two reserved ones first, so the
+       pair is a floor for writebacks and not their ceiling. A line goes straight to the
+       ``mc_hwr`` register only while that register is empty.
+     - While ``mc_hwr`` stalls, RwD takes writebacks as long as an entry and a line-buffer
+       slot are free (24 at ``HOST_DEPTH`` 24), where the plan's pair took two.
+     - ``full`` (40 writebacks with ``mc_hwr_ready`` low, from idle and between the beats
+       of a line), run bench_rtl_repairs
 
 Later change to the plan: the power grid
 ========================================
