@@ -524,7 +524,11 @@ the top level as it is. It gives a die of 175.446 x 280.800 um (aspect 1.6005, 4
 around a core of 167.454 x 272.700 um, at 52.0% in the floorplan and 56.4% after placement
 (run r28). The RTL with its repairs has 11,839 um2 of cells (run r36), so the same outline
 starts at 54.2%. This misses the requirements' 52% and stands in ``signoff/pending`` under
-``starting_utilization``. Up to r23 the core, not the die, was 1.6 times taller than wide
+``starting_utilization``. After placement the repaired RTL fills 59.3% of the core (run
+r36d), and its movable cells need 63% of the area that the macros leave free. The placer's
+target density is therefore 0.68. At 0.60 the placer raises the target to that 63% floor and
+spreads the cells evenly, which cost 177 ps of setup at placement (run r36). Up to r23 the
+core, not the die, was 1.6 times taller than wide
 (core 168.912 x 270.270 um in a die of 176.904 x 278.370 um, aspect 1.574). The regions below keep
 their order and scale with the core.
 

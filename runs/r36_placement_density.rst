@@ -63,8 +63,43 @@ Fix
 The placement density is 0.68 (d9656e0). r36 was stopped in its global route. r36d's build
 folder, whose floorplan and placement equal what d9656e0 builds, was then taken on by
 ``make signoff THREADS=8`` at d9656e0, which kept its finished stages by their input hashes
-and started at the clock tree (20:40 UTC). Its later stages are recorded in the runs table
-as they finish. Routability at the higher density is judged at its global route.
+and started at the clock tree (20:40 UTC). The clone was later moved to 43ecf61, whose changes
+from d9656e0 are in the bench, the documents and the run records only, so that its sign-off
+run would use the bench with every new check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage of r36d
+     - Setup SS (ps, endpoints)
+     - Hold FF (ps, endpoints)
+     - Skew SS / FF (ps)
+   * - Placement
+     - -8.2 (19)
+     -
+     -
+   * - Tree, before its repair (4_1_cts)
+     - -100.7 (1,507)
+     - -54.7 (5,266)
+     - 40.0 / 32.6
+   * - Tree and its repair (4_cts, 60 min)
+     - -52.2 (307)
+     - -38.6 (1,209)
+     - 40.8 / 32.7
+   * - Global route (5_1_grt), during its repair
+     - about -13 (335 before the repair)
+     -
+     -
+
+The global route at density 0.68 had overflow at first and was clean after 8 extra
+iterations (14 minutes), with 1,327,693 um of wire and at most 50.9% usage (M3)::
+
+   Total          4990895       1935610           38.78%             0 /  0 /  0
+
+The run was stopped in the global route's repair when the working session ended; its
+databases up to the tree's repair are kept in its build folder. Detailed routing, the ECO
+rounds, the threshold swap and the sign-off run have not run on the repaired RTL.
 
 Not checked: r36e was not taken past placement, and no density other than 0.60 and 0.68 was
 tried.

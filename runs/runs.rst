@@ -408,11 +408,11 @@ record in this folder.
      - 56.9% placed utilization
    * - r36d
      - r36's netlist in the frozen outline, density 0.68; taken on by make signoff THREADS=8 at d9656e0
-     - placement; then @R36D_STAGE@
-     - -8.2 (19) at placement@R36D_WNS@
+     - placement; then make signoff: tree and its repair, global route (0 overflow after 8 extra iterations, 1,327,693 um); stopped with the session in the global route's repair
+     - -8.2 (19) at placement; -100.7 (1,507) after the tree; -52.2 (307) after its repair; about -13 in the global route's repair
      - -41.8 at placement
-     - @R36D_HOLD@
-     - @R36D_OVF@
+     - -54.7 (FF, 5,266) after the tree; -38.6 (FF, 1,209) after its repair
+     - 0 (global route)
      -
      - 59.3% placed utilization
 

@@ -26,7 +26,12 @@ tracker is built at its planned depth of 32, which carries the sustained rates a
 specification's host. The testbench passes 12 of 12 runs on it, and sign-off's `design`,
 `bench`, `coverage` and `mutants` checks pass (mutants 28 of 30 and 18 of 20 in control logic).
 No layout of this RTL has finished yet. Run r36d, `make signoff THREADS=8` at d9656e0 on the
-placement of a density trial, @R36D@ (`runs/r36_placement_density.rst`).
+placement of a density trial, had built its clock tree (setup -52.2 ps on 307 endpoints at
+SS and hold -38.6 ps at FF after the tree's repair, skew 40.8 and 32.7 ps) and routed globally with no overflow (after 8 extra
+iterations, 1.33e6 um), and its global-route repair stood at about -13 ps when this commit was
+made. The run stops with this landing, so detailed routing, the ECO rounds and the sign-off
+run are still to run. Its finished stages are kept in its build folder outside the repository (`runs/r36_placement_density.rst`). CI (`.ci/run` with an empty HOME) passed in a fresh clone
+of cc6c73a.
 
 The last finished layout, r34 (`make signoff` of a3ad85d, the RTL before the repairs at
 `BI_DEPTH` 31), ended `SIGNOFF FAIL` on `record` only, with every layout check passing
@@ -59,7 +64,7 @@ hold at FF. Figures that rest on the SRAM macros have only their typical view be
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | not run on the current design; r34 (RTL before the repairs): SIGNOFF FAIL on `record` only | r34, a3ad85d |
-| mclk setup | 800 MHz, 40 ps uncertainty | r36d: -8.2 ps at placement, -100.7 ps after the tree before its repair@SETUPMORE@; r34 (RTL before the repairs): +10.0 ps at SS (sign-off) | r36d, d9656e0; r34, a3ad85d |
+| mclk setup | 800 MHz, 40 ps uncertainty | r36d: -8.2 ps at placement, -100.7 ps after the tree before its repair, -52.2 ps (307) after the tree's repair, about -13 ps in its global-route repair when stopped; r34 (RTL before the repairs): +10.0 ps at SS (sign-off) | r36d, d9656e0; r34, a3ad85d |
 | mclk hold | 8 ps uncertainty | r34: +1.2 ps at FF (sign-off) | r34, a3ad85d |
 | Static IR drop | at most 3% per rail at the workload's power | r34: 2.62% VDD, 2.53% VSS at 63.6 mW | r34, a3ad85d |
 | mclk skew over all registers | 40 ps (project) | r36d tree: 40.0 ps at SS, 32.6 ps at FF before its repair; r34: 82.2 and 46.5 ps after the ECO (not met) | r36d, d9656e0; r34 |
@@ -84,7 +89,7 @@ reset check; the ECO's SRAM clock step (r35, r34).
 
 Open:
 
-- A layout of the current RTL and its SIGNOFF PASS: r36d is running (@R36SHORT@). Release 1.0
+- A layout of the current RTL and its SIGNOFF PASS: r36d is running (global route done with no overflow; detailed routing, ECO rounds and sign-off to run). Release 1.0
   waits for it.
 - Timing of the current RTL in the frozen outline: at the stock placement density of 0.60
   the cells were spread at the placer's floor of 63% and r36 read -185.2 ps at placement; at
