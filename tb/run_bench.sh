@@ -9,13 +9,39 @@ OUT=$BUILD/tb
 THREADS=${THREADS:-4}
 PERIOD_NS=1.25
 
-# A tracker depth other than the design's is built in a folder of its own, with rtl/
+# Tracker depths other than the design's are built in a folder of their own, with rtl/
 # left as it is.
 BI_DEPTH=${BI_DEPTH:-}
-DEPTH_OPTION=""
+HOST_DEPTH=${HOST_DEPTH:-}
+BUILD_OPTIONS=""
+OVERRIDES=""
+SUFFIX=""
 if [ -n "$BI_DEPTH" ]; then
-  OUT=$BUILD/tb_bi$BI_DEPTH
-  DEPTH_OPTION="-GBI_DEPTH=$BI_DEPTH"
+  SUFFIX="${SUFFIX}_bi$BI_DEPTH"
+  BUILD_OPTIONS="$BUILD_OPTIONS -GBI_DEPTH=$BI_DEPTH"
+  OVERRIDES="$OVERRIDES, .BI_DEPTH(BI_DEPTH)"
+fi
+if [ -n "$HOST_DEPTH" ]; then
+  SUFFIX="${SUFFIX}_host$HOST_DEPTH"
+  BUILD_OPTIONS="$BUILD_OPTIONS -GHOST_DEPTH=$HOST_DEPTH"
+  OVERRIDES="$OVERRIDES, .HOST_DEPTH(HOST_DEPTH)"
+fi
+OVERRIDES=${OVERRIDES#, }
+
+# Random initial values need +verilator+rand+reset+2 at run time as well, because the
+# build option alone still starts every variable at zero.
+X_INITIAL=${X_INITIAL:-}
+SEED_INIT=${SEED_INIT:-1}
+RUN_OPTIONS=""
+if [ -n "$X_INITIAL" ]; then
+  SUFFIX="${SUFFIX}_x$X_INITIAL"
+  BUILD_OPTIONS="$BUILD_OPTIONS --x-initial $X_INITIAL"
+  if [ "$X_INITIAL" = "unique" ]; then
+    RUN_OPTIONS="+verilator+rand+reset+2 +verilator+seed+$SEED_INIT"
+  fi
+fi
+if [ -n "$SUFFIX" ]; then
+  OUT=$BUILD/tb$SUFFIX
 fi
 
 if [ ! -f "$DESIGN_JSON" ]; then
@@ -52,31 +78,32 @@ if grep -q ICGx1_ASAP7_75t_R $RTL_FILES; then
   fi
 fi
 
-# build once
 mkdir -p "$OUT"
 
 # The committed bench keeps the design's own parameters, as sign-off requires, so a depth
-# run builds from a copy whose design instance takes the bench's BI_DEPTH.
-if [ -n "$BI_DEPTH" ]; then
-  DEPTH_FILES=""
+# run builds from a copy whose design instance takes the bench's depths.
+if [ -n "$OVERRIDES" ]; then
+  COPY_FILES=""
   for file in $BENCH_FILES; do
     if grep -q '^  laager_bie dut (\.\*);$' "$file"; then
-      sed 's/^  laager_bie dut (\.\*);$/  laager_bie #(.BI_DEPTH(BI_DEPTH)) dut (.*);/' "$file" > "$OUT/$(basename "$file")"
+      sed "s/^  laager_bie dut (\.\*);\$/  laager_bie #($OVERRIDES) dut (.*);/" "$file" > "$OUT/$(basename "$file")"
       file=$OUT/$(basename "$file")
-      echo "run_bench: design instance in $file takes BI_DEPTH $BI_DEPTH"
+      echo "run_bench: design instance in $file takes $OVERRIDES"
     fi
-    DEPTH_FILES="$DEPTH_FILES $file"
+    COPY_FILES="$COPY_FILES $file"
   done
-  if ! grep -q 'laager_bie #(.BI_DEPTH(BI_DEPTH)) dut' $DEPTH_FILES; then
-    echo "run_bench: no design instance found to set BI_DEPTH"
+  if ! grep -qF "laager_bie #($OVERRIDES) dut" $COPY_FILES; then
+    echo "run_bench: no design instance found to set $OVERRIDES"
     exit 2
   fi
-  BENCH_FILES=$DEPTH_FILES
+  BENCH_FILES=$COPY_FILES
 fi
 
-echo "run_bench: building $BENCH_TOP${BI_DEPTH:+ with BI_DEPTH $BI_DEPTH} in $OUT"
+# build once
+echo "run_bench: building $BENCH_TOP${BUILD_OPTIONS:+ with$BUILD_OPTIONS} in $OUT"
+[ -n "$RUN_OPTIONS" ] && echo "run_bench: every run starts from random initial values, $RUN_OPTIONS"
 # shellcheck disable=SC2086
-if ! verilator --binary --timing -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style $DEPTH_OPTION \
+if ! verilator --binary --timing -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style $BUILD_OPTIONS \
     --top-module "$BENCH_TOP" -Mdir "$OUT/obj" $RTL_FILES $MODELS $CELLS $BENCH_FILES > "$OUT/build.log" 2>&1; then
   tail -20 "$OUT/build.log"
   echo "run_bench: build failed, see $OUT/build.log"
@@ -88,10 +115,10 @@ passed=0
 failed=0
 for args in "${RUNS[@]}"; do
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
-  log="$OUT/run_${name//[^A-Za-z0-9_=,]/_}.log"
+  log="$OUT/run_${name//[^A-Za-z0-9_=,]/_}${RUN_OPTIONS:+_init$SEED_INIT}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 120 "$OUT/obj/V$BENCH_TOP" $args +period_ns=$PERIOD_NS > "$log" 2>&1
+  timeout 120 "$OUT/obj/V$BENCH_TOP" $args $RUN_OPTIONS +period_ns=$PERIOD_NS > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
