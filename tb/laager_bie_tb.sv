@@ -1855,6 +1855,7 @@ module laager_bie_tb #(
   task automatic test_bi_flows();
     htxn_t txn;
     int filler_count;
+    int blocked_limit;
     line_t line;
     line_t other;
     int tag;
@@ -2497,9 +2498,12 @@ module laager_bie_tb #(
     // second one ahead of the Cmp-E of the upgrade. A miss 6 cycles behind the upgrade
     // evicts W. The BIConflictAck of W must follow the Cmp-E, and the sweep over the
     // number of blocked reads moves the upgrade through the host-tracker entries.
+    // Every blocked read holds a back-invalidate entry and the miss needs one more, so
+    // the sweep also stops at BI_DEPTH - 1.
     model.note("bi_flows: BIConflict of an upgrade whose Cmp-E waits behind other NDRs");
     filler_count = 0;
-    for (int blocked = 0; blocked <= HOST_DEPTH - 5; blocked++) begin
+    blocked_limit = (BI_DEPTH - 1 < HOST_DEPTH - 5) ? BI_DEPTH - 1 : HOST_DEPTH - 5;
+    for (int blocked = 0; blocked <= blocked_limit; blocked++) begin
       line_t set_a[4];
       line_t held[$];
       int held_tags[$];
@@ -2561,7 +2565,7 @@ module laager_bie_tb #(
       model.snoop_latency = 20;
       wait_idle(2000, $sformatf("upgrade behind other NDRs with %0d blocked reads", blocked));
     end
-    model.note($sformatf("bi_flows: upgrade behind other NDRs with 0 to %0d blocked reads", HOST_DEPTH - 5));
+    model.note($sformatf("bi_flows: upgrade behind other NDRs with 0 to %0d blocked reads", blocked_limit));
     host_flush();
   endtask
 
@@ -2906,6 +2910,7 @@ module laager_bie_tb #(
     // blocked host reads fill the host tracker, writebacks still pass
     model.note("full: host tracker full of blocked reads");
     lines.delete();
+    tags.delete();
     for (int i = 0; i < 30; i++) lines.push_back(fresh_line(i % 8, 80 + i / 8));
     foreach (lines[i]) void'(model.host_request(REQ_MEMRD, SNP_DATA, lines[i]));
     wait_idle(2000, "taking 30 lines");
@@ -2921,8 +2926,16 @@ module laager_bie_tb #(
     line = fresh_line(7, 91);
     tags.push_back(model.host_request(REQ_MEMRD, SNP_DATA, line));
     mwait(150);
-    if (model.host_txn(tags[30], txn) && txn.accepted >= 0)
-      model.fail("an M2S Req was accepted with HOST_DEPTH-2 entries held by blocked reads");
+    // Each blocked read needs a back-invalidate entry of its own, so the M2S Req entries
+    // fill only at a BI_DEPTH of at least HOST_DEPTH - 2. A request that has completed
+    // is no longer listed and counts as accepted.
+    if (BI_DEPTH >= HOST_DEPTH - 2) begin
+      if (!model.host_txn(tags[30], txn) || txn.accepted >= 0)
+        model.fail("an M2S Req was accepted with HOST_DEPTH-2 entries held by blocked reads");
+    end else begin
+      model.note($sformatf("full: %0d back-invalidate entries block at most %0d of the %0d M2S Req entries, so the further read is not judged",
+                           BI_DEPTH, BI_DEPTH, HOST_DEPTH - 2));
+    end
     for (int i = 0; i < 4; i++) void'(model.host_writeback(other[i], META_I, 0));
     mwait(150);
     foreach (other[i]) if (model.hline(other[i]).wr_tag >= 0)
