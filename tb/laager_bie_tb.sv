@@ -2144,7 +2144,7 @@ module laager_bie_tb #(
     // messages queued ahead, so that both writeback Cmp messages wait for room.
     // In the later passes a snoop answer waits for a writeback entry while its
     // BIRsp is already in, and must still forward its own line. The last pass
-    // puts that entry low in the tracker, behind 29 live read entries.
+    // puts that entry low in the tracker, behind BI_DEPTH - 3 live read entries.
     model.note("bi_flows: writebacks and a forward held behind NDR");
     for (int pass = 0; pass < 3; pass++) begin
       line_t held[2];
@@ -2162,9 +2162,9 @@ module laager_bie_tb #(
       line = fresh_line(3, 42 + 4 * pass);
       if (pass > 0) host_hold(line, H_M);
 
-      // take 29 entries whose snoops are answered late
+      // take all but three entries with snoops answered late
       if (pass == 2) begin
-        for (int i = 0; i < 29; i++) begin
+        for (int i = 0; i < BI_DEPTH - 3; i++) begin
           fillers.push_back(fresh_line(i % 8, 200 + i / 8));
           void'(model.host_request(REQ_MEMRD, SNP_INV, fillers[i]));
         end
