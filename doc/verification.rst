@@ -28,11 +28,17 @@ To repeat one run, call the binary ``build/tb/obj/Vlaager_bie_tb`` with its plus
 The bench's parameters ``BI_DEPTH`` (default 32) and ``HOST_DEPTH`` (default 24) are the
 depths that its checks expect. The design instance keeps the design's own parameters,
 because sign-off fails a bench that overrides them. To run at another depth with ``rtl/``
-unchanged, set ``BI_DEPTH`` in the environment of ``tb/run_bench.sh``. It then writes a copy
-of the bench under ``build/tb_bi<depth>`` whose design instance takes that depth, and builds
-it there. Runs given on its command line replace the list, for example
-``BI_DEPTH=24 bash tb/run_bench.sh '+test=workload +seed=1'``. ``HOST_DEPTH`` has no such
-setting, so the bench runs at the design's 24 host-tracker entries.
+unchanged, set ``BI_DEPTH``, ``HOST_DEPTH`` or both in the environment of
+``tb/run_bench.sh``. It then writes a copy of the bench under a folder of its own, such as
+``build/tb_bi24_host32``, whose design instance takes those depths, and builds it there.
+Runs given on its command line replace the list, for example
+``BI_DEPTH=24 bash tb/run_bench.sh '+test=workload +seed=1'``.
+
+To start every variable of the design from a random value instead of zero, set
+``X_INITIAL=unique`` and, optionally, ``SEED_INIT`` (default 1). The script then builds with
+``--x-initial unique`` in ``build/tb_xunique`` and passes ``+verilator+rand+reset+2`` and
+``+verilator+seed+`` with that seed to every run. The bench's own stimulus still follows
+``+seed``.
 
 Checks
 ======
@@ -562,8 +568,10 @@ What is not checked
 The bench checks the exact victim only in the case above and does not check the state of a
 way that it cannot see at the ports. A missed back-invalidate is found through the data, so
 it shows only when a later read, or a later write that the host would have to see, touches
-the line. Scan shift is not run here, and the runs have not been repeated on the RTL with
-its repairs from random initial values (Verilator ``--x-initial unique``).
+the line. Scan shift is not run here. The random-start runs of the run record
+bench_probes (seeds 1 to 5) ran only at the design's depths, and the depth probes only from
+zero. Because the bench stays at the ports, a random start shows only where leftover state
+reaches a port after the first reset.
 
 The checks of the ports have the following gaps.
 
@@ -585,5 +593,12 @@ The checks of the ports have the following gaps.
 * The case of an upgrade behind other NDRs reaches host-tracker entries 2 to 21 only while
   the engine gives each M2S Req the lowest free entry, which the ports do not show. It never
   places the upgrade in entry 0 or 1.
-* The bench runs at ``HOST_DEPTH`` 24 only, so the host-tracker rules are not run at 32
-  entries.
+* The committed runs keep ``HOST_DEPTH`` at 24. The run record bench_probes ran the twelve
+  runs with 32 host-tracker entries (12 of 12 pass at ``BI_DEPTH`` 32), but that is not part
+  of sign-off's bench.
+* When ``BI_DEPTH`` is below ``HOST_DEPTH`` - 2, ``full`` cannot fill the host tracker with
+  blocked reads, and it notes that the further M2S Req is not judged. The number of reads
+  that it sees blocked is printed, not checked.
+* The bench's model drops a request from its list once it completes, so a check that looks
+  for a request that has finished finds none. ``full`` counts such a request as accepted,
+  and its 40-writeback count holds only because nothing completes while ``mc_hwr`` is held.

@@ -388,6 +388,15 @@ record in this folder.
      -
      -
      - before 7 of 12 (``latency``, ``bi_flows``, ``evictions``, ``full``, ``ahb`` fail on the new checks), after 12 of 12
+   * - bench_probes
+     - bench from random initial values (seeds 1 to 5) and at ``BI_DEPTH`` 32 and 24 with ``HOST_DEPTH`` 32, RTL of 0b73197
+     - bench, all twelve runs
+     -
+     -
+     -
+     -
+     -
+     - random starts 12 of 12 at every seed; 32 with 32 12 of 12; 24 with 32 11 of 12 (``workload`` rates 72.7, 96.9, 73.0%, as the depth table expects); three bench faults found and mended
    * - r36
      - make signoff THREADS=8 in a clean clone of 87179ec (repaired RTL, ``BI_DEPTH`` 32, frozen outline), placement density 0.60; stopped
      - global route (stopped)

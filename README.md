@@ -131,7 +131,7 @@ under `build/`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make bench` | the testbench's twelve runs in Verilator (`BI_DEPTH=N bash tb/run_bench.sh` builds it at another depth) |
+| `make bench` | the testbench's twelve runs in Verilator (`BI_DEPTH=N` or `HOST_DEPTH=N bash tb/run_bench.sh` builds it at other depths, `X_INITIAL=unique` from random initial values) |
 | `make model` | model-checks the two Murphi protocol models |
 | `make platform`, `make synth`, `make place` | the seven-metal platform, synthesis, and the project's stages to placement |
 | `make grt`, `make route`, `make final` | global route, detailed route, and the ECO rounds (two, set in `flow/scripts/eco_rounds.tcl`) with the threshold swap |
