@@ -6,6 +6,8 @@ BUILD := build
 DESIGN := laager_bie
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 THREADS ?= 4
+# more options of the full sign-off run, such as --record after a change that moves its figures
+SIGNOFF_ARGS ?=
 
 export BUILD THREADS
 
@@ -60,7 +62,7 @@ xcheck-netlist: $(GLS_DB)
 
 # full sign-off, outside CI, then the project's own checks of the final block
 signoff: final views
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -k backend-checks scan-shift xcheck-netlist GLS_DB=$(BUILD)/pnr/6_final.odb || status=1; \
 	exit $$status
 
