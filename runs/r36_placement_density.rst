@@ -87,19 +87,40 @@ run would use the bench with every new check.
      - -52.2 (307)
      - -38.6 (1,209)
      - 40.8 / 32.7
-   * - Global route (5_1_grt), during its repair
-     - about -13 (335 before the repair)
-     -
-     -
+   * - Global route and its repair (5_1_grt, 85 min)
+     - -4.2 (2)
+     - -31.4 (1,082)
+     - 54.6 / 37.7
+   * - Detailed route (5_2_route, 103 min with extraction, 20.8 GB peak)
+     - -50.5 (43)
+     - -33.0 (1,375); shift -24.8 (9)
+     - 74.7 / 43.5
 
 The global route at density 0.68 had overflow at first and was clean after 8 extra
 iterations (14 minutes), with 1,327,693 um of wire and at most 50.9% usage (M3)::
 
    Total          4990895       1935610           38.78%             0 /  0 /  0
 
-The run was stopped in the global route's repair when the working session ended; its
-databases up to the tree's repair are kept in its build folder. Detailed routing, the ECO
-rounds, the threshold swap and the sign-off run have not run on the repaired RTL.
+The run was stopped in the global route's repair when one working session ended, with its
+databases up to the tree's repair kept in its build folder. In the next session
+``make signoff THREADS=8`` took it on again at 6ae4b7e (bench, documents and run records
+changed since d9656e0), and it started at the global route, whose database had not been
+written.
+
+The global route's repair left -4.2 ps on two endpoints at SS, the worst being the first
+stage of the ``mrst_n`` synchronizer on its 1.25 ns bound from the port, and hold at FF for
+the ECO. Its database holds 118,063 instances (cell area 15,274 um2, 62.4% of the core).
+
+Detailed routing ended with 0 markers after its 22nd iteration and 0 antenna violations.
+The markers stood near 300 from the 10th to the 19th iteration (8,281, 7,142, 682, 449, ...,
+354, 340, 336, 333, 330, 302, 290, 348, 328, 325, then 21, 21, 0). All 149 nets with markers
+in the 18th iteration's report were M6 signal pins of the west and east edges in the supply
+rows. The grid's M6 straps run on to M7 landings at the die edge and stop 0.072 um short of
+the pins of their row, so such a pin faces the strap end head on. 163 of the 877 M6 pins
+on those edges lie inside a supply row. The router cleared them in the end, but they cost
+about ten iterations (15 to 20 minutes). A pin stage that puts each such pin on M4 was run
+once on r36d's grid database: it moved 232 pins, and no M6 pin was left within two M6
+pitches of a supply row. It was not laid out, and the flow's pin stage is unchanged.
 
 Not checked: r36e was not taken past placement, and no density other than 0.60 and 0.68 was
 tried.
