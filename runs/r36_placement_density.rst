@@ -95,6 +95,10 @@ run would use the bench with every new check.
      - -50.5 (43)
      - -33.0 (1,375); shift -24.8 (9)
      - 74.7 / 43.5
+   * - ECO round 1, its estimate (6_1_eco, 98 min)
+     - -3.2 (2)
+     - +5.0; SS +7.2; shift +5.5
+     - 74.7 / 47.2
 
 The global route at density 0.68 had overflow at first and was clean after 8 extra
 iterations (14 minutes), with 1,327,693 um of wire and at most 50.9% usage (M3)::
@@ -118,7 +122,13 @@ in the 18th iteration's report were M6 signal pins of the west and east edges in
 rows. The grid's M6 straps run on to M7 landings at the die edge and stop 0.072 um short of
 the pins of their row, so such a pin faces the strap end head on. 163 of the 877 M6 pins
 on those edges lie inside a supply row. The router cleared them in the end, but they cost
-about ten iterations (15 to 20 minutes). A pin stage that puts each such pin on M4 was run
+about ten iterations (15 to 20 minutes). The first ECO round (finish stage, then 6_1_eco) moved the SRAM macros' clocks up a level
+(13 clock nets), gave 32 registers a delayed clock, and made 4,163 new or resized cells and
+217 threshold swaps, then 723 hold cells in its late hold sessions, with 9,289 nets to
+reroute (122,771 instances, 15,629 um2). Its routing (6_2_eco_route) was running when the
+working session ended, and the run stops with it.
+
+A pin stage that puts each such pin on M4 was run
 once on r36d's grid database: it moved 232 pins, and no M6 pin was left within two M6
 pitches of a supply row. It was not laid out, and the flow's pin stage is unchanged.
 

@@ -417,10 +417,10 @@ record in this folder.
      - 56.9% placed utilization
    * - r36d
      - r36's netlist in the frozen outline, density 0.68; taken on by make signoff THREADS=8 at d9656e0
-     - placement; then make signoff: tree and its repair, global route (0 overflow after 8 extra iterations, 1,327,693 um) and its repair, detailed route
-     - -8.2 (19) at placement; -100.7 (1,507) after the tree; -52.2 (307) after its repair; -4.2 (2) after the global route's repair; -50.5 (43) routed
+     - placement; then make signoff: tree and its repair, global route (0 overflow after 8 extra iterations, 1,327,693 um) and its repair, detailed route, first ECO round (stopped in its routing)
+     - -8.2 (19) at placement; -100.7 (1,507) after the tree; -52.2 (307) after its repair; -4.2 (2) after the global route's repair; -50.5 (43) routed; -3.2 (2) on the first ECO round's estimate
      - -41.8 at placement; -725.5 routed
-     - -54.7 (FF, 5,266) after the tree; -38.6 (FF, 1,209) after its repair; -31.4 (FF, 1,082) at global route; -33.0 (FF, 1,375) routed
+     - -54.7 (FF, 5,266) after the tree; -38.6 (FF, 1,209) after its repair; -31.4 (FF, 1,082) at global route; -33.0 (FF, 1,375) routed; +5.0 (FF) on the first ECO round's estimate
      - 0 (global route)
      - 0 markers, 0 antenna (routed)
      - 59.3% placed utilization; 118,063 instances, 15,274 um2 routed

@@ -25,13 +25,16 @@ with a testbench check that fails on the RTL before the repair, and the back-inv
 tracker is built at its planned depth of 32, which carries the sustained rates at the
 specification's host. The testbench passes 12 of 12 runs on it, and sign-off's `design`,
 `bench`, `coverage` and `mutants` checks pass (mutants 28 of 30 and 18 of 20 in control logic).
-No layout of this RTL has finished yet. Run r36d, `make signoff THREADS=8` at d9656e0 on the
-placement of a density trial, had built its clock tree (setup -52.2 ps on 307 endpoints at
-SS and hold -38.6 ps at FF after the tree's repair, skew 40.8 and 32.7 ps) and routed globally with no overflow (after 8 extra
-iterations, 1.33e6 um), and its global-route repair stood at about -13 ps when this commit was
-made. The run stops with this landing, so detailed routing, the ECO rounds and the sign-off
-run are still to run. Its finished stages are kept in its build folder outside the repository (`runs/r36_placement_density.rst`). CI (`.ci/run` with an empty HOME) passed in a fresh clone
-of cc6c73a.
+No layout of this RTL has been signed off yet. Run r36d, `make signoff THREADS=8` (begun at
+d9656e0 and taken on at 6ae4b7e, whose flow and RTL are the same), has routed the current RTL
+with 0 DRC markers and 0 antenna violations (setup -50.5 ps on 43 endpoints at SS, hold
+-33.0 ps at FF, skew 74.7 and 43.5 ps), and its first ECO round repaired that to -3.2 ps on
+2 endpoints at SS and +5.0 ps of hold at FF on its own estimate (4,163 new or resized cells,
+723 hold cells). The run stops with this landing in the routing of that round, so the
+second ECO round, the threshold swap, the views and the sign-off run are still to run. Its
+finished stages are kept in its build folder outside the repository
+(`runs/r36_placement_density.rst`). CI (`.ci/run` with an empty HOME) passed in a fresh
+clone of 3a07c48.
 
 The last finished layout, r34 (`make signoff` of a3ad85d, the RTL before the repairs at
 `BI_DEPTH` 31), ended `SIGNOFF FAIL` on `record` only, with every layout check passing
@@ -64,10 +67,10 @@ hold at FF. Figures that rest on the SRAM macros have only their typical view be
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | not run on the current design; r34 (RTL before the repairs): SIGNOFF FAIL on `record` only | r34, a3ad85d |
-| mclk setup | 800 MHz, 40 ps uncertainty | r36d: -8.2 ps at placement, -100.7 ps after the tree before its repair, -52.2 ps (307) after the tree's repair, about -13 ps in its global-route repair when stopped; r34 (RTL before the repairs): +10.0 ps at SS (sign-off) | r36d, d9656e0; r34, a3ad85d |
-| mclk hold | 8 ps uncertainty | r34: +1.2 ps at FF (sign-off) | r34, a3ad85d |
+| mclk setup | 800 MHz, 40 ps uncertainty | r36d: -8.2 ps at placement, -52.2 ps (307) after the tree's repair, -4.2 ps (2) after the global route's repair, -50.5 ps (43) routed, -3.2 ps (2) on the first ECO round's estimate; r34 (RTL before the repairs): +10.0 ps at SS (sign-off) | r36d, d9656e0 and 6ae4b7e; r34, a3ad85d |
+| mclk hold | 8 ps uncertainty | r36d: -33.0 ps at FF routed, +5.0 ps on the first ECO round's estimate; r34: +1.2 ps at FF (sign-off) | r36d, 6ae4b7e; r34, a3ad85d |
 | Static IR drop | at most 3% per rail at the workload's power | r34: 2.62% VDD, 2.53% VSS at 63.6 mW | r34, a3ad85d |
-| mclk skew over all registers | 40 ps (project) | r36d tree: 40.0 ps at SS, 32.6 ps at FF before its repair; r34: 82.2 and 46.5 ps after the ECO (not met) | r36d, d9656e0; r34 |
+| mclk skew over all registers | 40 ps (project) | r36d: 40.0 and 32.6 ps at SS and FF after the tree, 74.7 and 43.5 ps routed, 74.7 and 47.2 ps on the first ECO round's estimate (not met); r34: 82.2 and 46.5 ps after the ECO | r36d, d9656e0 and 6ae4b7e; r34 |
 | Outline | die 1.6 times taller than wide, 52% start | die 175.446 x 280.800 um (1.6005), starting utilization 54.2% (not met, listed) | r36d, d9656e0 |
 | Die area | at most 49,300 um2 (goal) | 49,265 um2 | r36d, d9656e0 |
 | Layers | M1 to M7 only | r34: nothing on M8, M9, V7, V8 (DRC and LVS pass) | r34, a3ad85d |
@@ -83,14 +86,21 @@ hold at FF. Figures that rest on the SRAM macros have only their typical view be
 
 Closed: the specification, interface and review table; the two Murphi models (`make model`);
 the full-size RTL with every macro and the seven repairs above; the self-checking testbench
-(12 of 12 runs, with port checks for each repaired rule, `runs/bench_rtl_repairs.rst`); the
+(12 of 12 runs, with port checks for each repaired rule, `runs/bench_rtl_repairs.rst`, and
+12 of 12 from random initial values and with 32 host-tracker entries, `runs/bench_probes.rst`); the
 seven-metal platform; the SDC of both modes; scan chains per clock domain; the four-state
 reset check; the ECO's SRAM clock step (r35, r34).
 
 Open:
 
-- A layout of the current RTL and its SIGNOFF PASS: r36d is running (global route done with no overflow; detailed routing, ECO rounds and sign-off to run). Release 1.0
-  waits for it.
+- A layout of the current RTL and its SIGNOFF PASS: r36d is routed and in its first ECO
+  round's routing; the second round, the threshold swap, the views and the sign-off run
+  (with `SIGNOFF_ARGS=--record`, since its figures moved from r34's) are to run. Release
+  1.0 waits for it.
+- The grid's M6 straps run on to the die edge in the rows of M6 signal pins, and 163 of the
+  877 M6 pins of the west and east edges face a strap end; in r36d they held about 300
+  router markers for ten iterations before the router cleared them. Putting those pins on
+  M4 is not yet in the flow.
 - Timing of the current RTL in the frozen outline: at the stock placement density of 0.60
   the cells were spread at the placer's floor of 63% and r36 read -185.2 ps at placement; at
   0.68 r36d reads -8.2 ps. Its routability at that density is judged at its global route.
@@ -117,8 +127,10 @@ floorplan to placement 17, the clock tree 8 and its repair 34, the global route 
 repair 41, detailed routing 45 (19.3 GB peak), finish 4, the first ECO round 59 and its
 routing from the guides 51, the second round 38 and its routing among the old wires 21,
 the threshold swap 22, the GDS and views 5, then the full sign-off run on 8 jobs
-(77 minutes), about 7 hours 10 minutes in all. r36 runs on 8 threads: synthesis of the
-repaired RTL took 11 minutes, floorplan to placement 33 and the clock tree 16.
+(77 minutes), about 7 hours 10 minutes in all. r36 and r36d run on 8 threads: synthesis of
+the repaired RTL took 11 minutes, floorplan to placement 33, the clock tree 16 and its repair
+47, the global route with its repair 85, detailed routing on 12 threads 103 (20.8 GB peak),
+and the first ECO round 98.
 
 ## Using the repository
 
