@@ -799,9 +799,9 @@ waits for exactly one BIRsp with that BITag.
 An entry is allocated 5 cycles after the handshake of the request that takes it, if that
 request does not wait (beat 1 for an accelerator write). While ``cxl_s2m_bisnp_ready`` is
 high and no other BISnp waits, its BISnp is accepted 2 or 3 cycles after the allocation.
-Waiting BISnp go out one a cycle, lowest entry index first, so an entry also waits for each
-entry of lower index whose BISnp becomes due before its turn. This wait has no upper bound
-while such entries keep being allocated.
+Waiting BISnp go out one a cycle, round robin by entry index from the entry whose BISnp
+was accepted last. A waiting BISnp is therefore accepted before ``BI_DEPTH`` - 1 BISnp of other
+entries have been accepted after it became due.
 
 The host must answer as follows. If the host holds the line modified, it first sends a
 ``MemWr`` for the line and has beat 1 accepted, and only then sends the BIRsp. If it writes
@@ -857,9 +857,12 @@ writeback.
      - 21 + 16 (``BI_DEPTH`` - 1)
      - 517
 
-Accelerator write entries and forwarded reads ahead of it add their waits for room in the
-``mc_awr`` queue or for the line buffer, and ``MemWr`` traffic on RwD can delay the end of
-an entry further.
+An accelerator write entry that finishes needs room for two lines in the ``mc_awr`` queue,
+which holds 8 lines. While it waits for that room, the accelerator lane starts no new write,
+so the write is offered on ``mc_awr`` once the lines ahead of it in the queue, at most 8, have
+been accepted. Write entries ahead of a read add that wait to the read's times above, and
+forwarded reads ahead of it add their waits for the line buffer. ``MemWr`` traffic on RwD can
+delay the end of an entry further.
 
 ``STATUS1.bi_busy`` counts entries from their allocation to their end.
 

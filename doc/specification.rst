@@ -253,7 +253,13 @@ taken for ``mc_ard``, for a forwarded read when ``mc_hwr`` has accepted beat 1, 
 write when ``mc_awr`` has accepted beat 1. The entry ends four cycles after its lookup is
 granted, once its set has been written. A finishing read that the ``mc_ard`` queue refuses
 makes that queue look full to the accelerator lane until it gets in, so the lane stops
-issuing reads for about 4 cycles while the read is handed off.
+issuing reads for about 4 cycles while the read is handed off. A finishing write that the
+``mc_awr`` queue refuses does the same to that queue, so the lane issues no new write until
+the lines ahead of it have drained far enough to leave room for it.
+
+A second ``MemWr`` that attaches to an entry after the first has reached ``mc_hwr`` clears
+the entry's record of the first, so the entry waits for the later writeback before its
+transfer and its end.
 
 Stage 4 uses the set being written in the same cycle in place of the macro data when the sets
 are equal, and a way written in that cycle is never chosen as a victim. A lookup whose set is
@@ -1289,15 +1295,9 @@ The following weaknesses of the build are known and are not fixed.
 * Blocked host requests are replayed lowest host-tracker entry first, not in acceptance
   order. This matters only for a host that breaks the rule of one request per line in
   flight.
-* BISnps are sent lowest entry index first, so the BISnp of a high-numbered entry waits
-  while entries of lower index keep becoming due. No wait without a bound has been seen at
-  the ports.
 * A host request that stalls because no way of its set can be chosen wakes only when an
   entry ends. If the ways were unusable only because of pending updates, with no entry
   live, the request could wait without a bound. This has not been seen to arise.
-* A finishing accelerator write has no place reserved in the ``mc_awr`` queue, so a steady
-  stream of writes from the accelerator lane could hold it back. No directed run has shown
-  this.
 * A forwarded read loses the line-buffer read engine to any writeback that claims the
   ``mc_hwr`` register directly, so steady direct writebacks delay the forward.
 * Two ``MemWr`` to one line in flight together, which a host that keeps a line with Any can

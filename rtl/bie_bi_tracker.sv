@@ -500,14 +500,35 @@ module bie_bi_tracker
     end
   end
 
-  // pick a snoop to send
+  // pick a snoop to send, round robin from the last one sent
   logic [BI_DEPTH-1:0] snoop_mask;
+  logic [BI_DEPTH-1:0] snoop_after;
   logic snoop_any;
+  logic snoop_after_any;
+  logic [IDX_W-1:0] snoop_first;
+  logic [IDX_W-1:0] snoop_next;
   logic [IDX_W-1:0] snoop_idx;
+  logic [IDX_W-1:0] snoop_last;
 
-  assign snoop_mask = snoop_due & valid;
+  always_comb begin
+    for (int i = 0; i < BI_DEPTH; i++) begin
+      snoop_mask[i] = snoop_due[i] & valid[i];
+      snoop_after[i] = snoop_mask[i] & (IDX_W'(i) > snoop_last);
+    end
+  end
 
-  bie_encoder #(.WIDTH(BI_DEPTH)) u_snoop_enc (.mask(snoop_mask), .any(snoop_any), .index(snoop_idx));
+  bie_encoder #(.WIDTH(BI_DEPTH)) u_snoop_enc (.mask(snoop_mask), .any(snoop_any), .index(snoop_first));
+  bie_encoder #(.WIDTH(BI_DEPTH)) u_snoop_after_enc (.mask(snoop_after), .any(snoop_after_any), .index(snoop_next));
+
+  assign snoop_idx = snoop_after_any ? snoop_next : snoop_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_last <= '0;
+    end else if (bisnp_take) begin
+      snoop_last <= snoop_idx;
+    end
+  end
 
   // the finish sequencer borrows the snoop address mux for one cycle
   logic [IDX_W-1:0] line_sel;
@@ -583,8 +604,11 @@ module bie_bi_tracker
             responded[i] <= 1'b1;
             shared[i] <= (birsp_opcode == BIRSP_S) & (kind[i] == KIND_AREAD);
           end
+          // a later writeback of the line replaces the one that has finished
           if (attach_valid & (attach_idx == IDX_W'(i))) begin
             wb[i] <= 1'b1;
+            wb_buffered[i] <= 1'b0;
+            wb_done[i] <= 1'b0;
           end
           if (attach_id_valid & (attach_id_idx == IDX_W'(i))) begin
             wb_id[i] <= attach_wb_id;

@@ -352,8 +352,10 @@ module bie_host_tracker
       .test_enable(test_enable),
       .gclk(line_clk)
     );
+    // The last free request entry can be on both offers. Take the writeback's
+    // line only when a MemWr takes the entry, since an M2S Req may take it instead.
     always_ff @(posedge line_clk) begin
-      value <= offered ? wr_alloc_addr : alloc_addr;
+      value <= (wr_alloc & offered) ? wr_alloc_addr : alloc_addr;
     end
     assign line[i] = value;
   end

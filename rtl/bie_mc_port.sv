@@ -138,8 +138,24 @@ module bie_mc_port
   logic [IDX_W-1:0] awr_take_idx;
   logic [LP-1:0] awr_wp;
 
-  assign awr_count = 4'(awr_pushed - awr_finished);
-  assign seq_awr_ready = ~awr_push & ((5'(awr_count) + 5'(awr_inflight) + 5'd2) <= 5'(AWR_LINES));
+  logic [3:0] awr_lines;
+
+  assign awr_lines = 4'(awr_pushed - awr_finished);
+  assign seq_awr_ready = ~awr_push & ((5'(awr_lines) + 5'(awr_inflight) + 5'd2) <= 5'(AWR_LINES));
+
+  // As for reads, show the lane a full queue while a finishing write waits, so that
+  // the write gets in once the lines ahead of it have drained.
+  logic seq_awr_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_awr_waiting <= 1'b0;
+    end else begin
+      seq_awr_waiting <= seq_awr_valid & ~seq_awr_ready;
+    end
+  end
+
+  assign awr_count = seq_awr_waiting ? 4'(AWR_LINES) : awr_lines;
   assign awr_take = awr_push | (seq_awr_valid & seq_awr_ready);
   assign awr_take_addr = awr_push ? awr_data[ADDR_W-1:0] : seq_awr_addr;
   assign awr_take_slot = awr_push ? awr_data[ADDR_W +: IDX_W] : seq_awr_slot;
