@@ -513,7 +513,7 @@ Registers
      - Check filter parity on every lookup. Reset 1.
    * - [17]
      - ``parity_inject``
-     - Write bad parity into the way changed by the next filter update. Reset 0.
+     - Write bad parity into the way written by the next filter write. Reset 0.
    * - [31:18]
      - reserved
      - Written values are ignored, read 0.
@@ -521,7 +521,7 @@ Registers
 ``SETTINGS`` reads back the value that was written, before any limiting. The mclk side
 applies the limits above. Each settings word that reaches the mclk side with
 ``parity_inject`` set arms the injection. The arm is a flag, so several such words before
-the next filter update give one injection. The mclk side then clears its copy of the bit,
+the next filter write give one injection. The mclk side then clears its copy of the bit,
 while ``SETTINGS`` still reads 1. To avoid a second injection, write
 ``parity_inject`` as 0 whenever you change another field, and clear it before you reset
 either domain, because the settings word is sent again after each reset.
@@ -725,8 +725,10 @@ it. The host does not see a retry.
 The choice of free index for a back-invalidate entry is free, and no index is reused while
 its entry is live.
 
-The filter is written only when a way changes its tag or state. A lookup that leaves its set
-as it was writes nothing.
+The filter is written only when a way changes its tag or state, and for every metavalue
+update of a ``MemWr`` to a line in S or E. Such an update writes its set, and takes a bank
+cycle, even when the metavalue leaves the line's state as it was (Shared for a line in S, Any
+for a line in E). Any other lookup that leaves its set as it was writes nothing.
 
 Host writebacks
 ---------------
@@ -1077,8 +1079,9 @@ not recover it, so you must treat a parity error as fatal to coherence for that 
 
 While ``parity_check_enable`` is clear, parity is not checked and ways are used as stored.
 
-When ``parity_inject`` is armed, the next filter update in any bank writes the way that it
-changes with its parity bit inverted. The arm is then cleared.
+When ``parity_inject`` is armed, the next filter write in any bank writes the way that it
+changes with its parity bit inverted, or, for a ``MemWr`` that leaves its line's state as it
+was, that line's way. The arm is then cleared.
 
 Resets
 ======

@@ -1346,7 +1346,3 @@ the document nor the RTL has been changed for them.
    waits for a back-invalidate. In the build every accelerator write holds a slot from
    arrival until ``mc_awr`` accepts it, so ``acc_slot_limit`` also holds back writes to lines
    that the host does not hold. Only ``acc_req_ready`` shows it.
-#. Way choice. The interface writes the filter only when a way changes its tag or state. In
-   the build a ``MemWr`` whose metavalue leaves its line's state as it was (Shared for a line
-   in S, Any for a line in E) still rewrites its set. The rewrite takes a bank cycle, and an
-   armed ``parity_inject`` goes into it.
