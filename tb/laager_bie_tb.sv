@@ -2947,6 +2947,48 @@ module laager_bie_tb #(
     model.note($sformatf("full: %0d host reads were acknowledged as blocked", blocked));
     wait_idle(4000, "blocked host reads");
 
+    // Upgrades of shared lines, each blocked by an accelerator write's entry, hold all
+    // but one of the M2S Req entries. With mc_hwr held, two writebacks take the entries
+    // that M2S Req cannot hold, and the last upgrade then takes the last request entry.
+    // When the host answers, every replayed upgrade must read its own line on mc_hrd.
+    model.note("full: replay of a read that took the last request entry beside two held writebacks");
+    if (BI_DEPTH >= HOST_DEPTH - 2) begin
+      line_t written[2];
+      int guard;
+      lines.delete();
+      tags.delete();
+      for (int i = 0; i < HOST_DEPTH - 2; i++) lines.push_back(fresh_line(i % 8, 172 + i / 8));
+      foreach (lines[i]) void'(model.host_request(REQ_MEMRD, SNP_DATA, lines[i]));
+      for (int i = 0; i < 2; i++) begin
+        written[i] = fresh_line(i, 176);
+        host_hold(written[i], H_M);
+      end
+      wait_idle(2000, "taking the shared lines");
+      model.snoop_hold = 1;
+      foreach (lines[i]) void'(model.acc_request(ACC_WRITE, lines[i]));
+      guard = 0;
+      while (model.snoops.size() < HOST_DEPTH - 2 && guard < 400) begin
+        mwait(1);
+        guard++;
+      end
+      if (model.snoops.size() != HOST_DEPTH - 2)
+        model.fail($sformatf("%0d BISnp for the writes of %0d shared lines", model.snoops.size(), HOST_DEPTH - 2));
+      for (int i = 0; i < HOST_DEPTH - 3; i++) tags.push_back(model.host_request(REQ_MEMRD, SNP_INV, lines[i]));
+      foreach (tags[i]) wait_until_accepted(tags[i]);
+      model.mc_ready_mode[CH_HWR] = READY_LOW;
+      foreach (written[i]) wait_until_accepted(model.host_writeback(written[i], META_I, 0));
+      mwait(10);
+      tags.push_back(model.host_request(REQ_MEMRD, SNP_INV, lines[HOST_DEPTH - 3]));
+      wait_until_accepted(tags[HOST_DEPTH - 3]);
+      mwait(20);
+      model.snoop_hold = 0;
+      model.mc_ready_mode[CH_HWR] = READY_ALWAYS;
+      wait_idle(4000, "upgrades replayed beside two held writebacks");
+    end else begin
+      model.note($sformatf("full: %0d back-invalidate entries cannot block all %0d M2S Req entries, so the case is not run",
+                           BI_DEPTH, HOST_DEPTH - 2));
+    end
+
     // every back-invalidate entry live
     model.note("full: back-invalidate tracker full");
     lines.delete();
