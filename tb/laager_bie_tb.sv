@@ -485,6 +485,7 @@ module laager_bie_tb #(
     logic [BITAG_W-1:0] bitag;
     longint birsp_at;
     int wb_tag;
+    int last_wb_tag;
     int write_tag;
     int unsigned write_stamp;
     bit host_request;
@@ -655,6 +656,7 @@ module laager_bie_tb #(
     fresh.bitag = bitag;
     fresh.birsp_at = NEVER;
     fresh.wb_tag = -1;
+    fresh.last_wb_tag = -1;
     fresh.write_tag = -1;
     fresh.write_stamp = 0;
     fresh.host_request = 0;
@@ -672,6 +674,24 @@ module laager_bie_tb #(
     watch_line[int'(bitag)] = line;
   endfunction
 
+  // Every MemWr of the line whose beat 0 comes between a write entry's BISnp and its
+  // BIRsp is attached to the entry. The write goes to mc_awr only after mc_hwr has
+  // taken beat 1 of the last of them, because the host may write the line back twice.
+  function automatic void check_attached_writeback();
+    entry_watch_t watch;
+    htxn_t writeback;
+    int unsigned stamp;
+    if (!(mc_awr_valid && !mc_awr_last && entry_watch.exists(mc_awr_addr))) return;
+    watch = entry_watch[mc_awr_addr];
+    if (watch.write_tag < 0 || watch.last_wb_tag < 0) return;
+    if (!decode_beat(mc_awr_addr, mc_awr_data, 0, stamp) || stamp != watch.write_stamp) return;
+    if (model.host_txn(watch.last_wb_tag, writeback) && writeback.kind == T_MEMWR && writeback.line == mc_awr_addr &&
+        writeback.mc_done < 0)
+      model.fail($sformatf("accelerator write tag %h of line %h offered on mc_awr before mc_hwr took beat 1 of the writeback tag %h attached to its entry (BITag %h)",
+                           watch.write_tag, mc_awr_addr, watch.last_wb_tag, watch.bitag));
+    entry_watch[mc_awr_addr].last_wb_tag = -1;
+  endfunction
+
   // Judge this edge's transfers against the state before it, then record them.
   task automatic check_writeback_rules();
     htxn_t txn;
@@ -680,6 +700,7 @@ module laager_bie_tb #(
     int tag;
     check_rwd_wait();
     check_behind_writeback();
+    check_attached_writeback();
     check_exclusive_read();
     if (cxl_s2m_bisnp_valid && cxl_s2m_bisnp_ready) begin
       check_snoop_behind_writeback(cxl_s2m_bisnp_addr, cxl_s2m_bisnp_opcode);
@@ -701,8 +722,10 @@ module laager_bie_tb #(
       line = cxl_m2s_rwd_addr;
       touch_line(line);
       if (cxl_m2s_rwd_opcode == RWD_MEMWR && !cxl_m2s_rwd_last && entry_watch.exists(line) &&
-          entry_watch[line].birsp_at == NEVER && entry_watch[line].wb_tag < 0)
-        entry_watch[line].wb_tag = int'(cxl_m2s_rwd_tag);
+          entry_watch[line].birsp_at == NEVER) begin
+        if (entry_watch[line].wb_tag < 0) entry_watch[line].wb_tag = int'(cxl_m2s_rwd_tag);
+        entry_watch[line].last_wb_tag = int'(cxl_m2s_rwd_tag);
+      end
     end
     if (cxl_m2s_birsp_valid && cxl_m2s_birsp_ready && watch_line.exists(int'(cxl_m2s_birsp_bitag))) begin
       line = watch_line[int'(cxl_m2s_birsp_bitag)];
@@ -2085,6 +2108,70 @@ module laager_bie_tb #(
       mwait(gap);
       void'(model.host_writeback(line, META_I, 0));
       wait_idle(1000, "crossing writeback");
+    end
+
+    // Just before the BISnpInv of the accelerator's write of X, the host writes X back
+    // with metavalue Any and keeps it clean. Once that MemWr has its Cmp, mc_hwr is
+    // held and three other lines wait in the line buffer. The host then answers the
+    // BISnpInv with a second, clean MemWr of X and BIRspI. Both MemWr attach to the
+    // write entry, so the write must reach mc_awr after the second one reaches mc_hwr,
+    // and memory must end with the accelerator's line.
+    model.note("bi_flows: accelerator write entry with a second writeback attached");
+    begin
+      line_t others[3];
+      atxn_t request;
+      birsp_t answer;
+      int first_wb;
+      int second_wb;
+      int unsigned written;
+      int guard;
+      line = fresh_line(0, 30);
+      host_hold(line, H_M);
+      foreach (others[i]) begin
+        others[i] = fresh_line(i + 1, 30);
+        host_hold(others[i], H_M);
+      end
+      model.snoop_hold = 1;
+      since = model.cycle;
+      acc_tag = model.acc_request(ACC_WRITE, line);
+      written = model.atxn[acc_tag].stamp;
+      guard = 0;
+      while (!(model.acc_txn(acc_tag, request) && request.accepted >= 0) && guard < 100) begin
+        mwait(1);
+        guard++;
+      end
+      mwait(4);
+      first_wb = model.host_writeback(line, META_ANY, 0);
+      guard = 0;
+      while (model.count_bisnp(line, BISNP_INV, since) == 0 && guard < 200) begin
+        mwait(1);
+        guard++;
+      end
+      wait_host(first_wb, 200);
+
+      // hold mc_hwr behind three other writebacks, then answer the snoop
+      mwait(2);
+      model.mc_ready_mode[CH_HWR] = READY_LOW;
+      foreach (others[i]) void'(model.host_writeback(others[i], META_I, 0));
+      mwait(20);
+      second_wb = model.host_writeback(line, META_I, 1);
+      wait_beat0(second_wb);
+      foreach (model.snoops[i]) if (model.snoops[i].line == line) begin
+        answer.bitag = model.snoops[i].bitag;
+        answer.opcode = BIRSP_I;
+        answer.offer_at = 0;
+        answer.clean = 0;
+        model.snoops[i].phase = 4;
+        model.birsp_q.push_back(answer);
+      end
+      mwait(40);
+      model.mc_ready_mode[CH_HWR] = READY_ALWAYS;
+      model.snoop_hold = 0;
+      wait_idle(1000, "second writeback attached to a write entry");
+      expect_bisnp(line, BISNP_INV, 1, since, "write entry with a second writeback");
+      if (model.memory_value(line) != written)
+        model.fail($sformatf("memory holds value %0d of line %h after the accelerator write of value %0d and the writebacks attached to its entry",
+                             model.memory_value(line), line, written));
     end
 
     // The host holds a clean line in E and writes it back after the BISnp, and answers
