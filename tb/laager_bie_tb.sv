@@ -2878,6 +2878,70 @@ module laager_bie_tb #(
     end
     random_mix(3000, 14, 2);
     host_flush();
+
+    // From an empty filter the host fills every way with a line that it keeps in S,
+    // except X in bank 0, set 255, which it takes in E. Then it reads 1,200 new lines
+    // at one a cycle through the banks and sets, each of which evicts, and answers each
+    // BISnpInv with BIRspI 24 cycles after it. The accelerator reads X after the 300th.
+    // Once X's entry can have its BISnp, which is 7 cycles after the read's handshake,
+    // the BISnpData must go out before BI_DEPTH BISnps of other entries.
+    model.note("evictions: BISnp of an accelerator read among evictions at one a cycle");
+    begin
+      line_t exclusive_line;
+      atxn_t request;
+      longint read_at;
+      longint snoop_at;
+      int read_tag;
+      int others;
+      reset_pins(1, 0, 40.0);
+      wait_engine_ready();
+      check_fresh_status();
+      model.snoop_latency = 20;
+      model.clean_birsp_latency = 24;
+      exclusive_line = make_line(0, 255, 32'h0050_0000);
+      since = model.cycle;
+      for (int slot = 0; slot < 8192; slot++) begin
+        extra = make_line(slot % 8, (slot / 8) % 256, 32'h0050_0000 + slot / 2048);
+        while (model.req_q.size() >= 2) mwait(1);
+        void'(model.host_request(REQ_MEMRD, (extra == exclusive_line) ? SNP_INV : SNP_DATA, extra));
+      end
+      wait_idle(4000, "filling every way");
+      if (model.count_bisnp_any(since) != 0) model.fail("evictions while free ways were filled after the reset");
+
+      // host misses at one a cycle, the accelerator read among them
+      since = model.cycle;
+      read_tag = -1;
+      read_at = -1;
+      for (int n = 0; n < 1200; n++) begin
+        while (model.req_q.size() >= 2) mwait(1);
+        void'(model.host_request(REQ_MEMRD, SNP_DATA, make_line(n % 8, (n / 8) % 256, 32'h0050_0004 + n / 2048)));
+        if (n == 300) read_tag = model.acc_request(ACC_READ, exclusive_line);
+        if (read_at < 0 && read_tag >= 0 && model.acc_txn(read_tag, request) && request.accepted >= 0)
+          read_at = request.accepted;
+      end
+      wait_idle(4000, "evictions around an accelerator read");
+      model.clean_birsp_latency = 0;
+
+      // count the BISnps of other entries ahead of X's
+      snoop_at = NEVER;
+      foreach (model.bisnp_log[i])
+        if (model.bisnp_log[i].line == exclusive_line && model.bisnp_log[i].at >= since && snoop_at == NEVER)
+          snoop_at = model.bisnp_log[i].at;
+      others = 0;
+      foreach (model.bisnp_log[i])
+        if (model.bisnp_log[i].line != exclusive_line && model.bisnp_log[i].at >= read_at + 7 &&
+            model.bisnp_log[i].at < snoop_at)
+          others++;
+      if (read_at < 0 || snoop_at == NEVER) begin
+        model.fail($sformatf("accelerator read of line %h was not accepted or not snooped among the evictions", exclusive_line));
+      end else begin
+        model.note($sformatf("evictions: BISnpData of line %h %0d cycles after the read's handshake, behind %0d BISnps of other entries",
+                             exclusive_line, snoop_at - read_at, others));
+        if (others >= BI_DEPTH)
+          model.fail($sformatf("BISnpData of line %h for the accelerator read tag %h went out behind %0d BISnps of other entries once due, at most %0d allowed",
+                               exclusive_line, read_tag, others, BI_DEPTH - 1));
+      end
+    end
   endtask
 
   // three ways taken, then two requests of the given lanes to the set
