@@ -3252,10 +3252,84 @@ module laager_bie_tb #(
       mwait(2 + pick(3));
     end
     wait_idle(20000, "reads of 700 exclusive lines");
+
+    // The accelerator writes 1,500 lines that the host does not hold, as fast as the
+    // lane takes them, with mc_awr ready in about one cycle in two. The 101st request
+    // writes a line that the host holds in S and the 201st reads one that it holds in
+    // E. Both must be offered within the finish bound of their BIRsp, whatever the
+    // writes behind them.
+    model.note("full: a write and a read to finish among 1,500 accelerator writes, mc_awr ready one cycle in two");
+    begin
+      line_t shared_line;
+      line_t exclusive_line;
+      longint since;
+      int write_wait;
+      int read_wait;
+      shared_line = fresh_line(2, 20);
+      exclusive_line = fresh_line(3, 20);
+      host_hold(shared_line, H_S);
+      host_hold(exclusive_line, H_E);
+      model.mc_ready_mode[CH_AWR] = READY_RANDOM;
+      model.mc_ready_pct[CH_AWR] = 50;
+      since = model.cycle;
+      fork
+        for (int i = 0; i < 1500; i++) begin
+          while (model.acc_q.size() > 0) mwait(1);
+          if (i == 100) void'(model.acc_request(ACC_WRITE, shared_line));
+          else if (i == 200) void'(model.acc_request(ACC_READ, exclusive_line));
+          else void'(model.acc_request(ACC_WRITE, fresh_line(i % 8, 24 + (i / 8) % 200)));
+        end
+        finish_watch(shared_line, 1, since, write_wait);
+        finish_watch(exclusive_line, 0, since, read_wait);
+      join
+      if (write_wait <= FINISH_BOUND_CYCLES && read_wait <= FINISH_BOUND_CYCLES)
+        model.note($sformatf("full: write offered on mc_awr %0d counted cycles after its BIRsp, read on mc_ard after %0d",
+                             write_wait, read_wait));
+      model.mc_ready_mode[CH_AWR] = READY_ALWAYS;
+      wait_idle(4000, "writes around a finishing write and read");
+    end
     model.snoop_latency = 20;
     model.snoop_latency_spread = 0;
     model.snoop_keep_s_pct = 0;
     host_flush();
+  endtask
+
+  // Count the cycles from the BIRsp of the line's BISnp until its write is offered on
+  // mc_awr or its read on mc_ard, leaving out cycles in which mc_awr is held.
+  task automatic finish_watch(line_t line, bit write, longint since, output int waited);
+    int bitag;
+    int guard;
+    bit offered;
+    waited = 0;
+    bitag = -1;
+    guard = 0;
+    while (bitag < 0 && guard < 20000) begin
+      foreach (model.bisnp_log[i])
+        if (model.bisnp_log[i].line == line && model.bisnp_log[i].at >= since) bitag = int'(model.bisnp_log[i].bitag);
+      mwait(1);
+      guard++;
+    end
+    while (bitag >= 0 && model.birsp_time(bitag) == NEVER && guard < 20000) begin
+      mwait(1);
+      guard++;
+    end
+    if (bitag < 0 || guard >= 20000) begin
+      model.fail($sformatf("accelerator %0s of line %h got no BISnp and BIRsp", write ? "write" : "read", line));
+      return;
+    end
+    offered = 0;
+    while (!offered) begin
+      @(posedge mclk);
+      if (write) offered = mc_awr_valid && !mc_awr_last && mc_awr_addr == line;
+      else offered = mc_ard_valid && mc_ard_addr == line;
+      if (offered || (mc_awr_valid && !mc_awr_ready)) continue;
+      waited++;
+      if (waited > FINISH_BOUND_CYCLES) begin
+        model.fail($sformatf("finishing accelerator %0s of line %h not offered on %0s within %0d cycles of its BIRsp, cycles with mc_awr held not counted",
+                             write ? "write" : "read", line, write ? "mc_awr" : "mc_ard", FINISH_BOUND_CYCLES));
+        return;
+      end
+    end
   endtask
   // ---------------------------------------------------------------------------
   // Parity
