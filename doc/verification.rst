@@ -104,7 +104,11 @@ window. The memory-controller check below covers that order at the ports.
        never goes there. An accelerator request accepted after beat 0 of a host writeback
        of its line is not offered on ``mc_ard`` or ``mc_awr`` before ``mc_hwr`` has taken
        beat 1 of that writeback. Such a read is not snooped with ``BISnpData`` while it is
-       the oldest accelerator request to its line and the writeback is open.
+       the oldest accelerator request to its line and the writeback is open. When a
+       ``BISnpInv`` finds an accelerator write as the oldest accelerator request to its
+       line, the write is not offered on ``mc_awr`` before ``mc_hwr`` has taken beat 1 of
+       the last ``MemWr`` of the line whose beat 0 was accepted between that BISnp and its
+       BIRsp.
    * - ``acc_rsp``
      - ``Cmp`` only for a write after ``mc_awr`` accepted its beat 1. ``Data`` in two beats
        of one host writeback of the line, never for a read that went to ``mc_ard``.
@@ -193,7 +197,8 @@ Each run is one plusargs entry. ``+seed=N`` sets the random choices of the model
        behind a miss that waits for the only entry while a miss ahead of both evicts W. The
        host answers the ``BISnpInv`` of W only after its ``BIConflictAck``. An upgrade of W
        whose ``Cmp-E`` waits on NDR behind two other host NDRs while a miss evicts W, with 0
-       to 19 blocked reads holding host-tracker entries.
+       to 19 blocked reads holding host-tracker entries. An accelerator write entry to
+       which the host attaches a second writeback (see `Writebacks at the ports`_).
      - DR-1, R5-1, R5-3
      -
    * - ``evictions``
@@ -205,7 +210,8 @@ Each run is one plusargs entry. ``+seed=N`` sets the random choices of the model
        set while the way taken by the miss two cycles ahead is being written, which must
        evict the next way and not the new line. A miss to a full set while an accelerator
        write entry waits for ``mc_awr``, and while a read entry waits for its writeback on
-       ``mc_hwr``.
+       ``mc_hwr``. An accelerator read of an exclusive line among evictions at one a
+       cycle, from a filter in which the host holds every way (see `Wait for a BISnp`_).
      - DR-4, DR-5, R5-2
      -
    * - ``full``
@@ -217,7 +223,10 @@ Each run is one plusargs entry. ``+seed=N`` sets the random choices of the model
        held, the last one to four reads back to back after a pause. Accelerator writes
        during dirty traffic with ``mc_hwr_ready`` toggling. Blocked requests replayed
        during full-rate traffic. Reads of 700 exclusive lines, one every 2 to 4 cycles,
-       with the host answering each snoop within 1 to 4 cycles.
+       with the host answering each snoop within 1 to 4 cycles. Upgrades that hold every
+       M2S Req entry, the last one taken while two writebacks are held at ``mc_hwr`` (see
+       `Replay from the last request entry`_). A write and a read that finish among 1,500
+       accelerator writes with ``mc_awr`` ready in about one cycle in two.
      - DR-1, DR-2, DR-8, DR-10, R5-4
      -
    * - ``parity``
@@ -315,7 +324,7 @@ Finish of entries and waiting for an entry
 The interface ends an entry once its BIRsp and the listed conditions have arrived, bounds the
 time from the BIRsp to the read's offer on ``mc_ard``, and lets a request wait for an entry
 only while ``bi_limit`` or all ``BI_DEPTH`` entries are live. Two checks of `Checks`_ hold
-the engine to this in every run, and four cases provoke it.
+the engine to this in every run, and five cases provoke it.
 
 * In ``full``, the accelerator reads 700 exclusive lines faster than entries finish. Each
   read must still be offered within the finish bound.
@@ -328,6 +337,42 @@ the engine to this in every run, and four cases provoke it.
   needs the only entry, while W's eviction waits for the BIRsp that the host holds until
   its ``BIConflictAck``. Every request must be answered within 3,000 cycles. After a hang
   the case resets the mclk domain, so that the next offset still runs.
+* In ``full``, the host holds W in S and R in E, and ``mc_awr_ready`` is high in about one
+  cycle in two. The accelerator then sends 1,500 requests as fast as ``acc_req_ready``
+  allows. All are writes of lines that the host does not hold, except the 101st, a write
+  of W, and the 201st, a read of R. The host answers each BISnp 1 to 4 cycles after it.
+  The case counts the cycles from each BIRsp to the offer of W on ``mc_awr`` and of R on
+  ``mc_ard``, leaving out only the cycles in which ``mc_awr`` holds valid with ready low.
+  Each count must stay within ``FINISH_BOUND_CYCLES``, however many writes follow.
+
+Wait for a BISnp
+----------------
+
+The bench holds the BISnp of an entry to a bound in BISnps of other entries. Once it is
+due, it must go out before ``BI_DEPTH`` further BISnps of other entries have been accepted.
+Without contention the BISnp of an accelerator entry can be accepted 7 cycles after the
+handshake of its request (allocation after 5 cycles and the BISnp 2 cycles later), so the
+count starts there. ``evictions`` resets the mclk domain, and the host fills every way
+with a line that it keeps in S, except X in bank 0, set 255, which it takes in E. The host
+then reads 1,200 new lines at one a cycle, the n-th in bank n mod 8 and set (n div 8) mod
+256, so that every read evicts a victim with ``BISnpInv``. It answers each with
+``BIRspI`` 24 cycles after the BISnp, as the host of the workload does. About 300 cycles
+into the stream the accelerator reads X. The case fails when the ``BISnpData`` of X comes
+behind ``BI_DEPTH`` or more BISnps of other entries.
+
+Replay from the last request entry
+----------------------------------
+
+M2S Req hold at most ``HOST_DEPTH`` - 2 host-tracker entries, and a blocked request is
+replayed with its own line. ``full`` has the host read ``HOST_DEPTH`` - 2 lines L0 to L21
+and keep them in S, and the accelerator writes each of them with the snoops held, so that
+every line has an entry. The host then upgrades L0 to L20 with ``MemRd SnpInv``, and each is
+blocked at its race check. With ``mc_hwr_ready`` low, it writes back two modified lines,
+which take the two entries that M2S Req cannot hold. The upgrade of L21 then takes the last
+request entry and is blocked too. Then the host answers every BISnp, BIConflict first, and
+``mc_hwr_ready`` rises. The memory-controller check requires each replayed read on
+``mc_hrd`` to carry its own line. The case needs ``HOST_DEPTH`` - 2 live entries, so it is
+not run when ``BI_DEPTH`` is smaller, and the run notes that.
 
 Acknowledgement behind a waiting Cmp
 ------------------------------------
@@ -347,7 +392,7 @@ host-tracker entries 2 to 21 while the engine gives each request the lowest free
 Writebacks at the ports
 -----------------------
 
-Four cases check host writebacks and the entries that wait on them.
+Five cases check host writebacks and the entries that wait on them.
 
 * ``full`` has the host write back 40 modified lines with ``mc_hwr_ready`` low, once from
   idle and once after one beat. RwD must take exactly ``HOST_DEPTH`` + 1 of them, one for
@@ -368,17 +413,44 @@ Four cases check host writebacks and the entries that wait on them.
   one other line must be evicted, and the line of the entry must not be snooped again. The
   entry's way moves by two in each of four passes, and the victim pointer by one with each
   eviction, so that the pointer meets the entry's way in one pass.
+* ``bi_flows`` has the accelerator write a line X that the host holds modified, with the
+  snoop held. Just before the ``BISnpInv`` goes out, the host writes X back with metavalue
+  10 (Any) and keeps it clean in E, and the ``MemWr`` gets its ``Cmp``. ``mc_hwr_ready``
+  then falls and three other writebacks wait in the line buffer. The host answers the
+  ``BISnpInv`` with a second, clean ``MemWr`` of X (metavalue 00) and ``BIRspI`` after its
+  beat 0, and ``mc_hwr_ready`` rises 40 cycles later. Both writebacks attach to the write entry. The
+  memory-controller check requires the write on ``mc_awr`` to follow beat 1 of the second
+  one on ``mc_hwr``, and the case requires memory to end with the accelerator's line.
 
-The cases of the last two sections failed on the RTL before its repairs. The run record
-bench_rtl_repairs gives their lines.
+The cases of the last two sections, except the second writeback in ``bi_flows``, failed on
+the RTL before its repairs. The run record bench_rtl_repairs gives their lines.
+
+Four cases fail on the present RTL (last changed in 3751c5e) and stay in the runs as
+listed misses: the second writeback attached to a write entry (``bi_flows``), the wait for
+a BISnp (``evictions``), the replay from the last request entry and the write and read that
+finish among 1,500 writes (both in ``full``). At seed 1 they fail with these lines::
+
+  ERROR bi_flows cycle 2719: accelerator write tag 0000005b of line 008001b8f0 offered on mc_awr before mc_hwr took beat 1 of the writeback tag 0000003e attached to its entry (BITag 03f)
+  ERROR bi_flows cycle 2731: memory holds value 50 of line 008001b8f0 after the accelerator write of value 54 and the writebacks attached to its entry
+  ERROR evictions cycle 18894: BISnpData of line 02800007f8 for the accelerator read tag 000000f3 went out behind 901 BISnps of other entries once due, at most 31 allowed
+  ERROR full cycle 2725: mc_hrd tag 0000016b carries line 0080055d81, the request was to 0080054d75
+  ERROR full cycle 13693: finishing accelerator write of line 00802110a2 not offered on mc_awr within 479 cycles of its BIRsp, cycles with mc_awr held not counted
+  ERROR full cycle 13699: accelerator write tag 00000086 of line 00802110a2 not offered to the memory controller 479 cycles after its BIRsp
+  ERROR full cycle 14138: finishing accelerator read of line 00802118a3 not offered on mc_ard within 479 cycles of its BIRsp, cycles with mc_awr held not counted
+  ERROR full cycle 14139: accelerator read tag 000000ea of line 00802118a3 not offered to the memory controller 479 cycles after its BIRsp
+
+In ``full`` the line on ``mc_hrd`` is that of the second writeback held at ``mc_hwr``. In
+``evictions`` the ``BISnpData`` of X goes out 908 cycles after the read's handshake, once the
+host's reads have stopped.
 
 Results
 =======
 
-The runs below were made with ``tb/run_bench.sh`` on the RTL with its repairs (0ad21b9), at
-the design's ``BI_DEPTH`` of 32, with Verilator 5.046. Every run passes. The whole set takes
-about 8 s for 185 us of simulated time, of which ``ahb`` takes 2.4 s for the counter
-saturation, and the build about three minutes with two threads.
+The runs below were made with ``tb/run_bench.sh`` on the present RTL (3751c5e), at the
+design's ``BI_DEPTH`` of 32, with Verilator 5.046. Nine runs pass, and ``bi_flows``,
+``evictions`` and ``full`` fail on the four cases listed under `Writebacks at the ports`_.
+The whole set takes about 7 s for 208 us of simulated time, of which ``ahb`` takes 1.8 s for
+the counter saturation, and the build about two minutes with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -400,28 +472,32 @@ saturation, and the build about three minutes with two threads.
      - 0.1
      - ``miss_latency_cycles`` 6, ``rr_latency_cycles`` 1
    * - ``test=bi_flows,seed=1``
-     - pass
+     - fail
      - 1.8
-     - 2,760 reads checked against the write history. The upgrade is acknowledged before
-       its NDR at every offset. All 32 entries forward a line whose beat 1 follows the
-       BIRsp. Longest finish wait 141 cycles
+     - The write of X reaches ``mc_awr`` before the second writeback attached to its entry,
+       and memory ends with the host's value. No other case fails. The upgrade is
+       acknowledged before its NDR at every offset. All 32 entries forward a line whose
+       beat 1 follows the BIRsp. Longest finish wait 141 cycles
    * - ``test=evictions,seed=1``
-     - pass
-     - 0.6
-     - 838 reads checked, 536 of them of written lines
+     - fail
+     - 0.7
+     - The ``BISnpData`` of X waits behind 901 BISnps of other entries. No other case
+       fails. Longest finish wait 46 cycles
    * - ``test=full,seed=1``
-     - pass
-     - 1.0
-     - RwD takes 25 of the 40 writebacks with ``mc_hwr`` held, from idle and between beats.
-       22 host reads acknowledged as blocked, one for each host-tracker entry that M2S Req
-       may hold. Longest finish wait 172 cycles, against the bound of 479
+     - fail
+     - 0.8
+     - The upgrade in the last request entry reads another line, and the write and read
+       that finish among 1,500 writes pass the bound of 479. No other case fails. RwD takes
+       25 of the 40 writebacks with ``mc_hwr`` held, from idle and between beats. 22 host
+       reads acknowledged as blocked, one for each host-tracker entry that M2S Req may
+       hold. Longest finish wait of the other requests 181 cycles
    * - ``test=parity,seed=1``
      - pass
-     - 0.1
+     - 0.0
      -
    * - ``test=ahb,seed=1``
      - pass
-     - 2.4
+     - 1.8
      - 66,000 stale messages and 66,000 lookups of a bad way, ``STATUS0`` 0xFFFF_FFFF
    * - ``test=reset_mclk,seed=1``
      - pass
@@ -433,11 +509,11 @@ saturation, and the build about three minutes with two threads.
      - ``ahb_hreadyout`` rises 3 edges after ``frst_n``, 1 in test mode
    * - ``test=reset_min,seed=1``
      - pass
-     - 0.7
+     - 0.6
      - 52 resets at 20 ns
    * - ``test=rates,seed=1``
      - pass
-     - 0.6
+     - 0.5
      - ``waiting_bank_host_rate_pct`` 100.0, ``single_bank_host_rate_pct`` 50.0,
        ``slow_host_rate_pct`` 47.9 (32 entries live)
    * - ``test=model,seed=1``
@@ -448,9 +524,20 @@ saturation, and the build about three minutes with two threads.
 The workload makes no random choice, so its seeds give the same figures. Its rates at other
 depths are given in the specification's Throughput section.
 
-Seeds 2 to 5 of every run except ``workload`` were also run on the same RTL, and all 44
-passed. ``slow_host_rate_pct`` reads 47.9 or 48.1 at these seeds, and the longest finish wait
-is 180 cycles, in ``full``.
+Seeds 2 to 5 of every run except ``workload`` were also run on the same RTL. The eight runs
+that pass at seed 1 pass at every seed, and ``bi_flows``, ``evictions`` and ``full`` fail
+at every seed on the same four cases and on nothing else. ``slow_host_rate_pct`` reads 47.9
+or 48.1 at these seeds, and the longest finish wait of the other requests is 175 cycles, in
+``full``.
+
+``bi_flows``, ``evictions`` and ``full`` were also run at ``BI_DEPTH`` 24 with
+``HOST_DEPTH`` 32 (seed 1). ``bi_flows`` and ``full`` fail on the same cases, except the
+replay from the last request entry, which is not run there. ``evictions`` passes, so its
+case does not show the wait at that depth. The ``BISnpData`` of X goes out 10 cycles after
+the read's handshake, behind 3 BISnps of other entries.
+
+Coverage and mutants below were measured before the four cases were added, and were not
+run again.
 
 Coverage
 --------
@@ -599,6 +686,15 @@ The checks of the ports have the following gaps.
 * When ``BI_DEPTH`` is below ``HOST_DEPTH`` - 2, ``full`` cannot fill the host tracker with
   blocked reads, and it notes that the further M2S Req is not judged. The number of reads
   that it sees blocked is printed, not checked.
+* The wait for a BISnp is judged only in the case of ``evictions``, for one accelerator
+  read. Its count starts 7 cycles after the read's handshake, so a read that waits longer
+  for its entry has BISnps of other entries counted against it, and eviction entries are
+  never judged.
+* The replay from the last request entry is not run when ``BI_DEPTH`` is below
+  ``HOST_DEPTH`` - 2, as at ``BI_DEPTH`` 24 with ``HOST_DEPTH`` 32.
+* The check of a writeback attached to an entry knows a write entry only by the oldest
+  accelerator request to its line, and no case attaches a second writeback to an eviction
+  entry.
 * The bench's model drops a request from its list once it completes, so a check that looks
   for a request that has finished finds none. ``full`` counts such a request as accepted,
   and its 40-writeback count holds only because nothing completes while ``mc_hwr`` is held.
