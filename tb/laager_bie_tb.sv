@@ -485,6 +485,7 @@ module laager_bie_tb #(
     logic [BITAG_W-1:0] bitag;
     longint birsp_at;
     int wb_tag;
+    int last_wb_tag;
     int write_tag;
     int unsigned write_stamp;
     bit host_request;
@@ -655,6 +656,7 @@ module laager_bie_tb #(
     fresh.bitag = bitag;
     fresh.birsp_at = NEVER;
     fresh.wb_tag = -1;
+    fresh.last_wb_tag = -1;
     fresh.write_tag = -1;
     fresh.write_stamp = 0;
     fresh.host_request = 0;
@@ -672,6 +674,24 @@ module laager_bie_tb #(
     watch_line[int'(bitag)] = line;
   endfunction
 
+  // Every MemWr of the line whose beat 0 comes between a write entry's BISnp and its
+  // BIRsp is attached to the entry. The write goes to mc_awr only after mc_hwr has
+  // taken beat 1 of the last of them, because the host may write the line back twice.
+  function automatic void check_attached_writeback();
+    entry_watch_t watch;
+    htxn_t writeback;
+    int unsigned stamp;
+    if (!(mc_awr_valid && !mc_awr_last && entry_watch.exists(mc_awr_addr))) return;
+    watch = entry_watch[mc_awr_addr];
+    if (watch.write_tag < 0 || watch.last_wb_tag < 0) return;
+    if (!decode_beat(mc_awr_addr, mc_awr_data, 0, stamp) || stamp != watch.write_stamp) return;
+    if (model.host_txn(watch.last_wb_tag, writeback) && writeback.kind == T_MEMWR && writeback.line == mc_awr_addr &&
+        writeback.mc_done < 0)
+      model.fail($sformatf("accelerator write tag %h of line %h offered on mc_awr before mc_hwr took beat 1 of the writeback tag %h attached to its entry (BITag %h)",
+                           watch.write_tag, mc_awr_addr, watch.last_wb_tag, watch.bitag));
+    entry_watch[mc_awr_addr].last_wb_tag = -1;
+  endfunction
+
   // Judge this edge's transfers against the state before it, then record them.
   task automatic check_writeback_rules();
     htxn_t txn;
@@ -680,6 +700,7 @@ module laager_bie_tb #(
     int tag;
     check_rwd_wait();
     check_behind_writeback();
+    check_attached_writeback();
     check_exclusive_read();
     if (cxl_s2m_bisnp_valid && cxl_s2m_bisnp_ready) begin
       check_snoop_behind_writeback(cxl_s2m_bisnp_addr, cxl_s2m_bisnp_opcode);
@@ -701,8 +722,10 @@ module laager_bie_tb #(
       line = cxl_m2s_rwd_addr;
       touch_line(line);
       if (cxl_m2s_rwd_opcode == RWD_MEMWR && !cxl_m2s_rwd_last && entry_watch.exists(line) &&
-          entry_watch[line].birsp_at == NEVER && entry_watch[line].wb_tag < 0)
-        entry_watch[line].wb_tag = int'(cxl_m2s_rwd_tag);
+          entry_watch[line].birsp_at == NEVER) begin
+        if (entry_watch[line].wb_tag < 0) entry_watch[line].wb_tag = int'(cxl_m2s_rwd_tag);
+        entry_watch[line].last_wb_tag = int'(cxl_m2s_rwd_tag);
+      end
     end
     if (cxl_m2s_birsp_valid && cxl_m2s_birsp_ready && watch_line.exists(int'(cxl_m2s_birsp_bitag))) begin
       line = watch_line[int'(cxl_m2s_birsp_bitag)];
@@ -2087,6 +2110,70 @@ module laager_bie_tb #(
       wait_idle(1000, "crossing writeback");
     end
 
+    // Just before the BISnpInv of the accelerator's write of X, the host writes X back
+    // with metavalue Any and keeps it clean. Once that MemWr has its Cmp, mc_hwr is
+    // held and three other lines wait in the line buffer. The host then answers the
+    // BISnpInv with a second, clean MemWr of X and BIRspI. Both MemWr attach to the
+    // write entry, so the write must reach mc_awr after the second one reaches mc_hwr,
+    // and memory must end with the accelerator's line.
+    model.note("bi_flows: accelerator write entry with a second writeback attached");
+    begin
+      line_t others[3];
+      atxn_t request;
+      birsp_t answer;
+      int first_wb;
+      int second_wb;
+      int unsigned written;
+      int guard;
+      line = fresh_line(0, 30);
+      host_hold(line, H_M);
+      foreach (others[i]) begin
+        others[i] = fresh_line(i + 1, 30);
+        host_hold(others[i], H_M);
+      end
+      model.snoop_hold = 1;
+      since = model.cycle;
+      acc_tag = model.acc_request(ACC_WRITE, line);
+      written = model.atxn[acc_tag].stamp;
+      guard = 0;
+      while (!(model.acc_txn(acc_tag, request) && request.accepted >= 0) && guard < 100) begin
+        mwait(1);
+        guard++;
+      end
+      mwait(4);
+      first_wb = model.host_writeback(line, META_ANY, 0);
+      guard = 0;
+      while (model.count_bisnp(line, BISNP_INV, since) == 0 && guard < 200) begin
+        mwait(1);
+        guard++;
+      end
+      wait_host(first_wb, 200);
+
+      // hold mc_hwr behind three other writebacks, then answer the snoop
+      mwait(2);
+      model.mc_ready_mode[CH_HWR] = READY_LOW;
+      foreach (others[i]) void'(model.host_writeback(others[i], META_I, 0));
+      mwait(20);
+      second_wb = model.host_writeback(line, META_I, 1);
+      wait_beat0(second_wb);
+      foreach (model.snoops[i]) if (model.snoops[i].line == line) begin
+        answer.bitag = model.snoops[i].bitag;
+        answer.opcode = BIRSP_I;
+        answer.offer_at = 0;
+        answer.clean = 0;
+        model.snoops[i].phase = 4;
+        model.birsp_q.push_back(answer);
+      end
+      mwait(40);
+      model.mc_ready_mode[CH_HWR] = READY_ALWAYS;
+      model.snoop_hold = 0;
+      wait_idle(1000, "second writeback attached to a write entry");
+      expect_bisnp(line, BISNP_INV, 1, since, "write entry with a second writeback");
+      if (model.memory_value(line) != written)
+        model.fail($sformatf("memory holds value %0d of line %h after the accelerator write of value %0d and the writebacks attached to its entry",
+                             model.memory_value(line), line, written));
+    end
+
     // The host holds a clean line in E and writes it back after the BISnp, and answers
     // BIRspI at once because the line was clean. The MemWr waits in the RwD input
     // behind beat 1 of another writeback, for which mc_hwr has room for one beat only.
@@ -2791,6 +2878,70 @@ module laager_bie_tb #(
     end
     random_mix(3000, 14, 2);
     host_flush();
+
+    // From an empty filter the host fills every way with a line that it keeps in S,
+    // except X in bank 0, set 255, which it takes in E. Then it reads 1,200 new lines
+    // at one a cycle through the banks and sets, each of which evicts, and answers each
+    // BISnpInv with BIRspI 24 cycles after it. The accelerator reads X after the 300th.
+    // Once X's entry can have its BISnp, which is 7 cycles after the read's handshake,
+    // the BISnpData must go out before BI_DEPTH BISnps of other entries.
+    model.note("evictions: BISnp of an accelerator read among evictions at one a cycle");
+    begin
+      line_t exclusive_line;
+      atxn_t request;
+      longint read_at;
+      longint snoop_at;
+      int read_tag;
+      int others;
+      reset_pins(1, 0, 40.0);
+      wait_engine_ready();
+      check_fresh_status();
+      model.snoop_latency = 20;
+      model.clean_birsp_latency = 24;
+      exclusive_line = make_line(0, 255, 32'h0050_0000);
+      since = model.cycle;
+      for (int slot = 0; slot < 8192; slot++) begin
+        extra = make_line(slot % 8, (slot / 8) % 256, 32'h0050_0000 + slot / 2048);
+        while (model.req_q.size() >= 2) mwait(1);
+        void'(model.host_request(REQ_MEMRD, (extra == exclusive_line) ? SNP_INV : SNP_DATA, extra));
+      end
+      wait_idle(4000, "filling every way");
+      if (model.count_bisnp_any(since) != 0) model.fail("evictions while free ways were filled after the reset");
+
+      // host misses at one a cycle, the accelerator read among them
+      since = model.cycle;
+      read_tag = -1;
+      read_at = -1;
+      for (int n = 0; n < 1200; n++) begin
+        while (model.req_q.size() >= 2) mwait(1);
+        void'(model.host_request(REQ_MEMRD, SNP_DATA, make_line(n % 8, (n / 8) % 256, 32'h0050_0004 + n / 2048)));
+        if (n == 300) read_tag = model.acc_request(ACC_READ, exclusive_line);
+        if (read_at < 0 && read_tag >= 0 && model.acc_txn(read_tag, request) && request.accepted >= 0)
+          read_at = request.accepted;
+      end
+      wait_idle(4000, "evictions around an accelerator read");
+      model.clean_birsp_latency = 0;
+
+      // count the BISnps of other entries ahead of X's
+      snoop_at = NEVER;
+      foreach (model.bisnp_log[i])
+        if (model.bisnp_log[i].line == exclusive_line && model.bisnp_log[i].at >= since && snoop_at == NEVER)
+          snoop_at = model.bisnp_log[i].at;
+      others = 0;
+      foreach (model.bisnp_log[i])
+        if (model.bisnp_log[i].line != exclusive_line && model.bisnp_log[i].at >= read_at + 7 &&
+            model.bisnp_log[i].at < snoop_at)
+          others++;
+      if (read_at < 0 || snoop_at == NEVER) begin
+        model.fail($sformatf("accelerator read of line %h was not accepted or not snooped among the evictions", exclusive_line));
+      end else begin
+        model.note($sformatf("evictions: BISnpData of line %h %0d cycles after the read's handshake, behind %0d BISnps of other entries",
+                             exclusive_line, snoop_at - read_at, others));
+        if (others >= BI_DEPTH)
+          model.fail($sformatf("BISnpData of line %h for the accelerator read tag %h went out behind %0d BISnps of other entries once due, at most %0d allowed",
+                               exclusive_line, read_tag, others, BI_DEPTH - 1));
+      end
+    end
   endtask
 
   // three ways taken, then two requests of the given lanes to the set
@@ -2947,6 +3098,48 @@ module laager_bie_tb #(
     model.note($sformatf("full: %0d host reads were acknowledged as blocked", blocked));
     wait_idle(4000, "blocked host reads");
 
+    // Upgrades of shared lines, each blocked by an accelerator write's entry, hold all
+    // but one of the M2S Req entries. With mc_hwr held, two writebacks take the entries
+    // that M2S Req cannot hold, and the last upgrade then takes the last request entry.
+    // When the host answers, every replayed upgrade must read its own line on mc_hrd.
+    model.note("full: replay of a read that took the last request entry beside two held writebacks");
+    if (BI_DEPTH >= HOST_DEPTH - 2) begin
+      line_t written[2];
+      int guard;
+      lines.delete();
+      tags.delete();
+      for (int i = 0; i < HOST_DEPTH - 2; i++) lines.push_back(fresh_line(i % 8, 172 + i / 8));
+      foreach (lines[i]) void'(model.host_request(REQ_MEMRD, SNP_DATA, lines[i]));
+      for (int i = 0; i < 2; i++) begin
+        written[i] = fresh_line(i, 176);
+        host_hold(written[i], H_M);
+      end
+      wait_idle(2000, "taking the shared lines");
+      model.snoop_hold = 1;
+      foreach (lines[i]) void'(model.acc_request(ACC_WRITE, lines[i]));
+      guard = 0;
+      while (model.snoops.size() < HOST_DEPTH - 2 && guard < 400) begin
+        mwait(1);
+        guard++;
+      end
+      if (model.snoops.size() != HOST_DEPTH - 2)
+        model.fail($sformatf("%0d BISnp for the writes of %0d shared lines", model.snoops.size(), HOST_DEPTH - 2));
+      for (int i = 0; i < HOST_DEPTH - 3; i++) tags.push_back(model.host_request(REQ_MEMRD, SNP_INV, lines[i]));
+      foreach (tags[i]) wait_until_accepted(tags[i]);
+      model.mc_ready_mode[CH_HWR] = READY_LOW;
+      foreach (written[i]) wait_until_accepted(model.host_writeback(written[i], META_I, 0));
+      mwait(10);
+      tags.push_back(model.host_request(REQ_MEMRD, SNP_INV, lines[HOST_DEPTH - 3]));
+      wait_until_accepted(tags[HOST_DEPTH - 3]);
+      mwait(20);
+      model.snoop_hold = 0;
+      model.mc_ready_mode[CH_HWR] = READY_ALWAYS;
+      wait_idle(4000, "upgrades replayed beside two held writebacks");
+    end else begin
+      model.note($sformatf("full: %0d back-invalidate entries cannot block all %0d M2S Req entries, so the case is not run",
+                           BI_DEPTH, HOST_DEPTH - 2));
+    end
+
     // every back-invalidate entry live
     model.note("full: back-invalidate tracker full");
     lines.delete();
@@ -3059,10 +3252,84 @@ module laager_bie_tb #(
       mwait(2 + pick(3));
     end
     wait_idle(20000, "reads of 700 exclusive lines");
+
+    // The accelerator writes 1,500 lines that the host does not hold, as fast as the
+    // lane takes them, with mc_awr ready in about one cycle in two. The 101st request
+    // writes a line that the host holds in S and the 201st reads one that it holds in
+    // E. Both must be offered within the finish bound of their BIRsp, whatever the
+    // writes behind them.
+    model.note("full: a write and a read to finish among 1,500 accelerator writes, mc_awr ready one cycle in two");
+    begin
+      line_t shared_line;
+      line_t exclusive_line;
+      longint since;
+      int write_wait;
+      int read_wait;
+      shared_line = fresh_line(2, 20);
+      exclusive_line = fresh_line(3, 20);
+      host_hold(shared_line, H_S);
+      host_hold(exclusive_line, H_E);
+      model.mc_ready_mode[CH_AWR] = READY_RANDOM;
+      model.mc_ready_pct[CH_AWR] = 50;
+      since = model.cycle;
+      fork
+        for (int i = 0; i < 1500; i++) begin
+          while (model.acc_q.size() > 0) mwait(1);
+          if (i == 100) void'(model.acc_request(ACC_WRITE, shared_line));
+          else if (i == 200) void'(model.acc_request(ACC_READ, exclusive_line));
+          else void'(model.acc_request(ACC_WRITE, fresh_line(i % 8, 24 + (i / 8) % 200)));
+        end
+        finish_watch(shared_line, 1, since, write_wait);
+        finish_watch(exclusive_line, 0, since, read_wait);
+      join
+      if (write_wait <= FINISH_BOUND_CYCLES && read_wait <= FINISH_BOUND_CYCLES)
+        model.note($sformatf("full: write offered on mc_awr %0d counted cycles after its BIRsp, read on mc_ard after %0d",
+                             write_wait, read_wait));
+      model.mc_ready_mode[CH_AWR] = READY_ALWAYS;
+      wait_idle(4000, "writes around a finishing write and read");
+    end
     model.snoop_latency = 20;
     model.snoop_latency_spread = 0;
     model.snoop_keep_s_pct = 0;
     host_flush();
+  endtask
+
+  // Count the cycles from the BIRsp of the line's BISnp until its write is offered on
+  // mc_awr or its read on mc_ard, leaving out cycles in which mc_awr is held.
+  task automatic finish_watch(line_t line, bit write, longint since, output int waited);
+    int bitag;
+    int guard;
+    bit offered;
+    waited = 0;
+    bitag = -1;
+    guard = 0;
+    while (bitag < 0 && guard < 20000) begin
+      foreach (model.bisnp_log[i])
+        if (model.bisnp_log[i].line == line && model.bisnp_log[i].at >= since) bitag = int'(model.bisnp_log[i].bitag);
+      mwait(1);
+      guard++;
+    end
+    while (bitag >= 0 && model.birsp_time(bitag) == NEVER && guard < 20000) begin
+      mwait(1);
+      guard++;
+    end
+    if (bitag < 0 || guard >= 20000) begin
+      model.fail($sformatf("accelerator %0s of line %h got no BISnp and BIRsp", write ? "write" : "read", line));
+      return;
+    end
+    offered = 0;
+    while (!offered) begin
+      @(posedge mclk);
+      if (write) offered = mc_awr_valid && !mc_awr_last && mc_awr_addr == line;
+      else offered = mc_ard_valid && mc_ard_addr == line;
+      if (offered || (mc_awr_valid && !mc_awr_ready)) continue;
+      waited++;
+      if (waited > FINISH_BOUND_CYCLES) begin
+        model.fail($sformatf("finishing accelerator %0s of line %h not offered on %0s within %0d cycles of its BIRsp, cycles with mc_awr held not counted",
+                             write ? "write" : "read", line, write ? "mc_awr" : "mc_ard", FINISH_BOUND_CYCLES));
+        return;
+      end
+    end
   endtask
   // ---------------------------------------------------------------------------
   // Parity
