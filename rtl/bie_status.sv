@@ -19,6 +19,21 @@ module bie_status
   logic [15:0] parity_count;
   logic [10:0] parity_where;
 
+  // Register the stale flags before counting. Both come at the end of long match
+  // paths from the BIRsp and RwD inputs, and the count may lag them by a cycle.
+  logic rsp_stale_q;
+  logic conflict_stale_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_stale_q <= 1'b0;
+      conflict_stale_q <= 1'b0;
+    end else begin
+      rsp_stale_q <= rsp_stale;
+      conflict_stale_q <= conflict_stale;
+    end
+  end
+
   // count stale messages and parity errors, saturating
   logic [1:0] stale_step;
   logic [3:0] parity_step;
@@ -26,7 +41,7 @@ module bie_status
   logic [16:0] parity_sum;
 
   always_comb begin
-    stale_step = 2'(rsp_stale) + 2'(conflict_stale);
+    stale_step = 2'(rsp_stale_q) + 2'(conflict_stale_q);
     parity_step = '0;
     for (int b = 0; b < BANKS; b++) begin
       parity_step = parity_step + 4'(parity_error[b]);
