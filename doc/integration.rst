@@ -15,11 +15,14 @@ Outline
 =======
 
 The die is a rectangle 1.6 times taller than wide. The floorplan stage sizes it from the
-synthesized netlist for a starting utilization of 52%, with the core 4 um inside the die on
-every side. The table Outline under Build figures gives the die, the core and the number of
-pins of the build. The flow has sized the die this way since commit d6ad4fd. Before that
-commit the core, not the die, was 1.6 times taller than wide, so the layout of run r23 has a
-die of 176.904 x 278.370 um (aspect 1.574).
+cell area of the netlist that it lays out, for a starting utilization of 52%, with the core
+4 um inside the die on every side, so the outline follows the RTL. A floorplan of the current
+RTL (the RTL of commit d9656e0) gives a die of 179.064 x 286.470 um (51,297 um2) around a
+core of 171.072 x 278.370 um. The final outline will come from the next layout run. The
+table Outline under Build figures gives the die, the core and the number of pins of the
+build that it names. The die has been 1.6 times taller than wide since commit d6ad4fd.
+Before that commit the core, not the die, was 1.6 times taller than wide, so the layout of
+run r23 has a die of 176.904 x 278.370 um (aspect 1.574).
 
 The signal pins keep their order from build to build, and each group keeps its fraction of
 its edge, so the positions scale with the edge. Take every position from the LEF of the

@@ -484,8 +484,8 @@ Floorplan
 The outline is the die, a rectangle 1.6 times taller than wide, because the die is the
 boundary that the abstract gives the top level. The core sits 4 um inside it on every side,
 and the outline is sized for a starting utilization of 52% (cells and macros over the core).
-The figures below rest on a first estimate of the cell area, which the frozen netlist
-replaced (see below).
+The figures below rest on a first estimate of the cell area, which the synthesized netlist
+replaces (see below).
 
 .. list-table::
    :header-rows: 1
@@ -518,16 +518,15 @@ With height = 1.6 x width, the width is sqrt(39,290 / 1.6) = 156.7 um and the he
 
 The floorplan stage solves (W - 2m)(1.6 W - 2m) = (cells + macros) / 0.52 for the die
 width W with the margin m of 4 um, then puts the core on the site and row grid. The cell
-area in this sum is that of the frozen netlist (run r10, 10,808 um2 of cells and 12,928 um2
-of macros), held in the flow's settings, so that an RTL change leaves the block's outline at
-the top level as it is. It gives a die of 175.446 x 280.800 um (aspect 1.6005, 49,265 um2)
-around a core of 167.454 x 272.700 um, at 52.0% in the floorplan and 56.4% after placement
-(run r28). The RTL with its repairs has 11,839 um2 of cells (run r36), so the same outline
-starts at 54.2%. This misses the requirements' 52% and stands in ``signoff/pending`` under
-``starting_utilization``. After placement the repaired RTL fills 59.3% of the core (run
-r36d), and its movable cells need 63% of the area that the macros leave free. The placer's
-target density is therefore 0.68. At 0.60 the placer raises the target to that 63% floor and
-spreads the cells evenly, which cost 177 ps of setup at placement (run r36). Up to r23 the
+area in this sum is measured on the netlist that the stage lays out, so the outline follows
+the RTL and every layout starts at 52%. A floorplan of the current RTL (the RTL of commit
+d9656e0, the netlist of run r36) measures 11,839 um2 of cells in 89,583 cells and 12,928 um2
+of macros. It gives a die of 179.064 x 286.470 um (aspect 1.5998, 51,297 um2) around a core
+of 171.072 x 278.370 um, at 52.0%. These are floorplan figures, and the next layout run will
+give the final ones. Placed on the same build, the cells, taps and macros fill 56.7% of the
+core. The placer's target density is 0.68. At 0.60 the placer raises the target to a floor
+of about 63% and spreads the cells evenly, which cost 177 ps of setup at placement in the
+smaller outline of run r36 and left -97.4 ps in this outline (run r36e). Up to r23 the
 core, not the die, was 1.6 times taller than wide
 (core 168.912 x 270.270 um in a die of 176.904 x 278.370 um, aspect 1.574). The regions below keep
 their order and scale with the core.

@@ -212,11 +212,18 @@ def check_grid_tracks(check, facts, settings, rules, def_path):
 
 
 def check_outline(check, facts, sizing):
-    start = sizing.get("starting_utilization") if sizing else None
-    check.item(start is not None and abs(start - 0.52) <= 0.005,
-               f"floorplan: starting utilization {start} (0.52 within 0.005)", row="starting_utilization")
+    # The floorplan stage sizes the outline from the netlist that it lays out, so its
+    # record must be of this die.
     die = facts["die"]
     width, height = die[2] - die[0], die[3] - die[1]
+    sized = (sizing.get("die_width_um"), sizing.get("die_height_um"))
+    check.item(None not in sized and abs(sized[0] - width) < 0.001 and abs(sized[1] - height) < 0.001,
+               f"floorplan: sized for a die of {sized[0]:.3f} x {sized[1]:.3f} um, placed in {width:.3f} x {height:.3f} um")
+    start = sizing.get("starting_utilization")
+    cell_area = sizing.get("cell_area_um2")
+    check.item(start is not None and abs(start - 0.52) <= 0.005,
+               f"floorplan: starting utilization {start} with the {cell_area} um2 of cells of the netlist laid out "
+               f"(0.52 within 0.005)")
     aspect = height / width
     check.item(abs(aspect - 1.6) <= 0.0016,
                f"floorplan: die {width:.3f} x {height:.3f} um, aspect {aspect:.4f} (1.6 within 0.1%)")

@@ -37,7 +37,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [um [$site_object getWidth]]
 set row_height [um [$site_object getHeight]]
-set core_area [expr {($outline_cell_area + $macro_area) / $core_utilization}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
 

@@ -16,10 +16,6 @@ set top_supply_layer M7
 
 # floorplan
 set core_utilization 0.52
-# The outline is sized once, from the cell area of the frozen netlist (run r10),
-# so that an RTL change leaves the block's outline at the top level as it is and
-# raises the starting utilization instead.
-set outline_cell_area 10808.0
 set die_aspect 1.6
 set core_margin 4.0
 set site asap7sc7p5t
