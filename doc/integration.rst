@@ -138,7 +138,10 @@ Pins
 Each group of ports is spread evenly along its part of an edge, in dictionary order of the
 port names, so that the bits of a bus stay in sequence (``addr[2]`` before ``addr[10]``).
 Pins on the west and east edges alternate between M4 and M6, and pins on the north and south
-edges are on M5. Each pin is 0.3 um deep and sits on a track of its layer. Positions are
+edges are on M5. Each pin is 0.3 um deep and sits on a track of its layer. The grid's M6
+straps run on to the die edge (see Supplies), so an M6 pin that would lie within two M6
+pitches (0.128 um) of a strap is put on M4 at the same place. On the floorplan of the
+current RTL that moves 224 of the 1,757 west and east pins, and 653 stay on M6. Positions are
 measured from the south-west corner of the die. The table Pin groups under Build figures
 gives the pins of each group, the centres of its first and last pin, and its pitch.
 

@@ -835,7 +835,10 @@ pitch of 5.76 um for each net. The strap runs on under the ring pair to an M7 la
 wider than 0.64 um (M7.W.2), so M7 cannot run east to west past the ring, and a landing at
 the edge is the only M7 shape that a top-level wire can reach without crossing the other
 net. The strap ends 0.372 um from the edge (the 0.3 um signal pin length
-and 0.072 um of spacing), because M6 signal pins share these rows. Every pin touches the die
+and 0.072 um of spacing). An M6 signal pin in such a row would face the strap end, and in
+run r36d 163 of them held about 300 router markers for ten detailed-routing iterations. The
+pin stage therefore puts every west and east pin that would lie within two M6 pitches
+(0.128 um) of an M6 strap on M4, and stops on any M6 pin left there. Every pin touches the die
 edge and holds a via of its own net. The pitches and the feed-point list are given for the
 top level in the Laager-BIE integration notes, and the same points are given to sign-off as
 the supply sources.

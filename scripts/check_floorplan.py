@@ -13,6 +13,13 @@ macro's orientation in the facts before checking, to see the check fail, for exa
 
 must report the bank's orientation as failed and exit 1.
 
+The M6 signal pins are held clear of the M6 supply straps by two M6 pitches. Giving --def
+the DEF of a database whose pin stage left M6 pins in the supply rows, for example
+
+    python3 scripts/check_floorplan.py --def build/pnr/old_pins.def
+
+must report those pins as failed and exit 1.
+
 The grid's share of the M5 to M7 tracks is held to the plan's budgets. A miss there is
 printed as MISS and does not fail the run while signoff/pending lists the row grid_tracks;
 with --pending /dev/null it fails like any other item.
@@ -89,13 +96,15 @@ def read_layer_rules(path):
         routing.append(name)
         direction = re.search(r"^\s*DIRECTION (\w+)", body, re.M)
         width = re.search(r"^\s*WIDTH ([\d.]+)\s*;", body, re.M)
+        pitch = re.search(r"^\s*PITCH ([\d.]+)", body, re.M)
         table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([^;]*);", body)
         if not (direction and width and table):
             continue
         # rows of (width, spacing at the longest parallel run)
         rows = [(float(row.group(1)), float(row.group(2).split()[-1]))
                 for row in re.finditer(r"WIDTH\s+([\d.]+)((?:\s+[\d.]+)+)", table.group(1))]
-        rules[name] = {"vertical": direction.group(1) == "VERTICAL", "width": float(width.group(1)), "spacing": rows}
+        rules[name] = {"vertical": direction.group(1) == "VERTICAL", "width": float(width.group(1)), "spacing": rows,
+                       "pitch": float(pitch.group(1)) if pitch else None}
     return rules, routing
 
 
@@ -103,22 +112,20 @@ def wide_spacing(rule, width):
     return max(spacing for row_width, spacing in rule["spacing"] if row_width <= width)
 
 
-def read_def_grid(path, layers):
-    """Tracks and supply stripes of the given layers, in microns."""
-    text = path.read_text()
-    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    tracks = {}
-    for match in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
-        axis, start, count, step, layer = match.groups()
-        if layer in layers:
-            tracks.setdefault((layer, axis), []).append((int(start) / scale, int(count), int(step) / scale))
+def def_scale(text):
+    return float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+
+def def_supply_wires(text, layers, shapes=("STRIPE",)):
+    """Special wires of the given layers and shapes, as boxes in microns."""
+    scale = def_scale(text)
     section = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M)
     stripes = []
-    path_wire = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+"
+    path_wire = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+(\w+)\s+"
                            r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)")
     for match in path_wire.finditer(section.group(0) if section else ""):
-        layer, width, x1, y1, x2, y2 = match.groups()
-        if layer not in layers or int(width) == 0:
+        layer, width, shape, x1, y1, x2, y2 = match.groups()
+        if layer not in layers or shape not in shapes or int(width) == 0:
             continue
         x1, y1 = int(x1), int(y1)
         x2 = x1 if x2 == "*" else int(x2)
@@ -129,7 +136,45 @@ def read_def_grid(path, layers):
         else:
             box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
         stripes.append((layer, tuple(value / scale for value in box)))
-    return tracks, stripes
+    return stripes
+
+
+def read_def_grid(path, layers):
+    """Tracks and supply stripes of the given layers, in microns."""
+    text = path.read_text()
+    scale = def_scale(text)
+    tracks = {}
+    for match in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
+        axis, start, count, step, layer = match.groups()
+        if layer in layers:
+            tracks.setdefault((layer, axis), []).append((int(start) / scale, int(count), int(step) / scale))
+    return tracks, def_supply_wires(text, layers)
+
+
+# DEF orientations as (x, y) -> (a x + b y, c x + d y)
+ORIENTATIONS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+                "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
+
+
+def read_def_pins(text):
+    """Pin shapes as (name, use, layer, box in microns)."""
+    scale = def_scale(text)
+    section = re.search(r"^PINS.*?^END PINS", text, re.S | re.M)
+    shape = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    place = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    pins = []
+    for entry in re.finditer(r"^\s*-\s+(\S+)(.*?);", section.group(0) if section else "", re.S | re.M):
+        name, body = entry.groups()
+        use = re.search(r"\+\s+USE\s+(\w+)", body)
+        for (layer, *corners), (x, y, orientation) in zip(shape.findall(body), place.findall(body)):
+            a, b, c, d = ORIENTATIONS[orientation]
+            x1, y1, x2, y2 = (int(value) for value in corners)
+            xs = [a * px + b * py for px, py in ((x1, y1), (x2, y2))]
+            ys = [c * px + d * py for px, py in ((x1, y1), (x2, y2))]
+            box = (min(xs) + int(x), min(ys) + int(y), max(xs) + int(x), max(ys) + int(y))
+            pins.append((name.replace("\\", ""), use.group(1) if use else "SIGNAL", layer,
+                         tuple(value / scale for value in box)))
+    return pins
 
 
 def number(settings, name):
@@ -345,6 +390,34 @@ def check_pins(check, facts, settings):
                    f"{len(inside)} off the die edge" + (f", first at {inside[0]['box']}" if inside else ""))
 
 
+def check_pin_keepout(check, rules, def_path):
+    # The M6 straps run on to the die edge and stop short of the pins in their row, so an
+    # M6 pin there faces a strap end. Rings count too, since they are M6 rows of the grid.
+    pitch = rules.get("M6", {}).get("pitch")
+    if not pitch:
+        check.item(False, "pins: no M6 pitch in the technology LEF")
+        return
+    keepout = 2 * pitch
+    text = def_path.read_text()
+    rows = sorted({(box[1], box[3]) for _, box in def_supply_wires(text, {"M6"}, ("STRIPE", "RING"))
+                   if box[2] - box[0] > box[3] - box[1]})
+    pins = [(name, box) for name, use, layer, box in read_def_pins(text)
+            if layer == "M6" and use not in ("POWER", "GROUND")]
+    if not rows or not pins:
+        check.item(False, f"pins: {len(rows)} M6 supply rows and {len(pins)} M6 signal pins in {def_path}")
+        return
+    inside = []
+    nearest = None
+    for name, box in pins:
+        gap = min(max(low - box[3], box[1] - high) for low, high in rows)
+        nearest = gap if nearest is None else min(nearest, gap)
+        if gap < keepout - 1e-6:
+            inside.append(name)
+    check.item(not inside,
+               f"pins: {len(inside)} of {len(pins)} M6 signal pins within {keepout:.3f} um of an M6 supply strap "
+               f"({len(rows)} strap rows, closest gap {nearest:.3f} um)" + (f", first {inside[:3]}" if inside else ""))
+
+
 def check_layers(check, facts, tech_layers):
     pin_layers = sorted({pin["layer"] for pin in facts["pins"]})
     check.item(all(LAYER_LEVEL.get(layer, 99) <= TOP_LEVEL for layer in pin_layers), f"layers: pins on {pin_layers}")
@@ -448,6 +521,10 @@ def main():
             check_outline(check, facts, sizing or {})
             check_macros(check, facts, settings)
             check_pins(check, facts, settings)
+            if args.def_file.exists():
+                check_pin_keepout(check, rules, args.def_file)
+            else:
+                check.item(False, f"pins: no placed DEF {args.def_file}")
             check_layers(check, facts, tech_layers)
             check_scan(check, facts, settings, args.chains)
         except (KeyError, TypeError, ValueError) as error:
