@@ -15,11 +15,14 @@ Outline
 =======
 
 The die is a rectangle 1.6 times taller than wide. The floorplan stage sizes it from the
-synthesized netlist for a starting utilization of 52%, with the core 4 um inside the die on
-every side. The table Outline under Build figures gives the die, the core and the number of
-pins of the build. The flow has sized the die this way since commit d6ad4fd. Before that
-commit the core, not the die, was 1.6 times taller than wide, so the layout of run r23 has a
-die of 176.904 x 278.370 um (aspect 1.574).
+cell area of the netlist that it lays out, for a starting utilization of 52%, with the core
+4 um inside the die on every side, so the outline follows the RTL. A floorplan of the current
+RTL (the RTL of commit d9656e0) gives a die of 179.064 x 286.470 um (51,297 um2) around a
+core of 171.072 x 278.370 um. The final outline will come from the next layout run. The
+table Outline under Build figures gives the die, the core and the number of pins of the
+build that it names. The die has been 1.6 times taller than wide since commit d6ad4fd.
+Before that commit the core, not the die, was 1.6 times taller than wide, so the layout of
+run r23 has a die of 176.904 x 278.370 um (aspect 1.574).
 
 The signal pins keep their order from build to build, and each group keeps its fraction of
 its edge, so the positions scale with the edge. Take every position from the LEF of the
@@ -135,7 +138,10 @@ Pins
 Each group of ports is spread evenly along its part of an edge, in dictionary order of the
 port names, so that the bits of a bus stay in sequence (``addr[2]`` before ``addr[10]``).
 Pins on the west and east edges alternate between M4 and M6, and pins on the north and south
-edges are on M5. Each pin is 0.3 um deep and sits on a track of its layer. Positions are
+edges are on M5. Each pin is 0.3 um deep and sits on a track of its layer. The grid's M6
+straps run on to the die edge (see Supplies), so an M6 pin that would lie within two M6
+pitches (0.128 um) of a strap is put on M4 at the same place. On the floorplan of the
+current RTL that moves 224 of the 1,757 west and east pins, and 653 stay on M6. Positions are
 measured from the south-west corner of the die. The table Pin groups under Build figures
 gives the pins of each group, the centres of its first and last pin, and its pitch.
 
