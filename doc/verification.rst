@@ -536,15 +536,13 @@ replay from the last request entry, which is not run there. ``evictions`` passes
 case does not show the wait at that depth. The ``BISnpData`` of X goes out 10 cycles after
 the read's handshake, behind 3 BISnps of other entries.
 
-Coverage and mutants below were measured before the four cases were added, and were not
-run again.
-
 Coverage
 --------
 
 You can repeat the coverage check with ``signoff run signoff/laager_bie.toml --only
-coverage``. On the RTL with its repairs all runs together reach 1,282 of 1,290 lines (99.4%)
-and 606 of 612 branches (99.0%), against 90% required. The branches not reached are listed
+coverage``. On the RTL with all its repairs and the four cases above, all runs together
+reach 1,307 of 1,315 lines (99.4%) and 617 of 623 branches (99.0%), against 90% required
+(sign-off's ``coverage`` check at 7934c50). The branches not reached are listed
 below. Four branches were reached only after directed cases were added: the reset path in
 test mode (``bie_reset_sync``), the saturation of both ``STATUS0`` counters (``bie_status``),
 and the end sequencer of ``bie_bi_tracker`` finding a ``MemWr`` of its line still in the RwD
@@ -564,7 +562,7 @@ input (the clean writeback case of ``bi_flows``).
      - The finish sequencer has five named states in a 3-bit register. Reset and every
        transition give a named state, so the other codes never occur.
    * - ``bie_mc_port``
-     - 461, ``default``
+     - 477, ``default``
      - case
      - The buffer owner has three named states in a 2-bit register, and the fourth code
        never occurs for the same reason.
@@ -595,8 +593,9 @@ Mutants
 
 You can repeat the mutant check with ``signoff run signoff/laager_bie.toml --only mutants``.
 It needs 26 of the 30 mutants drawn over all modules and 14 of the 20 in control logic. On
-the RTL with its repairs, the draw over all modules catches 28 and the control draw 18, and
-the check passes in about 9 minutes with four jobs. Five mutants are caught by cases added
+the RTL with all its repairs and the four cases above (7934c50), the draw over all modules
+catches 28 and the control draw 17, and the check passes in about 7 minutes with six jobs.
+The draw follows the RTL, so mutant 102 is new to it. Five mutants are caught by cases added
 for them:
 
 .. list-table::
@@ -648,6 +647,11 @@ The survivors change nothing at the ports:
        at 0 (98)
      - The entry holds data without a reset, and a push always writes it before the queue
        reads it, so the value that it would take in reset is never seen.
+   * - ``ok_count == 2'd2`` stuck at 1 in the line write of back-invalidate entry 3 (102)
+     - It adds a write of the entry's line in cycles with no allocation, when the low pick
+       is entry 3. The low pick is always a free entry, or entry 0 when none is free, so
+       entry 3 is then not valid and its line is never matched. The entry's line is written
+       again in the cycle that allocates it.
 
 What is not checked
 -------------------
