@@ -16,9 +16,9 @@ Outline
 
 The die is a rectangle 1.6 times taller than wide. The floorplan stage sizes it from the
 cell area of the netlist that it lays out, for a starting utilization of 52%, with the core
-4 um inside the die on every side, so the outline follows the RTL. A floorplan of the current
-RTL (the RTL of commit d9656e0) gives a die of 179.064 x 286.470 um (51,297 um2) around a
-core of 171.072 x 278.370 um. The final outline will come from the next layout run. The
+4 um inside the die on every side, so the outline follows the RTL. For the current RTL, run
+r37 (commit 7934c50) gives a die of 179.118 x 286.470 um (51,312 um2) around a core of
+171.126 x 278.370 um. The
 table Outline under Build figures gives the die, the core and the number of pins of the
 build that it names. The die has been 1.6 times taller than wide since commit d6ad4fd.
 Before that commit the core, not the die, was 1.6 times taller than wide, so the layout of

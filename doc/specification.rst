@@ -522,20 +522,18 @@ replaces (see below).
 With height = 1.6 x width, the width is sqrt(39,290 / 1.6) = 156.7 um and the height is
 250.7 um. You will get about 157 x 251 um (929 rows of 0.27 um).
 
-The floorplan stage solves (W - 2m)(1.6 W - 2m) = (cells + macros) / 0.52 for the die
-width W with the margin m of 4 um, then puts the core on the site and row grid. The cell
-area in this sum is measured on the netlist that the stage lays out, so the outline follows
-the RTL and every layout starts at 52%. A floorplan of the current RTL (the RTL of commit
-d9656e0, the netlist of run r36) measures 11,839 um2 of cells in 89,583 cells and 12,928 um2
-of macros. It gives a die of 179.064 x 286.470 um (aspect 1.5998, 51,297 um2) around a core
-of 171.072 x 278.370 um, at 52.0%. These are floorplan figures, and the next layout run will
-give the final ones. Placed on the same build, the cells, taps and macros fill 56.7% of the
-core. The placer's target density is 0.68. At 0.60 the placer raises the target to a floor
-of about 63% and spreads the cells evenly, which cost 177 ps of setup at placement in the
-smaller outline of run r36 and left -97.4 ps in this outline (run r36e). Up to r23 the
-core, not the die, was 1.6 times taller than wide
-(core 168.912 x 270.270 um in a die of 176.904 x 278.370 um, aspect 1.574). The regions below keep
-their order and scale with the core.
+The floorplan stage solves (W - 2m)(1.6 W - 2m) = (cells + macros) / 0.52 for the die width
+W with the margin m of 4 um, then puts the core on the site and row grid. The cell area in
+this sum is measured on the netlist that the stage lays out, so the outline follows the RTL
+and every layout starts at 52%. Run r37 (commit 7934c50) measures 11,851 um2 of cells in
+89,523 cells and 12,928 um2 of macros. It gives a die of 179.118 x 286.470 um (aspect
+1.5993, 51,312 um2) around a core of 171.126 x 278.370 um, at 52.0%. After placement the
+cells, taps and macros fill 56.5% of the core. The placer's target density is 0.68. At 0.60
+the placer raises the target to a floor of about 63% and spreads the cells evenly, which
+cost 177 ps of setup at placement in the smaller outline of run r36 and left -97.4 ps in an
+outline sized at 52% (run r36e). Up to r23 the core, not the die, was 1.6 times taller than
+wide (core 168.912 x 270.270 um in a die of 176.904 x 278.370 um, aspect 1.574). The regions
+below keep their order and scale with the core.
 
 Regions
 -------
@@ -1143,8 +1141,8 @@ Size
 ====
 
 The plan's 50,000 cells was an estimate made before the RTL. The RTL with its repairs, at
-the design's depth of 32, synthesizes to 89,583 cells (run r36), with 15,308 flip-flops and
-169 clock gates, in 11,839 um2 of cells and 12,928 um2 of macros. The frozen RTL of run r10
+the design's depth of 32, synthesizes to 89,523 cells (run r37), with 15,316 flip-flops and
+169 clock gates, in 11,851 um2 of cells and 12,928 um2 of macros. The frozen RTL of run r10
 gave 80,597 cells at the same depth, with 14,271 flip-flops and 121 clock gates. Nothing is
 padded and no function is cut to meet a count, so the planned size is corrected to the
 measured one below. The block is sized by what it must hold. The trackers' match ports
@@ -1328,7 +1326,7 @@ The following weaknesses of the build are known and are not fixed.
   the start of the simulation.
 * A buffered line is read at about one beat every 1 to 3 cycles, so a forwarded line or a
   stalled writeback leaves the block more slowly than it arrived.
-* The build synthesizes to 89,583 cells against the plan's first estimate of 50,000 (see
+* The build synthesizes to 89,523 cells against the plan's first estimate of 50,000 (see
   `Size`_), and hold repair adds about 15,000 more after placement.
 * The free entries of both trackers and a bank's stage-6 word are written on every offer,
   committed or not, so that their clock gates open on registered enables. Their values are
