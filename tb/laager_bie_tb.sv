@@ -3098,46 +3098,70 @@ module laager_bie_tb #(
     model.note($sformatf("full: %0d host reads were acknowledged as blocked", blocked));
     wait_idle(4000, "blocked host reads");
 
-    // Upgrades of shared lines, each blocked by an accelerator write's entry, hold all
-    // but one of the M2S Req entries. With mc_hwr held, two writebacks take the entries
-    // that M2S Req cannot hold, and the last upgrade then takes the last request entry.
-    // When the host answers, every replayed upgrade must read its own line on mc_hrd.
+    // Upgrades of shared lines, each blocked by an accelerator write's entry, hold the
+    // M2S Req entries but one, as far as the back-invalidate entries go. Reads of new
+    // lines held behind mc_hrd hold the rest. With mc_hwr held, two writebacks take the
+    // entries that M2S Req cannot hold, and the last upgrade then takes the last request
+    // entry and is blocked too. When the host answers, every replayed upgrade must read
+    // its own line on mc_hrd.
     model.note("full: replay of a read that took the last request entry beside two held writebacks");
-    if (BI_DEPTH >= HOST_DEPTH - 2) begin
+    begin
       line_t written[2];
+      int upgrades;
+      int held;
+      int last;
+      int further;
       int guard;
+      upgrades = (BI_DEPTH - 1 < HOST_DEPTH - 3) ? BI_DEPTH - 1 : HOST_DEPTH - 3;
+      held = HOST_DEPTH - 3 - upgrades;
+      model.note($sformatf("full: %0d blocked upgrades and %0d reads held behind mc_hrd take %0d of the %0d M2S Req entries",
+                           upgrades, held, upgrades + held, HOST_DEPTH - 2));
       lines.delete();
       tags.delete();
-      for (int i = 0; i < HOST_DEPTH - 2; i++) lines.push_back(fresh_line(i % 8, 172 + i / 8));
+      for (int i = 0; i <= upgrades; i++) lines.push_back(fresh_line(i % 8, 172 + i / 8));
       foreach (lines[i]) void'(model.host_request(REQ_MEMRD, SNP_DATA, lines[i]));
       for (int i = 0; i < 2; i++) begin
         written[i] = fresh_line(i, 176);
         host_hold(written[i], H_M);
       end
       wait_idle(2000, "taking the shared lines");
+
+      // give each shared line a back-invalidate entry
       model.snoop_hold = 1;
       foreach (lines[i]) void'(model.acc_request(ACC_WRITE, lines[i]));
       guard = 0;
-      while (model.snoops.size() < HOST_DEPTH - 2 && guard < 400) begin
+      while (model.snoops.size() < upgrades + 1 && guard < 400) begin
         mwait(1);
         guard++;
       end
-      if (model.snoops.size() != HOST_DEPTH - 2)
-        model.fail($sformatf("%0d BISnp for the writes of %0d shared lines", model.snoops.size(), HOST_DEPTH - 2));
-      for (int i = 0; i < HOST_DEPTH - 3; i++) tags.push_back(model.host_request(REQ_MEMRD, SNP_INV, lines[i]));
+      if (model.snoops.size() != upgrades + 1)
+        model.fail($sformatf("%0d BISnp for the writes of %0d shared lines", model.snoops.size(), upgrades + 1));
+
+      // Completed reads keep their entries until mc_hrd takes them. The mc_hrd queue
+      // and the host lane behind it hold more than the 6 that the smallest
+      // BI_DEPTH with the largest HOST_DEPTH needs.
+      model.mc_ready_mode[CH_HRD] = READY_LOW;
+      for (int i = 0; i < held; i++) tags.push_back(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(i % 8, 178)));
+      for (int i = 0; i < upgrades; i++) tags.push_back(model.host_request(REQ_MEMRD, SNP_INV, lines[i]));
       foreach (tags[i]) wait_until_accepted(tags[i]);
+
+      // take the reserved pair, then the last request entry
       model.mc_ready_mode[CH_HWR] = READY_LOW;
       foreach (written[i]) wait_until_accepted(model.host_writeback(written[i], META_I, 0));
       mwait(10);
-      tags.push_back(model.host_request(REQ_MEMRD, SNP_INV, lines[HOST_DEPTH - 3]));
-      wait_until_accepted(tags[HOST_DEPTH - 3]);
+      last = model.host_request(REQ_MEMRD, SNP_INV, lines[upgrades]);
+      wait_until_accepted(last);
+
+      // check that a further read waits, since no request entry is left
+      further = model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(7, 179));
       mwait(20);
+      if (!model.host_txn(further, txn) || txn.accepted >= 0)
+        model.fail($sformatf("an M2S Req was accepted after the upgrade of line %h took the last of %0d request entries",
+                             lines[upgrades], HOST_DEPTH - 2));
       model.snoop_hold = 0;
       model.mc_ready_mode[CH_HWR] = READY_ALWAYS;
+      model.mc_ready_mode[CH_HRD] = READY_ALWAYS;
       wait_idle(4000, "upgrades replayed beside two held writebacks");
-    end else begin
-      model.note($sformatf("full: %0d back-invalidate entries cannot block all %0d M2S Req entries, so the case is not run",
-                           BI_DEPTH, HOST_DEPTH - 2));
     end
 
     // every back-invalidate entry live
