@@ -2882,9 +2882,9 @@ module laager_bie_tb #(
     // From an empty filter the host fills every way with a line that it keeps in S,
     // except X in bank 0, set 255, which it takes in E. Then it reads 1,200 new lines
     // at one a cycle through the banks and sets, each of which evicts, and answers each
-    // BISnpInv with BIRspI 24 cycles after it. The accelerator reads X after the 300th.
-    // Once X's entry can have its BISnp, which is 7 cycles after the read's handshake,
-    // the BISnpData must go out before BI_DEPTH BISnps of other entries.
+    // BISnpInv with BIRspI BI_DEPTH - 8 cycles after it. The accelerator reads X after
+    // the 300th. Once X's entry can have its BISnp, which is 7 cycles after the read's
+    // handshake, the BISnpData must go out before BI_DEPTH BISnps of other entries.
     model.note("evictions: BISnp of an accelerator read among evictions at one a cycle");
     begin
       line_t exclusive_line;
@@ -2893,11 +2893,19 @@ module laager_bie_tb #(
       longint snoop_at;
       int read_tag;
       int others;
+      longint stream_cycles;
+      int x_entry;
       reset_pins(1, 0, 40.0);
       wait_engine_ready();
       check_fresh_status();
-      model.snoop_latency = 20;
-      model.clean_birsp_latency = 24;
+
+      // Scale the host's answer to the depth, 24 cycles at 32 entries, so that the misses
+      // never fill the tracker. A full tracker takes its entries back in waves and
+      // snoops each wave in one pass, which hides the order of the BISnps. With free
+      // entries left, the host lane keeps taking low entries while X's read takes the
+      // highest free one.
+      model.clean_birsp_latency = BI_DEPTH - 8;
+      model.snoop_latency = model.clean_birsp_latency - 4;
       exclusive_line = make_line(0, 255, 32'h0050_0000);
       since = model.cycle;
       for (int slot = 0; slot < 8192; slot++) begin
@@ -2919,8 +2927,15 @@ module laager_bie_tb #(
         if (read_at < 0 && read_tag >= 0 && model.acc_txn(read_tag, request) && request.accepted >= 0)
           read_at = request.accepted;
       end
+      stream_cycles = model.cycle - since;
       wait_idle(4000, "evictions around an accelerator read");
       model.clean_birsp_latency = 0;
+
+      // check that the misses kept their rate, since a full tracker hides the order
+      model.note($sformatf("evictions: 1200 misses offered in %0d cycles", stream_cycles));
+      if (stream_cycles > 1250)
+        model.fail($sformatf("1200 evicting misses took %0d cycles, so the tracker filled and the BISnp order was not tried",
+                             stream_cycles));
 
       // count the BISnps of other entries ahead of X's
       snoop_at = NEVER;
@@ -2935,8 +2950,11 @@ module laager_bie_tb #(
       if (read_at < 0 || snoop_at == NEVER) begin
         model.fail($sformatf("accelerator read of line %h was not accepted or not snooped among the evictions", exclusive_line));
       end else begin
-        model.note($sformatf("evictions: BISnpData of line %h %0d cycles after the read's handshake, behind %0d BISnps of other entries",
-                             exclusive_line, snoop_at - read_at, others));
+        foreach (model.bisnp_log[i])
+          if (model.bisnp_log[i].line == exclusive_line && model.bisnp_log[i].at == snoop_at)
+            x_entry = model.bisnp_log[i].bitag[IDX_W-1:0];
+        model.note($sformatf("evictions: BISnpData of line %h (entry %0d) %0d cycles after the read's handshake, behind %0d BISnps of other entries",
+                             exclusive_line, x_entry, snoop_at - read_at, others));
         if (others >= BI_DEPTH)
           model.fail($sformatf("BISnpData of line %h for the accelerator read tag %h went out behind %0d BISnps of other entries once due, at most %0d allowed",
                                exclusive_line, read_tag, others, BI_DEPTH - 1));
