@@ -355,24 +355,62 @@ handshake of its request (allocation after 5 cycles and the BISnp 2 cycles later
 count starts there. ``evictions`` resets the mclk domain, and the host fills every way
 with a line that it keeps in S, except X in bank 0, set 255, which it takes in E. The host
 then reads 1,200 new lines at one a cycle, the n-th in bank n mod 8 and set (n div 8) mod
-256, so that every read evicts a victim with ``BISnpInv``. It answers each with
-``BIRspI`` 24 cycles after the BISnp, as the host of the workload does. About 300 cycles
-into the stream the accelerator reads X. The case fails when the ``BISnpData`` of X comes
-behind ``BI_DEPTH`` or more BISnps of other entries.
+256, so that every read evicts a victim with ``BISnpInv``. About 300 cycles into the
+stream the accelerator reads X. The case fails when the ``BISnpData`` of X comes behind
+``BI_DEPTH`` or more BISnps of other entries. The run prints the entry that X took, which is
+the low part of its BITag.
+
+The host answers each ``BISnpInv`` with ``BIRspI`` ``BI_DEPTH`` - 8 cycles after the BISnp,
+which is the 24 cycles of the workload's host at the design's depth. The misses then leave
+entries free, so the host lane keeps taking the lowest free entries while X's read takes the
+highest (entry 31 at ``BI_DEPTH`` 32 and 23 at 24). Only then can the order of the BISnps
+starve an entry. A full tracker frees its entries and takes them again in waves, and each
+wave is snooped in one pass, so with 24 cycles at ``BI_DEPTH`` 24 the ``BISnpData`` of X
+went out behind 3 other BISnps even when the engine picked the lowest due entry. The case
+therefore also fails when the 1,200 misses take more than 1,250 cycles to be sent, which
+shows that the tracker filled. They take 1,198 cycles at both depth pairs that were run.
 
 Replay from the last request entry
 ----------------------------------
 
 M2S Req hold at most ``HOST_DEPTH`` - 2 host-tracker entries, and a blocked request is
-replayed with its own line. ``full`` has the host read ``HOST_DEPTH`` - 2 lines L0 to L21
-and keep them in S, and the accelerator writes each of them with the snoops held, so that
-every line has an entry. The host then upgrades L0 to L20 with ``MemRd SnpInv``, and each is
-blocked at its race check. With ``mc_hwr_ready`` low, it writes back two modified lines,
-which take the two entries that M2S Req cannot hold. The upgrade of L21 then takes the last
-request entry and is blocked too. Then the host answers every BISnp, BIConflict first, and
-``mc_hwr_ready`` rises. The memory-controller check requires each replayed read on
-``mc_hrd`` to carry its own line. The case needs ``HOST_DEPTH`` - 2 live entries, so it is
-not run when ``BI_DEPTH`` is smaller, and the run notes that.
+replayed with its own line. ``full`` fills all but one of the request entries, has two
+writebacks hold the other two entries, and then sends a read that takes the last request
+entry and is blocked.
+
+Blocked upgrades fill as many request entries as the back-invalidate entries allow, which is
+U, the smaller of ``BI_DEPTH`` - 1 and ``HOST_DEPTH`` - 3. The host reads U + 1 lines and
+keeps them in S, and the accelerator writes each of them with the snoops held, so that every
+line has an entry. With ``mc_hrd_ready`` low, the host reads ``HOST_DEPTH`` - 3 - U new
+lines. Each completes and keeps its entry until ``mc_hrd`` takes it. The host then upgrades
+the first U shared lines with ``MemRd SnpInv``, and each is blocked at its race check. With
+``mc_hwr_ready`` low, it writes back two modified lines, which take the two entries that M2S
+Req cannot hold. The upgrade of the last shared line then takes the last request entry and
+is blocked too. A further read must not be accepted within 20 cycles, which shows that no
+request entry is left. Then the host answers every BISnp, BIConflict first, and both readies
+rise. The memory-controller check requires each replayed read on ``mc_hrd`` to carry its own
+line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``BI_DEPTH``
+     - ``HOST_DEPTH``
+     - Blocked upgrades
+     - Reads held at ``mc_hrd``
+   * - 32
+     - 24
+     - 21
+     - 0
+   * - 24
+     - 32
+     - 23
+     - 6
+
+Within the depths of 24 to 32, at most 6 reads wait for ``mc_hrd``, which its queue of 5
+and the host lane behind it can hold. A request that is not accepted within 200 cycles fails
+the case.
 
 Acknowledgement behind a waiting Cmp
 ------------------------------------
@@ -425,32 +463,39 @@ Five cases check host writebacks and the entries that wait on them.
 The cases of the last two sections, except the second writeback in ``bi_flows``, failed on
 the RTL before its repairs. The run record bench_rtl_repairs gives their lines.
 
-Four cases fail on the present RTL (last changed in 3751c5e) and stay in the runs as
-listed misses: the second writeback attached to a write entry (``bi_flows``), the wait for
-a BISnp (``evictions``), the replay from the last request entry and the write and read that
-finish among 1,500 writes (both in ``full``). At seed 1 they fail with these lines::
+Four of the cases above were written for the repairs of d5c8853: the second writeback
+attached to a write entry (``bi_flows``), the wait for a BISnp (``evictions``), and the
+replay from the last request entry and the write and read that finish among 1,500 writes
+(both in ``full``). They were also run on the RTL before those repairs (the ``rtl/`` folder
+of c712623). Each fails there at the design's depths and at ``BI_DEPTH`` 24 with
+``HOST_DEPTH`` 32, at seeds 1 to 5, and ``bi_flows``, ``evictions`` and ``full`` fail on
+nothing else. At seed 1 the first line of each case is, at 32 and 24 entries::
 
   ERROR bi_flows cycle 2719: accelerator write tag 0000005b of line 008001b8f0 offered on mc_awr before mc_hwr took beat 1 of the writeback tag 0000003e attached to its entry (BITag 03f)
-  ERROR bi_flows cycle 2731: memory holds value 50 of line 008001b8f0 after the accelerator write of value 54 and the writebacks attached to its entry
   ERROR evictions cycle 18894: BISnpData of line 02800007f8 for the accelerator read tag 000000f3 went out behind 901 BISnps of other entries once due, at most 31 allowed
   ERROR full cycle 2725: mc_hrd tag 0000016b carries line 0080055d81, the request was to 0080054d75
-  ERROR full cycle 13693: finishing accelerator write of line 00802110a2 not offered on mc_awr within 479 cycles of its BIRsp, cycles with mc_awr held not counted
-  ERROR full cycle 13699: accelerator write tag 00000086 of line 00802110a2 not offered to the memory controller 479 cycles after its BIRsp
-  ERROR full cycle 14138: finishing accelerator read of line 00802118a3 not offered on mc_ard within 479 cycles of its BIRsp, cycles with mc_awr held not counted
-  ERROR full cycle 14139: accelerator read tag 000000ea of line 00802118a3 not offered to the memory controller 479 cycles after its BIRsp
+  ERROR full cycle 13693: finishing accelerator write of line 00802118a2 not offered on mc_awr within 479 cycles of its BIRsp, cycles with mc_awr held not counted
 
-In ``full`` the line on ``mc_hrd`` is that of the second writeback held at ``mc_hwr``. In
-``evictions`` the ``BISnpData`` of X goes out 908 cycles after the read's handshake, once the
-host's reads have stopped.
+and at 24 and 32 entries::
+
+  ERROR bi_flows cycle 2719: accelerator write tag 0000005b of line 008001b8f0 offered on mc_awr before mc_hwr took beat 1 of the writeback tag 0000003e attached to its entry (BITag 037)
+  ERROR evictions cycle 18886: BISnpData of line 02800007f8 for the accelerator read tag 000000f3 went out behind 901 BISnps of other entries once due, at most 23 allowed
+  ERROR full cycle 2756: mc_hrd tag 00000177 carries line 0080056d81, the request was to 0080055d77
+  ERROR full cycle 12759: finishing accelerator write of line 00802058a2 not offered on mc_awr within 359 cycles of its BIRsp, cycles with mc_awr held not counted
+
+In ``full`` the line on ``mc_hrd`` is that of the second writeback held at ``mc_hwr``, and
+the finishing read of the same case misses the bound too. In ``evictions`` the
+``BISnpData`` of X goes out 908 cycles after the read's handshake, once the host's reads
+have stopped.
 
 Results
 =======
 
-The runs below were made with ``tb/run_bench.sh`` on the present RTL (3751c5e), at the
-design's ``BI_DEPTH`` of 32, with Verilator 5.046. Nine runs pass, and ``bi_flows``,
-``evictions`` and ``full`` fail on the four cases listed under `Writebacks at the ports`_.
-The whole set takes about 7 s for 208 us of simulated time, of which ``ahb`` takes 1.8 s for
-the counter saturation, and the build about two minutes with four threads.
+The runs below were made with ``tb/run_bench.sh`` on the present RTL (last changed in
+0c99805), at the design's depths (``BI_DEPTH`` 32, ``HOST_DEPTH`` 24), with Verilator 5.046.
+All twelve pass. The whole set takes about 9 s for 208 us of simulated time, of which
+``ahb`` takes 2.5 s for the counter saturation, and the build about two and a half minutes
+with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -472,32 +517,31 @@ the counter saturation, and the build about two minutes with four threads.
      - 0.1
      - ``miss_latency_cycles`` 6, ``rr_latency_cycles`` 1
    * - ``test=bi_flows,seed=1``
-     - fail
-     - 1.8
-     - The write of X reaches ``mc_awr`` before the second writeback attached to its entry,
-       and memory ends with the host's value. No other case fails. The upgrade is
-       acknowledged before its NDR at every offset. All 32 entries forward a line whose
-       beat 1 follows the BIRsp. Longest finish wait 141 cycles
+     - pass
+     - 1.7
+     - The upgrade is acknowledged before its NDR at every offset. All 32 entries forward a
+       line whose beat 1 follows the BIRsp. Longest finish wait 141 cycles
    * - ``test=evictions,seed=1``
-     - fail
-     - 0.7
-     - The ``BISnpData`` of X waits behind 901 BISnps of other entries. No other case
-       fails. Longest finish wait 46 cycles
+     - pass
+     - 1.0
+     - The ``BISnpData`` of X (entry 31) goes out 8 cycles after the read's handshake,
+       behind 1 BISnp of another entry. The 1,200 misses take 1,198 cycles. Longest finish
+       wait 46 cycles
    * - ``test=full,seed=1``
-     - fail
-     - 0.8
-     - The upgrade in the last request entry reads another line, and the write and read
-       that finish among 1,500 writes pass the bound of 479. No other case fails. RwD takes
-       25 of the 40 writebacks with ``mc_hwr`` held, from idle and between beats. 22 host
-       reads acknowledged as blocked, one for each host-tracker entry that M2S Req may
-       hold. Longest finish wait of the other requests 181 cycles
+     - pass
+     - 1.0
+     - RwD takes 25 of the 40 writebacks with ``mc_hwr`` held, from idle and between beats.
+       22 host reads acknowledged as blocked, one for each host-tracker entry that M2S Req
+       may hold. The last request entry is taken beside 21 blocked upgrades. Among 1,500
+       writes, W is offered 25 counted cycles after its BIRsp and R 5 cycles after. Longest
+       finish wait 173 cycles
    * - ``test=parity,seed=1``
      - pass
-     - 0.0
+     - 0.1
      -
    * - ``test=ahb,seed=1``
      - pass
-     - 1.8
+     - 2.5
      - 66,000 stale messages and 66,000 lookups of a bad way, ``STATUS0`` 0xFFFF_FFFF
    * - ``test=reset_mclk,seed=1``
      - pass
@@ -509,11 +553,11 @@ the counter saturation, and the build about two minutes with four threads.
      - ``ahb_hreadyout`` rises 3 edges after ``frst_n``, 1 in test mode
    * - ``test=reset_min,seed=1``
      - pass
-     - 0.6
+     - 1.0
      - 52 resets at 20 ns
    * - ``test=rates,seed=1``
      - pass
-     - 0.5
+     - 0.8
      - ``waiting_bank_host_rate_pct`` 100.0, ``single_bank_host_rate_pct`` 50.0,
        ``slow_host_rate_pct`` 47.9 (32 entries live)
    * - ``test=model,seed=1``
@@ -524,17 +568,49 @@ the counter saturation, and the build about two minutes with four threads.
 The workload makes no random choice, so its seeds give the same figures. Its rates at other
 depths are given in the specification's Throughput section.
 
-Seeds 2 to 5 of every run except ``workload`` were also run on the same RTL. The eight runs
-that pass at seed 1 pass at every seed, and ``bi_flows``, ``evictions`` and ``full`` fail
-at every seed on the same four cases and on nothing else. ``slow_host_rate_pct`` reads 47.9
-or 48.1 at these seeds, and the longest finish wait of the other requests is 175 cycles, in
-``full``.
+Seeds 2 to 5 of ``bi_flows``, ``evictions`` and ``full`` were also run on the present RTL
+at both depth pairs, and all pass. The other runs were not repeated at other seeds on this
+RTL.
 
-``bi_flows``, ``evictions`` and ``full`` were also run at ``BI_DEPTH`` 24 with
-``HOST_DEPTH`` 32 (seed 1). ``bi_flows`` and ``full`` fail on the same cases, except the
-replay from the last request entry, which is not run there. ``evictions`` passes, so its
-case does not show the wait at that depth. The ``BISnpData`` of X goes out 10 cycles after
-the read's handshake, behind 3 BISnps of other entries.
+The twelve runs were also made at ``BI_DEPTH`` 24 with ``HOST_DEPTH`` 32 (seed 1, build
+``build/tb_bi24_host32``, about three minutes). Eleven pass. ``workload`` misses its rates
+with ``host_rate_pct`` 72.7, ``accel_rate_pct`` 96.9 and ``dirty_rate_pct`` 73.0, the figures
+that the specification's Throughput section gives for 24 entries, and it is the only failure.
+The runs whose figures differ from the table above are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Run
+     - Result
+     - Time (s)
+     - Figures and notes
+   * - ``test=workload,seed=1``
+     - fail
+     - 0.7
+     - ``host_rate_pct`` 72.7, ``accel_rate_pct`` 96.9, ``dirty_rate_pct`` 73.0, 0.908 NDR
+       messages a cycle, ``bi_live_max`` 21, ``bi_busy_max`` 24
+   * - ``test=bi_flows,seed=1``
+     - pass
+     - 1.8
+     - Longest finish wait 101 cycles, against a bound of 359
+   * - ``test=evictions,seed=1``
+     - pass
+     - 1.0
+     - The ``BISnpData`` of X (entry 23) goes out 16 cycles after the read's handshake,
+       behind 9 BISnps of other entries. The 1,200 misses take 1,198 cycles
+   * - ``test=full,seed=1``
+     - pass
+     - 1.2
+     - RwD takes 33 of the 40 writebacks with ``mc_hwr`` held. 24 host reads acknowledged
+       as blocked. The last request entry is taken beside 23 blocked upgrades and 6 reads
+       held at ``mc_hrd``. Among 1,500 writes, W is offered 28 counted cycles after its
+       BIRsp and R 3 cycles after. Longest finish wait 134 cycles
+   * - ``test=rates,seed=1``
+     - pass
+     - 0.8
+     - ``slow_host_rate_pct`` 36.0 (24 entries live)
 
 Coverage
 --------
@@ -542,8 +618,9 @@ Coverage
 You can repeat the coverage check with ``signoff run signoff/laager_bie.toml --only
 coverage``. On the RTL with all its repairs and the four cases above, all runs together
 reach 1,307 of 1,315 lines (99.4%) and 617 of 623 branches (99.0%), against 90% required
-(sign-off's ``coverage`` check at 7934c50). The branches not reached are listed
-below. Four branches were reached only after directed cases were added: the reset path in
+(sign-off's ``coverage`` check at 7934c50). Coverage and mutants were not measured again
+after the replay and BISnp-wait cases were changed to run at ``BI_DEPTH`` 24. The branches
+not reached are listed below. Four branches were reached only after directed cases were added: the reset path in
 test mode (``bie_reset_sync``), the saturation of both ``STATUS0`` counters (``bie_status``),
 and the end sequencer of ``bie_bi_tracker`` finding a ``MemWr`` of its line still in the RwD
 input (the clean writeback case of ``bi_flows``).
@@ -693,9 +770,12 @@ The checks of the ports have the following gaps.
 * The wait for a BISnp is judged only in the case of ``evictions``, for one accelerator
   read. Its count starts 7 cycles after the read's handshake, so a read that waits longer
   for its entry has BISnps of other entries counted against it, and eviction entries are
-  never judged.
-* The replay from the last request entry is not run when ``BI_DEPTH`` is below
-  ``HOST_DEPTH`` - 2, as at ``BI_DEPTH`` 24 with ``HOST_DEPTH`` 32.
+  never judged. The case's host answers faster than the workload's at ``BI_DEPTH`` below
+  32 (16 cycles at 24), and no case judges the order while the tracker is full.
+* The replay from the last request entry was run at two depth pairs only, 32 with 24 and
+  24 with 32. At ``BI_DEPTH`` below ``HOST_DEPTH`` - 2 it fills some request entries with
+  reads held at ``mc_hrd``, and it places the last upgrade in whichever entry the engine
+  leaves free, which the ports do not show.
 * The check of a writeback attached to an entry knows a write entry only by the oldest
   accelerator request to its line, and no case attaches a second writeback to an eviction
   entry.
