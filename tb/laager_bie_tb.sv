@@ -2882,9 +2882,9 @@ module laager_bie_tb #(
     // From an empty filter the host fills every way with a line that it keeps in S,
     // except X in bank 0, set 255, which it takes in E. Then it reads 1,200 new lines
     // at one a cycle through the banks and sets, each of which evicts, and answers each
-    // BISnpInv with BIRspI 24 cycles after it. The accelerator reads X after the 300th.
-    // Once X's entry can have its BISnp, which is 7 cycles after the read's handshake,
-    // the BISnpData must go out before BI_DEPTH BISnps of other entries.
+    // BISnpInv with BIRspI BI_DEPTH - 8 cycles after it. The accelerator reads X after
+    // the 300th. Once X's entry can have its BISnp, which is 7 cycles after the read's
+    // handshake, the BISnpData must go out before BI_DEPTH BISnps of other entries.
     model.note("evictions: BISnp of an accelerator read among evictions at one a cycle");
     begin
       line_t exclusive_line;
@@ -2893,11 +2893,19 @@ module laager_bie_tb #(
       longint snoop_at;
       int read_tag;
       int others;
+      longint stream_cycles;
+      int x_entry;
       reset_pins(1, 0, 40.0);
       wait_engine_ready();
       check_fresh_status();
-      model.snoop_latency = 20;
-      model.clean_birsp_latency = 24;
+
+      // Scale the host's answer to the depth, 24 cycles at 32 entries, so that the misses
+      // never fill the tracker. A full tracker takes its entries back in waves and
+      // snoops each wave in one pass, which hides the order of the BISnps. With free
+      // entries left, the host lane keeps taking low entries while X's read takes the
+      // highest free one.
+      model.clean_birsp_latency = BI_DEPTH - 8;
+      model.snoop_latency = model.clean_birsp_latency - 4;
       exclusive_line = make_line(0, 255, 32'h0050_0000);
       since = model.cycle;
       for (int slot = 0; slot < 8192; slot++) begin
@@ -2919,8 +2927,15 @@ module laager_bie_tb #(
         if (read_at < 0 && read_tag >= 0 && model.acc_txn(read_tag, request) && request.accepted >= 0)
           read_at = request.accepted;
       end
+      stream_cycles = model.cycle - since;
       wait_idle(4000, "evictions around an accelerator read");
       model.clean_birsp_latency = 0;
+
+      // check that the misses kept their rate, since a full tracker hides the order
+      model.note($sformatf("evictions: 1200 misses offered in %0d cycles", stream_cycles));
+      if (stream_cycles > 1250)
+        model.fail($sformatf("1200 evicting misses took %0d cycles, so the tracker filled and the BISnp order was not tried",
+                             stream_cycles));
 
       // count the BISnps of other entries ahead of X's
       snoop_at = NEVER;
@@ -2935,8 +2950,11 @@ module laager_bie_tb #(
       if (read_at < 0 || snoop_at == NEVER) begin
         model.fail($sformatf("accelerator read of line %h was not accepted or not snooped among the evictions", exclusive_line));
       end else begin
-        model.note($sformatf("evictions: BISnpData of line %h %0d cycles after the read's handshake, behind %0d BISnps of other entries",
-                             exclusive_line, snoop_at - read_at, others));
+        foreach (model.bisnp_log[i])
+          if (model.bisnp_log[i].line == exclusive_line && model.bisnp_log[i].at == snoop_at)
+            x_entry = model.bisnp_log[i].bitag[IDX_W-1:0];
+        model.note($sformatf("evictions: BISnpData of line %h (entry %0d) %0d cycles after the read's handshake, behind %0d BISnps of other entries",
+                             exclusive_line, x_entry, snoop_at - read_at, others));
         if (others >= BI_DEPTH)
           model.fail($sformatf("BISnpData of line %h for the accelerator read tag %h went out behind %0d BISnps of other entries once due, at most %0d allowed",
                                exclusive_line, read_tag, others, BI_DEPTH - 1));
@@ -3098,46 +3116,70 @@ module laager_bie_tb #(
     model.note($sformatf("full: %0d host reads were acknowledged as blocked", blocked));
     wait_idle(4000, "blocked host reads");
 
-    // Upgrades of shared lines, each blocked by an accelerator write's entry, hold all
-    // but one of the M2S Req entries. With mc_hwr held, two writebacks take the entries
-    // that M2S Req cannot hold, and the last upgrade then takes the last request entry.
-    // When the host answers, every replayed upgrade must read its own line on mc_hrd.
+    // Upgrades of shared lines, each blocked by an accelerator write's entry, hold the
+    // M2S Req entries but one, as far as the back-invalidate entries go. Reads of new
+    // lines held behind mc_hrd hold the rest. With mc_hwr held, two writebacks take the
+    // entries that M2S Req cannot hold, and the last upgrade then takes the last request
+    // entry and is blocked too. When the host answers, every replayed upgrade must read
+    // its own line on mc_hrd.
     model.note("full: replay of a read that took the last request entry beside two held writebacks");
-    if (BI_DEPTH >= HOST_DEPTH - 2) begin
+    begin
       line_t written[2];
+      int upgrades;
+      int held;
+      int last;
+      int further;
       int guard;
+      upgrades = (BI_DEPTH - 1 < HOST_DEPTH - 3) ? BI_DEPTH - 1 : HOST_DEPTH - 3;
+      held = HOST_DEPTH - 3 - upgrades;
+      model.note($sformatf("full: %0d blocked upgrades and %0d reads held behind mc_hrd take %0d of the %0d M2S Req entries",
+                           upgrades, held, upgrades + held, HOST_DEPTH - 2));
       lines.delete();
       tags.delete();
-      for (int i = 0; i < HOST_DEPTH - 2; i++) lines.push_back(fresh_line(i % 8, 172 + i / 8));
+      for (int i = 0; i <= upgrades; i++) lines.push_back(fresh_line(i % 8, 172 + i / 8));
       foreach (lines[i]) void'(model.host_request(REQ_MEMRD, SNP_DATA, lines[i]));
       for (int i = 0; i < 2; i++) begin
         written[i] = fresh_line(i, 176);
         host_hold(written[i], H_M);
       end
       wait_idle(2000, "taking the shared lines");
+
+      // give each shared line a back-invalidate entry
       model.snoop_hold = 1;
       foreach (lines[i]) void'(model.acc_request(ACC_WRITE, lines[i]));
       guard = 0;
-      while (model.snoops.size() < HOST_DEPTH - 2 && guard < 400) begin
+      while (model.snoops.size() < upgrades + 1 && guard < 400) begin
         mwait(1);
         guard++;
       end
-      if (model.snoops.size() != HOST_DEPTH - 2)
-        model.fail($sformatf("%0d BISnp for the writes of %0d shared lines", model.snoops.size(), HOST_DEPTH - 2));
-      for (int i = 0; i < HOST_DEPTH - 3; i++) tags.push_back(model.host_request(REQ_MEMRD, SNP_INV, lines[i]));
+      if (model.snoops.size() != upgrades + 1)
+        model.fail($sformatf("%0d BISnp for the writes of %0d shared lines", model.snoops.size(), upgrades + 1));
+
+      // Completed reads keep their entries until mc_hrd takes them. The mc_hrd queue
+      // and the host lane behind it hold more than the 6 that the smallest
+      // BI_DEPTH with the largest HOST_DEPTH needs.
+      model.mc_ready_mode[CH_HRD] = READY_LOW;
+      for (int i = 0; i < held; i++) tags.push_back(model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(i % 8, 178)));
+      for (int i = 0; i < upgrades; i++) tags.push_back(model.host_request(REQ_MEMRD, SNP_INV, lines[i]));
       foreach (tags[i]) wait_until_accepted(tags[i]);
+
+      // take the reserved pair, then the last request entry
       model.mc_ready_mode[CH_HWR] = READY_LOW;
       foreach (written[i]) wait_until_accepted(model.host_writeback(written[i], META_I, 0));
       mwait(10);
-      tags.push_back(model.host_request(REQ_MEMRD, SNP_INV, lines[HOST_DEPTH - 3]));
-      wait_until_accepted(tags[HOST_DEPTH - 3]);
+      last = model.host_request(REQ_MEMRD, SNP_INV, lines[upgrades]);
+      wait_until_accepted(last);
+
+      // check that a further read waits, since no request entry is left
+      further = model.host_request(REQ_MEMRD, SNP_DATA, fresh_line(7, 179));
       mwait(20);
+      if (!model.host_txn(further, txn) || txn.accepted >= 0)
+        model.fail($sformatf("an M2S Req was accepted after the upgrade of line %h took the last of %0d request entries",
+                             lines[upgrades], HOST_DEPTH - 2));
       model.snoop_hold = 0;
       model.mc_ready_mode[CH_HWR] = READY_ALWAYS;
+      model.mc_ready_mode[CH_HRD] = READY_ALWAYS;
       wait_idle(4000, "upgrades replayed beside two held writebacks");
-    end else begin
-      model.note($sformatf("full: %0d back-invalidate entries cannot block all %0d M2S Req entries, so the case is not run",
-                           BI_DEPTH, HOST_DEPTH - 2));
     end
 
     // every back-invalidate entry live
