@@ -618,12 +618,12 @@ Coverage
 You can repeat the coverage check with ``signoff run signoff/laager_bie.toml --only
 coverage``. On the RTL with all its repairs and the four cases above, all runs together
 reach 1,307 of 1,315 lines (99.4%) and 617 of 623 branches (99.0%), against 90% required
-(sign-off's ``coverage`` check at 7934c50). Coverage and mutants were not measured again
-after the replay and BISnp-wait cases were changed to run at ``BI_DEPTH`` 24. The branches
-not reached are listed below. Four branches were reached only after directed cases were added: the reset path in
-test mode (``bie_reset_sync``), the saturation of both ``STATUS0`` counters (``bie_status``),
-and the end sequencer of ``bie_bi_tracker`` finding a ``MemWr`` of its line still in the RwD
-input (the clean writeback case of ``bi_flows``).
+(sign-off's ``coverage`` check at 7934c50, and the same at 89dfa08 after the replay and
+BISnp-wait cases were changed to run at ``BI_DEPTH`` 24). The branches not reached are
+listed below. Four branches were reached only after directed cases were added: the reset
+path in test mode (``bie_reset_sync``), the saturation of both ``STATUS0`` counters
+(``bie_status``), and the end sequencer of ``bie_bi_tracker`` finding a ``MemWr`` of its
+line still in the RwD input (the clean writeback case of ``bi_flows``).
 
 .. list-table::
    :header-rows: 1
@@ -670,8 +670,9 @@ Mutants
 
 You can repeat the mutant check with ``signoff run signoff/laager_bie.toml --only mutants``.
 It needs 26 of the 30 mutants drawn over all modules and 14 of the 20 in control logic. On
-the RTL with all its repairs and the four cases above (7934c50), the draw over all modules
-catches 28 and the control draw 17, and the check passes in about 7 minutes with six jobs.
+the RTL with all its repairs and the four cases above (7934c50, and again at 89dfa08), the
+draw over all modules catches 28 and the control draw 17, and the check passes in about 7
+minutes with six jobs.
 The draw follows the RTL, so mutant 102 is new to it. Five mutants are caught by cases added
 for them:
 
