@@ -12,35 +12,37 @@ register stage.
 
 ![placed layout, cells coloured by unit](runs/layout_placed.png)
 
-The picture is the placed database of run r36d (`3_3_place`), the current RTL in the frozen
-outline, with the standard cells coloured by top-level unit and the SRAM macros named.
-`runs/layout_clock.png` and `runs/layout_routed.png` are still r34's clock tree and routed M5
-to M7 wiring, of the RTL before the repairs. All three are drawn by `flow/scripts/layout_views.py`
-(`make pictures`).
+The picture is the placed database of run r37 (`3_3_place`, 7934c50), the current RTL in
+the outline sized at 52%, with the standard cells coloured by top-level unit and the SRAM
+macros named. `runs/layout_clock.png` is r37's clock tree after its repair (`4_cts`), and
+`runs/layout_routed.png` is still r34's routed M5 to M7 wiring, of the RTL before the repairs. All three are drawn by
+`flow/scripts/layout_views.py` (`make pictures`).
 
 ## Status
 
-**Not signed off.** The RTL now carries repairs of seven faults at the ports (below), each
-with a testbench check that fails on the RTL before the repair, and the back-invalidate
-tracker is built at its planned depth of 32, which carries the sustained rates at the
-specification's host. The testbench passes 12 of 12 runs on it, and sign-off's `design`,
-`bench`, `coverage` and `mutants` checks pass (mutants 28 of 30 and 18 of 20 in control logic).
-No layout of this RTL has been signed off yet. Run r36d, `make signoff THREADS=8` (begun at
-d9656e0 and taken on at 6ae4b7e, whose flow and RTL are the same), has routed the current RTL
-with 0 DRC markers and 0 antenna violations (setup -50.5 ps on 43 endpoints at SS, hold
--33.0 ps at FF, skew 74.7 and 43.5 ps), and its first ECO round repaired that to -3.2 ps on
-2 endpoints at SS and +5.0 ps of hold at FF on its own estimate (4,163 new or resized cells,
-723 hold cells). The run stops with this landing in the routing of that round, so the
-second ECO round, the threshold swap, the views and the sign-off run are still to run. Its
-finished stages are kept in its build folder outside the repository
-(`runs/r36_placement_density.rst`). CI (`.ci/run` with an empty HOME) passed in a fresh
-clone of 3a07c48.
+**Not signed off.** The RTL carries repairs of eleven faults at the ports (below), each with
+a testbench check that fails on the RTL before its repair, and the back-invalidate tracker is
+built at its planned depth of 32. The testbench passes 12 of 12 runs, and sign-off's `lock`,
+`design`, `bench`, `coverage` and `mutants` checks pass at 7934c50 (mutants 28 of 30 and
+17 of 20 in control logic). The outline is now sized at the requirements' 52% starting
+utilization from the netlist that is laid out (die 179.118 x 286.470 um for the current RTL,
+51,312 um2), since the limits no longer hold a die-area goal, and the west and east pins that
+faced the grid's M6 strap ends now sit on M4.
 
-The last finished layout, r34 (`make signoff` of a3ad85d, the RTL before the repairs at
-`BI_DEPTH` 31), ended `SIGNOFF FAIL` on `record` only, with every layout check passing
-(setup +10.0 ps at SS, hold +1.2 ps at FF, static IR drop 2.62% on VDD); its database is not
-kept, and its figures below describe that RTL, not the current one. The clock and routed pictures are
-r34's.
+No layout of this RTL has been signed off yet. Run r37, `make signoff THREADS=8
+SIGNOFF_ARGS=--record` in a clean clone of 7934c50 (the RTL, flow and limits of this commit;
+later commits change documents and the bench only), is the one layout of all eleven repairs.
+It has placed the design (-12.5 ps on 50 endpoints at SS) and built and repaired its clock
+tree (setup -36.6 ps on 251 endpoints, hold -35.9 ps at FF, skew 28.9 and 40.0 ps at SS and
+FF), and was in its global route when these figures were written. Its finished stages are
+kept in its build folder outside the repository (`runs/r37_port_repairs.rst`). CI (`.ci/run`
+with an empty HOME, `make ci THREADS=8`) passed in a fresh clone of afba3c7 (48 minutes);
+the later commits change the bench's cases, documents and run records.
+
+The earlier layouts r36d (the first seven repairs, in the frozen outline) and r34 (the RTL
+before the repairs) are not kept; their figures below describe those designs, not the
+current one. r34 ended `SIGNOFF FAIL` on `record` only, with every layout check passing.
+The routed picture is r34's.
 
 RTL repairs in this design, with the interface rule that each restores:
 
@@ -53,72 +55,66 @@ RTL repairs in this design, with the interface rule that each restores:
 | An accelerator entry gave its way up before it ended | the end-of-entry filter write follows the transfer to the memory controller |
 | Only two writebacks were taken while `mc_hwr` stalled | a MemWr takes any free host-tracker entry, the reserved pair as a floor, and a line goes straight to `mc_hwr` only when its register is empty |
 | A lane that waited for a back-invalidate entry woke only at an entry's end | a lane waiting for an entry wakes when the tracker offers one, also after a `bi_limit` raise |
+| A host read replayed from the last free request entry read another line | a request entry takes a writeback's line only when a MemWr takes the entry |
+| A second writeback attached to an accelerator write entry was not waited for | an attach clears the entry's record of an earlier writeback, so the entry waits for the last one |
+| A BISnp could wait without bound behind entries of lower index | BISnps go out round robin, each within `BI_DEPTH` - 1 BISnps of other entries once due |
+| A finishing accelerator write could wait without bound for the `mc_awr` queue | a refused finishing write shows the accelerator lane a full queue until it gets in |
 
-The repairs and the depth of 32 add 9.5% of cell area (89,583 cells at synthesis, run r36).
-The outline stays the one that the frozen netlist sized, so the die stays within the
-specification's 49,300 um2 and the starting utilization rises to 54.2%, a listed miss.
+The status counter of stale messages now counts from registered flags, one cycle later,
+which cut a 30-level path that read -78.8 ps at placement in the larger outline.
 
 ## Targets and results
 
-Figures of the current design name run r36 or the bench of integ's head; figures marked r34
-are of the RTL before the repairs. Slacks at SS with 5% derates and the SDC's uncertainties,
-hold at FF. Figures that rest on the SRAM macros have only their typical view behind them.
+Figures of the current design name run r37 (7934c50) or the bench and sign-off checks of
+7934c50; figures marked r34 are of the RTL before the repairs, and r36d of the first seven
+repairs in the frozen outline. Slacks at SS with 5% derates and the SDC's uncertainties, hold
+at FF. Figures that rest on the SRAM macros have only their typical view behind them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | not run on the current design; r34 (RTL before the repairs): SIGNOFF FAIL on `record` only | r34, a3ad85d |
-| mclk setup | 800 MHz, 40 ps uncertainty | r36d: -8.2 ps at placement, -52.2 ps (307) after the tree's repair, -4.2 ps (2) after the global route's repair, -50.5 ps (43) routed, -3.2 ps (2) on the first ECO round's estimate; r34 (RTL before the repairs): +10.0 ps at SS (sign-off) | r36d, d9656e0 and 6ae4b7e; r34, a3ad85d |
-| mclk hold | 8 ps uncertainty | r36d: -33.0 ps at FF routed, +5.0 ps on the first ECO round's estimate; r34: +1.2 ps at FF (sign-off) | r36d, 6ae4b7e; r34, a3ad85d |
+| mclk setup | 800 MHz, 40 ps uncertainty | r37: -12.5 ps (50) at placement, -36.6 ps (251) after the tree's repair; r34 (RTL before the repairs): +10.0 ps at SS (sign-off) | r37, 7934c50; r34, a3ad85d |
+| mclk hold | 8 ps uncertainty | r37: -35.9 ps at FF after the tree's repair, before the hold repair of the later stages; r34: +1.2 ps at FF (sign-off) | r37, 7934c50; r34, a3ad85d |
 | Static IR drop | at most 3% per rail at the workload's power | r34: 2.62% VDD, 2.53% VSS at 63.6 mW | r34, a3ad85d |
-| mclk skew over all registers | 40 ps (project) | r36d: 40.0 and 32.6 ps at SS and FF after the tree, 74.7 and 43.5 ps routed, 74.7 and 47.2 ps on the first ECO round's estimate (not met); r34: 82.2 and 46.5 ps after the ECO | r36d, d9656e0 and 6ae4b7e; r34 |
-| Outline | die 1.6 times taller than wide, 52% start | die 175.446 x 280.800 um (1.6005), starting utilization 54.2% (not met, listed) | r36d, d9656e0 |
-| Die area | at most 49,300 um2 (goal) | 49,265 um2 | r36d, d9656e0 |
+| mclk skew over all registers | 40 ps (project) | r37: 28.9 and 40.0 ps at SS and FF after the tree's repair; r36d: 74.7 and 47.2 ps at SS and FF on its first ECO round's estimate; r34: 82.2 and 46.5 ps after the ECO (not met) | r37, 7934c50; r36d; r34 |
+| Outline | die 1.6 times taller than wide, 52% start | die 179.118 x 286.470 um (1.5993), 51,312 um2, starting utilization 52.0% | r37, 7934c50 |
 | Layers | M1 to M7 only | r34: nothing on M8, M9, V7, V8 (DRC and LVS pass) | r34, a3ad85d |
-| Placed cells | about 50,000 | 89,583 synthesized, 59.3% placed utilization (not met; see the specification's Size) | r36d, d9656e0 |
+| Placed cells | about 50,000 | 89,523 synthesized, 95,052 placed, 56.5% placed utilization (not met; see the specification's Size) | r37, 7934c50 |
 | SLVT share | at most 25% (project) | r34: 9.8% | r34, a3ad85d |
-| Tracker depth | 24 to 32 | back-invalidate 32, host 24 | bench, 7f9106a |
-| Host, accelerator, dirty rates | 100% each, at the specification's host (BIRsp 24 cycles after the BISnp) | 100.0, 100.0, 100.0 at `BI_DEPTH` 32; 31 entries leave no spare entry | bench `workload`, 7f9106a |
-| Host miss to east pins | at most 7 mclk cycles | 6 | bench `latency`, 7f9106a |
-| Through bus | one register stage | 1 fclk cycle | bench `latency`, 7f9106a |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | lines 99.4%, branches 99.0%; mutants 28 of 30, 18 of 20 in control | sign-off's `coverage` and `mutants`, 7f9106a |
+| Tracker depth | 24 to 32 | back-invalidate 32, host 24 | bench, 7934c50 |
+| Host, accelerator, dirty rates | 100% each, at the specification's host (BIRsp 24 cycles after the BISnp) | 100.0, 100.0, 100.0 at `BI_DEPTH` 32; 31 entries leave no spare entry | bench `workload`, 7934c50 |
+| Host miss to east pins | at most 7 mclk cycles | 6 | bench `latency`, 7934c50 |
+| Through bus | one register stage | 1 fclk cycle | bench `latency`, 7934c50 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | lines 99.4%, branches 99.0%; mutants 28 of 30, 17 of 20 in control | sign-off's `coverage` and `mutants`, 7934c50 |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the two Murphi models (`make model`);
-the full-size RTL with every macro and the seven repairs above; the self-checking testbench
+the full-size RTL with every macro and the eleven repairs above; the self-checking testbench
 (12 of 12 runs, with port checks for each repaired rule, `runs/bench_rtl_repairs.rst`, and
 12 of 12 from random initial values and with 32 host-tracker entries, `runs/bench_probes.rst`); the
 seven-metal platform; the SDC of both modes; scan chains per clock domain; the four-state
-reset check; the ECO's SRAM clock step (r35, r34).
+reset check; the ECO's SRAM clock step (r35, r34); the outline at 52% starting utilization;
+the west and east pins clear of the M6 supply straps.
 
 Open:
 
-- A layout of the current RTL and its SIGNOFF PASS: r36d is routed and in its first ECO
-  round's routing; the second round, the threshold swap, the views and the sign-off run
-  (with `SIGNOFF_ARGS=--record`, since its figures moved from r34's) are to run. Release
-  1.0 waits for it.
-- The grid's M6 straps run on to the die edge in the rows of M6 signal pins, and 163 of the
-  877 M6 pins of the west and east edges face a strap end; in r36d they held about 300
-  router markers for ten iterations before the router cleared them. Putting those pins on
-  M4 is not yet in the flow.
-- Timing of the current RTL in the frozen outline: at the stock placement density of 0.60
-  the cells were spread at the placer's floor of 63% and r36 read -185.2 ps at placement; at
-  0.68 r36d reads -8.2 ps. Its routability at that density is judged at its global route.
-- A `make signoff` within 6 hours: r34 took about 7 hours 10 minutes with its sign-off run.
-- Pending rows in `signoff/pending`: `placed_cells`, `clock_skew`, `grid_tracks`,
-  `starting_utilization`.
-- The loss between the global-route estimate and the routed extraction: 66 ps in r34; the ECO
-  rounds recover it. The aim of 20 ps is not met.
+- A layout of the current RTL and its SIGNOFF PASS: r37 is running (above); release 1.0
+  waits for it.
+- The M4 edge pins that replaced the M6 pins in the supply rows (224 of 877) have not yet been
+  through detailed routing; r37 will show whether the router's markers in those rows are gone.
+- A `make signoff` within 6 hours: r34 took about 7 hours 10 minutes with its sign-off run,
+  and r36d's stages to its first ECO round about 8 hours.
+- Pending rows in `signoff/pending`: `placed_cells`, `clock_skew`, `grid_tracks`.
+- The loss between the global-route estimate and the routed extraction: 66 ps in r34 and
+  46 ps in r36d; the ECO rounds recover it. The aim of 20 ps is not met.
 - The ECO times a new SRAM clock net without extraction (r34: 10 to 31 ps later at FF once
   routed). The SRAM clocks are not joined early at the tree stage (design review CT-3).
 - The view check's session with the functional constraints read hold -5.8 ps at FF at the
   ports where sign-off read +1.2 ps (r34); not traced.
 - Synthesis writes the source file's path into the netlist (`src` attributes), so a build in
   another folder runs every stage again.
-- Known deviations and weaknesses of the RTL are listed in the specification, among them the
-  lowest-index BISnp order and an `mc_awr` hand-off without a reserved place, which share the
-  fixed-priority cause of the repaired finish order but have not been shown to hold a request
-  without bound.
+- Known deviations and weaknesses of the RTL are listed in the specification.
 
 ## Run time
 
