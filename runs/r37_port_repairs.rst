@@ -59,13 +59,46 @@ registers. Times are wall-clock on 8 threads (detailed and ECO routing on 12).
      - -36.6 (251)
      - -35.9 (1,145); shift +7.0
      - 28.9 / 40.0
+   * - Global route and its repair (5_1_grt, 51 min)
+     - -25.5 (27)
+     - -19.1 (878); shift -7.8 (23)
+     - 45.2 / 26.4
+   * - Detailed route (5_2_route, 46 min with extraction, 20.8 GB peak, 12 threads)
+     - -71.5 (141)
+     - -20.9 (1,161); shift -3.9 (8)
+     - 52.4 / 29.8
 
 r36d (the first seven repairs in the frozen outline, at the same density of 0.68) had
 -52.2 ps on 307 endpoints after the tree's repair, and 40.0 ps of skew at SS on its balanced
-tree. Which of r37's changes gives its better figures was not separated.
+tree. Which of r37's changes gives its better figures there was not separated.
+
+Global and detailed route
+-------------------------
+
+The global route had no overflow after 9 extra iterations, with 1,259,050 um of wire and
+34.9% usage (r36d: 1,327,693 um, 38.8%)::
+
+   Total          5240074       1825980           34.85%             0 /  0 /  0
+
+Its repair reached -2.9 ps on its own estimate in each of its two passes, and the reroute of
+the changed nets read -25.2 and -25.5 ps::
+
+   final |  0 |  570 |  8 |  1 | 16 | +0.0% |  -2.948 |  -48495.3 |  -2.9 |  28 | u_host_tracker.free_count\[3\]$_SDFF_PN0_/D
+   route: repair pass 2, mclk setup -25.5 ps
+
+Detailed routing ended with 0 markers after 18 optimization iterations and 0 antenna
+violations, in 34 minutes of routing (46 with extraction and reports, against 103 for r36d).
+The markers fell 54,314, 7,611, 6,586, 343, 43, 21 and then stayed at 19 or fewer. In r36d
+they stood near 300 from the 10th to the 19th iteration on the M6 edge pins in supply rows,
+so the pins on M4 removed that hold-up. The routed wire is 1,067,514 um with 1,342,104 vias.
+
+The extraction reads -71.5 ps on 141 endpoints at SS, 46 ps below the global route's
+-25.5 ps (r36d lost 46 ps as well, from -4.2 to -50.5). The worst path runs from
+``u_host_port.u_req.out_valid`` into ``u_host_tracker.free_count``. Hold is -20.9 ps at FF on
+1,161 endpoints, and mclk skew 52.4 and 29.8 ps at SS and FF.
 
 Not yet run
 -----------
 
-The global route and its repair, detailed routing, the two ECO rounds, the threshold swap,
-the views and the full sign-off run were still to come when this record was written.
+The two ECO rounds, the threshold swap, the views and the full sign-off run were still to
+come when this record was written.

@@ -15,7 +15,7 @@ register stage.
 The picture is the placed database of run r37 (`3_3_place`, 7934c50), the current RTL in
 the outline sized at 52%, with the standard cells coloured by top-level unit and the SRAM
 macros named. `runs/layout_clock.png` is r37's clock tree after its repair (`4_cts`), and
-`runs/layout_routed.png` is still r34's routed M5 to M7 wiring, of the RTL before the repairs. All three are drawn by
+`runs/layout_routed.png` its routed M5 to M7 wiring before the ECO rounds (`5_2_route`). All three are drawn by
 `flow/scripts/layout_views.py` (`make pictures`).
 
 ## Status
@@ -32,17 +32,19 @@ faced the grid's M6 strap ends now sit on M4.
 No layout of this RTL has been signed off yet. Run r37, `make signoff THREADS=8
 SIGNOFF_ARGS=--record` in a clean clone of 7934c50 (the RTL, flow and limits of this commit;
 later commits change documents and the bench only), is the one layout of all eleven repairs.
-It has placed the design (-12.5 ps on 50 endpoints at SS) and built and repaired its clock
-tree (setup -36.6 ps on 251 endpoints, hold -35.9 ps at FF, skew 28.9 and 40.0 ps at SS and
-FF), and was in its global route when these figures were written. Its finished stages are
-kept in its build folder outside the repository (`runs/r37_port_repairs.rst`). CI (`.ci/run`
-with an empty HOME, `make ci THREADS=8`) passed in a fresh clone of afba3c7 (48 minutes);
-the later commits change the bench's cases, documents and run records.
+It has placed the design (-12.5 ps on 50 endpoints at SS), built and repaired its clock tree
+(-36.6 ps on 251 endpoints, skew 28.9 and 40.0 ps at SS and FF), and routed it with 0 router
+markers after 18 iterations and 0 antenna violations (-71.5 ps on 141 endpoints at SS, hold
+-20.9 ps at FF, skew 52.4 and 29.8 ps, 46 minutes of detailed routing against r36d's 103).
+Its first ECO round was running at this landing; the second round, the threshold swap, the
+views and the sign-off run are to follow. Its finished stages are kept in its build folder
+outside the repository (`runs/r37_port_repairs.rst`). CI (`.ci/run` with an empty HOME,
+`make ci THREADS=8`) passed in a fresh clone of afba3c7 (48 minutes); the later commits
+change the bench's cases, documents and run records.
 
 The earlier layouts r36d (the first seven repairs, in the frozen outline) and r34 (the RTL
 before the repairs) are not kept; their figures below describe those designs, not the
 current one. r34 ended `SIGNOFF FAIL` on `record` only, with every layout check passing.
-The routed picture is r34's.
 
 RTL repairs in this design, with the interface rule that each restores:
 
@@ -73,10 +75,10 @@ at FF. Figures that rest on the SRAM macros have only their typical view behind 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | not run on the current design; r34 (RTL before the repairs): SIGNOFF FAIL on `record` only | r34, a3ad85d |
-| mclk setup | 800 MHz, 40 ps uncertainty | r37: -12.5 ps (50) at placement, -36.6 ps (251) after the tree's repair; r34 (RTL before the repairs): +10.0 ps at SS (sign-off) | r37, 7934c50; r34, a3ad85d |
-| mclk hold | 8 ps uncertainty | r37: -35.9 ps at FF after the tree's repair, before the hold repair of the later stages; r34: +1.2 ps at FF (sign-off) | r37, 7934c50; r34, a3ad85d |
+| mclk setup | 800 MHz, 40 ps uncertainty | r37: -12.5 ps (50) at placement, -36.6 ps (251) after the tree's repair, -25.5 ps (27) after the global route's repair, -71.5 ps (141) routed; r34 (RTL before the repairs): +10.0 ps at SS (sign-off) | r37, 7934c50; r34, a3ad85d |
+| mclk hold | 8 ps uncertainty | r37: -35.9 ps at FF after the tree's repair, -20.9 ps (1,161) routed, before the ECO's hold repair; r34: +1.2 ps at FF (sign-off) | r37, 7934c50; r34, a3ad85d |
 | Static IR drop | at most 3% per rail at the workload's power | r34: 2.62% VDD, 2.53% VSS at 63.6 mW | r34, a3ad85d |
-| mclk skew over all registers | 40 ps (project) | r37: 28.9 and 40.0 ps at SS and FF after the tree's repair; r36d: 74.7 and 47.2 ps at SS and FF on its first ECO round's estimate; r34: 82.2 and 46.5 ps after the ECO (not met) | r37, 7934c50; r36d; r34 |
+| mclk skew over all registers | 40 ps (project) | r37: 28.9 and 40.0 ps at SS and FF after the tree's repair, 52.4 and 29.8 ps routed (not met); r36d: 74.7 and 47.2 ps at SS and FF on its first ECO round's estimate; r34: 82.2 and 46.5 ps after the ECO (not met) | r37, 7934c50; r36d; r34 |
 | Outline | die 1.6 times taller than wide, 52% start | die 179.118 x 286.470 um (1.5993), 51,312 um2, starting utilization 52.0% | r37, 7934c50 |
 | Layers | M1 to M7 only | r34: nothing on M8, M9, V7, V8 (DRC and LVS pass) | r34, a3ad85d |
 | Placed cells | about 50,000 | 89,523 synthesized, 95,052 placed, 56.5% placed utilization (not met; see the specification's Size) | r37, 7934c50 |
@@ -95,19 +97,18 @@ the full-size RTL with every macro and the eleven repairs above; the self-checki
 12 of 12 from random initial values and with 32 host-tracker entries, `runs/bench_probes.rst`); the
 seven-metal platform; the SDC of both modes; scan chains per clock domain; the four-state
 reset check; the ECO's SRAM clock step (r35, r34); the outline at 52% starting utilization;
-the west and east pins clear of the M6 supply straps.
+the west and east pins clear of the M6 supply straps (r37 routed clean after 18 iterations,
+with no markers held at the edge pins).
 
 Open:
 
 - A layout of the current RTL and its SIGNOFF PASS: r37 is running (above); release 1.0
   waits for it.
-- The M4 edge pins that replaced the M6 pins in the supply rows (224 of 877) have not yet been
-  through detailed routing; r37 will show whether the router's markers in those rows are gone.
 - A `make signoff` within 6 hours: r34 took about 7 hours 10 minutes with its sign-off run,
   and r36d's stages to its first ECO round about 8 hours.
 - Pending rows in `signoff/pending`: `placed_cells`, `clock_skew`, `grid_tracks`.
-- The loss between the global-route estimate and the routed extraction: 66 ps in r34 and
-  46 ps in r36d; the ECO rounds recover it. The aim of 20 ps is not met.
+- The loss between the global-route estimate and the routed extraction: 66 ps in r34, 46 ps
+  in r36d and 46 ps in r37; the ECO rounds recover it. The aim of 20 ps is not met.
 - The ECO times a new SRAM clock net without extraction (r34: 10 to 31 ps later at FF once
   routed). The SRAM clocks are not joined early at the tree stage (design review CT-3).
 - The view check's session with the functional constraints read hold -5.8 ps at FF at the
@@ -121,12 +122,15 @@ Open:
 r34's stages, on 4 threads with detailed and ECO routing on 12: synthesis 3 minutes,
 floorplan to placement 17, the clock tree 8 and its repair 34, the global route with its
 repair 41, detailed routing 45 (19.3 GB peak), finish 4, the first ECO round 59 and its
-routing from the guides 51, the second round 38 and its routing among the old wires 21,
-the threshold swap 22, the GDS and views 5, then the full sign-off run on 8 jobs
-(77 minutes), about 7 hours 10 minutes in all. r36 and r36d run on 8 threads: synthesis of
-the repaired RTL took 11 minutes, floorplan to placement 33, the clock tree 16 and its repair
-47, the global route with its repair 85, detailed routing on 12 threads 103 (20.8 GB peak),
-and the first ECO round 98.
+routing from the guides 51, the second round 38 and its routing among the old wires 21, the
+threshold swap 22, the GDS and views 5, then the full sign-off run on 8 jobs (77 minutes),
+about 7 hours 10 minutes in all. r36 and r36d run on 8 threads: synthesis of the repaired
+RTL took 11 minutes, floorplan to placement 33, the clock tree 16 and its repair 47, the
+global route with its repair 85, detailed routing on 12 threads 103 (20.8 GB peak), and the
+first ECO round 98. r37 runs on 8 threads with detailed routing on 12: synthesis 7 minutes
+with the platform, floorplan to placement 25, the clock tree 14 and its repair 39, the
+global route with its repair 51, and detailed routing 46 (20.8 GB peak), about 3 hours from
+a clean clone to the routed database.
 
 ## Using the repository
 
