@@ -97,6 +97,21 @@ The extraction reads -71.5 ps on 141 endpoints at SS, 46 ps below the global rou
 ``u_host_port.u_req.out_valid`` into ``u_host_tracker.free_count``. Hold is -20.9 ps at FF on
 1,161 endpoints, and mclk skew 52.4 and 29.8 ps at SS and FF.
 
+IR estimate
+-----------
+
+The flow's own vectorless estimate (``flow/scripts/ir_drop.tcl`` on ``5_2_route``, input
+activity 0.2) reads 7.23% on VDD and 7.11% on VSS at 167 mW::
+
+   Total power      : 1.67e-01 W
+   Worstcase IR drop: 5.06e-02 V
+   Percentage drop  : 7.23 %
+
+On the same grid, r29's placed database read 6.70% on VDD at 153 mW with this estimate, and
+r34 signed off 2.62% on VDD with the workload's activity at 63.6 mW. Scaled the same way, r37
+would read about 2.8%, close to the requirement's 3%. Sign-off's own IR check has not run on
+r37 yet.
+
 Not yet run
 -----------
 
