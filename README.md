@@ -107,6 +107,9 @@ Open:
 - A `make signoff` within 6 hours: r34 took about 7 hours 10 minutes with its sign-off run,
   and r36d's stages to its first ECO round about 8 hours.
 - Pending rows in `signoff/pending`: `placed_cells`, `clock_skew`, `grid_tracks`.
+- Static IR drop of r37 is not yet measured by sign-off. The flow's vectorless estimate of its
+  routed database reads 7.23% at 167 mW, against 6.70% at 153 mW for a placed database of the
+  grid on which r34 signed off 2.62%, so the margin to 3% may be small.
 - The loss between the global-route estimate and the routed extraction: 66 ps in r34, 46 ps
   in r36d and 46 ps in r37; the ECO rounds recover it. The aim of 20 ps is not met.
 - The ECO times a new SRAM clock net without extraction (r34: 10 to 31 ps later at FF once
