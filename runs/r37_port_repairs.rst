@@ -108,9 +108,15 @@ activity 0.2) reads 7.23% on VDD and 7.11% on VSS at 167 mW::
    Percentage drop  : 7.23 %
 
 On the same grid, r29's placed database read 6.70% on VDD at 153 mW with this estimate, and
-r34 signed off 2.62% on VDD with the workload's activity at 63.6 mW. Scaled the same way, r37
-would read about 2.8%, close to the requirement's 3%. Sign-off's own IR check has not run on
-r37 yet.
+r34 signed off 2.62% on VDD with the workload's activity at 63.6 mW. Sign-off's own power and
+IR checks on the routed database before the ECO (``signoff run --only power,ir -D
+stage=5_3_finish``, 26 minutes on 4 jobs) pass with the workload's activity::
+
+   power total pass 64.78 mW on the run test=workload,seed=1, mode func, corner TT
+   ir drop/VDD pass 2.6071 % (at most 3), 18.2 mV at u_host_tracker.u_payload.u_macro (78.532, 234.672)
+   ir drop/VSS pass 2.5433 % (at most 3), 17.8 mV at u_bi_tracker.u_payload.u_macro (100.618, 234.672)
+
+The ECO rounds add cells, so the final database is judged again by the full sign-off run.
 
 Not yet run
 -----------

@@ -77,7 +77,7 @@ at FF. Figures that rest on the SRAM macros have only their typical view behind 
 | Sign-off | SIGNOFF PASS | not run on the current design; r34 (RTL before the repairs): SIGNOFF FAIL on `record` only | r34, a3ad85d |
 | mclk setup | 800 MHz, 40 ps uncertainty | r37: -12.5 ps (50) at placement, -36.6 ps (251) after the tree's repair, -25.5 ps (27) after the global route's repair, -71.5 ps (141) routed; r34 (RTL before the repairs): +10.0 ps at SS (sign-off) | r37, 7934c50; r34, a3ad85d |
 | mclk hold | 8 ps uncertainty | r37: -35.9 ps at FF after the tree's repair, -20.9 ps (1,161) routed, before the ECO's hold repair; r34: +1.2 ps at FF (sign-off) | r37, 7934c50; r34, a3ad85d |
-| Static IR drop | at most 3% per rail at the workload's power | r34: 2.62% VDD, 2.53% VSS at 63.6 mW | r34, a3ad85d |
+| Static IR drop | at most 3% per rail at the workload's power | r37 routed, before its ECO (`signoff run --only power,ir -D stage=5_3_finish`): 2.61% VDD, 2.54% VSS at 64.8 mW; r34: 2.62% VDD, 2.53% VSS at 63.6 mW | r37, 7934c50; r34, a3ad85d |
 | mclk skew over all registers | 40 ps (project) | r37: 28.9 and 40.0 ps at SS and FF after the tree's repair, 52.4 and 29.8 ps routed (not met); r36d: 74.7 and 47.2 ps at SS and FF on its first ECO round's estimate; r34: 82.2 and 46.5 ps after the ECO (not met) | r37, 7934c50; r36d; r34 |
 | Outline | die 1.6 times taller than wide, 52% start | die 179.118 x 286.470 um (1.5993), 51,312 um2, starting utilization 52.0% | r37, 7934c50 |
 | Layers | M1 to M7 only | r34: nothing on M8, M9, V7, V8 (DRC and LVS pass) | r34, a3ad85d |
@@ -107,9 +107,6 @@ Open:
 - A `make signoff` within 6 hours: r34 took about 7 hours 10 minutes with its sign-off run,
   and r36d's stages to its first ECO round about 8 hours.
 - Pending rows in `signoff/pending`: `placed_cells`, `clock_skew`, `grid_tracks`.
-- Static IR drop of r37 is not yet measured by sign-off. The flow's vectorless estimate of its
-  routed database reads 7.23% at 167 mW, against 6.70% at 153 mW for a placed database of the
-  grid on which r34 signed off 2.62%, so the margin to 3% may be small.
 - The loss between the global-route estimate and the routed extraction: 66 ps in r34, 46 ps
   in r36d and 46 ps in r37; the ECO rounds recover it. The aim of 20 ps is not met.
 - The ECO times a new SRAM clock net without extraction (r34: 10 to 31 ps later at FF once
