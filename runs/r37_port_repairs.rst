@@ -67,6 +67,10 @@ registers. Times are wall-clock on 8 threads (detailed and ECO routing on 12).
      - -71.5 (141)
      - -20.9 (1,161); shift -3.9 (8)
      - 52.4 / 29.8
+   * - ECO round 1, its estimate (6_1_eco, 70 min)
+     - +7.0
+     - +4.5; SS +6.7; shift +5.0
+     - 83.5 / 52.0
 
 r36d (the first seven repairs in the frozen outline, at the same density of 0.68) had
 -52.2 ps on 307 endpoints after the tree's repair, and 40.0 ps of skew at SS on its balanced
@@ -118,8 +122,28 @@ stage=5_3_finish``, 26 minutes on 4 jobs) pass with the workload's activity::
 
 The ECO rounds add cells, so the final database is judged again by the full sign-off run.
 
+Early sign-off checks on the routed database
+--------------------------------------------
+
+``signoff run --only placement,macros,grid,routing,antenna,electrical -D stage=5_3_finish``
+(4 jobs) passes placement, macros, grid and routing, and fails electrical on slew only, at 8
+pins of two placement buffers that the ECO round then works on::
+
+   fail slew/func/SS: 8 pins over; worst place22767/A 0.3422 ns (at most 0.32), place22768/A 0.3415 ns (at most 0.32)
+
+Antenna is not applicable, since the kit has no antenna rules.
+
+ECO round 1
+-----------
+
+The first round ends on its own estimate at +7.0 ps of setup at SS and +4.5 ps of hold at FF
+(SS +6.7, shift +5.0), with 120,109 instances and 15,379 um2 of cells, and 7,907 nets to
+reroute. It moved the clocks of 18 macro nets up a level and gave 41 registers a delayed
+clock, so mclk skew rises to 83.5 ps at SS and 52.0 ps at FF (pending row ``clock_skew``).
+
 Not yet run
 -----------
 
-The two ECO rounds, the threshold swap, the views and the full sign-off run were still to
-come when this record was written.
+The routing of the first ECO round was running when this record was written. The second
+round, the threshold swap, the views and the full sign-off run with ``--record`` are still to
+run, from the saved ``6_1_eco`` database.

@@ -426,10 +426,10 @@ record in this folder.
      - 59.3% placed utilization; 118,063 instances, 15,274 um2 routed
    * - r37
      - make signoff THREADS=8 SIGNOFF_ARGS=--record in a clean clone of 7934c50 (all eleven port repairs, outline sized at 52%, edge pins clear of the M6 straps)
-     - tree and its repair, global route (0 overflow after 9 extra iterations, 1,259,050 um) and its repair, detailed route (0 markers after 18 iterations); first ECO round running
-     - -12.5 (50) at placement; -114.2 (872) after the tree; -36.6 (251) after its repair; -25.5 (27) after the global route's repair; -71.5 (141) routed
+     - tree and its repair, global route (0 overflow after 9 extra iterations, 1,259,050 um) and its repair, detailed route (0 markers after 18 iterations), first ECO round (its routing running at the landing)
+     - -12.5 (50) at placement; -114.2 (872) after the tree; -36.6 (251) after its repair; -25.5 (27) after the global route's repair; -71.5 (141) routed; +7.0 on the first ECO round's estimate
      - -95.6 at placement; -3,512.4 after the tree's repair; -2,786.5 routed
-     - -49.8 (FF, 4,811) after the tree; -35.9 (FF, 1,145) after its repair; -19.1 (FF, 878) at global route; -20.9 (FF, 1,161) routed
+     - -49.8 (FF, 4,811) after the tree; -35.9 (FF, 1,145) after its repair; -19.1 (FF, 878) at global route; -20.9 (FF, 1,161) routed; +4.5 (FF) on the first ECO round's estimate
      - 0 (global route)
      - 0 markers, 0 antenna (routed)
      - 89,523 synthesized, 11,851 um2; 95,052 placed, 56.5% placed utilization; 116,178 instances, 15,084 um2 routed
