@@ -36,11 +36,14 @@ It has placed the design (-12.5 ps on 50 endpoints at SS), built and repaired it
 (-36.6 ps on 251 endpoints, skew 28.9 and 40.0 ps at SS and FF), and routed it with 0 router
 markers after 18 iterations and 0 antenna violations (-71.5 ps on 141 endpoints at SS, hold
 -20.9 ps at FF, skew 52.4 and 29.8 ps, 46 minutes of detailed routing against r36d's 103).
-Its first ECO round was running at this landing; the second round, the threshold swap, the
-views and the sign-off run are to follow. Its finished stages are kept in its build folder
-outside the repository (`runs/r37_port_repairs.rst`). CI (`.ci/run` with an empty HOME,
-`make ci THREADS=8`) passed in a fresh clone of afba3c7 (48 minutes); the later commits
-change the bench's cases, documents and run records.
+Its first ECO round ends at +7.0 ps of setup and +4.5 ps of hold at FF on its own estimate
+(skew 83.5 and 52.0 ps), and its routing was running at this landing; the second round, the
+threshold swap, the views and the sign-off run are to follow. Sign-off's power, IR,
+placement, macros, grid and routing checks pass on the routed database before the ECO, and
+its electrical check fails there on the slew of 8 pins (0.342 ns against 0.32). Its finished
+stages are kept in its build folder outside the repository (`runs/r37_port_repairs.rst`). CI
+(`.ci/run` with an empty HOME, `make ci THREADS=8`) passed in a fresh clone of afba3c7 (48
+minutes); the later commits change the bench's cases, documents and run records.
 
 The earlier layouts r36d (the first seven repairs, in the frozen outline) and r34 (the RTL
 before the repairs) are not kept; their figures below describe those designs, not the
@@ -75,10 +78,10 @@ at FF. Figures that rest on the SRAM macros have only their typical view behind 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | not run on the current design; r34 (RTL before the repairs): SIGNOFF FAIL on `record` only | r34, a3ad85d |
-| mclk setup | 800 MHz, 40 ps uncertainty | r37: -12.5 ps (50) at placement, -36.6 ps (251) after the tree's repair, -25.5 ps (27) after the global route's repair, -71.5 ps (141) routed; r34 (RTL before the repairs): +10.0 ps at SS (sign-off) | r37, 7934c50; r34, a3ad85d |
-| mclk hold | 8 ps uncertainty | r37: -35.9 ps at FF after the tree's repair, -20.9 ps (1,161) routed, before the ECO's hold repair; r34: +1.2 ps at FF (sign-off) | r37, 7934c50; r34, a3ad85d |
+| mclk setup | 800 MHz, 40 ps uncertainty | r37: -12.5 ps (50) at placement, -36.6 ps (251) after the tree's repair, -25.5 ps (27) after the global route's repair, -71.5 ps (141) routed, +7.0 ps on the first ECO round's estimate; r34 (RTL before the repairs): +10.0 ps at SS (sign-off) | r37, 7934c50; r34, a3ad85d |
+| mclk hold | 8 ps uncertainty | r37: -35.9 ps at FF after the tree's repair, -20.9 ps (1,161) routed, +4.5 ps on the first ECO round's estimate; r34: +1.2 ps at FF (sign-off) | r37, 7934c50; r34, a3ad85d |
 | Static IR drop | at most 3% per rail at the workload's power | r37 routed, before its ECO (`signoff run --only power,ir -D stage=5_3_finish`): 2.61% VDD, 2.54% VSS at 64.8 mW; r34: 2.62% VDD, 2.53% VSS at 63.6 mW | r37, 7934c50; r34, a3ad85d |
-| mclk skew over all registers | 40 ps (project) | r37: 28.9 and 40.0 ps at SS and FF after the tree's repair, 52.4 and 29.8 ps routed (not met); r36d: 74.7 and 47.2 ps at SS and FF on its first ECO round's estimate; r34: 82.2 and 46.5 ps after the ECO (not met) | r37, 7934c50; r36d; r34 |
+| mclk skew over all registers | 40 ps (project) | r37: 28.9 and 40.0 ps at SS and FF after the tree's repair, 52.4 and 29.8 ps routed, 83.5 and 52.0 ps on the first ECO round's estimate (not met); r36d: 74.7 and 47.2 ps at SS and FF on its first ECO round's estimate; r34: 82.2 and 46.5 ps after the ECO (not met) | r37, 7934c50; r36d; r34 |
 | Outline | die 1.6 times taller than wide, 52% start | die 179.118 x 286.470 um (1.5993), 51,312 um2, starting utilization 52.0% | r37, 7934c50 |
 | Layers | M1 to M7 only | r34: nothing on M8, M9, V7, V8 (DRC and LVS pass) | r34, a3ad85d |
 | Placed cells | about 50,000 | 89,523 synthesized, 95,052 placed, 56.5% placed utilization (not met; see the specification's Size) | r37, 7934c50 |
