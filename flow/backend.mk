@@ -14,7 +14,7 @@ BACKEND_COMMON := $(BACKEND_SCRIPTS)/common.tcl $(BACKEND_SCRIPTS)/settings.tcl 
 BACKEND_ENV = PNR_DIR=$(PNR) PLATFORM_DIR=$(PLATFORM_OUT) FUNC_SDC=flow/constraints/func.sdc
 BACKEND_OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: cts cts-tree grt route finish eco eco-route eco2 eco2-route final gds views view-check backend-checks \
+.PHONY: cts cts-tree grt route finish eco eco-route eco2 eco2-route split split-route final gds views view-check backend-checks \
   pictures pin-table integration-tables
 
 cts: $(PNR)/4_cts.odb
@@ -26,6 +26,8 @@ eco: $(PNR)/6_1_eco.odb
 eco-route: $(PNR)/6_2_eco_route.odb
 eco2: $(PNR)/6_3_eco.odb
 eco2-route: $(PNR)/6_4_eco_route.odb
+split: $(PNR)/6_5_split.odb
+split-route: $(PNR)/6_6_split_route.odb
 final: $(PNR)/6_final.odb $(PNR)/6_final.gds
 gds: $(PNR)/6_final.gds
 views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN).gds $(VIEWS)/sdc/func.sdc
@@ -45,7 +47,9 @@ $(eval $(call pnr_inputs,6_1_eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/c
 $(eval $(call pnr_inputs,6_2_eco_route,$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_1_eco.inputs))
 $(eval $(call pnr_inputs,6_3_eco,$(BACKEND_SCRIPTS)/eco_rounds.tcl $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_2_eco_route.inputs))
 $(eval $(call pnr_inputs,6_4_eco_route,$(BACKEND_SCRIPTS)/eco_rounds.tcl $(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_3_eco.inputs))
-$(eval $(call pnr_inputs,6_final,$(BACKEND_SCRIPTS)/eco_rounds.tcl $(BACKEND_SCRIPTS)/vt_swap.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_COMMON) $(PNR)/$(ECO_LAST).inputs))
+$(eval $(call pnr_inputs,6_5_split,$(BACKEND_SCRIPTS)/eco_rounds.tcl $(BACKEND_SCRIPTS)/eco_split.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/$(ECO_LAST).inputs))
+$(eval $(call pnr_inputs,6_6_split_route,$(BACKEND_SCRIPTS)/eco_split_route.tcl $(BACKEND_SCRIPTS)/route_layers.tcl $(BACKEND_COMMON) $(PNR)/6_5_split.inputs))
+$(eval $(call pnr_inputs,6_final,$(BACKEND_SCRIPTS)/eco_rounds.tcl $(BACKEND_SCRIPTS)/vt_swap.tcl $(BACKEND_SCRIPTS)/repair.tcl $(BACKEND_COMMON) $(PNR)/6_6_split_route.inputs))
 $(eval $(call pnr_inputs,6_final_gds,$(BACKEND_SCRIPTS)/gds.py $(PLATFORM_OUT)/README-generated $(PNR)/6_final.inputs))
 $(eval $(call pnr_inputs,views,$(BACKEND_SCRIPTS)/views.tcl $(BACKEND_COMMON) $(PNR)/6_final.inputs))
 $(eval $(call pnr_inputs,layout_clock,$(BACKEND_SCRIPTS)/layout_views.py $(PNR)/4_cts.inputs))
@@ -87,12 +91,12 @@ $(PNR)/6_3_eco.odb: $(PNR)/6_3_eco.inputs $(PNR)/6_2_eco_route.odb
 # ECO routing (eco_route.tcl)
 # A DRT-1231 stop (exit 3) names a pin whose access the old wires block: the
 # pin goes on a list whose nets the next attempt opens, up to the limit.
-# $(1) output stage, $(2) round
+# $(1) output stage, $(2) more environment, $(3) script
 ECO_ROUTE_ATTEMPTS := 6
-define eco_route_stage
+define eco_route_stage_of
 	rm -f $@ $(PNR)/$(1)_access_pins.txt
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	  $(BACKEND_ENV) ECO_ROUND=$(2) $(BACKEND_OPENROAD) -threads $(ROUTE_THREADS) $(BACKEND_SCRIPTS)/eco_route.tcl 2>&1 \
+	  $(BACKEND_ENV) $(2) $(BACKEND_OPENROAD) -threads $(ROUTE_THREADS) $(BACKEND_SCRIPTS)/$(3) 2>&1 \
 	    | tee $(PNR)/logs/$(1).log && status=0 || status=$$?; \
 	  if [ $$status -eq 0 ]; then exit 0; fi; \
 	  cp $(PNR)/logs/$(1).log $(PNR)/logs/$(1)_attempt$$attempt.log; \
@@ -104,14 +108,22 @@ define eco_route_stage
 endef
 
 $(PNR)/6_2_eco_route.odb: $(PNR)/6_2_eco_route.inputs $(PNR)/6_1_eco.odb
-	$(call eco_route_stage,6_2_eco_route,1)
+	$(call eco_route_stage_of,6_2_eco_route,ECO_ROUND=1,eco_route.tcl)
 
 $(PNR)/6_4_eco_route.odb: $(PNR)/6_4_eco_route.inputs $(PNR)/6_3_eco.odb
-	$(call eco_route_stage,6_4_eco_route,2)
+	$(call eco_route_stage_of,6_4_eco_route,ECO_ROUND=2,eco_route.tcl)
+
+# the net split ECO (eco_split.tcl) on the last round's routed result, and
+# its routing, which keeps every other wire
+$(PNR)/6_5_split.odb: $(PNR)/6_5_split.inputs $(PNR)/$(ECO_LAST).odb
+	$(call backend_stage,6_5_split,$(THREADS),$(BACKEND_SCRIPTS)/eco_split.tcl)
+
+$(PNR)/6_6_split_route.odb: $(PNR)/6_6_split_route.inputs $(PNR)/6_5_split.odb
+	$(call eco_route_stage_of,6_6_split_route,,eco_split_route.tcl)
 
 # the last stage swaps the cells of setup paths that still miss to SLVT on
 # the routed database, which keeps every cell and wire in place
-$(PNR)/6_final.odb: $(PNR)/6_final.inputs $(PNR)/$(ECO_LAST).odb
+$(PNR)/6_final.odb: $(PNR)/6_final.inputs $(PNR)/6_6_split_route.odb
 	$(call backend_stage,6_final,$(THREADS),$(BACKEND_SCRIPTS)/vt_swap.tcl)
 
 $(PNR)/6_final.gds: $(PNR)/6_final_gds.inputs $(PNR)/6_final.odb

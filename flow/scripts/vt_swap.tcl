@@ -1,7 +1,8 @@
 # Final threshold swap on the routed database
 # The three threshold flavours of a cell share their footprint and pins and
 # differ only in the implant layer, so a swap between them keeps every cell
-# and every wire where the router left it. This last stage swaps the cells
+# and every wire where the router left it. This last stage, after the net
+# split (eco_split.tcl) and its routing, swaps the cells
 # of the setup paths that still miss to SLVT, on sign-off's extraction of
 # the routed database where that is newer than the database, else on the
 # route stage's own, and takes back every swap that a hold path at the fast
@@ -12,7 +13,8 @@ source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] eco_rounds.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
-set input $pnr_dir/6_[expr {2 * $eco_rounds}]_eco_route
+# the net split's routed result (eco_split.tcl), which follows the last ECO round
+set input $pnr_dir/6_6_split_route
 set output 6_final
 read_db $input.odb
 set block [ord::get_db_block]

@@ -149,7 +149,7 @@ under `build/`.
 | `make bench` | the testbench's twelve runs in Verilator (`BI_DEPTH=N` or `HOST_DEPTH=N bash tb/run_bench.sh` builds it at other depths, `X_INITIAL=unique` from random initial values) |
 | `make model` | model-checks the two Murphi protocol models |
 | `make platform`, `make synth`, `make place` | the seven-metal platform, synthesis, and the project's stages to placement |
-| `make grt`, `make route`, `make final` | global route, detailed route, and the ECO rounds (two, set in `flow/scripts/eco_rounds.tcl`) with the threshold swap |
+| `make grt`, `make route`, `make final` | global route, detailed route, the ECO rounds (two, set in `flow/scripts/eco_rounds.tcl`), the net split of nets over the slew limit (`flow/scripts/eco_split.tcl`) with its routing, and the threshold swap |
 | `make signoff` | every stage to GDS, the hand-off views, the full `signoff run`, then the project's own checks (clock skew, SLVT share, cell count, scan shift, four-state reset); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves its figures |
 | `make views` | GDS, abstract LEF, Liberty at SS and FF (one corner a session), netlist, SPEF and SDC |
 | `make view-check` | the hand-off timing models against the block's own port timing, and the clock latency and skew at the port registers, one corner and one port group a session (`make -j4` runs four side by side) |
