@@ -731,6 +731,10 @@ The survivors change nothing at the ports:
        entry 3 is then not valid and its line is never matched. The entry's line is written
        again in the cycle that allocates it.
 
+In the sign-off run of r37 (5fd1627) sign-off proved mutant 102 equivalent, with mutant 92
+(bit 0 of a constant inverted in the host tracker's replay encoder), and counted 18 of 20
+caught in control logic; 90 and 98 survived, as above.
+
 What is not checked
 -------------------
 

@@ -2,8 +2,10 @@ r37: the layout of all eleven port repairs, in the outline sized at 52%
 =======================================================================
 
 r37 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of 7934c50, the one
-layout of the RTL with all eleven port repairs (``BI_DEPTH`` 32, ``HOST_DEPTH`` 24). Three
-changes of the flow and limits go into it with the RTL:
+layout of the RTL with all eleven port repairs (``BI_DEPTH`` 32, ``HOST_DEPTH`` 24). The same
+clone, moved to 5fd1627 after the first full sign-off run, added the net split after the
+ECO rounds and ended SIGNOFF PASS (below). Three changes of the flow and limits go into it
+with the RTL:
 
 - The limits no longer hold a die-area goal, so the floorplan stage sizes the outline from
   the cell area of the netlist that it lays out, at the requirements' 52%. The netlist has
@@ -71,6 +73,30 @@ registers. Times are wall-clock on 8 threads (detailed and ECO routing on 12).
      - +7.0
      - +4.5; SS +6.7; shift +5.0
      - 83.5 / 52.0
+   * - ECO round 1 routed (6_2_eco_route, 44 min)
+     - -80.0 (59)
+     - -4.7 (11); shift -4.7 (3)
+     - 93.2 / 50.9
+   * - ECO round 2, its estimate (6_3_eco, 39 min)
+     - +13.1
+     - +5.1; shift +5.3
+     - 124.1 / 68.4
+   * - ECO round 2 routed (6_4_eco_route, 27 min)
+     - -32.4 (13)
+     - +5.3; shift +8.0
+     - 130.3 / 71.9
+   * - Net split, its estimate (6_5_split, 7 min; 5fd1627)
+     - +12.8
+     - +5.3; shift +8.0
+     - 130.3 / 71.9
+   * - Net split routed (6_6_split_route, 25 min)
+     - +12.8
+     - +5.3; shift +8.0
+     - 130.4 / 71.9
+   * - Threshold swap (6_final, 20 min, 0 swaps); sign-off
+     - +12.8; sign-off +12.8
+     - +5.3; sign-off +3.8 (all groups)
+     - 130.4 / 71.9
 
 r36d (the first seven repairs in the frozen outline, at the same density of 0.68) had
 -52.2 ps on 307 endpoints after the tree's repair, and 40.0 ps of skew at SS on its balanced
@@ -141,9 +167,121 @@ The first round ends on its own estimate at +7.0 ps of setup at SS and +4.5 ps o
 reroute. It moved the clocks of 18 macro nets up a level and gave 41 registers a delayed
 clock, so mclk skew rises to 83.5 ps at SS and 52.0 ps at FF (pending row ``clock_skew``).
 
-Not yet run
------------
+ECO round 1's routing, round 2 and the threshold swap
+------------------------------------------------------
 
-The routing of the first ECO round was running when this record was written. The second
-round, the threshold swap, the views and the full sign-off run with ``--record`` are still to
-run, from the saved ``6_1_eco`` database.
+Routed and extracted, the first round reads -80.0 ps on 59 endpoints at SS (hold -4.7 ps at
+FF on 11, shift -4.7 ps on 3; skew 93.2 and 50.9 ps), 87 ps below its own estimate, with 0
+router markers (``6_2_eco_route``, 44 minutes). The second round repairs that result on its
+extraction to +13.1 ps on its estimate (550 new or resized cells, 80 late hold cells, 42
+registers with a delayed clock, 1,216 nets rerouted; 39 minutes), and its routing reads
+-32.4 ps on 13 endpoints, hold +5.3 ps at FF and +8.0 ps in shift (``6_4_eco_route``, 27
+minutes, 0 markers). The threshold swap then reads -27.4 ps on 8 endpoints (48 swaps, hold
++1.2 ps at FF; 21 minutes).
+
+The two rounds' routing loses 87 and 45 ps against their estimates. In both rounds the
+incremental global route gave no route to many of the nets that the round opened, and
+``guide_local_nets`` then gave each of them a box of M1 to M3 guides: 3,519 of 7,278 nets in
+round 1 (197 boxes over 10 um on a side) and 544 of 1,092 in round 2 (41 over 10 um). Those
+nets are routed on the three lowest layers only. How much of the loss this accounts for has
+not been measured; the rounds put their cells in before the incremental global route opens
+(``flow/scripts/eco.tcl`` gives the reason: with the repair inside it, r18's repair_timing
+stopped on GRT-0703), and changing that reruns the flow from the first round.
+
+The first full sign-off run
+---------------------------
+
+``make signoff`` went on to the GDS, the views and ``signoff run signoff/laager_bie.toml -j 8
+--record`` on that ``6_final``. It had reported 19 checks when the session that ran it ended,
+and left no verdict and no record; routing, macros and IR had not reported. Every reported
+check passed but two::
+
+   FAIL  electrical   7 of 13 items passed, 1022 s
+        fail slew/func/SS: 28 pins over; worst clone38555/A 0.368 ns (at most 0.32), place24672/A 0.3678 ns (at most 0.32)
+        fail slew/func/FF: 33 pins over; worst clone38555/A 0.3858 ns (at most 0.32), place24672/A 0.3857 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 1024 s
+        fail setup/func/SS: -0.02736 ns (at least 0), u_host_port.u_req.out_valid$_SDFFE_PN0P_/QN to u_host_tracker.free_count[3]$_SDFF_PN0_/D; 8 of 32218 endpoints miss, by 0.1081 ns in all
+
+Passed: size, structure, bench (16 of 16), placement, design, equiv, coverage, crossings,
+lvs, gatesim (24 of 24), mutants, parasitics, corners, grid, power, drc and rtl. The flow's
+own timing of ``6_final`` on its extraction read the same -27.36 ps on the same 8 endpoints.
+
+Every slew miss is a load of one net, ``net24672``: ``place24673`` (BUFx10) drives 65 loads
+over 21 x 35 um with 156 um of wire, 74 um of it on M2 and M3. Its driver's slew is 26.8 ps
+and its loads' 336 to 386 ps, and its 229 ps of wire delay set the worst setup paths::
+
+     65   70.8446    0.0268    0.0374    0.7691 v place24673/Y (BUFx10_ASAP7_75t_SL)
+      1    0.8484    0.0358    0.2294    0.9985 v _105031_/Y (OA211x2_ASAP7_75t_SL)
+
+The net was routed in round 1 and kept its wires through round 2, whose estimate read
++13.1 ps; why that estimate did not see this net's delay was not traced.
+
+The net split
+-------------
+
+``flow/scripts/eco_split.tcl`` (stage ``6_5_split``) follows the last round's routing: each
+signal net with a load within 5% of the 320 ps limit on that routing's extraction gets its
+loads grouped by place (16 a group, at least two groups) and a BUFx6f at each group's centre,
+with the incremental global route opened before the buffers go in, and
+``flow/scripts/eco_split_route.tcl`` (``6_6_split_route``) routes the opened nets among the
+kept wires. A first trial with the buffers put in before the route opened, as the rounds do,
+left all 27 new nets of that trial without a global route. On r37 the stage finds one net,
+``net24672``, and splits it by 5 buffers (4 to 22 loads each); on its estimate setup at SS
+goes from -32.4 to +12.8 ps with hold unchanged, and no load is over 304 ps::
+
+   eco_split: 1 nets split by 5 buffers, 0 nets left
+   eco_split: 0 of 6 split nets without global routes:
+   eco_split: 0 loads over 304.0 ps after the split (estimate)
+
+Routed and extracted, the split holds: ``6_6_split_route`` routed the 6 opened nets and the
+536 scan-enable nets among the kept wires with 0 markers and 0 antenna violations (25
+minutes) and reads +12.8 ps of setup at SS, hold +5.3 ps at FF and +8.0 ps in shift, with
+mclk skew 130.4 and 71.9 ps at SS and FF. The threshold swap then found nothing to swap
+(``6_final``, 0 swaps, 20 minutes).
+
+Sign-off
+--------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in the same clone, moved to 5fd1627, ran
+again only the stages whose inputs changed (the split, its routing, the threshold swap, the
+GDS, the views and the sign-off run). 5fd1627 keeps 7934c50's RTL, limits and every input of
+the earlier stages, so a clean ``make signoff`` at 5fd1627 has the same inputs for them; it
+was not run from empty. The sign-off run took 111 minutes on 8 jobs, most of it in the
+timing audit of the slow corner, and ends::
+
+   PASS  electrical   13 of 13 items passed, 1422 s
+   PASS  slack        36 of 36 items passed, 1425 s
+   PASS  ir           2 of 2 items passed, 6496 s
+   PASS  routing      7 of 7 items passed, 6670 s
+   SIGNOFF PASS laager_bie: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in the clone, which has no locked limits beside it; ``signoff run
+signoff/laager_bie.toml --only lock`` in the project passes (2 of 2) at the same limits.
+
+.. list-table:: r37's final database at sign-off (worst over all paths)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Setup, func
+     - +12.8 ps at SS, +155.3 ps at TT, +230.5 ps at FF
+   * - Hold, func and shift
+     - +7.1 ps at SS, +8.7 ps at TT, +3.8 ps at FF
+   * - Power on the workload (TT)
+     - 64.99 mW
+   * - Static IR drop
+     - 2.62% on VDD (18.3 mV), 2.55% on VSS (17.9 mV)
+   * - Cell area, die
+     - 15,427 um2; 51,311.9 um2
+   * - Wire
+     - 1.076 million um
+   * - Timed endpoints
+     - 67,192
+
+The project's own checks after it: the clock check of the tree stage, the SLVT share (9.5%
+of 111,327 cells) and the unplaced-cell count pass; the placed-cell count fails at 111,327
+against the requirements' 50,000 (pending row ``placed_cells``). On the final stage report
+``scripts/check_clocks.py`` reads mclk skew 130.4 and 71.9 ps at SS and FF against the
+40 ps target and the latest mclk register at 552.6 ps at SS against the project's 500 ps
+(pending row ``clock_skew``); the SRAM clock pins stay within their window.

@@ -425,14 +425,14 @@ record in this folder.
      - 0 markers, 0 antenna (routed)
      - 59.3% placed utilization; 118,063 instances, 15,274 um2 routed
    * - r37
-     - make signoff THREADS=8 SIGNOFF_ARGS=--record in a clean clone of 7934c50 (all eleven port repairs, outline sized at 52%, edge pins clear of the M6 straps)
-     - tree and its repair, global route (0 overflow after 9 extra iterations, 1,259,050 um) and its repair, detailed route (0 markers after 18 iterations), first ECO round (its routing running at the landing)
-     - -12.5 (50) at placement; -114.2 (872) after the tree; -36.6 (251) after its repair; -25.5 (27) after the global route's repair; -71.5 (141) routed; +7.0 on the first ECO round's estimate
-     - -95.6 at placement; -3,512.4 after the tree's repair; -2,786.5 routed
-     - -49.8 (FF, 4,811) after the tree; -35.9 (FF, 1,145) after its repair; -19.1 (FF, 878) at global route; -20.9 (FF, 1,161) routed; +4.5 (FF) on the first ECO round's estimate
+     - make signoff THREADS=8 SIGNOFF_ARGS=--record in a clean clone of 7934c50 (all eleven port repairs, outline sized at 52%, edge pins clear of the M6 straps) to the second ECO round's routing; the same clone at 5fd1627 adds the net split, and make reruns only the stages after it
+     - SIGNOFF PASS (27 passed; lock passes in the project); tree and its repair, global route (0 overflow after 9 extra iterations, 1,259,050 um) and its repair, detailed route (0 markers after 18 iterations), two ECO rounds, net split of one net (5 buffers), threshold swap (0 swaps)
+     - -12.5 (50) at placement; -114.2 (872) after the tree; -36.6 (251) after its repair; -25.5 (27) after the global route's repair; -71.5 (141) routed; -80.0 (59) after the first ECO round's routing; -32.4 (13) after the second's; -27.4 (8) at the first sign-off run (7934c50); +12.8 at sign-off (5fd1627)
+     - -95.6 at placement; -3,512.4 after the tree's repair; -2,786.5 routed; 0 at sign-off
+     - -49.8 (FF, 4,811) after the tree; -35.9 (FF, 1,145) after its repair; -19.1 (FF, 878) at global route; -20.9 (FF, 1,161) routed; +3.8 (FF) at sign-off
      - 0 (global route)
-     - 0 markers, 0 antenna (routed)
-     - 89,523 synthesized, 11,851 um2; 95,052 placed, 56.5% placed utilization; 116,178 instances, 15,084 um2 routed
+     - 0 markers, 0 antenna (each routing); sign-off DRC and LVS pass
+     - 89,523 synthesized, 11,851 um2; 95,052 placed, 56.5% placed utilization; 111,327 cells, 15,427 um2 final
 
 The global route estimates (in memory, not saved) had no overflow: r02 at 29.8% usage with
 mclk WNS -58.2 ps on its own parasitics, r04 at 27.2% usage (1,034,238 um) with mclk WNS

@@ -15,16 +15,16 @@ laager_bie,bench_slow_host_rate_pct,47.9
 laager_bie,bench_waiting_bank_host_rate_pct,100
 laager_bie,bench_workload_window_end_ns,13314.4
 laager_bie,bench_workload_window_start_ns,10814.4
-laager_bie,cell_area_um2,14213
-laager_bie,core_area_um2,45651.8
-laager_bie,die_area_um2,49244.8
+laager_bie,cell_area_um2,15427
+laager_bie,core_area_um2,47636.3
+laager_bie,die_area_um2,51311.9
 laager_bie,excepted_endpoints,328
 laager_bie,exceptions,14
-laager_bie,hold_slack_ns,0.001768
+laager_bie,hold_slack_ns,0.00384
 laager_bie,max_delays_ns,13.25
 laager_bie,period_ns,1.25
-laager_bie,power_mw,63.4464
-laager_bie,setup_slack_ns,0.002009
-laager_bie,synth_cells,80597
-laager_bie,timed_endpoints,62916
-laager_bie,wire_length_um,1.03705e+06
+laager_bie,power_mw,64.9934
+laager_bie,setup_slack_ns,0.012771
+laager_bie,synth_cells,89523
+laager_bie,timed_endpoints,67192
+laager_bie,wire_length_um,1.07557e+06

@@ -15,35 +15,35 @@ register stage.
 The picture is the placed database of run r37 (`3_3_place`, 7934c50), the current RTL in
 the outline sized at 52%, with the standard cells coloured by top-level unit and the SRAM
 macros named. `runs/layout_clock.png` is r37's clock tree after its repair (`4_cts`), and
-`runs/layout_routed.png` its routed M5 to M7 wiring before the ECO rounds (`5_2_route`). All three are drawn by
+`runs/layout_routed.png` the routed M5 to M7 wiring of its signed-off final database (`6_final`,
+5fd1627). All three are drawn by
 `flow/scripts/layout_views.py` (`make pictures`).
 
 ## Status
 
-**Not signed off.** The RTL carries repairs of eleven faults at the ports (below), each with
-a testbench check that fails on the RTL before its repair, and the back-invalidate tracker is
-built at its planned depth of 32. The testbench passes 12 of 12 runs, and sign-off's `lock`,
-`design`, `bench`, `coverage` and `mutants` checks pass at 7934c50 (mutants 28 of 30 and
-17 of 20 in control logic). The outline is now sized at the requirements' 52% starting
-utilization from the netlist that is laid out (die 179.118 x 286.470 um for the current RTL,
-51,312 um2), since the limits no longer hold a die-area goal, and the west and east pins that
-faced the grid's M6 strap ends now sit on M4.
+**Signed off: SIGNOFF PASS** on run r37, `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a
+clone at 5fd1627 (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record
+not applicable). The RTL carries repairs of eleven faults at the ports (below), each with a
+testbench check that fails on the RTL before its repair, and the back-invalidate tracker is
+built at its planned depth of 32. The outline is sized at the requirements' 52% starting
+utilization from the netlist that is laid out (die 179.118 x 286.470 um, 51,312 um2), and
+the west and east pins that faced the grid's M6 strap ends sit on M4.
 
-No layout of this RTL has been signed off yet. Run r37, `make signoff THREADS=8
-SIGNOFF_ARGS=--record` in a clean clone of 7934c50 (the RTL, flow and limits of this commit;
-later commits change documents and the bench only), is the one layout of all eleven repairs.
-It has placed the design (-12.5 ps on 50 endpoints at SS), built and repaired its clock tree
-(-36.6 ps on 251 endpoints, skew 28.9 and 40.0 ps at SS and FF), and routed it with 0 router
-markers after 18 iterations and 0 antenna violations (-71.5 ps on 141 endpoints at SS, hold
--20.9 ps at FF, skew 52.4 and 29.8 ps, 46 minutes of detailed routing against r36d's 103).
-Its first ECO round ends at +7.0 ps of setup and +4.5 ps of hold at FF on its own estimate
-(skew 83.5 and 52.0 ps), and its routing was running at this landing; the second round, the
-threshold swap, the views and the sign-off run are to follow. Sign-off's power, IR,
-placement, macros, grid and routing checks pass on the routed database before the ECO, and
-its electrical check fails there on the slew of 8 pins (0.342 ns against 0.32). Its finished
-stages are kept in its build folder outside the repository (`runs/r37_port_repairs.rst`). CI
+On r37's final database sign-off reads setup +12.8 ps at SS, hold +3.8 ps at FF, 64.99 mW on
+the workload and static IR drop of 2.62% on VDD and 2.55% on VSS; bench 16 of 16, gatesim 24
+of 24, mutants 28 of 30 and 18 of 20 in control logic, DRC and LVS pass with nothing on M8,
+M9, V7 or V8. The stages up to the second ECO round's routing were built by the same make
+from 7934c50, whose RTL, limits and stage inputs 5fd1627 keeps; 5fd1627 adds the net split
+after the last ECO round (`flow/scripts/eco_split.tcl`), which mended the first full sign-off
+run's two misses on that database (slew 0.386 ns against 0.32 on 33 loads of one net, and
+setup -27.4 ps on 8 endpoints). A `make signoff` from an empty build at 5fd1627 was not run.
+The project's own checks leave three targets open (pending rows, below): 111,327 placed
+cells against about 50,000, mclk skew of 130.4 and 71.9 ps at SS and FF against 40 ps with
+the latest register clock at 552.6 ps against 500 ps, and the grid's track share. No
+`signoff run --release` has been made. The run record is `runs/r37_port_repairs.rst`. CI
 (`.ci/run` with an empty HOME, `make ci THREADS=8`) passed in a fresh clone of afba3c7 (48
-minutes); the later commits change the bench's cases, documents and run records.
+minutes); the later commits change the bench's cases, documents, run records and the stages
+after the ECO rounds, which CI does not build.
 
 The earlier layouts r36d (the first seven repairs, in the frozen outline) and r34 (the RTL
 before the repairs) are not kept; their figures below describe those designs, not the
@@ -70,27 +70,29 @@ which cut a 30-level path that read -78.8 ps at placement in the larger outline.
 
 ## Targets and results
 
-Figures of the current design name run r37 (7934c50) or the bench and sign-off checks of
-7934c50; figures marked r34 are of the RTL before the repairs, and r36d of the first seven
+Figures of the current design name run r37 (its stages to the second ECO round's routing
+built at 7934c50, the net split, threshold swap and sign-off at 5fd1627) or the bench and
+sign-off checks of 7934c50; figures marked r34 are of the RTL before the repairs, and r36d of the first seven
 repairs in the frozen outline. Slacks at SS with 5% derates and the SDC's uncertainties, hold
 at FF. Figures that rest on the SRAM macros have only their typical view behind them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | not run on the current design; r34 (RTL before the repairs): SIGNOFF FAIL on `record` only | r34, a3ad85d |
-| mclk setup | 800 MHz, 40 ps uncertainty | r37: -12.5 ps (50) at placement, -36.6 ps (251) after the tree's repair, -25.5 ps (27) after the global route's repair, -71.5 ps (141) routed, +7.0 ps on the first ECO round's estimate; r34 (RTL before the repairs): +10.0 ps at SS (sign-off) | r37, 7934c50; r34, a3ad85d |
-| mclk hold | 8 ps uncertainty | r37: -35.9 ps at FF after the tree's repair, -20.9 ps (1,161) routed, +4.5 ps on the first ECO round's estimate; r34: +1.2 ps at FF (sign-off) | r37, 7934c50; r34, a3ad85d |
-| Static IR drop | at most 3% per rail at the workload's power | r37 routed, before its ECO (`signoff run --only power,ir -D stage=5_3_finish`): 2.61% VDD, 2.54% VSS at 64.8 mW; r34: 2.62% VDD, 2.53% VSS at 63.6 mW | r37, 7934c50; r34, a3ad85d |
-| mclk skew over all registers | 40 ps (project) | r37: 28.9 and 40.0 ps at SS and FF after the tree's repair, 52.4 and 29.8 ps routed, 83.5 and 52.0 ps on the first ECO round's estimate (not met); r36d: 74.7 and 47.2 ps at SS and FF on its first ECO round's estimate; r34: 82.2 and 46.5 ps after the ECO (not met) | r37, 7934c50; r36d; r34 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed, 7 not applicable) | r37, 5fd1627 |
+| mclk setup | 800 MHz, 40 ps uncertainty | r37 sign-off: +12.8 ps at SS; on the way: -12.5 ps (50) at placement, -36.6 ps (251) after the tree's repair, -25.5 ps (27) after the global route's repair, -71.5 ps (141) routed, -80.0 ps (59) after the first ECO round's routing, -32.4 ps (13) after the second's, +12.8 ps after the net split's | r37, 5fd1627 |
+| mclk hold | 8 ps uncertainty | r37 sign-off: +3.8 ps at FF (func and shift), +7.1 ps at SS; -35.9 ps at FF after the tree's repair, -20.9 ps (1,161) routed | r37, 5fd1627 |
+| Static IR drop | at most 3% per rail at the workload's power | r37 sign-off: 2.62% VDD (18.3 mV), 2.55% VSS (17.9 mV) at 64.99 mW | r37, 5fd1627 |
+| mclk skew over all registers | 40 ps (project) | r37: 28.9 and 40.0 ps at SS and FF after the tree's repair, 52.4 and 29.8 ps routed, 130.4 and 71.9 ps on the final database (not met) | r37, 5fd1627 |
+| Clock insertion delay | 500 ps (project) | r37: 470.8 ps at SS after the tree's repair, 552.6 ps on the final database (not met: the ECO rounds' delayed captures) | r37, 5fd1627 |
 | Outline | die 1.6 times taller than wide, 52% start | die 179.118 x 286.470 um (1.5993), 51,312 um2, starting utilization 52.0% | r37, 7934c50 |
-| Layers | M1 to M7 only | r34: nothing on M8, M9, V7, V8 (DRC and LVS pass) | r34, a3ad85d |
-| Placed cells | about 50,000 | 89,523 synthesized, 95,052 placed, 56.5% placed utilization (not met; see the specification's Size) | r37, 7934c50 |
-| SLVT share | at most 25% (project) | r34: 9.8% | r34, a3ad85d |
+| Layers | M1 to M7 only | nothing on M8, M9, V7, V8 (GDS check, DRC and LVS pass) | r37, 5fd1627 |
+| Placed cells | about 50,000 | 89,523 synthesized, 95,052 placed (56.5% placed utilization), 111,327 on the final database (not met; see the specification's Size) | r37, 5fd1627 |
+| SLVT share | at most 25% (project) | 9.5% | r37, 5fd1627 |
 | Tracker depth | 24 to 32 | back-invalidate 32, host 24 | bench, 7934c50 |
 | Host, accelerator, dirty rates | 100% each, at the specification's host (BIRsp 24 cycles after the BISnp) | 100.0, 100.0, 100.0 at `BI_DEPTH` 32; 31 entries leave no spare entry | bench `workload`, 7934c50 |
 | Host miss to east pins | at most 7 mclk cycles | 6 | bench `latency`, 7934c50 |
 | Through bus | one register stage | 1 fclk cycle | bench `latency`, 7934c50 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | lines 99.4%, branches 99.0%; mutants 28 of 30, 17 of 20 in control | sign-off's `coverage` and `mutants`, 7934c50 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | lines 99.4%, branches 99.0%; mutants 28 of 30, 18 of 20 in control (2 more proved equivalent; 17 of 20 at 7934c50) | sign-off's `coverage` and `mutants`, r37 at 5fd1627 |
 
 ## Closed and open
 
@@ -103,15 +105,23 @@ reset check; the ECO's SRAM clock step (r35, r34); the outline at 52% starting u
 the west and east pins clear of the M6 supply straps (r37 routed clean after 18 iterations,
 with no markers held at the edge pins).
 
+Closed as well: the layout of the current RTL with SIGNOFF PASS (r37, 5fd1627).
+
 Open:
 
-- A layout of the current RTL and its SIGNOFF PASS: r37 is running (above); release 1.0
-  waits for it.
-- A `make signoff` within 6 hours: r34 took about 7 hours 10 minutes with its sign-off run,
-  and r36d's stages to its first ECO round about 8 hours.
-- Pending rows in `signoff/pending`: `placed_cells`, `clock_skew`, `grid_tracks`.
+- Pending rows in `signoff/pending`: `placed_cells`, `clock_skew` (skew and insertion
+  delay), `grid_tracks`. No `signoff run --release` has been made, and no release tagged.
+- A `make signoff` within 6 hours, and one from an empty build at 5fd1627: r37's stages add up
+  to about 9 hours (below), and were run across two sessions in one build folder.
 - The loss between the global-route estimate and the routed extraction: 66 ps in r34, 46 ps
-  in r36d and 46 ps in r37; the ECO rounds recover it. The aim of 20 ps is not met.
+  in r36d and 46 ps in r37. The aim of 20 ps is not met.
+- The ECO rounds' routing loses against their own estimates (r37: 87 ps in the first round,
+  45 in the second). In both, the incremental global route left many of the opened nets
+  without a route (3,519 of 7,278 and 544 of 1,092), and those were routed on M1 to M3 only
+  from box guides; the net split opens its route before its buffers go in, and all its nets
+  got routes. How much of the rounds' loss this explains is not measured
+  (`runs/r37_port_repairs.rst`).
+- Hold at FF is +3.8 ps at sign-off, a small margin for flat timing at the top level.
 - The ECO times a new SRAM clock net without extraction (r34: 10 to 31 ps later at FF once
   routed). The SRAM clocks are not joined early at the tree stage (design review CT-3).
 - The view check's session with the functional constraints read hold -5.8 ps at FF at the
@@ -132,8 +142,10 @@ RTL took 11 minutes, floorplan to placement 33, the clock tree 16 and its repair
 global route with its repair 85, detailed routing on 12 threads 103 (20.8 GB peak), and the
 first ECO round 98. r37 runs on 8 threads with detailed routing on 12: synthesis 7 minutes
 with the platform, floorplan to placement 25, the clock tree 14 and its repair 39, the
-global route with its repair 51, and detailed routing 46 (20.8 GB peak), about 3 hours from
-a clean clone to the routed database.
+global route with its repair 51, detailed routing 46 (20.8 GB peak), the first ECO
+round 70, its routing 44, the second round 39 and its routing 27, the net split 7 and
+its routing 25, the threshold swap 20, the GDS and views 6, and the sign-off run 111 minutes
+on 8 jobs: about 9 hours in all.
 
 ## Using the repository
 
