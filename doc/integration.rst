@@ -386,57 +386,56 @@ are given under Build figures, and its own sign-off verdict, are named in the ta
 there. The README, under Closed and open, lists what is closed and what is open.
 
 .. integration tables start
-.. Written by flow/scripts/integration_tables.py from the final database of run r34 (commit a3ad85d).
+.. Written by flow/scripts/integration_tables.py from the final database of run r37 (commit 5fd1627).
 .. Rerun make integration-tables instead of editing this section.
 
 Build figures
 =============
 
 The tables in this section are written by ``flow/scripts/integration_tables.py`` (``make
-integration-tables``) from the reports of the final database of run r34, built at commit
-a3ad85d. Its sign-off ended SIGNOFF FAIL, failing the checks listed in the table Status, so
-its figures are not signed off.
+integration-tables``) from the reports of the final database of run r37, built at commit
+5fd1627. Its sign-off ended SIGNOFF PASS.
 
-.. list-table:: Status (run r34, commit a3ad85d)
+.. list-table:: Status (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Sign-off verdict
-     - SIGNOFF FAIL
+     - SIGNOFF PASS
    * - Failing checks
-     - record
+     - none
    * - Sign-off worst setup slack, SS (ps)
-     - 10.0
+     - 12.8
    * - Sign-off worst hold slack, FF (ps)
-     - 1.2
+     - 3.8
    * - Check sessions with the functional constraints, worst setup at SS and hold at FF (ps)
-     - 10.0 and -5.8
+     - 12.8 and 5.5
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline (run r34, commit a3ad85d)
+.. list-table:: Outline (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - Die (um)
-     - 175.176 x 280.260, aspect 1.600
+     - 179.118 x 286.470, aspect 1.599
    * - Die area (um2)
-     - 49,095
+     - 51,312
    * - Core (um)
-     - 167.184 x 272.160
+     - 171.126 x 278.370
    * - Core offset from the die corner (um)
      - 3.996, 4.050
    * - Signal pins
      - 2,463
    * - Supply pins, VDD and VSS
-     - 168 and 168
+     - 172 and 172
 
-.. list-table:: Pin groups (run r34, commit a3ad85d)
+.. list-table:: Pin groups (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 34 8 8 18 16 16
 
@@ -449,53 +448,53 @@ Outline and pins
    * - ``cxl_*``
      - west
      - 505
-     - y 140.3 to 268.9
+     - y 143.4 to 274.9
      - 0.50 to 0.96
-     - 0.255
+     - 0.261
    * - ``rr_in_*``
      - west
      - 273
-     - y 33.8 to 117.6
+     - y 34.5 to 120.2
      - 0.12 to 0.42
-     - 0.308
+     - 0.315
    * - ``mc_*``
      - east
      - 706
-     - y 140.2 to 268.9
+     - y 143.3 to 274.9
      - 0.50 to 0.96
-     - 0.183
+     - 0.187
    * - ``rr_out_*``
      - east
      - 273
-     - y 33.8 to 117.6
+     - y 34.5 to 120.2
      - 0.12 to 0.42
-     - 0.308
+     - 0.315
    * - ``acc_*``
      - north
      - 578
-     - x 8.9 to 166.3
+     - x 9.1 to 170.0
      - 0.05 to 0.95
-     - 0.273
+     - 0.279
    * - ``ahb_*``
      - south
      - 106
-     - x 9.1 to 76.8
+     - x 9.3 to 78.5
      - 0.05 to 0.44
-     - 0.645
+     - 0.659
    * - ``mclk``, ``fclk``
      - south
      - 2
-     - x 85.8 to 89.3
+     - x 87.8 to 91.4
      - 0.49 to 0.51
-     - 3.504
+     - 3.600
    * - ``scan_*``, ``test_mode``, ``mrst_n``, ``frst_n``
      - south
      - 20
-     - x 99.8 to 164.7
+     - x 102.1 to 168.4
      - 0.57 to 0.94
-     - 3.416
+     - 3.491
 
-.. list-table:: Supply feed points (run r34, commit a3ad85d)
+.. list-table:: Supply feed points (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 10 8 8 8 10 22 12 12
 
@@ -510,72 +509,72 @@ Outline and pins
    * - North
      - VDD
      - M7
-     - 37
+     - 38
      - 0.544
      - 4.480
      - 7.632
-     - 168.912
+     - 173.392
    * - North
      - VSS
      - M7
-     - 37
+     - 38
      - 0.544
      - 4.480
      - 6.992
-     - 168.272
+     - 172.752
    * - East
      - VDD
      - M7
-     - 47
+     - 48
      - 0.544
      - 5.760
      - 6.690
-     - 271.650
+     - 277.410
    * - East
      - VSS
      - M7
-     - 47
+     - 48
      - 0.544
      - 5.760
      - 6.050
-     - 271.010
+     - 276.770
    * - South
      - VDD
      - M7
-     - 37
+     - 38
      - 0.544
      - 4.480
      - 7.632
-     - 168.912
+     - 173.392
    * - South
      - VSS
      - M7
-     - 37
+     - 38
      - 0.544
      - 4.480
      - 6.992
-     - 168.272
+     - 172.752
    * - West
      - VDD
      - M7
-     - 47
+     - 48
      - 0.544
      - 5.760
      - 6.690
-     - 271.650
+     - 277.410
    * - West
      - VSS
      - M7
-     - 47
+     - 48
      - 0.544
      - 5.760
      - 6.050
-     - 271.010
+     - 276.770
 
 IR drop
 -------
 
-.. list-table:: Static IR drop at 63.6 mW (run r34, commit a3ad85d, sign-off report)
+.. list-table:: Static IR drop at 65.0 mW (run r37, commit 5fd1627, sign-off report)
    :header-rows: 1
    :widths: 10 24 30 14 22
 
@@ -586,19 +585,19 @@ IR drop
      - Left for the top level
    * - VDD
      - 2.62% (18.3 mV)
-     - ``balance_buf26200 (90.072, 126.9)``
+     - ``u_host_tracker.u_payload.u_macro (78.532, 234.672)``
      - 3% (21 mV)
      - 0.38 points (2.7 mV)
    * - VSS
-     - 2.53% (17.7 mV)
-     - ``u_bi_tracker.u_payload.u_macro (98.62, 231.696)``
+     - 2.55% (17.9 mV)
+     - ``u_bi_tracker.u_payload.u_macro (100.618, 234.672)``
      - 3% (21 mV)
-     - 0.47 points (3.3 mV)
+     - 0.45 points (3.2 mV)
 
 Clocks
 ------
 
-.. list-table:: Clock latency in ps, min / mean / max, and skew (run r34, commit a3ad85d)
+.. list-table:: Clock latency in ps, min / mean / max, and skew (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 24 8 10 22 9 22 9
 
@@ -611,55 +610,55 @@ Clocks
      - FF skew
    * - All mclk registers
      - mclk
-     - 13,801
-     - 413.5 / 448.4 / 495.6
-     - 82.2
-     - 255.3 / 274.5 / 301.8
-     - 46.5
+     - 14,904
+     - 422.3 / 463.6 / 552.6
+     - 130.4
+     - 267.7 / 282.8 / 339.6
+     - 71.9
    * - ``cxl_*`` port registers
      - mclk
-     - 966
-     - 423.0 / 453.7 / 476.3
-     - 53.3
-     - 260.1 / 280.3 / 291.9
-     - 31.8
+     - 975
+     - 439.3 / 468.8 / 480.1
+     - 40.8
+     - 269.6 / 287.5 / 300.1
+     - 30.5
    * - ``mc_*`` port registers
      - mclk
-     - 984
-     - 424.3 / 450.3 / 476.6
-     - 52.3
-     - 263.9 / 277.9 / 292.2
-     - 28.3
+     - 1,008
+     - 422.9 / 460.7 / 477.2
+     - 54.3
+     - 268.9 / 283.2 / 295.8
+     - 26.9
    * - ``acc_*`` port registers
      - mclk
      - 890
-     - 425.1 / 455.3 / 463.5
-     - 38.4
-     - 260.1 / 278.2 / 286.5
-     - 26.4
+     - 457.7 / 466.8 / 483.4
+     - 25.7
+     - 277.2 / 284.8 / 296.6
+     - 19.4
    * - All fclk registers
      - fclk
      - 412
-     - 172.7 / 180.2 / 207.3
-     - 34.6
-     - 104.6 / 113.4 / 121.4
-     - 16.8
+     - 148.1 / 164.5 / 188.9
+     - 40.7
+     - 93.5 / 106.7 / 126.2
+     - 32.7
    * - ``ahb_*`` port registers
      - fclk
      - 54
-     - 175.1 / 179.1 / 188.5
-     - 13.5
-     - 108.6 / 112.2 / 115.1
-     - 6.5
+     - 148.1 / 150.6 / 161.4
+     - 13.3
+     - 93.5 / 95.8 / 102.2
+     - 8.7
    * - ``rr_*`` port registers
      - fclk
      - 273
-     - 172.7 / 180.0 / 207.3
-     - 34.6
-     - 104.6 / 114.3 / 121.4
-     - 16.8
+     - 152.4 / 171.0 / 188.9
+     - 36.4
+     - 94.5 / 111.5 / 126.2
+     - 31.7
 
-.. list-table:: Every port register of a clock, ps (run r34, commit a3ad85d)
+.. list-table:: Every port register of a clock, ps (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 8 12 10 14 10 14 32
 
@@ -671,21 +670,21 @@ Clocks
      - From the mean FF
      - Sign-off port skew, SS and FF
    * - mclk
-     - 2,840
-     - 53.6
-     - 28.2
-     - 32.1
-     - 17.7
-     - 28.3 and 17.7 (at most 62.5, 2,842 registers)
+     - 2,873
+     - 60.5
+     - 40.7
+     - 31.2
+     - 17.3
+     - 40.7 and 17.2 (at most 62.5, 2,875 registers)
    * - fclk
      - 327
-     - 34.6
-     - 27.1
-     - 16.8
-     - 8.8
-     - 27.2 and 8.8 (at most 100, 327 registers)
+     - 40.7
+     - 24.4
+     - 32.7
+     - 19.5
+     - 24.3 and 19.5 (at most 100, 327 registers)
 
-.. list-table:: Mean register clock arrival, SS and FF, ps (run r34, commit a3ad85d)
+.. list-table:: Mean register clock arrival, SS and FF, ps (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 8 18 18 18 16 22
 
@@ -696,19 +695,19 @@ Clocks
      - Driver's share
      - Models' clock tree path arcs (rise)
    * - mclk
-     - 448.4 and 274.5
-     - 448.4 and 274.5
-     - 430.1 and 266.8
-     - 18.3 and 7.7
-     - 337.5 to 487.2, 214.2 to 298.6
+     - 463.6 and 282.8
+     - 463.6 and 282.8
+     - 448.0 and 276.0
+     - 15.6 and 6.8
+     - 361.7 to 547.1, 229.7 to 337.7
    * - fclk
-     - 180.2 and 113.4
-     - 180.2 and 113.4
-     - 167.3 and 107.5
-     - 12.9 and 5.9
-     - 155.3 to 197.0, 97.2 to 118.2
+     - 164.5 and 106.7
+     - 164.5 and 106.7
+     - 146.2 and 98.8
+     - 18.3 and 7.9
+     - 125.6 to 175.5, 83.3 to 121.4
 
-.. list-table:: Clock lines of the final stage report, ps (run r34, commit a3ad85d)
+.. list-table:: Clock lines of the final stage report, ps (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 10 10 12 17 17 17 17
 
@@ -721,37 +720,37 @@ Clocks
      - Skew
    * - mclk
      - SS
-     - 13,801
-     - 413.5
-     - 448.4
-     - 495.6
-     - 82.2
+     - 14,904
+     - 422.3
+     - 463.6
+     - 552.6
+     - 130.4
    * - mclk
      - FF
-     - 13,801
-     - 255.3
-     - 274.5
-     - 301.8
-     - 46.5
+     - 14,904
+     - 267.7
+     - 282.8
+     - 339.6
+     - 71.9
    * - fclk
      - SS
      - 412
-     - 172.7
-     - 180.2
-     - 207.3
-     - 34.6
+     - 148.1
+     - 164.5
+     - 188.9
+     - 40.7
    * - fclk
      - FF
      - 412
-     - 104.6
-     - 113.4
-     - 121.4
-     - 16.8
+     - 93.5
+     - 106.7
+     - 126.2
+     - 32.7
 
 Timing models
 -------------
 
-.. list-table:: Worst slack in the check sessions, ps (run r34, commit a3ad85d)
+.. list-table:: Worst slack in the check sessions, ps (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 44 12 22 22
 
@@ -761,22 +760,22 @@ Timing models
      - Hold
    * - Model constraints (ideal edges)
      - SS
-     - 10.0
-     - 9.8
+     - 12.8
+     - -0.0
    * - Model constraints (ideal edges)
      - FF
-     - 261.8
-     - -12.4
+     - 232.1
+     - 5.5
    * - Functional constraints
      - SS
-     - 10.0
-     - 9.8
+     - 12.8
+     - 7.1
    * - Functional constraints
      - FF
-     - 250.3
-     - -5.8
+     - 222.8
+     - 5.5
 
-.. list-table:: Models against the block, sample ports, ps (run r34, commit a3ad85d)
+.. list-table:: Models against the block, sample ports, ps (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 30 22 12 12 12 12
 
@@ -788,150 +787,150 @@ Timing models
      - FF block
    * - ``cxl_m2s_req_addr[20]``
      - Setup
-     - -247.6
-     - -218.4
-     - -177.1
-     - -160.2
+     - -231.7
+     - -200.5
+     - -171.4
+     - -153.6
    * -
      - Hold
-     - 333.3
-     - 359.7
-     - 214.0
-     - 230.1
+     - 336.4
+     - 365.2
+     - 217.1
+     - 234.5
    * - ``cxl_s2m_ndr_ready``
      - Setup
-     - 90.1
-     - 125.6
-     - -12.5
-     - 10.9
+     - 20.3
+     - 52.1
+     - -36.9
+     - -17.3
    * -
      - Hold
-     - 262.8
-     - 293.9
-     - 189.0
-     - 207.3
+     - 304.7
+     - 334.9
+     - 202.5
+     - 220.5
    * - ``cxl_s2m_ndr_valid[0]``
      - Clock to output, latest
-     - 721.6
-     - 730.2
-     - 416.8
-     - 425.6
+     - 692.0
+     - 730.7
+     - 400.4
+     - 422.2
    * -
      - Clock to output, earliest
-     - 711.7
-     - 625.7
-     - 416.2
-     - 369.2
+     - 683.9
+     - 622.4
+     - 398.9
+     - 365.4
    * - ``mc_hwr_ready``
      - Setup
-     - 146.5
-     - 192.2
-     - 18.7
-     - 45.0
+     - 83.9
+     - 126.8
+     - 40.9
+     - 69.6
    * -
      - Hold
-     - 310.1
-     - 338.9
-     - 207.9
-     - 225.3
+     - 311.0
+     - 340.5
+     - 213.0
+     - 231.1
    * - ``mc_hwr_data[5]``
      - Clock to output, latest
-     - 589.5
-     - 592.7
-     - 343.3
-     - 348.3
+     - 608.1
+     - 612.0
+     - 351.1
+     - 356.4
    * -
      - Clock to output, earliest
-     - 580.0
-     - 506.7
-     - 342.5
-     - 303.7
+     - 598.7
+     - 521.4
+     - 350.2
+     - 309.6
    * - ``acc_req_data[61]``
      - Setup
-     - -204.2
-     - -173.7
-     - -154.6
-     - -136.9
+     - -142.9
+     - -107.0
+     - -126.4
+     - -105.7
    * -
      - Hold
-     - 331.9
-     - 360.9
-     - 221.5
-     - 238.8
+     - 294.1
+     - 326.4
+     - 200.0
+     - 219.6
    * - ``acc_rsp_ready``
      - Setup
-     - 37.6
-     - 63.4
-     - -16.3
-     - -0.9
+     - 20.0
+     - 43.5
+     - -16.1
+     - -2.0
    * -
      - Hold
-     - 273.8
-     - 304.2
-     - 192.2
-     - 210.1
+     - 281.3
+     - 313.0
+     - 197.6
+     - 216.3
    * - ``acc_req_ready``
      - Clock to output, latest
-     - 597.8
-     - 610.2
-     - 346.9
-     - 356.2
+     - 632.9
+     - 638.2
+     - 366.3
+     - 372.5
    * -
      - Clock to output, earliest
-     - 583.5
-     - 518.8
-     - 345.6
-     - 310.6
+     - 619.9
+     - 544.4
+     - 365.5
+     - 325.4
    * - ``ahb_haddr[4]``
      - Setup
-     - 340.5
-     - 372.0
-     - 139.5
-     - 156.3
+     - 311.9
+     - 338.5
+     - 137.4
+     - 151.9
    * -
      - Hold
-     - 10.2
-     - 26.8
-     - 34.5
-     - 43.9
+     - -22.7
+     - -7.9
+     - 5.8
+     - 14.6
    * - ``ahb_hreadyout``
      - Clock to output, latest
-     - 450.9
-     - 451.3
-     - 241.8
-     - 242.3
+     - 404.1
+     - 403.4
+     - 222.5
+     - 222.6
    * -
      - Clock to output, earliest
-     - 442.5
-     - 295.6
-     - 238.9
-     - 169.7
+     - 397.8
+     - 273.3
+     - 221.9
+     - 156.3
    * - ``rr_in_data[135]``
      - Setup
-     - -15.9
-     - -2.3
-     - -36.2
-     - -28.5
+     - 9.1
+     - 24.2
+     - -31.1
+     - -22.3
    * -
      - Hold
-     - 63.7
-     - 76.3
-     - 58.0
-     - 66.0
+     - 43.3
+     - 57.2
+     - 54.2
+     - 63.1
    * - ``rr_out_data[135]``
      - Clock to output, latest
-     - 472.6
-     - 469.3
-     - 261.3
-     - 261.9
+     - 467.0
+     - 463.1
+     - 264.9
+     - 265.6
    * -
      - Clock to output, earliest
-     - 456.9
-     - 400.9
-     - 254.4
-     - 224.6
+     - 452.6
+     - 395.7
+     - 258.5
+     - 227.3
 
-.. list-table:: Block less model over all ports, ps, SS and FF (run r34, commit a3ad85d)
+.. list-table:: Block less model over all ports, ps, SS and FF (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 12 16 18 18 18 18
 
@@ -943,36 +942,36 @@ Timing models
      - Clock to output, earliest
    * - ``cxl_*``
      - 403, 97
-     - 22.8 to 44.7, 13.5 to 28.0
-     - 26.1 to 31.8, 15.9 to 19.3
-     - 3.4 to 29.3, 5.6 to 17.7
-     - -86.0 to -54.6, -47.0 to -30.0
+     - 22.7 to 43.7, 13.5 to 24.9
+     - 26.2 to 33.0, 16.0 to 20.1
+     - 3.7 to 38.7, 5.6 to 21.8
+     - -84.4 to -61.5, -45.5 to -33.5
    * - ``mc_*``
      - 4, 702
-     - 38.3 to 45.7, 21.7 to 27.4
-     - 27.3 to 29.9, 16.4 to 18.3
-     - 2.5 to 40.6, 4.5 to 22.6
-     - -88.2 to -56.8, -48.3 to -30.3
+     - 39.0 to 44.9, 23.4 to 28.7
+     - 28.8 to 30.4, 17.4 to 18.6
+     - 3.5 to 36.2, 5.0 to 21.1
+     - -88.3 to -52.9, -46.9 to -29.6
    * - ``acc_*``
      - 308, 268
-     - 23.9 to 35.9, 13.9 to 20.9
-     - 26.3 to 33.9, 15.9 to 19.6
-     - 2.7 to 21.7, 4.8 to 12.3
-     - -84.8 to -64.7, -43.0 to -35.0
+     - 23.5 to 37.4, 13.9 to 21.2
+     - 27.1 to 36.2, 16.6 to 21.0
+     - 3.0 to 28.3, 5.0 to 15.8
+     - -88.7 to -60.4, -44.8 to -31.5
    * - ``ahb_*``
      - 37, 34
-     - 14.4 to 31.5, 8.3 to 16.8
-     - 11.6 to 16.7, 7.0 to 9.5
-     - -11.0 to 0.4, -3.4 to 0.5
-     - -146.9 to -46.9, -69.2 to -25.3
+     - 13.8 to 28.6, 7.8 to 15.7
+     - 10.9 to 16.9, 6.6 to 9.9
+     - -12.2 to 4.6, -4.2 to 3.7
+     - -124.5 to -35.1, -65.6 to -19.1
    * - ``rr_*``
      - 273, 273
-     - 12.7 to 15.2, 7.6 to 9.0
-     - 12.4 to 15.1, 7.7 to 9.2
-     - -9.5 to 3.6, -2.9 to 3.2
-     - -61.1 to -42.2, -33.8 to -22.1
+     - 12.2 to 19.4, 6.9 to 10.9
+     - 11.1 to 17.1, 7.0 to 10.3
+     - -5.7 to -0.5, -0.8 to 2.4
+     - -59.9 to -51.2, -33.2 to -26.9
 
-.. list-table:: Own wire on the outputs at SS, latest clock to output in ps (run r34, commit a3ad85d)
+.. list-table:: Own wire on the outputs at SS, latest clock to output in ps (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 45 55
 
@@ -981,15 +980,15 @@ Timing models
    * - Outputs with an arc
      - 1,374
    * - Outputs with more than 5 fF of their own wire
-     - 79
-   * - ``mc_hwr_addr[19]``, own wire 11.20 fF
-     - model 661.0 at 10 fF and 689.4 at 21.20 fF, block 697.3
-   * - ``mc_hwr_addr[36]``, own wire 11.14 fF
-     - model 678.6 at 10 fF and 706.8 at 21.14 fF, block 715.6
-   * - ``mc_hwr_addr[38]``, own wire 10.96 fF
-     - model 654.7 at 10 fF and 682.6 at 20.96 fF, block 690.1
+     - 108
+   * - ``cxl_s2m_ndr_valid[0]``, own wire 11.50 fF
+     - model 692.0 at 10 fF and 721.2 at 21.50 fF, block 730.7
+   * - ``mc_hrd_tag[14]``, own wire 11.15 fF
+     - model 661.7 at 10 fF and 690.1 at 21.15 fF, block 697.9
+   * - ``mc_hrd_tag[10]``, own wire 10.97 fF
+     - model 652.5 at 10 fF and 680.5 at 20.97 fF, block 687.8
 
-.. list-table:: Block figures with ideal edges and with the constraints' drivers, ps (run r34, commit a3ad85d)
+.. list-table:: Block figures with ideal edges and with the constraints' drivers, ps (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 30 22 12 12 12 12
 
@@ -1001,78 +1000,78 @@ Timing models
      - FF driven
    * - ``cxl_m2s_req_addr[20]``
      - Hold
-     - 359.7
-     - 369.0
-     - 230.1
-     - 233.7
+     - 365.2
+     - 374.8
+     - 234.5
+     - 238.5
    * - ``cxl_s2m_ndr_ready``
      - Hold
-     - 293.9
-     - 298.7
-     - 207.3
-     - 209.4
+     - 334.9
+     - 337.1
+     - 220.5
+     - 221.5
    * - ``cxl_s2m_ndr_valid[0]``
      - Clock to output, latest
-     - 730.2
-     - 749.6
-     - 425.6
-     - 433.7
+     - 730.7
+     - 747.3
+     - 422.2
+     - 429.5
    * - ``mc_hwr_ready``
      - Hold
-     - 338.9
-     - 343.4
-     - 225.3
-     - 228.0
+     - 340.5
+     - 350.7
+     - 231.1
+     - 235.5
    * - ``mc_hwr_data[5]``
      - Clock to output, latest
-     - 592.7
-     - 612.1
-     - 348.3
+     - 612.0
+     - 628.5
      - 356.4
+     - 363.6
    * - ``acc_req_data[61]``
      - Hold
-     - 360.9
-     - 362.7
-     - 238.8
-     - 239.1
+     - 326.4
+     - 317.2
+     - 219.6
+     - 216.7
    * - ``acc_rsp_ready``
      - Hold
-     - 304.2
-     - 302.6
-     - 210.1
-     - 209.4
+     - 313.0
+     - 317.0
+     - 216.3
+     - 217.6
    * - ``acc_req_ready``
      - Clock to output, latest
-     - 610.2
-     - 629.6
-     - 356.2
-     - 364.3
+     - 638.2
+     - 654.8
+     - 372.5
+     - 379.7
    * - ``ahb_haddr[4]``
      - Hold
-     - 26.8
-     - 36.0
-     - 43.9
-     - 48.0
+     - -7.9
+     - 7.0
+     - 14.6
+     - 20.8
    * - ``ahb_hreadyout``
      - Clock to output, latest
-     - 451.3
-     - 465.1
-     - 242.3
-     - 248.6
+     - 403.4
+     - 423.0
+     - 222.6
+     - 231.0
    * - ``rr_in_data[135]``
      - Hold
-     - 76.3
-     - 85.1
-     - 66.0
-     - 69.7
+     - 57.2
+     - 71.7
+     - 63.1
+     - 69.0
    * - ``rr_out_data[135]``
      - Clock to output, latest
-     - 469.3
-     - 483.1
-     - 261.9
-     - 268.1
+     - 463.1
+     - 482.7
+     - 265.6
+     - 273.9
 
-.. list-table:: Ports without an arc in the models (run r34, commit a3ad85d)
+.. list-table:: Ports without an arc in the models (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 14 86
 
@@ -1090,7 +1089,7 @@ Positions are pin centres in um from the south-west corner of the die. A bus who
 next to each other in sequence is one row, and its range gives the bits in the order in
 which they are placed along the edge.
 
-.. list-table:: North edge, west to east, x in um (run r34, commit a3ad85d)
+.. list-table:: North edge, west to east, x in um (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 44 8 10 24 14
 
@@ -1102,70 +1101,70 @@ which they are placed along the edge.
    * - ``acc_req_addr[0:39]``
      - 40
      - M5
-     - 8.892 to 19.548
-     - 0.273
+     - 9.084 to 19.980
+     - 0.279
    * - ``acc_req_data[0:255]``
      - 256
      - M5
-     - 19.788 to 89.340
-     - 0.273
+     - 20.268 to 91.356
+     - 0.279
    * - ``acc_req_last``
      - 1
      - M5
-     - 89.628
+     - 91.644
      -
    * - ``acc_req_opcode[0:1]``
      - 2
      - M5
-     - 89.916 to 90.156
-     - 0.240
+     - 91.932 to 92.220
+     - 0.288
    * - ``acc_req_ready``
      - 1
      - M5
-     - 90.444
+     - 92.508
      -
    * - ``acc_req_tag[0:7]``
      - 8
      - M5
-     - 90.732 to 92.652
-     - 0.274
+     - 92.748 to 94.716
+     - 0.281
    * - ``acc_req_valid``
      - 1
      - M5
-     - 92.892
+     - 95.004
      -
    * - ``acc_rsp_data[0:255]``
      - 256
      - M5
-     - 93.180 to 162.732
-     - 0.273
+     - 95.292 to 166.380
+     - 0.279
    * - ``acc_rsp_last``
      - 1
      - M5
-     - 163.020
+     - 166.668
      -
    * - ``acc_rsp_opcode[0:1]``
      - 2
      - M5
-     - 163.260 to 163.548
+     - 166.956 to 167.244
      - 0.288
    * - ``acc_rsp_ready``
      - 1
      - M5
-     - 163.836
+     - 167.532
      -
    * - ``acc_rsp_tag[0:7]``
      - 8
      - M5
-     - 164.076 to 165.996
-     - 0.274
+     - 167.772 to 169.740
+     - 0.281
    * - ``acc_rsp_valid``
      - 1
      - M5
-     - 166.284
+     - 170.028
      -
 
-.. list-table:: East edge, south to north, y in um (run r34, commit a3ad85d)
+.. list-table:: East edge, south to north, y in um (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 44 8 10 24 14
 
@@ -1177,105 +1176,105 @@ which they are placed along the edge.
    * - ``rr_out_data[0:271]``
      - 272
      - M4, M6
-     - 33.804 to 117.264
-     - 0.308
+     - 34.524 to 119.824
+     - 0.315
    * - ``rr_out_valid``
      - 1
      - M4
-     - 117.564
+     - 120.156
      -
    * - ``mc_ard_addr[0:39]``
      - 40
      - M4, M6
-     - 140.220 to 147.344
-     - 0.183
+     - 143.340 to 150.588
+     - 0.186
    * - ``mc_ard_ready``
      - 1
      - M4
-     - 147.516
+     - 150.780
      -
    * - ``mc_ard_tag[0:7]``
      - 8
      - M4, M6
-     - 147.728 to 149.004
-     - 0.182
+     - 150.972 to 152.268
+     - 0.185
    * - ``mc_ard_valid``
      - 1
      - M6
-     - 149.200
+     - 152.464
      -
    * - ``mc_awr_addr[0:39]``
      - 40
      - M4, M6
-     - 149.340 to 156.496
-     - 0.183
+     - 152.652 to 159.952
+     - 0.187
    * - ``mc_awr_data[0:255]``
      - 256
      - M4, M6
-     - 156.636 to 203.216
-     - 0.183
+     - 160.140 to 207.708
+     - 0.187
    * - ``mc_awr_last``
      - 1
      - M4
-     - 203.388
+     - 207.900
      -
    * - ``mc_awr_ready``
      - 1
-     - M6
-     - 203.600
+     - M4
+     - 208.092
      -
    * - ``mc_awr_valid``
      - 1
      - M4
-     - 203.772
+     - 208.284
      -
    * - ``mc_hrd_addr[0:39]``
      - 40
      - M4, M6
-     - 203.920 to 211.068
-     - 0.183
+     - 208.476 to 215.772
+     - 0.187
    * - ``mc_hrd_ready``
      - 1
      - M6
-     - 211.280
+     - 215.952
      -
    * - ``mc_hrd_tag[0:15]``
      - 16
      - M4, M6
-     - 211.452 to 214.160
-     - 0.181
+     - 216.108 to 218.940
+     - 0.189
    * - ``mc_hrd_valid``
      - 1
      - M4
-     - 214.380
+     - 219.132
      -
    * - ``mc_hwr_addr[0:39]``
      - 40
      - M4, M6
-     - 214.544 to 221.676
-     - 0.183
+     - 219.276 to 226.572
+     - 0.187
    * - ``mc_hwr_data[0:255]``
      - 256
      - M4, M6
-     - 221.840 to 268.428
-     - 0.183
+     - 226.768 to 274.380
+     - 0.187
    * - ``mc_hwr_last``
      - 1
      - M6
-     - 268.624
+     - 274.576
      -
    * - ``mc_hwr_ready``
      - 1
      - M4
-     - 268.764
+     - 274.716
      -
    * - ``mc_hwr_valid``
      - 1
      - M6
-     - 268.944
+     - 274.896
      -
 
-.. list-table:: South edge, west to east, x in um (run r34, commit a3ad85d)
+.. list-table:: South edge, west to east, x in um (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 44 8 10 24 14
 
@@ -1287,95 +1286,95 @@ which they are placed along the edge.
    * - ``ahb_haddr[0:31]``
      - 32
      - M5
-     - 9.084 to 29.052
-     - 0.644
+     - 9.276 to 29.724
+     - 0.660
    * - ``ahb_hrdata[0:31]``
      - 32
      - M5
-     - 29.724 to 49.692
-     - 0.644
+     - 30.396 to 50.796
+     - 0.658
    * - ``ahb_hready``
      - 1
      - M5
-     - 50.316
+     - 51.468
      -
    * - ``ahb_hreadyout``
      - 1
      - M5
-     - 50.988
+     - 52.140
      -
    * - ``ahb_hresp``
      - 1
      - M5
-     - 51.612
+     - 52.764
      -
    * - ``ahb_hsel``
      - 1
      - M5
-     - 52.284
+     - 53.436
      -
    * - ``ahb_hsize[0:2]``
      - 3
      - M5
-     - 52.908 to 54.204
+     - 54.108 to 55.404
      - 0.648
    * - ``ahb_htrans[0:1]``
      - 2
      - M5
-     - 54.828 to 55.500
+     - 56.076 to 56.748
      - 0.672
    * - ``ahb_hwdata[0:31]``
      - 32
      - M5
-     - 56.124 to 76.092
-     - 0.644
+     - 57.372 to 77.820
+     - 0.660
    * - ``ahb_hwrite``
      - 1
      - M5
-     - 76.764
+     - 78.492
      -
    * - ``fclk``
      - 1
      - M5
-     - 85.836
+     - 87.756
      -
    * - ``mclk``
      - 1
      - M5
-     - 89.340
+     - 91.356
      -
    * - ``frst_n``
      - 1
      - M5
-     - 99.804
+     - 102.060
      -
    * - ``mrst_n``
      - 1
      - M5
-     - 103.212
+     - 105.564
      -
    * - ``scan_en``
      - 1
      - M5
-     - 106.620
+     - 109.020
      -
    * - ``scan_in[0:7]``
      - 8
      - M5
-     - 110.076 to 133.980
-     - 3.415
+     - 112.524 to 137.004
+     - 3.497
    * - ``scan_out[0:7]``
      - 8
      - M5
-     - 137.388 to 161.292
-     - 3.415
+     - 140.460 to 164.940
+     - 3.497
    * - ``test_mode``
      - 1
      - M5
-     - 164.700
+     - 168.396
      -
 
-.. list-table:: West edge, south to north, y in um (run r34, commit a3ad85d)
+.. list-table:: West edge, south to north, y in um (run r37, commit 5fd1627)
    :header-rows: 1
    :widths: 44 8 10 24 14
 
@@ -1387,147 +1386,147 @@ which they are placed along the edge.
    * - ``rr_in_data[0:271]``
      - 272
      - M4, M6
-     - 33.804 to 117.264
-     - 0.308
+     - 34.524 to 119.824
+     - 0.315
    * - ``rr_in_valid``
      - 1
      - M4
-     - 117.564
+     - 120.156
      -
    * - ``cxl_m2s_birsp_bitag[0:11]``
      - 12
      - M4, M6
-     - 140.268 to 143.056
-     - 0.253
+     - 143.388 to 146.256
+     - 0.261
    * - ``cxl_m2s_birsp_opcode[0:3]``
      - 4
      - M4, M6
-     - 143.340 to 144.080
-     - 0.247
+     - 146.508 to 147.280
+     - 0.257
    * - ``cxl_m2s_birsp_ready``
      - 1
      - M4
-     - 144.348
+     - 147.564
      -
    * - ``cxl_m2s_birsp_valid``
      - 1
      - M6
-     - 144.592
+     - 147.792
      -
    * - ``cxl_m2s_req_addr[0:39]``
      - 40
      - M4, M6
-     - 144.876 to 154.832
-     - 0.255
+     - 148.044 to 158.224
+     - 0.261
    * - ``cxl_m2s_req_opcode[0:3]``
      - 4
      - M4, M6
-     - 155.052 to 155.856
+     - 158.508 to 159.312
      - 0.268
    * - ``cxl_m2s_req_ready``
      - 1
      - M4
-     - 156.108
+     - 159.564
      -
    * - ``cxl_m2s_req_snptype[0:2]``
      - 3
      - M4, M6
-     - 156.368 to 156.880
+     - 159.824 to 160.336
      - 0.256
    * - ``cxl_m2s_req_tag[0:15]``
      - 16
      - M4, M6
-     - 157.116 to 160.912
-     - 0.253
+     - 160.572 to 164.496
+     - 0.262
    * - ``cxl_m2s_req_valid``
      - 1
      - M4
-     - 161.196
+     - 164.748
      -
    * - ``cxl_m2s_rwd_addr[0:39]``
      - 40
      - M4, M6
-     - 161.424 to 171.420
-     - 0.256
+     - 165.008 to 175.212
+     - 0.262
    * - ``cxl_m2s_rwd_data[0:255]``
      - 256
      - M4, M6
-     - 171.664 to 236.748
-     - 0.255
+     - 175.440 to 241.980
+     - 0.261
    * - ``cxl_m2s_rwd_last``
      - 1
-     - M6
-     - 237.008
+     - M4
+     - 242.268
      -
    * - ``cxl_m2s_rwd_metavalue[0:1]``
      - 2
-     - M4, M6
-     - 237.276 to 237.520
-     - 0.244
+     - M4
+     - 242.508 to 242.796
+     - 0.288
    * - ``cxl_m2s_rwd_opcode[0:3]``
      - 4
      - M4, M6
-     - 237.756 to 238.544
-     - 0.263
+     - 243.036 to 243.856
+     - 0.273
    * - ``cxl_m2s_rwd_ready``
      - 1
      - M4
-     - 238.812
+     - 244.092
      -
    * - ``cxl_m2s_rwd_tag[0:15]``
      - 16
      - M4, M6
-     - 239.056 to 242.892
-     - 0.256
+     - 244.368 to 248.268
+     - 0.260
    * - ``cxl_m2s_rwd_valid``
      - 1
-     - M6
-     - 243.152
+     - M4
+     - 248.508
      -
    * - ``cxl_s2m_bisnp_addr[0:39]``
      - 40
      - M4, M6
-     - 243.372 to 253.328
-     - 0.255
+     - 248.796 to 258.960
+     - 0.261
    * - ``cxl_s2m_bisnp_bitag[0:11]``
      - 12
      - M4, M6
-     - 253.596 to 256.400
-     - 0.255
+     - 259.212 to 262.096
+     - 0.262
    * - ``cxl_s2m_bisnp_opcode[0:3]``
      - 4
      - M4, M6
-     - 256.668 to 257.424
-     - 0.252
+     - 262.332 to 263.120
+     - 0.263
    * - ``cxl_s2m_bisnp_ready``
      - 1
      - M4
-     - 257.676
+     - 263.388
      -
    * - ``cxl_s2m_bisnp_valid``
      - 1
      - M6
-     - 257.936
+     - 263.632
      -
    * - ``cxl_s2m_ndr_opcode[0:7]``
      - 8
      - M4, M6
-     - 258.204 to 259.984
-     - 0.254
+     - 263.916 to 265.740
+     - 0.261
    * - ``cxl_s2m_ndr_ready``
      - 1
      - M4
-     - 260.220
+     - 266.028
      -
    * - ``cxl_s2m_ndr_tag[0:31]``
      - 32
      - M4, M6
-     - 260.496 to 268.428
-     - 0.256
+     - 266.268 to 274.380
+     - 0.262
    * - ``cxl_s2m_ndr_valid[0:1]``
      - 2
      - M4, M6
-     - 268.688 to 268.908
+     - 274.640 to 274.860
      - 0.220
 
 .. integration tables end

@@ -285,3 +285,6 @@ against the requirements' 50,000 (pending row ``placed_cells``). On the final st
 ``scripts/check_clocks.py`` reads mclk skew 130.4 and 71.9 ps at SS and FF against the
 40 ps target and the latest mclk register at 552.6 ps at SS against the project's 500 ps
 (pending row ``clock_skew``); the SRAM clock pins stay within their window.
+The scan shift simulation passes all 8 chains (15,316 scan flops, the longest 2,130) and the
+four-state reset check of the final netlist passes 23 of 23. ``make signoff`` exits with an
+error because the placed-cell check fails; sign-off's verdict stands apart from it.

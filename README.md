@@ -124,8 +124,8 @@ Open:
 - Hold at FF is +3.8 ps at sign-off, a small margin for flat timing at the top level.
 - The ECO times a new SRAM clock net without extraction (r34: 10 to 31 ps later at FF once
   routed). The SRAM clocks are not joined early at the tree stage (design review CT-3).
-- The view check's session with the functional constraints read hold -5.8 ps at FF at the
-  ports where sign-off read +1.2 ps (r34); not traced.
+- The view check's sessions with the functional constraints read hold +5.5 ps at FF where
+  sign-off reads +3.8 ps (r37; r34: -5.8 against +1.2); the difference is not traced.
 - Synthesis writes the source file's path into the netlist (`src` attributes), so a build in
   another folder runs every stage again.
 - Known deviations and weaknesses of the RTL are listed in the specification.
