@@ -40,10 +40,10 @@ setup -27.4 ps on 8 endpoints). A `make signoff` from an empty build at 5fd1627 
 The project's own checks leave three targets open (pending rows, below): 111,327 placed
 cells against about 50,000, mclk skew of 130.4 and 71.9 ps at SS and FF against 40 ps with
 the latest register clock at 552.6 ps against 500 ps, and the grid's track share. No
-`signoff run --release` has been made. The run record is `runs/r37_port_repairs.rst`. CI
-(`.ci/run` with an empty HOME, `make ci THREADS=8`) passed in a fresh clone of afba3c7 (48
-minutes); the later commits change the bench's cases, documents, run records and the stages
-after the ECO rounds, which CI does not build.
+`signoff run --release` has been made. The run record is `runs/r37_port_repairs.rst`, and
+the integration notes' tables are written from r37's final database. CI (`.ci/run` with an
+empty HOME, `make ci THREADS=8`) passed in a fresh clone of a0af40e in 39 minutes (122
+passed, 3 listed misses); the later commits change documents only.
 
 The earlier layouts r36d (the first seven repairs, in the frozen outline) and r34 (the RTL
 before the repairs) are not kept; their figures below describe those designs, not the
