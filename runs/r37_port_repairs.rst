@@ -192,7 +192,7 @@ The first full sign-off run
 ---------------------------
 
 ``make signoff`` went on to the GDS, the views and ``signoff run signoff/laager_bie.toml -j 8
---record`` on that ``6_final``. It had reported 19 checks when the session that ran it ended,
+--record`` on that ``6_final``. It had reported 19 checks when the run was stopped,
 and left no verdict and no record; routing, macros and IR had not reported. Every reported
 check passed but two::
 

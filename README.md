@@ -112,7 +112,7 @@ Open:
 - Pending rows in `signoff/pending`: `placed_cells`, `clock_skew` (skew and insertion
   delay), `grid_tracks`. No `signoff run --release` has been made, and no release tagged.
 - A `make signoff` within 6 hours, and one from an empty build at 5fd1627: r37's stages add up
-  to about 9 hours (below), and were run across two sessions in one build folder.
+  to about 9 hours (below), and were run in two parts in one build folder.
 - The loss between the global-route estimate and the routed extraction: 66 ps in r34, 46 ps
   in r36d and 46 ps in r37. The aim of 20 ps is not met.
 - The ECO rounds' routing loses against their own estimates (r37: 87 ps in the first round,
